@@ -1,0 +1,83 @@
+# Including this file must not change the default goal of the project's Makefile.
+tools_default_goal := $(.DEFAULT_GOAL)
+
+SYNTH_NETLIST := build/synth/xbs_slice.v
+PNR_THREADS ?= 4
+PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
+SIM = poppy
+
+# content stamps
+# A stamp is rewritten only when the hashed files or the command change, so whatever depends on it
+# reruns on new content and never on a newer date alone.
+content_stamp = mkdir -p $(@D) && { echo '$(2)'; sha256sum $(1); } > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: tools-always
+tools-always:
+
+# synthesis
+SYNTH_DIR := build/synth
+SYNTH_RTL = $(sort $(wildcard rtl/*.sv))
+SYNTH_SDC := constraints/xbs_slice_func.sdc
+SYNTH_INPUTS = tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC) constraints/xbs_slice_common.sdc /opt/signoff/sdc.tcl
+SYNTH_PARAMETERS ?=
+SYNTH_CMD = gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_PARAMETERS) $(SYNTH_RTL)
+
+$(SYNTH_DIR)/inputs.sha256: tools-always
+	@$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_CMD))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	cat $(SYNTH_DIR)/summary.txt
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# equivalence
+# The checker refuses paths through the build link and inputs in its own folder, so each job runs in the
+# real folder and reads copies one level below it.
+EQCHECK_ROOT = $(shell readlink -f build)/eqcheck
+EQCHECK_CLOCKS := [clk, axi_clk]
+
+# $(1) job name, $(2) netlist, $(3) extra job lines, $(4) extra reference options
+define eqcheck_job
+	rm -rf $(EQCHECK_ROOT)/$(1)
+	mkdir -p $(EQCHECK_ROOT)/$(1)/in
+	cp $(2) $(EQCHECK_ROOT)/$(1)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_ROOT)/$(1)/in/stages
+	gatesyn ref --top xbs_slice $(foreach lib,$(shell cat $(SYNTH_DIR)/libraries.txt),--lib $(lib)) $(4) \
+		--findings $(EQCHECK_ROOT)/$(1)/in/reference.findings -o $(EQCHECK_ROOT)/$(1)/in/reference.v $(SYNTH_RTL) \
+		> $(EQCHECK_ROOT)/$(1)/reference.log 2>&1
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'xbs_slice'"; \
+	  echo "verilog_design2_top: 'xbs_slice'"; \
+	  echo "liberty_files: [$$(sed "s/.*/'&'/" $(SYNTH_DIR)/libraries.txt | paste -sd, -)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: $(EQCHECK_CLOCKS)"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 8"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	  $(3) } > $(EQCHECK_ROOT)/$(1)/job.yaml
+	cd $(EQCHECK_ROOT)/$(1) && eqcheck --config job.yaml > verdict.txt 2>&1; \
+		status=$$?; tail -1 verdict.txt; exit $$status
+endef
+
+build/eqcheck/synth.sha256: $(SYNTH_NETLIST) tools-always
+	@$(call content_stamp,$(SYNTH_NETLIST) $(SYNTH_RTL) tools/tools.mk,synth)
+
+build/eqcheck/synth.pass: build/eqcheck/synth.sha256
+	$(call eqcheck_job,synth,$(SYNTH_NETLIST),,)
+	touch $@
+
+.PHONY: eqcheck
+eqcheck: build/eqcheck/synth.pass
+
+.DEFAULT_GOAL := $(tools_default_goal)
