@@ -1,0 +1,153 @@
+Design review of xbs_slice
+==========================
+
+The plan of ``xbs_slice`` was reviewed against the requirements by reviewers who had no part in the
+design. They worked concrete cases through it and recomputed its budgets, and they reported each fault
+with the case that fails. The faults were fixed in the plan. Bench runs are named by their ``test``
+argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 30 18
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-01 egress backlog at full load
+     - With every output enabled in every cell time, a word arrives each cycle and at most one leaves, so a
+       ready-low cycle adds backlog that never drains. After ``DEPTH`` stalls words are lost mid-lane, and
+       word 0 leaves at e10 at ``DEPTH`` 4, past the eight-cycle limit.
+     - serious
+     - The stall envelope is stated (ready low at most ``DEPTH`` cycles between idle cell times of an
+       output). Throughput and latency are stated with ready high, and drops are decided per lane.
+     - ``test=stalls``
+   * - DR-02 skipped cell time read as an error
+     - A port with no lane in cell time 102 sends 101 and then 103. A checker that expects 102 counts an
+       error, hunts and loses lane 103, which was granted.
+     - serious
+     - In lock, a stamp 1 to 15 ahead of the previous one passes.
+     - ``test=skew``
+   * - DR-03 queue loses entries at LEAD 8
+     - At ``LEAD`` 8 the entry for s0+8 completes while s0 to s0+7 fill the eight places. One entry in nine
+       is rejected, and 11% of cell times idle (512 Gb/s).
+     - serious
+     - A pop at a boundary frees its place before a push at the same edge.
+     - ``test=lead_range``, ``test=workload``
+   * - DR-04 schedule framing and a blocked queue
+     - The start code can equal the top nibble of a select word, and a receiver that starts mid-entry frames
+       on the wrong word. One entry with a stamp 512 ahead stays at the head, blocks seven good entries and
+       idles all outputs for 512 cell times. A real stamp jump never recovers without software.
+     - serious
+     - Word 0 is the first valid word after an idle cycle, and alignment needs entries s and s+1 eight cycles
+       apart. Arrivals not 1 to 8 ahead are dropped and counted, and four in a row realign the counter.
+       Older entries are dropped at each boundary.
+     - ``test=schedule_faults``
+   * - DR-05 AXI strobe spans two core cycles
+     - A registered ``axi_clk`` strobe is high for two ``clk`` cycles. A clear that meets an increment acts
+       twice, back-to-back accesses merge, and a one-cycle answer can fall between two ``axi_clk`` edges
+       and hang the access.
+     - serious
+     - The strobe acts in the first ``clk`` cycle of an ``axi_clk`` period only, and answers are held for two
+       ``clk`` cycles.
+     - ``test=registers``
+   * - DR-06 throughput window counts the fill
+     - Counting 8N cycles from the boundary includes the six fill cycles and gives 575.57 Gb/s for
+       N = 1000, against 576 Gb/s.
+     - minor
+     - The 8N cycles are counted from the first egress word.
+     - ``test=workload``
+   * - DR-07 revision B breaks the 2% limit
+     - Moving the 272 stage-2 flip-flops with their port buffers and the cells displaced where they land
+       takes about 1,080 instances, 3.1% of 35,000. Each moved flip-flop would sit 45 um from its kept
+       clock leaf.
+     - serious
+     - The pass-through budget is unchanged, and the flip-flops stay. Only the pins and their port buffers
+       move, into room kept by a partial blockage above the revision B band.
+     - ECO run's instance count and frozen checks
+   * - DR-08 lost or extra ingress word commits a bad lane
+     - With word 3 lost, the eighth valid word is the next sync word. The lane is written with the pair
+       (word 7, next sync word), flagged and switched as good, and the error shows one word later. An
+       extra word does the same.
+     - serious
+     - The words of a lane are consecutive, and a gap inside a lane is an error. A lane is committed one
+       cycle after word 7, and only if that cycle is idle or carries a passing sync word.
+     - ``test=lane_faults``
+   * - DR-09 vote idles healthy ports
+     - With ports 0 and 1 enabled and port 1 early by 17 cell times, a rule of more than half fails on the
+       tie and idles and realigns port 0 in every cell time. A port outside the deskew window is realigned
+       and counted 140 million times a second.
+     - serious
+     - A port is good when it is flagged and its stamp equals the schedule's. The schedule stamp falls only
+       when more flagged ports disagree than agree. Only disagreeing ports are realigned, and a second
+       disagreement in a row holds the port out with a status bit and one count.
+     - ``test=vote``
+   * - DR-10 AXI access at a core reset
+     - A write handshake or a strobe at the edge where the core reset takes effect is cleared by the core.
+       ``bvalid`` or ``rvalid`` never rises, or ``OKAY`` is returned for a discarded write.
+     - serious
+     - The slave completes an access pending at a core reset with ``SLVERR`` from its own logic.
+     - ``test=resets``
+   * - DR-11 core sized from the placed count
+     - Sized from the synthesized netlist with scan flip-flops, the core is about 115 x 139 um. Two columns
+       of four SRAMs need 134.4 um plus about 8 um and do not fit, and no rule kept the revision B band,
+       which ends 71.1 um east of the start of the revision A band, inside the die.
+     - serious
+     - The SRAM arrangement is fixed from the first synthesis run, with three columns where the core is
+       under about 143 um tall. The revision A band starts no further east than the die width less 72 um.
+     - first floorplan run, floorplan check in CI
+   * - DR-12 SRAM clock offset outside the skew target
+     - Registers balanced within 80 ps, with the SRAMs clocked 50 ps ahead, give 130 ps between sinks of
+       ``clk``. The requirement allows 80 ps without exception.
+     - serious
+     - Skew is measured over all ``clk`` sinks, the SRAM clock pins included. An early SRAM clock is used
+       only within the 80 ps, and delay cells supply the rest of the 55 ps hold.
+     - clock skew check after clock tree synthesis and at sign-off
+   * - DR-13 vote stage misses the period
+     - Carrying 16 stamps 150 um to the south edge, then comparing, counting, masking and forming each
+       output enable in one stage takes about 1,050 ps against 888.9 ps.
+     - serious
+     - Each bank compares its stamps as the SRAM data arrives, and only match and flag bits travel. Output
+       enables are formed in the crossbar stage.
+     - placed timing at SS
+   * - DR-14 south-edge logic far from its pins
+     - The 183 other south pins lay west of the pass-through band, under the SRAM columns, where there is
+       no room for the schedule, vote, register and AXI logic (about 2,200 um2).
+     - serious
+     - The south edge holds the revision A band, then the other pins in the 18.9 um before the revision B
+       band, with their logic above them.
+     - first floorplan run, floorplan check in CI
+   * - DR-15 cell ceiling three times the requirement
+     - The setting ``cells = 100000`` with the sign-off size ratio of 1.5 lets synthesis hold 150,000 cells.
+     - minor
+     - No change. The setting is a ceiling on synthesis only, twice the 50,000 placed cells, because
+       synthesis settings alone move the count by half. The placed count is held to the planned size by the
+       project's own figure.
+     - first synthesis run (cell count)
+   * - DR-16 45 um is not a whole number of M5 tracks
+     - 45 um is 937.5 M5 pitches of 0.048 um, and a plain shift puts the pins between tracks.
+     - minor
+     - Revision B moves the pins 45.024 um (938 tracks), and the pin order files give exact coordinates.
+     - first floorplan run, floorplan check in CI
+   * - DR-17 core-clock paths to AXI outputs
+     - A path launched on ``clk`` into an ``s_axi`` output has 888.9 ps against an output budget of 890 ps.
+     - minor
+     - All ``s_axi`` outputs are driven from ``axi_clk`` registers.
+     - sign-off timing in ``func``
+   * - DR-18 DEPTH cannot reach 50,000 cells
+     - At ``DEPTH`` 6 the estimate is about 37,500 placed cells.
+     - minor
+     - ``DEPTH`` is chosen from the first synthesis run, and the specification states the corrected planned
+       size with the effect of ``DEPTH`` on the stall envelope.
+     - first synthesis run
+   * - DR-19 latency reserve
+     - Two spare cycles were called a reserve for the physical design, which reads as leave to absorb wire
+       with added stages.
+     - minor
+     - Six cycles are planned, and at most one register may be added where placed timing proves it
+       necessary.
+     - latency assertion in all bench runs
+
+The latency assertion checks in every run that word 0 of each driven lane leaves within eight cycles of
+its boundary.

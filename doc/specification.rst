@@ -1,0 +1,575 @@
+Specification of xbs_slice
+==========================
+
+The crossbar slice core ``xbs_slice`` is the switching core of the fabric element chip. A fabric of 16
+such chips switches 512-byte cells among 16 line cards. Each slice carries a fixed 32-byte lane of every
+cell, and all slices apply the same crossbar setting in the same cell time. A lane enters on the ingress
+port of its line card as eight 32-bit words and leaves on the egress port that the setting selects. A cell time is eight cycles of the core clock. At full load each
+port carries one word per cycle, and the slice switches 16 x 32 bits x 1.125 GHz = 576 Gb/s.
+
+The block is implemented flat in ASAP7, with eight SRAM macros and no hardened partitions. It also carries
+two register stages of a 272-bit bus of the north link-layer block, which crosses the block from north to
+south. The ports, formats, registers and the timing seen at the pins are specified in Interface of
+xbs_slice.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 56
+
+   * - clock
+     - period
+     - frequency
+     - clocks
+   * - ``clk``
+     - 888.889 ps
+     - 1.125 GHz
+     - core logic, deskew SRAMs and pass-through stages
+   * - ``axi_clk``
+     - 1777.778 ps
+     - 562.5 MHz
+     - AXI4-Lite slave
+
+The chip divides ``axi_clk`` by two from the source of ``clk``, and each rising edge of ``axi_clk``
+coincides with a rising edge of ``clk``. The two clocks are timed together as synchronous clocks. A path
+between them is timed as an ordinary path of one ``clk`` period and needs no synchronizer. There are no
+asynchronous clocks.
+
+Each domain has an active-low reset, ``rst_n`` for ``clk`` and ``axi_rst_n`` for ``axi_clk``. A reset is
+asynchronous at the pin and passes through a two-stage synchronizer (``reset_sync``) built of plain
+flip-flops. Because the kit's scan flip-flops have no asynchronous reset, the synchronizer samples the pin
+as data, and it is scanned with the rest of the design. All other registers use the synchronized reset
+synchronously.
+
+A core reset alone clears the core registers, idles the egress ports and ignores ingress and schedule
+words. The AXI4-Lite slave then keeps its ready outputs low and answers an access that it has already
+accepted with ``SLVERR``. An AXI reset alone clears the slave's handshake state, and switching goes on.
+The pass-through stages have no reset and carry the bus unchanged through either reset. The exact effects
+are given in Interface of xbs_slice, Resets and enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` at 1.125 GHz, ``axi_clk`` at 562.5 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - both clock ports at 200 MHz
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - unit
+     - count
+     - contents
+   * - ``ingress_port``
+     - 16
+     - input register, sync-word checker, pair staging for the deskew bank
+   * - ``deskew_bank``
+     - 8
+     - SRAM for two ports, write slot arbiter, read capture with stamp compare, slot flags
+   * - ``schedule_queue``
+     - 1
+     - schedule link receiver, eight-entry queue in flip-flops, cell-time counter
+   * - ``vote``
+     - 1
+     - schedule stamp check against the ports' majority, good-port mask, realignment
+   * - ``crossbar``
+     - 1
+     - 16 outputs of 32 bits, each a 16:1 select, with replicated select registers
+   * - ``elastic_buffer``
+     - 16
+     - egress FIFO of ``DEPTH`` words with valid/ready, output register
+   * - ``pass_through``
+     - 1
+     - two register stages of 272 bits
+   * - ``control_registers``
+     - 1
+     - configuration, status and counters in the core domain
+   * - ``axi_lite_slave``
+     - 1
+     - AXI4-Lite protocol in the ``axi_clk`` domain
+   * - ``sram_128x64``
+     - 8
+     - wrapper of the 1R1W 128 x 64 macro ``fakeregfile_128x64``, write mask tied high
+   * - ``reset_sync``
+     - 2
+     - two-stage reset synchronizer
+   * - ``clock_gate``
+     - as needed
+     - wrapper of the ICG cell, with a test enable
+
+Pipeline
+--------
+
+Ingress words are registered at the pins, checked and packed into pairs of words (2i, 2i+1). Each pair is
+written into the deskew bank of its port. At every cell-time boundary the banks read the slot of the cell
+time that is due, the vote decides which ports are good, and the crossbar sends each enabled output the
+lane of the port that it selects. Each output then passes through its elastic buffer to the egress pins.
+
+The boundary edge e0 loads the first read address of the cell time. Ports A and B are the two ports of a
+bank (2k and 2k+1). The stages from e0 to the egress pins are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - event
+   * - e1
+     - the SRAMs sample the address of pair 0 of port A
+   * - e2
+     - pairs of port A are captured with their stamp match bits, and the address of port B is sampled
+   * - e3
+     - pairs of port B are captured with their match bits, and word 0 of every port is aligned
+   * - e4
+     - the vote registers the good-port mask
+   * - e5
+     - the crossbar output register holds word 0, and the output enable is formed in the same stage
+   * - e6
+     - the elastic buffer output register presents word 0 on ``egr_valid`` and ``egr_data``
+
+Words 1 to 7 follow on consecutive cycles, and the reads of the next cell time start at e8. The
+requirement is at most eight cycles from the boundary to word 0 without stalls, identical in all slices.
+Six are used. At most one register may be added, and only where placed timing proves it necessary. Stages
+are not added to absorb wire.
+
+Each bank reads eight entries per cell time (four pairs of each of its two ports) and writes eight. At
+full load the read and write ports of the SRAMs are busy in all cycles.
+
+Function
+--------
+
+Ingress
+~~~~~~~
+
+Word 0 of a lane is a sync word with a fixed pattern, the slice's lane number and a 12-bit cell-time
+stamp. In lock, the stamp of each lane must be 1 to 15 ahead of the previous one, because a port may skip
+cell times. A failed check or a gap inside a lane counts an error and returns the port to hunt. A lane is
+committed one cycle after its word 7, and only if that cycle is idle or carries a sync word that passes. A
+lost or extra word therefore cannot commit a lane. The rules are given in Interface of xbs_slice, Ingress.
+
+Deskew
+~~~~~~
+
+Bank k serves ports 2k and 2k+1. An entry of its SRAM holds one pair of one port at the address {port,
+slot, pair}, where the slot is ``stamp[3:0]``. The 128 entries hold 16 cell times of two ports. Each port
+fills one entry in two cycles. Because the two ports write on alternate cycles, a finished pair waits at
+most one cycle. A 16 x 16 array of slot flags records committed lanes. A flag is set at commit and cleared
+when its slot is read, and a partial or stale lane therefore cannot read as present. A lane must arrive
+within 15 cell times before it is read.
+
+Schedule
+~~~~~~~~
+
+The scheduler sends one entry per cell time as three consecutive valid words followed by at least one idle
+cycle. Word 0 is the first valid word after an idle cycle. An entry holds a start code, a stamp, 16 output
+enables and 16 selects of 4 bits. The queue keeps eight entries of 92 bits in flip-flops, and ``LEAD`` (1
+to 8) is the number of cell times that an entry waits in it. A pop at a boundary frees its place before an
+entry completing at the same edge is pushed, so ``LEAD`` 8 loses nothing.
+
+After the slice is enabled, two entries with stamps s and s+1, eight cycles apart, set the cell-time
+counter to s+1 minus ``LEAD`` and fix the boundary phase. An arriving entry whose stamp is not 1 to 8
+ahead of the counter is dropped and counted. Four such entries in a row realign the counter to the newest
+stamp minus ``LEAD`` and count a schedule resync. At each boundary, entries older than the counter are
+dropped and counted, and the head is applied if its stamp equals the counter. A cell time without an
+applied entry idles all outputs. All slices must receive the schedule link with the same latency and the
+same ``LEAD``. Only then do they switch a given stamp in the same cell time. The rules are given in
+Interface of xbs_slice, Schedule.
+
+Vote
+~~~~
+
+Each bank compares the stamp in word 0 of its two ports with the schedule stamp as the SRAM data arrives.
+Only 16 match bits and 16 flag bits travel to the vote. A port is good when its flag is set and its stamp
+equals the schedule stamp. The schedule stamp stands unless more flagged ports disagree with it than
+agree, and a tie stands. When it falls, all outputs idle for the cell time and the event is counted.
+
+A flagged port that disagrees is realigned. Its checker drops its stamp expectation and lock, and its next
+sync word restarts it within one cell time. A port that disagrees in two cell times in a row is held out,
+with a status bit and one count, until a read matches again. The rules are given in Interface of
+xbs_slice, Vote.
+
+Crossbar and egress
+~~~~~~~~~~~~~~~~~~~
+
+An output is driven when it is enabled and the port that it selects is good, and is idle for the whole
+cell time otherwise. Several outputs may select one port. Each output writes its words into its elastic
+buffer, and ``egr_valid`` never depends on ``egr_ready``.
+
+At full load a backlog drains only in cell times in which the output is idle. The transmit link layer must
+therefore hold ``egr_ready`` low for at most ``DEPTH`` cycles in all between two idle cell times of an
+output, and the scheduler provides those idle cell times. Inside this envelope no word is lost. Outside
+it, drops are decided per lane and each dropped lane is counted once. Throughput and latency are stated
+with ``egr_ready`` high. The drop rule is given in Interface of xbs_slice, Crossbar and egress.
+
+Registers
+~~~~~~~~~
+
+The AXI4-Lite slave passes each access to the control registers in the core domain as a strobe that acts
+in the first ``clk`` cycle of an ``axi_clk`` period only. The core holds its answer for two ``clk``
+cycles, long enough for the slave to sample it at its next edge. All ``s_axi`` outputs are driven from
+``axi_clk`` registers, because a path from a ``clk`` register would have 888.9 ps against the 890 ps
+output budget. The register map is given in Interface of xbs_slice, Registers.
+
+Sizing
+------
+
+``DEPTH`` sets the number of words in each elastic buffer. It is planned at 4, and 2 to 6 are accepted. It
+sets how many ready-low cycles an output absorbs between idle cell times, and it changes neither the
+throughput nor the latency without stalls. Each further entry adds 16 x 32 flip-flops, about 1,000
+synthesized cells.
+
+The cell counts below are estimates at ``DEPTH`` 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - synthesized cells (estimate)
+   * - ``ingress_port`` x 16
+     - 4,000
+   * - ``deskew_bank`` x 8
+     - 3,600
+   * - ``schedule_queue``
+     - 2,200
+   * - ``vote``
+     - 400
+   * - ``crossbar``
+     - 8,000
+   * - ``elastic_buffer`` x 16
+     - 6,000
+   * - ``pass_through``
+     - 550
+   * - ``control_registers`` and ``axi_lite_slave``
+     - 3,300
+   * - total
+     - about 28,000
+
+Placement adds about a quarter for buffering, repair and the clock tree, which gives an estimate of 35,000
+placed cells. At ``DEPTH`` 6 it is about 37,500, still below the 50,000 placed cells of the requirements.
+Nothing is added to reach a size.
+
+The first synthesis run counts the cells of each unit. ``DEPTH`` is then set within 2 to 6 to come nearest
+50,000 placed cells, and this section states the counts of that run and the resulting planned size. Until
+that run the planned size is the estimate above.
+
+The sign-off setting ``cells`` is a ceiling on synthesis only. It is 100,000, twice the 50,000 placed
+cells of the requirements, because synthesis settings alone move the count by half. The placed count is
+held to the planned size by a figure that the project reports itself.
+
+Timing budgets
+--------------
+
+Setup is checked at SS (0.63 V, 100 C) and hold at FF. All paths carry 5% on-chip variation, early and
+late, on cells and nets. The SRAM has only a typical timing view, and its delays take a 10% derate
+instead. Figures that rest on that view are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - ``clk`` period
+     - 888.9 ps
+   * - setup uncertainty, 3% of the period
+     - 26.7 ps
+   * - left for a stage
+     - 862.2 ps
+   * - hold uncertainty
+     - 8 ps
+   * - ``axi_clk`` period
+     - 1777.8 ps
+   * - ``axi_clk`` setup uncertainty, 3% of its period
+     - 53.3 ps
+
+The clock-to-output delay of the SRAM is 218 ps in its typical view and about 240 ps with the derate. That
+leaves about 620 ps of the read stage for the wire from the macro, the stamp compare and the capture
+register. The vote stage (wire from the banks, two 16-bit population counts, the schedule check and the
+mask) is estimated at 800 ps. With the 5% late derate it reaches 840 ps of the 862.2 ps available, which
+makes it the deepest stage with the least margin. The crossbar stage (a select fanout of 480 loads and a
+16:1 select) is estimated at 600 ps. Its fanout comes from the 32 bits of an output, each a tree of 8 + 4
++ 2 + 1 two-input selects.
+
+Ports
+~~~~~
+
+Port budgets are the external delays, counted from the mean clock arrival at the port registers. Minimum
+delays are 0. The inputs are driven by ``BUFx2_ASAP7_75t_R`` and the outputs drive 10 fF. The time left
+inside the block is the period less the budget and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 12 12 24
+
+   * - ports
+     - dir
+     - clock
+     - rev A
+     - rev B
+     - left in the block (A / B)
+   * - ``ing_data``, ``ing_valid``
+     - in
+     - ``clk``
+     - 400 ps
+     - 400 ps
+     - 462 ps
+   * - ``sch_data``, ``sch_valid``
+     - in
+     - ``clk``
+     - 355 ps
+     - 445 ps
+     - 507 / 417 ps
+   * - ``egr_data``, ``egr_valid``
+     - out
+     - ``clk``
+     - 400 ps
+     - 485 ps
+     - 462 / 377 ps
+   * - ``egr_ready``
+     - in
+     - ``clk``
+     - 400 ps
+     - 400 ps
+     - 462 ps
+   * - ``pt_in``, ``pt_out``
+     - in, out
+     - ``clk``
+     - 400 ps
+     - 400 ps
+     - 462 ps
+   * - ``s_axi_*``
+     - in, out
+     - ``axi_clk``
+     - 890 ps
+     - 890 ps
+     - 834 ps
+   * - ``scan_*``
+     - in, out
+     - their chain's clock
+     - 40% of the period
+     - 40% of the period
+     - 60% of the period less the uncertainty
+
+In ``shift`` all ports have 40% of the 5,000 ps period, 2,000 ps.
+
+Revision A is laid out against the tighter schedule and egress budgets of revision B. The ECO then has
+only to move the pass-through pins. The ECO may add or move 2% of the instances, about 700 of the 35,000
+estimated. The 272 port buffers of ``pt_out`` take 272 of them, and the remaining 428 could not cover a
+repair of the 528 egress outputs and 33 schedule inputs. Revision A is still signed off against its own
+budgets.
+
+SLVT cells are at most 32% of all cells.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.2 times as tall as wide. Its core is sized from the synthesized netlist with
+scan flip-flops for a utilization of 46%, counting standard cells and macros. The outline becomes a goal
+at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - estimate
+   * - standard cells, with 9,000 scan flip-flops at 0.36 um2
+     - 5,100 um2
+   * - SRAMs, 8 x 8.36 x 33.6 um
+     - 2,247 um2
+   * - core area at 46% utilization
+     - 15,970 um2
+   * - core at 1.2:1
+     - about 115 x 139 um
+
+The first synthesis run replaces these figures, and the flow computes the core from the netlist.
+
+Data flows from west to east, and the pass-through bus crosses it from north to south.
+
+* A strip of input registers runs along the west edge, each port in its own band, port 0 at the north.
+* The SRAMs stand near the west edge with their pins facing east, each bank level with its ports as far as
+  the rows allow. All pins of the macro lie on M4 along one long side. Ingress staging, checkers and read
+  capture are placed east of each column, in channels of about 10 um.
+* The crossbar takes the middle. Its outputs are arranged in the bands of the egress ports, and the
+  deskewed words are spread across those bands.
+* Elastic buffers and egress registers line the east edge, level with their pins.
+* Schedule receiver, vote, control registers and the AXI4-Lite slave are placed at the south edge east of
+  the SRAMs, above their pins. Select registers are replicated toward the crossbar bands.
+
+The crossbar wiring peaks in the middle of the outline, where the pass-through bus crosses it and where
+the deskew reads and the select fanout land. Because the latency limit leaves no stage to absorb this
+wire, the floorplan must keep those paths short.
+
+SRAM arrangement
+~~~~~~~~~~~~~~~~
+
+Two columns of four SRAMs need 4 x 33.6 = 134.4 um plus about 8 um for rows and the grid, 142.4 um in all,
+which the core of about 139 um cannot hold. The SRAMs therefore stand in three columns of three, three and
+two, 100.8 um tall. The arrangement is fixed from the first synthesis run, with three columns wherever the
+core is under about 143 um tall.
+
+Pass-through rows
+~~~~~~~~~~~~~~~~~
+
+Stage 1 is placed in rows under the north edge and stage 2 in rows above the south edge, both over the
+revision A band. The 272 scan flip-flops of a stage (1.35 um wide) fit 19 to a row across the 26.1 um
+band. Each stage therefore takes at least 15 rows, about 4 um. The bus between the stages runs on M7 and
+M5 over the crossbar, and no pass-through cell is placed in the middle.
+
+Pins
+~~~~
+
+Ingress pins are on the west edge and egress pins on the east edge, on M4 and M6, each port in its own
+band with port 0 at the north. ``pt_in`` lies on the north edge straight above the revision A band. The
+south edge holds, from west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - group
+     - pins
+     - width
+   * - revision A band, ``pt_out[271:0]``
+     - 272
+     - 26.1 um
+   * - other south pins
+     - 183
+     - 17.6 um of the 18.9 um gap
+   * - revision B band, empty in revision A
+     - 272
+     - 26.1 um
+
+The other south pins are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+   * - ``sch_data``, ``sch_valid``
+     - 33
+   * - ``s_axi_*``, with ``awprot`` and ``arprot``
+     - 112
+   * - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``
+     - 4
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 34
+
+M5 tracks run at a pitch of 0.048 um, and south and north pins are placed on every second track, 0.096 um
+apart. A band of 272 pins is then 26.1 um wide. Revision B moves the band 45.024 um east, which is 938
+tracks and the nearest whole number of tracks to 45 um. Since the move is an even number of tracks, the
+pins stay on the same set of tracks. The gap between the bands is 45.024 minus 26.112 = 18.912 um, room
+for 197 pins at the same spacing, of which the other south pins take 183. The revision B band ends 71.1 um
+east of the start of the revision A band. The revision A band must therefore start no further east than
+the die width less 72 um.
+
+The revision B band holds no pin in revision A. A partial placement blockage over the rows above it keeps
+room for the port buffers that the ECO moves there.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - layer
+     - use
+   * - M1, M2
+     - standard-cell rails along the rows
+   * - M5
+     - straps over the SRAMs, which reach their supply pins on M4
+   * - M6
+     - straps
+   * - M7
+     - straps that carry the supply pins of the block, since M7 is the top layer
+
+The static IR drop limit is 3% of the supply on each rail, with 4 mW taken for each SRAM (32 mW in all, an
+estimate). In the chip the drops of the levels add. The block takes the whole 3% as its share, measured
+from its M7 supply pins, and the drop of the chip grid to those pins comes on top of it.
+
+Clock tree
+----------
+
+The ``clk`` tree starts at the south pin. Skew is measured over all ``clk`` sinks, the SRAM clock pins
+included, and must be at most 80 ps.
+
+The SRAM inputs need 50 ps of hold in the typical view, 55 ps with the derate (an estimate). The SRAM
+clock pins may be clocked early only within the 80 ps of skew, and delay cells on the SRAM inputs supply
+the rest of the hold.
+
+``axi_clk`` has a separate small tree. Its insertion delay must match that of ``clk`` within 20 ps at the
+registers on either side of a crossing, because those paths are timed as single-period paths with 8 ps of
+hold uncertainty. Clock gates are ICG cells behind the ``clock_gate`` wrapper.
+
+Scan and test
+-------------
+
+All flip-flops are scan flip-flops (ASAP7 SDFH, which has only an inverting output). The chains are
+stitched by location after placement. The scan ports stand in the RTL with their outputs tied low until
+then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - registers
+   * - 0 to 14
+     - ``clk``
+     - all core registers, the pass-through stages and the ``clk`` reset synchronizer
+   * - 15
+     - ``axi_clk``
+     - the AXI4-Lite slave and the ``axi_clk`` reset synchronizer
+
+No chain crosses clocks. At the estimate of 9,000 flip-flops a ``clk`` chain holds about 600. The test
+enable of the clock gates is driven by ``scan_en`` or ``test_mode``. Each ``scan_out`` is gated by
+``test_mode`` and is constant in ``func``. No chain ends on the first stage of a reset synchronizer,
+because that flip-flop samples an asynchronous pin and must drive only the second stage.
+
+Revision B
+----------
+
+Revision B follows a chip floorplan that moves the pass-through exit 45 um east along the south edge and
+tightens the schedule and egress budgets. Both revisions ship. Revision B is built only by an ECO script
+on the routed revision A database, and the frozen RTL and scripts of revision A stay as they are.
+
+The script moves the 272 ``pt_out`` pins into the revision B band, moves their port buffers into the room
+under the partial blockage, reroutes those nets and repairs timing against the revision B budgets. The
+pass-through budget does not change, so the stage-2 flip-flops stay on their clock leaves and chain
+positions. Moving them would have taken about 1,080 instances with the cells displaced where they land,
+3.1% of 35,000, and would have left each flip-flop 45 um from its clock leaf.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - rule
+     - limit
+   * - instances added or moved
+     - at most 2%
+   * - outline, macros, power grid, clock tree cells
+     - unchanged
+   * - moved flip-flops
+     - keep their clock leaf and scan position
+   * - function
+     - proved equivalent to the frozen RTL
+
+Revision B is signed off as a separate level, ``xbs_slice_revb``, with the limits of revision A, a frozen
+table and the budgets of revision B.
