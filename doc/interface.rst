@@ -267,7 +267,7 @@ cell times of the output. Inside the envelope no word is lost and the backlog dr
 times. Outside it, a word that arrives at an edge where ``DEPTH`` words wait and the output register is not
 emptied is lost, and drops are decided per lane: a lane whose word 0 is lost is dropped whole, and a lane
 that loses a later word loses all its remaining words. Each dropped lane counts once in the output's
-``EGR_DROP`` counter. The buffer never holds words of a cell time that it has dropped, and never deadlocks.
+``EGR_DROPS`` counter. The buffer never holds words of a cell time that it has dropped, and never deadlocks.
 
 Pass-through
 ------------
