@@ -1,0 +1,136 @@
+module ingress_port (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        enable,
+  input  logic        port_enable,
+  input  logic        test_enable,
+  input  logic [3:0]  lane_number,
+
+  input  logic [31:0] ing_data,
+  input  logic        ing_valid,
+
+  input  logic        realign,
+
+  output logic [63:0] pair_data,
+  output logic [5:0]  pair_address,
+  output logic        pair_ready,
+  output logic        commit,
+  output logic [3:0]  commit_slot,
+
+  output logic        lock,
+  output logic        error_event,
+  output logic        resync_event
+);
+
+  localparam logic [15:0] SYNC_PATTERN = 16'hA5C3;
+
+  logic [31:0] data_q;
+  logic        valid_q;
+  logic [2:0]  position;
+  logic        lane_done;
+  logic [11:0] last_stamp;
+  logic [31:0] even_word;
+
+  logic        active;
+  logic        locked;
+  logic        sync_word;
+  logic [11:0] stamp_step;
+  logic        stamp_ahead;
+  logic        lane_boundary;
+  logic        start_lane;
+  logic        data_word;
+  logic        frame_error;
+  logic        load_even;
+  logic        load_pair;
+  logic        even_clock;
+  logic        pair_clock;
+
+  // input register
+  always_ff @(posedge clk) begin
+    data_q <= ing_data;
+    if (!reset_n) begin
+      valid_q <= 1'b0;
+    end else begin
+      valid_q <= ing_valid;
+    end
+  end
+
+  // word checks
+  assign active = enable & port_enable;
+  assign locked = lock & ~realign;
+  assign sync_word = (data_q[31:16] == SYNC_PATTERN) & (data_q[15:12] == lane_number);
+  assign stamp_step = data_q[11:0] - last_stamp;
+  assign stamp_ahead = (stamp_step[11:4] == 8'd0) & (stamp_step[3:0] != 4'd0);
+  assign lane_boundary = locked & (position == 3'd0);
+
+  // a sync word that fails in lock still opens a lane through the hunt rule
+  assign start_lane = active & valid_q & sync_word & (~locked | lane_boundary);
+  assign data_word = active & valid_q & locked & (position != 3'd0);
+  assign frame_error = active & locked & (valid_q ? lane_boundary & ~(sync_word & stamp_ahead) : position != 3'd0);
+
+  // checker state
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lock <= 1'b0;
+      position <= 3'd0;
+      lane_done <= 1'b0;
+      last_stamp <= 12'd0;
+      error_event <= 1'b0;
+      resync_event <= 1'b0;
+      commit <= 1'b0;
+      commit_slot <= 4'd0;
+    end else begin
+      error_event <= frame_error;
+      resync_event <= start_lane & ~(lane_boundary & stamp_ahead);
+      commit <= active & lane_done & locked & (~valid_q | (sync_word & stamp_ahead));
+      commit_slot <= last_stamp[3:0];
+      lane_done <= data_word & (position == 3'd7);
+      if (start_lane) begin
+        lock <= 1'b1;
+        position <= 3'd1;
+        last_stamp <= data_q[11:0];
+      end else if (data_word) begin
+        position <= position + 3'd1;
+      end else if (!active || frame_error || realign) begin
+        lock <= 1'b0;
+        position <= 3'd0;
+      end
+    end
+  end
+
+  // pair staging
+  assign load_even = start_lane | (data_word & ~position[0]);
+  assign load_pair = data_word & position[0];
+
+  clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (load_even),
+    .test_enable (test_enable),
+    .gated_clk   (even_clock)
+  );
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (load_pair),
+    .test_enable (test_enable),
+    .gated_clk   (pair_clock)
+  );
+
+  always_ff @(posedge even_clock) begin
+    even_word <= data_q;
+  end
+
+  always_ff @(posedge pair_clock) begin
+    pair_data <= {data_q, even_word};
+    pair_address <= {last_stamp[3:0], position[2:1]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pair_ready <= 1'b0;
+    end else begin
+      pair_ready <= load_pair;
+    end
+  end
+
+endmodule
