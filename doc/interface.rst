@@ -1,7 +1,7 @@
 Interface of xbs_slice
 ======================
 
-The slice core switches one 32-bit lane of every fabric cell among 16 ingress and 16 egress ports. This
+The slice core switches one 32-byte lane (eight 32-bit words) of every fabric cell among 16 ingress and 16 egress ports. This
 document gives what is seen at the ports and in the registers, with the timing that a testbench needs.
 Edges are rising edges of ``clk`` unless ``axi_clk`` is named. A word is received at edge n when it is on
 the pins while edge n samples them, and an output changes at edge n when the register that drives it is
