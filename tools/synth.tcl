@@ -68,7 +68,11 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
-synthesize -stages $out_dir/stages
+# Port budgets count from the mean clock arrival at the registers, so the estimated tree depth must not
+# move the port paths.
+set_layout_estimate -figures {latency 0}
+
+synthesize -effort high -stages $out_dir/stages
 
 # netlist
 write_netlist -flat -paths $out_dir/xbs_slice.v
