@@ -1,0 +1,57 @@
+set design xbs_slice
+set platform $::env(FLOW_HOME)/platforms/asap7
+set results $::env(FLOW_RESULTS)
+set_thread_count $::env(FLOW_THREADS)
+
+set macro_master fakeregfile_128x64
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set vt_tags {R L SL}
+
+# technology and cell views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach tag $vt_tags {
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+read_lef $platform/lef/$macro_master.lef
+
+# corners
+define_corners slow fast
+set corner_names {slow SS fast FF}
+foreach {corner process} $corner_names {
+  foreach tag $vt_tags {
+    set vt ${tag}VT
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    foreach group {AO OA SIMPLE} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+
+  # the register file has a typical view only, derated in the constraints
+  read_liberty -corner $corner $platform/lib/NLDM/$macro_master.lib
+}
+
+# cells the flow never inserts
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
+
+# a stage starts from the netlist or from the database of the stage before
+proc load_design {stage} {
+  global design platform results
+  if {$stage eq "netlist"} {
+    read_verilog $::env(FLOW_NETLIST)
+    link_design $design
+    read_sdc $::env(FLOW_SDC)
+  } else {
+    read_db $results/$stage.odb
+    read_sdc $::env(FLOW_SDC)
+    set_routing_layers -signal M2-M7 -clock M4-M7
+  }
+  source $platform/setRC.tcl
+}
+
+proc save_stage {name} {
+  global results
+  write_db $results/$name.odb
+  write_def $results/$name.def
+}
