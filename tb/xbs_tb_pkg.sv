@@ -1,0 +1,283 @@
+package xbs_tb_pkg;
+
+  import xbs_model_pkg::*;
+
+  class xbs_random;
+    bit [63:0] state;
+
+    function new(int seed);
+      state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+      if (state == '0) begin
+        state = 64'd1;
+      end
+      void'(next());
+    endfunction
+
+    function bit [63:0] next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state;
+    endfunction
+
+    function bit [31:0] word();
+      bit [63:0] value;
+      value = next();
+      return value[47:16];
+    endfunction
+
+    // inclusive range
+    function int range(int low, int high);
+      bit [63:0] value;
+      value = next();
+      return low + int'(value[40:9] % 32'(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return range(0, 99) < percent;
+    endfunction
+
+    function void permutation(output bit [3:0] select[16]);
+      int order[16];
+      int pick;
+      int swap;
+      foreach (order[i]) begin
+        order[i] = i;
+      end
+      for (int i = 15; i > 0; i--) begin
+        pick = range(0, i);
+        swap = order[i];
+        order[i] = order[pick];
+        order[pick] = swap;
+      end
+      foreach (order[i]) begin
+        select[i] = 4'(order[i]);
+      end
+    endfunction
+  endclass
+
+  // timing of one run of schedule entries, sent every cell time from stamp first_stamp
+  class xbs_stream;
+    longint first_complete;
+    bit [11:0] first_stamp;
+    int lead;
+
+    function new(longint first_complete, bit [11:0] first_stamp, int lead);
+      this.first_complete = first_complete;
+      this.first_stamp = first_stamp;
+      this.lead = lead;
+    endfunction
+
+    function int offset(bit [11:0] stamp);
+      int distance;
+      distance = stamp_distance(stamp, first_stamp);
+      if (distance >= 2048) begin
+        distance -= 4096;
+      end
+      return distance;
+    endfunction
+
+    function longint complete_edge(bit [11:0] stamp);
+      return first_complete + longint'(CELL_CYCLES * offset(stamp));
+    endfunction
+
+    function longint boundary_edge(bit [11:0] stamp);
+      return complete_edge(stamp) + longint'(CELL_CYCLES * lead);
+    endfunction
+
+    // the first cell time whose slots are read after alignment
+    function bit [11:0] first_read();
+      return first_stamp + 12'd2 - 12'(lead);
+    endfunction
+  endclass
+
+  class xbs_stimulus;
+    bit [31:0] ingress[longint];
+    bit [31:0] schedule[longint];
+    bit stall[longint];
+    xbs_random random;
+    bit [3:0] lane;
+    string conflicts[$];
+
+    function new(xbs_random random);
+      this.random = random;
+      lane = 4'd0;
+    endfunction
+
+    function longint key(longint edge_index, int index);
+      return edge_index * 16 + longint'(index);
+    endfunction
+
+    function bit [31:0] payload();
+      bit [31:0] value;
+      value = random.word();
+      if (value[31:16] == SYNC_PATTERN) begin
+        value[31] = !value[31];
+      end
+      return value;
+    endfunction
+
+    function void put_word(int port, longint edge_index, bit [31:0] data);
+      if (ingress.exists(key(edge_index, port))) begin
+        conflicts.push_back($sformatf("port %0d edge %0d planned twice", port, edge_index));
+      end
+      ingress[key(edge_index, port)] = data;
+    endfunction
+
+    function void lane_words(bit [11:0] stamp, output bit [31:0] words[8]);
+      words[0] = sync_word(lane, stamp);
+      for (int i = 1; i < 8; i++) begin
+        words[i] = payload();
+      end
+    endfunction
+
+    function void put_lane(int port, longint first_edge, bit [11:0] stamp);
+      bit [31:0] words[8];
+      lane_words(stamp, words);
+      for (int i = 0; i < 8; i++) begin
+        put_word(port, first_edge + i, words[i]);
+      end
+    endfunction
+
+    // words in a row from first_edge; an idle cycle is given by skipping an edge
+    function void put_sequence(int port, longint first_edge, bit [31:0] words[$], bit gaps[$]);
+      longint edge_index;
+      edge_index = first_edge;
+      foreach (words[i]) begin
+        if (i < gaps.size() && gaps[i]) begin
+          edge_index++;
+        end
+        put_word(port, edge_index, words[i]);
+        edge_index++;
+      end
+    endfunction
+
+    function void put_schedule_word(longint edge_index, bit [31:0] data);
+      if (schedule.exists(edge_index)) begin
+        conflicts.push_back($sformatf("schedule edge %0d planned twice", edge_index));
+      end
+      schedule[edge_index] = data;
+    endfunction
+
+    function void entry_words(bit [11:0] stamp, bit [15:0] enable, bit [3:0] select[16], output bit [31:0] words[3]);
+      words[0] = {START_CODE, stamp, enable};
+      for (int o = 0; o < 8; o++) begin
+        words[1][4*o +: 4] = select[o];
+        words[2][4*o +: 4] = select[o + 8];
+      end
+    endfunction
+
+    function void put_entry(longint complete_edge, bit [11:0] stamp, bit [15:0] enable, bit [3:0] select[16]);
+      bit [31:0] words[3];
+      entry_words(stamp, enable, select, words);
+      for (int i = 0; i < 3; i++) begin
+        put_schedule_word(complete_edge - 2 + i, words[i]);
+      end
+    endfunction
+
+    function void put_burst(longint first_edge, bit [31:0] words[$]);
+      foreach (words[i]) begin
+        put_schedule_word(first_edge + i, words[i]);
+      end
+    endfunction
+
+    function void put_stall(int port, longint first_edge, int cycles);
+      for (int i = 0; i < cycles; i++) begin
+        stall[key(first_edge + i, port)] = 1'b1;
+      end
+    endfunction
+
+    function void take_ingress(longint edge_index, int port, output bit valid, output bit [31:0] data);
+      longint index;
+      index = key(edge_index, port);
+      valid = ingress.exists(index);
+      if (valid) begin
+        data = ingress[index];
+        ingress.delete(index);
+      end else begin
+        data = random.word();
+      end
+    endfunction
+
+    function void take_schedule(longint edge_index, output bit valid, output bit [31:0] data);
+      valid = schedule.exists(edge_index);
+      if (valid) begin
+        data = schedule[edge_index];
+        schedule.delete(edge_index);
+      end else begin
+        data = random.word();
+      end
+    endfunction
+
+    function bit take_ready(longint edge_index, int port);
+      longint index;
+      index = key(edge_index, port);
+      if (stall.exists(index)) begin
+        stall.delete(index);
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // nothing planned from edge_index on
+    function bit quiet_after(longint edge_index);
+      longint index;
+      if (ingress.last(index) && index >= key(edge_index, 0)) begin
+        return 1'b0;
+      end
+      if (schedule.last(index) && index >= edge_index) begin
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    function longint last_planned();
+      longint index;
+      longint result;
+      result = 0;
+      if (ingress.last(index)) begin
+        result = index / 16;
+      end
+      if (schedule.last(index) && index > result) begin
+        result = index;
+      end
+      if (stall.last(index) && index / 16 > result) begin
+        result = index / 16;
+      end
+      return result;
+    endfunction
+  endclass
+
+  class xbs_axi_request;
+    bit write;
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [3:0] strobe;
+    int response_delay;
+    bit done;
+    bit abandoned;
+    bit [1:0] response;
+    bit [31:0] read_data;
+    longint issue_edge;
+    longint handshake_edge;
+    longint response_edge;
+    bit check_model;
+
+    function new(bit write, bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
+      this.write = write;
+      this.address = address;
+      this.data = data;
+      this.strobe = strobe;
+      response_delay = 0;
+      done = 1'b0;
+      abandoned = 1'b0;
+      response = 2'b11;
+      read_data = '0;
+      issue_edge = NEVER;
+      handshake_edge = NEVER;
+      response_edge = NEVER;
+      check_model = 1'b1;
+    endfunction
+  endclass
+
+endpackage
