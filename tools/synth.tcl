@@ -69,8 +69,9 @@ if {[llength $clock_gates]} {
 }
 
 # Port budgets count from the mean clock arrival at the registers, so the estimated tree depth must not
-# move the port paths.
-set_layout_estimate -figures {latency 0}
+# move the port paths. The extra 5% late derate leaves room for placement on paths that synthesis would
+# otherwise build just fast enough.
+set_layout_estimate -figures {latency 0 derate 0.05}
 
 synthesize -effort high -stages $out_dir/stages
 
@@ -121,10 +122,24 @@ foreach cell [get_cells *] {
     set cell_area [expr {$cell_area + $area}]
 }
 
+# worst endpoint of each unit, with ideal clocks and unbuffered nets
+set unit_slack {}
+foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+    set unit top
+    if {[regexp {^([^/]+)/} [get_full_name $pin] -> instance]} {
+        regsub -all {\[[0-9]+\]} [lindex [split $instance .] end] {} unit
+    }
+    set slack [get_property $pin slack_max]
+    if {![dict exists $unit_slack $unit] || $slack < [dict get $unit_slack $unit]} {
+        dict set unit_slack $unit $slack
+    }
+}
+
 set fd [open $out_dir/summary.txt w]
-puts $fd [format "%-24s %8s %10s" unit cells area_um2]
+puts $fd [format "%-24s %8s %10s %12s" unit cells area_um2 worst_ps]
 foreach unit [lsort [dict keys $unit_cells]] {
-    puts $fd [format "%-24s %8d %10.1f" $unit [dict get $unit_cells $unit] [dict get $unit_area $unit]]
+    set slack [expr {[dict exists $unit_slack $unit] ? [format %.1f [dict get $unit_slack $unit]] : "-"}]
+    puts $fd [format "%-24s %8d %10.1f %12s" $unit [dict get $unit_cells $unit] [dict get $unit_area $unit] $slack]
 }
 puts $fd [format "%-24s %8d %10.1f" "standard cells" $cells $cell_area]
 puts $fd [format "%-24s %8d %10.1f" "of which flops" $flops $flop_area]
