@@ -50,7 +50,7 @@ initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_space $core_space [expr {$die_width - $core_space}] [expr {$die_height - $core_space}]]
 source $platform/openRoad/make_tracks.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set core_left $core_space
 set core_bottom $core_space
@@ -84,7 +84,7 @@ set port_band [expr {$core_height / 16.0}]
 set macro_grid 2.16
 set lowest [expr {ceil($core_bottom / $macro_grid - 1e-6) * $macro_grid}]
 set highest [expr {floor(($core_top - $macro_height) / $macro_grid + 1e-6) * $macro_grid}]
-set pitch [expr {$macro_height + $macro_grid}]
+set pitch [expr {ceil(($macro_height + 2.0) / $macro_grid) * $macro_grid}]
 for {set column 0} {$column < $columns} {incr column} {
   set stack {}
   foreach entry $banks {

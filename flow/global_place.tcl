@@ -138,4 +138,18 @@ global_placement -timing_driven -routability_driven -density 0.6
 # scan chains by location
 stitch_scan_chains
 
+# constraints and supplies
+file mkdir $results/reports
+check_setup -unconstrained_endpoints -verbose > $results/reports/global_unconstrained.rpt
+set report [open $results/reports/global_unconstrained.rpt]
+set text [read $report]
+close $report
+if {[regexp {There are ([0-9]+) unconstrained endpoints} $text -> count]} {
+  error "global placement: $count unconstrained endpoints"
+}
+
+# cells stand off their rows until detailed placement, so only the grid and the macros are judged here
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
 save_stage 2_1_global

@@ -10,6 +10,8 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # scan enable tree
 set scan_enable [[ord::get_db_block] findNet scan_en]

@@ -93,6 +93,34 @@ proc synchronizer_first_stages {} {
   return $stages
 }
 
+# the constant that drove a scan output goes, with every cell left without a load behind it
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set driver [$net getFirstOutput]
+  odb::dbNet_destroy $net
+  if {$driver eq "NULL"} {
+    return
+  }
+  set inst [$driver getInst]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach input $inputs {
+    remove_unloaded $input
+  }
+}
+
 proc stitch_scan_chains {} {
   global scan_chain_count scan_gate_master
   set block [ord::get_db_block]
@@ -152,7 +180,7 @@ proc stitch_scan_chains {} {
       $scan_input connect $previous
       set previous [[$inst findITerm QN] getNet]
       if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_chain_${chain}_[llength $order]_[$inst getName]"]
+        set previous [odb::dbNet_create $block "scan_[$inst getId]"]
         [$inst findITerm QN] connect $previous
       }
     }
@@ -161,10 +189,13 @@ proc stitch_scan_chains {} {
     set port [$block findBTerm "scan_out\[$chain\]"]
     set old_net [$port getNet]
     $port disconnect
-    if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-      odb::dbNet_destroy $old_net
+    if {$old_net ne "NULL"} {
+      remove_unloaded $old_net
     }
-    set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    set out_net [$block findNet "scan_out\[$chain\]"]
+    if {$out_net eq "NULL"} {
+      set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+    }
     $port connect $out_net
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
     [$gate findITerm A] connect $previous
@@ -175,18 +206,5 @@ proc stitch_scan_chains {} {
     $gate setPlacementStatus PLACED
 
     utl::report "scan: chain $chain has [llength $order] flops"
-  }
-
-  # tie cells left without a load
-  foreach inst [$block getInsts] {
-    if {[string match TIELO* [[$inst getMaster] getName]]} {
-      set net [[$inst findITerm L] getNet]
-      if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} {
-          odb::dbNet_destroy $net
-        }
-      }
-    }
   }
 }

@@ -7,6 +7,8 @@ set macro_master fakeregfile_128x64
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set vt_tags {R L SL}
+set signal_layers M2-M7
+set clock_layers M4-M7
 
 # technology and cell views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -35,17 +37,41 @@ foreach {corner process} $corner_names {
 # cells the flow never inserts
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
 
+# a query in the constraints that matches nothing stops the flow, while the helpers that the
+# constraints call may still come back empty
+proc read_constraints {} {
+  set commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach command $commands {
+    rename ::$command ::loose_$command
+    proc ::$command {args} [format {
+      set found [loose_%1$s {*}$args]
+      if {[info level] == 1 && [llength $found] == 0 && "-quiet" ni $args} {
+        error "constraints: %1$s $args matches nothing"
+      }
+      return $found
+    } $command]
+  }
+  set failed [catch {read_sdc $::env(FLOW_SDC)} message]
+  foreach command $commands {
+    rename ::$command {}
+    rename ::loose_$command ::$command
+  }
+  if {$failed} {
+    error $message
+  }
+}
+
 # a stage starts from the netlist or from the database of the stage before
 proc load_design {stage} {
-  global design platform results
+  global design platform results signal_layers clock_layers
   if {$stage eq "netlist"} {
     read_verilog $::env(FLOW_NETLIST)
     link_design $design
-    read_sdc $::env(FLOW_SDC)
+    read_constraints
   } else {
     read_db $results/$stage.odb
-    read_sdc $::env(FLOW_SDC)
-    set_routing_layers -signal M2-M7 -clock M4-M7
+    read_constraints
+    set_routing_layers -signal $signal_layers -clock $clock_layers
   }
   source $platform/setRC.tcl
 }
