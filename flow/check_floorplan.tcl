@@ -1,0 +1,406 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach tag {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set passed 0
+set failed 0
+
+proc result {name ok {detail ""}} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "check: PASS $name"
+  } else {
+    incr failed
+    puts "check: FAIL $name $detail"
+  }
+}
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+proc setting {file pattern} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line $pattern $text -> value]} {
+    return ""
+  }
+  return $value
+}
+
+# flow settings
+result settings_utilization [expr {[setting flow/floorplan.tcl {^set utilization ([0-9.]+)$}] == 0.46}]
+result settings_aspect [expr {[setting flow/floorplan.tcl {^set aspect ([0-9.]+)$}] == 1.2}]
+result settings_chains [expr {[setting flow/scan.tcl {^set scan_chain_count ([0-9]+)$}] == 16}]
+set layers [setting flow/setup.tcl {^set signal_layers (M[0-9]-M[0-9])$}]
+result settings_layers [expr {$layers eq "M2-M7"}] $layers
+set top_layer [setting signoff/xbs_slice.limits.toml {^top_layer = "(M[0-9])"$}]
+result settings_top_layer [expr {$top_layer eq "M7"}] $top_layer
+
+# outline
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set aspect [expr {$die_height / $die_width}]
+result aspect [expr {abs($aspect - 1.2) <= 0.01}] [format "%.3f" $aspect]
+
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+set placed_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![string match TAPCELL* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+    if {[$inst isPlaced] && ![$inst isFixed]} {
+      incr placed_cells
+    }
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# utilization is judged before placement adds buffers
+if {$placed_cells == 0} {
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  result utilization [expr {abs($utilization - 46.0) <= 1.0}] [format "%.2f%%" $utilization]
+}
+
+# macros
+result macro_count [expr {[llength $macros] == 8}] [llength $macros]
+set row_height 0.27
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  result "macro_fixed $name" [$inst isFixed] [$inst getPlacementStatus]
+  result "macro_inside $name" [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && \
+    [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
+  set offset [expr {round([$box yMin] - [$core yMin]) % round($row_height * $dbu)}]
+  result "macro_on_rows $name" [expr {$offset == 0}] "[um $offset] um off"
+  set west 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [[$iterm getBBox] xMax] != [$box xMax]} {
+      incr west
+    }
+  }
+  result "macro_pins_east $name" [expr {$west == 0}] "$west pins off the east edge"
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && \
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      result "macro_overlap $name" 0 [$other getName]
+    }
+  }
+
+  # keep-outs: no row within 1.08 um beside or 0.54 um above and below
+  set halo_x [expr {round(1.08 * $dbu) - 1}]
+  set halo_y [expr {round(0.54 * $dbu) - 1}]
+  set crowded 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] > [$box xMin] - $halo_x && [$row_box xMin] < [$box xMax] + $halo_x && \
+        [$row_box yMax] > [$box yMin] - $halo_y && [$row_box yMin] < [$box yMax] + $halo_y} {
+      incr crowded
+    }
+  }
+  result "macro_keepout $name" [expr {$crowded == 0}] "$crowded rows inside"
+}
+
+# pins
+set tracks {}
+foreach grid [$block getTrackGrids] {
+  dict set tracks [[$grid getTechLayer] getName] $grid
+}
+
+proc on_track {layer value axis} {
+  global tracks
+  set grid [dict get $tracks $layer]
+  if {$axis eq "x"} {
+    set count [$grid getNumGridPatternsX]
+  } else {
+    set count [$grid getNumGridPatternsY]
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    if {$axis eq "x"} {
+      lassign [$grid getGridPatternX $index] origin lines step
+    } else {
+      lassign [$grid getGridPatternY $index] origin lines step
+    }
+    if {$value >= $origin && ($value - $origin) % $step == 0 && ($value - $origin) / $step < $lines} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set port_band [expr {double([$core dy]) / 16}]
+set south {}
+set pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        result "supply_pin_layer $name" [expr {[[$box getTechLayer] getName] eq "M7"}] [[$box getTechLayer] getName]
+        break
+      }
+    }
+    continue
+  }
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] != 1} {
+    result "pin_placed $name" 0 "[llength $bpins] pins"
+    continue
+  }
+  set box [lindex [[lindex $bpins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict set pins $name [list $layer $x $y]
+
+  if {[regexp {^(ing_data|egr_data)\[([0-9]+)\]$} $name -> bus bit]} {
+    set port [expr {$bit / 32}]
+  } elseif {[regexp {^(ing|egr)_[a-z]+\[([0-9]+)\]$} $name -> bus port]} {
+  } else {
+    set port ""
+  }
+
+  if {[string match ing_* $name]} {
+    set side [expr {[$box xMin] == [$die xMin]}]
+    set layer_ok [expr {$layer in {M4 M6}}]
+    set track_ok [on_track $layer $y y]
+  } elseif {[string match egr_* $name]} {
+    set side [expr {[$box xMax] == [$die xMax]}]
+    set layer_ok [expr {$layer in {M4 M6}}]
+    set track_ok [on_track $layer $y y]
+  } elseif {[string match pt_in* $name]} {
+    set side [expr {[$box yMax] == [$die yMax]}]
+    set layer_ok [expr {$layer eq "M5"}]
+    set track_ok [on_track $layer $x x]
+  } else {
+    set side [expr {[$box yMin] == [$die yMin]}]
+    set layer_ok [expr {$layer eq "M5"}]
+    set track_ok [on_track $layer $x x]
+    lappend south [list $name $x]
+  }
+  if {!$side || !$layer_ok || !$track_ok} {
+    result "pin $name" 0 "side $side layer $layer track $track_ok"
+  }
+  if {$port ne ""} {
+    set top [expr {[$core yMax] - $port * $port_band}]
+    if {$y > $top || $y < $top - $port_band} {
+      result "pin_band $name" 0 "y [um $y] outside port $port"
+    }
+  }
+}
+result pins_checked [expr {[dict size $pins] > 0}] [dict size $pins]
+
+# pass-through bands
+# revision B moves every pt_out pin 938 M5 tracks (45.024 um) east
+set pitch [expr {round(0.096 * $dbu)}]
+set shift [expr {round(45.024 * $dbu)}]
+set band_start [expr {[dict exists $pins "pt_out\[0\]"] ? [lindex [dict get $pins "pt_out\[0\]"] 1] : 0}]
+set band_faults 0
+for {set bit 0} {$bit < 272} {incr bit} {
+  set x [expr {$band_start + $bit * $pitch}]
+  foreach port [list "pt_out\[$bit\]" "pt_in\[$bit\]"] {
+    if {![dict exists $pins $port] || [lindex [dict get $pins $port] 1] != $x} {
+      incr band_faults
+    }
+  }
+}
+result band_a_pitch [expr {$band_faults == 0}] "$band_faults pins off the band"
+result band_a_start [expr {$band_start <= [$die xMax] - round(72.0 * $dbu)}] [format "%.3f um" [um $band_start]]
+set revb_start [expr {$band_start + $shift}]
+set revb_end [expr {$revb_start + 271 * $pitch}]
+result band_b_inside [expr {$revb_end + round(0.012 * $dbu) <= [$die xMax]}] [format "ends %.3f um" [um $revb_end]]
+result band_b_on_tracks [expr {[on_track M5 $revb_start x] && [on_track M5 $revb_end x]}]
+set intruders {}
+foreach entry $south {
+  lassign $entry name x
+  if {$x > $revb_start - $pitch && $x < $revb_end + $pitch} {
+    lappend intruders $name
+  }
+}
+result band_b_empty [expr {[llength $intruders] == 0}] [lrange $intruders 0 4]
+set south [lsort -integer -index 1 $south]
+set close 0
+for {set index 1} {$index < [llength $south]} {incr index} {
+  if {[lindex $south $index 1] - [lindex $south $index-1 1] < $pitch} {
+    incr close
+  }
+}
+result south_spacing [expr {$close == 0}] "$close pairs closer than 0.096 um"
+
+# revision B reserve
+set reserve 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage getMaxDensity] > 0 && [$box xMax] > $revb_start && [$box xMin] < $revb_end && \
+      [$box yMin] < [$core yMin] + round(3.0 * $dbu)} {
+    incr reserve [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $dbu}]
+  }
+}
+set wanted [expr {($revb_end - $revb_start) * 3.0}]
+result band_b_reserve [expr {$reserve >= 0.8 * $wanted}] [format "%.1f of %.1f um2" [um $reserve] [um $wanted]]
+
+# layers above the top one
+set top_number [[$tech findLayer M7] getRoutingLevel]
+set high 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getRoutingLevel] > $top_number} {
+        incr high
+      }
+    }
+  }
+}
+result top_layer [expr {$high == 0}] "$high supply shapes above M7"
+
+# placed design
+if {$placed_cells > 0} {
+  proc driver_through_buffers {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return [$bterm getName]
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return ""
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^ICG} $master]} {
+        set net [[$inst findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        set net [[$inst findITerm A] getNet]
+      } else {
+        return "[$inst getName]"
+      }
+    }
+    return ""
+  }
+
+  proc loads_through_buffers {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set loads [concat $loads [loads_through_buffers [[$inst findITerm Y] getNet]]]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    return $loads
+  }
+
+  # scan chains from scan_in to scan_out through SI and QN
+  set chained {}
+  set chain_ok 1
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    while {1} {
+      set next {}
+      foreach iterm [loads_through_buffers $net] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend next [$iterm getInst]
+        }
+      }
+      if {[llength $next] != 1} {
+        break
+      }
+      set flop [lindex $next 0]
+      if {[dict exists $chained [$flop getName]]} {
+        set chain_ok 0
+        break
+      }
+      dict set chained [$flop getName] $chain
+      lappend flops $flop
+      set net [[$flop findITerm QN] getNet]
+    }
+    if {[llength $flops] == 0} {
+      result "chain $chain" 0 "no flops"
+      continue
+    }
+
+    set gate [$block findInst [driver_through_buffers [[$block findBTerm "scan_out\[$chain\]"] getNet]]]
+    set gated [expr {$gate ne "NULL" && [string match AND2* [[$gate getMaster] getName]]}]
+    if {$gated} {
+      set inputs [list [driver_through_buffers [[$gate findITerm A] getNet]] [driver_through_buffers [[$gate findITerm B] getNet]]]
+      set gated [expr {"test_mode" in $inputs && [[lindex $flops end] getName] in $inputs}]
+    }
+    result "chain_out $chain" $gated "[llength $flops] flops"
+
+    set wanted [expr {$chain == 15 ? "axi_clk" : "clk"}]
+    set wrong 0
+    foreach flop $flops {
+      if {[driver_through_buffers [[$flop findITerm CLK] getNet]] ne $wanted} {
+        incr wrong
+      }
+    }
+    result "chain_clock $chain" [expr {$wrong == 0}] "$wrong flops not on $wanted"
+
+    set last [lindex $flops end]
+    set first_stage [expr {[driver_through_buffers [[$last findITerm D] getNet]] in {rst_n axi_rst_n}}]
+    result "chain_end $chain" [expr {!$first_stage}] [$last getName]
+  }
+
+  set loose 0
+  set enable_bad 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      if {![dict exists $chained [$inst getName]]} {
+        incr loose
+      }
+      if {[driver_through_buffers [[$inst findITerm SE] getNet]] ne "scan_en"} {
+        incr enable_bad
+      }
+    }
+  }
+  result chains_cover_flops [expr {$chain_ok && $loose == 0}] "$loose flops outside the chains"
+  result scan_enable [expr {$enable_bad == 0}] "$enable_bad SE pins not on scan_en"
+
+  # pass-through rows stay at the north and south edges
+  set stray 0
+  for {set bit 0} {$bit < 272} {incr bit} {
+    foreach {port edge} [list "pt_in\[$bit\]" top "pt_out\[$bit\]" bottom] {
+      set net [[$block findBTerm $port] getNet]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {D QN}} {
+          set y [[$inst getBBox] yMin]
+          if {($edge eq "top" && $y < [$core yMax] - round(6.0 * $dbu)) || ($edge eq "bottom" && $y > [$core yMin] + round(6.0 * $dbu))} {
+            incr stray
+          }
+        }
+      }
+    }
+  }
+  result pass_through_rows [expr {$stray == 0}] "$stray registers away from their edge"
+}
+
+puts "check: $passed passed, $failed failed"
+if {$failed > 0} {
+  exit 1
+}
