@@ -55,6 +55,7 @@ module schedule_queue (
   logic [11:0] restart_counter_next;
 
   // cell-time counter
+  logic        boundary_pending;
   logic [2:0]  phase;
   logic [2:0]  phase_following;
   logic        aligned_following;
@@ -83,7 +84,14 @@ module schedule_queue (
   logic        apply_pushed;
   logic [3:0]  plan_drops;
   logic        plan_apply;
+  logic        plan_empty;
   logic [2:0]  plan_slot;
+
+  // entries that complete in the two cycles before a boundary
+  logic        word_two_arriving;
+  logic        bypass_early;
+  logic        bypass_late;
+  logic        bypass_taken;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -150,7 +158,7 @@ module schedule_queue (
   assign dropped = entry_good && aligned && !(arrival_in_window && !arrival_queue_full);
   assign realign = dropped && drop_run == 2'd3;
   assign restart = align || realign;
-  assign push = accept || restart;
+  assign push = (accept && !bypass_early && !bypass_taken) || restart;
   assign restart_counter_next = first_stamp - {8'd0, lead} + 12'd1;
 
   always_ff @(posedge clk) begin
@@ -195,14 +203,17 @@ module schedule_queue (
   assign phase_following = restart ? 3'd2 : phase + 3'd1;
   assign aligned_following = enable && (aligned || align);
 
+  // the enable gate keeps a boundary out of the cycle in which the slice is disabled
+  assign boundary = boundary_pending && enable;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       phase <= 3'd0;
-      boundary <= 1'b0;
+      boundary_pending <= 1'b0;
       counter_next <= 12'd0;
     end else begin
       phase <= phase_following;
-      boundary <= aligned_following && phase_following == 3'd7;
+      boundary_pending <= aligned_following && phase_following == 3'd7;
       if (restart) begin
         counter_next <= restart_counter_next;
       end else if (boundary) begin
@@ -299,11 +310,27 @@ module schedule_queue (
     if (!reset_n) begin
       plan_drops <= 4'd0;
       plan_apply <= 1'b0;
+      plan_empty <= 1'b0;
       plan_slot <= 3'd0;
     end else begin
       plan_drops <= drops;
       plan_apply <= apply_queued || apply_pushed;
+      plan_empty <= !(|(first_kept & valid_ordered)) && !push;
       plan_slot <= head + drops[2:0];
+    end
+  end
+
+  // an entry that completes one or two edges before a boundary is not yet in the queue there,
+  // so it is applied from the receiver registers when it would be the head
+  assign word_two_arriving = enable && aligned && word_valid && run_live && run_length == 3'd2 && first_start_ok;
+  assign bypass_late = boundary && plan_empty && word_two_arriving && !count[3] && push_equal;
+  assign bypass_early = boundary && plan_empty && accept && push_equal;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bypass_taken <= 1'b0;
+    end else begin
+      bypass_taken <= bypass_late;
     end
   end
 
@@ -314,6 +341,16 @@ module schedule_queue (
       cell_apply <= 1'b0;
       cell_enable <= 16'd0;
       cell_select <= 64'd0;
+    end else if (bypass_late) begin
+      cell_stamp <= counter_next;
+      cell_apply <= 1'b1;
+      cell_enable <= first_enable;
+      cell_select <= {word_data, second_select};
+    end else if (bypass_early) begin
+      cell_stamp <= counter_next;
+      cell_apply <= 1'b1;
+      cell_enable <= first_enable;
+      cell_select <= {third_select, second_select};
     end else if (boundary) begin
       cell_stamp <= counter_next;
       cell_apply <= plan_apply;
