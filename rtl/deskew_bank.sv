@@ -9,6 +9,8 @@ module deskew_bank (
   input  logic [1:0]       pair_ready,
   input  logic [1:0]       commit,
   input  logic [1:0][3:0]  commit_slot,
+  input  logic [1:0]       lane_start,
+  input  logic [1:0][3:0]  lane_slot,
 
   input  logic            boundary,
   input  logic [3:0]      next_slot,
@@ -73,6 +75,8 @@ module deskew_bank (
   );
 
   // slot flags
+  // a lane that starts into a slot clears its flag two edges before its first pair is written, so a lane
+  // overwritten by a later one that then fails never reads as present
   always_ff @(posedge clk) begin
     if (!reset_n || !enable) begin
       slot_flag <= '0;
@@ -82,12 +86,14 @@ module deskew_bank (
         for (int slot = 0; slot < 16; slot++) begin
           if (commit[port] && commit_slot[port] == 4'(slot)) begin
             slot_flag[port][slot] <= 1'b1;
+          end else if (lane_start[port] && lane_slot[port] == 4'(slot)) begin
+            slot_flag[port][slot] <= 1'b0;
           end else if (boundary && next_slot == 4'(slot)) begin
             slot_flag[port][slot] <= 1'b0;
           end
         end
         if (boundary) begin
-          flag[port] <= slot_flag[port][next_slot];
+          flag[port] <= slot_flag[port][next_slot] & ~(lane_start[port] && lane_slot[port] == next_slot);
         end
       end
     end

@@ -16,6 +16,8 @@ module ingress_port (
   output logic        pair_ready,
   output logic        commit,
   output logic [3:0]  commit_slot,
+  output logic        lane_start,
+  output logic [3:0]  lane_slot,
 
   output logic        lock,
   output logic        error_event,
@@ -79,11 +81,13 @@ module ingress_port (
       resync_event <= 1'b0;
       commit <= 1'b0;
       commit_slot <= 4'd0;
+      lane_start <= 1'b0;
     end else begin
       error_event <= frame_error;
       resync_event <= start_lane & ~(lane_boundary & stamp_ahead);
       commit <= active & lane_done & locked & (~valid_q | (sync_word & stamp_ahead));
       commit_slot <= last_stamp[3:0];
+      lane_start <= start_lane;
       lane_done <= data_word & (position == 3'd7);
       if (start_lane) begin
         lock <= 1'b1;
@@ -97,6 +101,8 @@ module ingress_port (
       end
     end
   end
+
+  assign lane_slot = last_stamp[3:0];
 
   // pair staging
   assign load_even = start_lane | (data_word & ~position[0]);

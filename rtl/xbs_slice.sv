@@ -79,6 +79,8 @@ module xbs_slice #(
   logic [15:0]       pair_ready;
   logic [15:0]       commit;
   logic [15:0][3:0]  commit_slot;
+  logic [15:0]       lane_start;
+  logic [15:0][3:0]  lane_slot;
   logic [15:0]       port_lock;
   logic [15:0]       ingress_error_event;
   logic [15:0]       ingress_resync_event;
@@ -215,6 +217,8 @@ module xbs_slice #(
       .pair_ready   (pair_ready[p]),
       .commit       (commit[p]),
       .commit_slot  (commit_slot[p]),
+      .lane_start   (lane_start[p]),
+      .lane_slot    (lane_slot[p]),
       .lock         (port_lock[p]),
       .error_event  (ingress_error_event[p]),
       .resync_event (ingress_resync_event[p])
@@ -233,6 +237,8 @@ module xbs_slice #(
       .pair_ready   (pair_ready[2*k +: 2]),
       .commit       (commit[2*k +: 2]),
       .commit_slot  (commit_slot[2*k +: 2]),
+      .lane_start   (lane_start[2*k +: 2]),
+      .lane_slot    (lane_slot[2*k +: 2]),
       .boundary     (boundary),
       .next_slot    (counter_next[3:0]),
       .cell_stamp   (cell_stamp),
