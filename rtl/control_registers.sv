@@ -132,13 +132,14 @@ module control_registers (
     if (!reset_n) begin
       link_answer <= 1'b0;
       answer_hold <= 1'b0;
-      link_core_ready <= 1'b0;
     end else begin
       link_answer <= access || answer_hold;
       answer_hold <= access;
-      link_core_ready <= 1'b1;
     end
   end
+
+  // the synchronized reset is itself a clk register, so the slave can sample it directly
+  assign link_core_ready = reset_n;
 
   always_ff @(posedge clk) begin
     if (access) begin
