@@ -105,7 +105,6 @@ module control_registers (
   assign mapped = (word[9:3] == 7'd0) || in_port_block;
 
   always_comb begin
-    read_value = '0;
     if (in_port_block) begin
       case (group)
         GROUP_ING_ERRORS: read_value = {16'd0, ingress_errors[port]};
