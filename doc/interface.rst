@@ -107,9 +107,10 @@ Ports
      - both
      - scan chain outputs, gated by ``test_mode``, so 0 in functional mode
 
-``AxPROT`` is ignored. Both resets are asynchronous at the pins and act through two-stage synchronizers,
-so a reset takes effect at the second edge of its own clock after the pin changes, and the logic leaves
-reset at the second edge after the pin rises.
+``AxPROT`` is ignored. Both resets are asynchronous at the pins and act through two-stage synchronizers
+of their own clock. The synchronizer output follows the pin at the second edge, so registers take their
+reset values from the third edge after the pin falls, and the first edge that acts normally is the third
+after the pin rises.
 
 Constants
 ---------
@@ -220,10 +221,12 @@ cell times that an entry waits in the queue.
   edge. It is queued when its stamp is 1 to 8 ahead; otherwise it is dropped and counted as a schedule
   error. An entry complete on a boundary edge is compared with the new counter, and the pop at that
   boundary frees its place first, so LEAD 8 loses nothing. The queue holds eight entries.
-* **Realignment.** Four dropped arrivals in a row (malformed entries do not count toward the four) empty
-  the queue, set the counter to the newest stamp minus LEAD at the fourth entry's completion edge c,
-  move the boundaries to c + 8k, queue that entry and count one schedule resync. Entries emptied this way
-  are not counted.
+* **Realignment.** Four dropped arrivals in a row empty the queue, set the counter to the newest stamp
+  minus LEAD at the fourth entry's completion edge c, move the boundaries to c + 8k, queue that entry and
+  count one schedule resync. The first three count as schedule errors and the fourth does not. A drop for
+  a full queue counts toward the four, and a malformed entry neither counts toward them nor ends the run.
+  Entries emptied this way are not counted. While the slice is not aligned, only malformed entries are
+  counted.
 * **Boundary.** At each boundary, entries at the head of the queue whose stamps are older than the new
   counter (1 to 2048 behind) are dropped, each counted as a schedule error. The head is then applied if its
   stamp equals the counter and stays queued otherwise. A cell time without an applied entry idles every
