@@ -5,9 +5,10 @@ load_design 1_floorplan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# follow buffers and inverters from a port to the register behind or in front of it
-proc port_register {port} {
+# the register of a pass-through bit with the inverters and buffers between it, its pin and the other stage
+proc pass_through_cells {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set way {}
   for {set depth 0} {$depth < 4} {incr depth} {
     if {[string match pt_in* $port]} {
       set next {}
@@ -26,19 +27,51 @@ proc port_register {port} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
-      return $inst
+      break
     }
     if {![regexp {^(BUF|INV|HB)} $master]} {
       error "pass-through: $port meets $master"
     }
+    lappend way $inst
     foreach other [$inst getITerms] {
       if {[$other getSigType] eq "SIGNAL" && $other ne $iterm} {
         set net [$other getNet]
       }
     }
   }
-  error "pass-through: no register found from $port"
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    error "pass-through: no register found from $port"
+  }
+
+  # stage 1 drives the bus through an inverter of its own
+  if {[string match pt_in* $port]} {
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+        lappend way $load
+      }
+    }
+  }
+  return [concat $inst $way]
 }
+
+# bus between the stages
+# each bit crosses the core as one net from a strong inverter in the stage 1 rows, with no repeater, so
+# that no pass-through cell is placed over the crossbar
+set bus_nets {}
+set strong [[ord::get_db] findMaster INVx4_ASAP7_75t_R]
+for {set bit 0} {$bit < 272} {incr bit} {
+  set driver [lindex [pass_through_cells "pt_in\[$bit\]"] end]
+  if {[string match SDFH* [[$driver getMaster] getName]]} {
+    lappend bus_nets [[$driver findITerm QN] getNet]
+  } else {
+    $driver swapMaster $strong
+    lappend bus_nets [[$driver findITerm Y] getNet]
+  }
+}
+set bus_names [lmap net $bus_nets {$net getName}]
+set_dont_touch [get_nets $bus_names]
+source_hook pass_through_bus
 
 # pass-through registers
 # stage 1 fills rows under the north edge and stage 2 rows above the south edge, each bit over its own pin,
@@ -54,9 +87,16 @@ close $pin_file
 set bits [dict size $pin_x]
 
 set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
-set flop_width [expr {double([[[port_register "pt_out\[0\]"] getMaster] getWidth]) / $dbu}]
 set band_width [expr {[dict get $pin_x [expr {$bits - 1}]] - [dict get $pin_x 0]}]
-set row_count [expr {int(ceil($bits * $flop_width / (0.9 * $band_width)))}]
+set group_width 0.0
+foreach port {"pt_in[0]" "pt_out[0]"} {
+  set width 0.0
+  foreach inst [pass_through_cells $port] {
+    set width [expr {$width + double([[$inst getMaster] getWidth]) / $dbu}]
+  }
+  set group_width [expr {max($group_width, $width)}]
+}
+set row_count [expr {int(ceil($bits * $group_width / (0.9 * $band_width)))}]
 
 set core [$block getCoreArea]
 set rows_by_y {}
@@ -102,13 +142,16 @@ foreach {stage port_prefix} {1 pt_in 2 pt_out} {
     set stage_rows [lrange $row_ys 0 [expr {$row_count - 1}]]
   }
   for {set bit 0} {$bit < $bits} {incr bit} {
-    set inst [port_register "$port_prefix\[$bit\]"]
-    set width [[$inst getMaster] getWidth]
+    set cells [pass_through_cells "$port_prefix\[$bit\]"]
+    set width 0
+    foreach inst $cells {
+      incr width [[$inst getMaster] getWidth]
+    }
     set y [lindex $stage_rows [expr {$bit % $row_count}]]
     set row [lindex [dict get $rows_by_y $y] 0]
     set origin [[$row getBBox] xMin]
     set site [expr {round($site_width * $dbu)}]
-    set target [expr {round(([dict get $pin_x $bit] - $flop_width / 2.0) * $dbu)}]
+    set target [expr {round([dict get $pin_x $bit] * $dbu - $width / 2.0)}]
     set target [expr {$origin + round(double($target - $origin) / $site) * $site}]
     set x ""
     for {set step 0} {$step < 400} {incr step} {
@@ -122,15 +165,19 @@ foreach {stage port_prefix} {1 pt_in 2 pt_out} {
       }
     }
     if {$x eq ""} {
-      error "pass-through: no room for [$inst getName]"
+      error "pass-through: no room for bit $bit of stage $stage"
     }
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
     dict lappend occupied $y [list $x [expr {$x + $width}]]
+    foreach inst $cells {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      incr x [[$inst getMaster] getWidth]
+    }
   }
 }
 utl::report "pass-through: $bits bits a stage in $row_count rows"
+
 
 # global placement
 global_placement -timing_driven -routability_driven -density 0.6

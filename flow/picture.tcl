@@ -6,8 +6,9 @@ foreach tag {R L SL} {
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M2 M5 M6 M7} {
-  gui::set_display_controls "Layers/$layer" visible true
+# cells and macros, without the power grid, rows and taps
+set options {}
+foreach option {"Nets/Power" "Nets/Ground" "Rows/asap7sc7p5t" "Instances/Physical/Welltap" "Misc/Instances/Names" "Misc/Instances/Pins"} {
+  lappend options -display_option [list $option false]
 }
-save_image -resolution 0.15 $::env(PICTURE_PNG)
+save_image -width 520 {*}$options $::env(PICTURE_PNG)

@@ -76,8 +76,16 @@ proc load_design {stage} {
   source $platform/setRC.tcl
 }
 
+# settings of a particular router live with the tool files and are sourced where the flow asks for them
+proc source_hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+    uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+  }
+}
+
 proc save_stage {name} {
   global results
   write_db $results/$name.odb
   write_def $results/$name.def
+  write_verilog $results/$name.v
 }
