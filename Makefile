@@ -11,6 +11,8 @@ export FLOW_RESULTS := $(PNR_DIR)
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SDC := constraints/xbs_slice_func.sdc
 export FLOW_THREADS := 4
+export FLOW_HOOKS := tools/hooks
+FLOW_HOOK_FILES = $(wildcard $(FLOW_HOOKS)/*.tcl)
 FLOW_SDC_FILES := $(FLOW_SDC) constraints/xbs_slice_common.sdc
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage
@@ -40,7 +42,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha256
 	$(call run_stage,1_floorplan,flow/floorplan.tcl)
 
 # global placement and scan chains
-GLOBAL_INPUTS = $(PNR_DIR)/1_floorplan.sha256 flow/setup.tcl flow/global_place.tcl flow/scan.tcl
+GLOBAL_INPUTS = $(PNR_DIR)/1_floorplan.sha256 flow/setup.tcl flow/global_place.tcl flow/scan.tcl $(FLOW_HOOK_FILES)
 
 $(PNR_DIR)/2_1_global.sha256: $(PNR_DIR)/1_floorplan.odb always
 	@$(call stamp,$(GLOBAL_INPUTS))
@@ -49,7 +51,7 @@ $(PNR_DIR)/2_1_global.odb: $(PNR_DIR)/2_1_global.sha256
 	$(call run_stage,2_1_global,flow/global_place.tcl)
 
 # repair and detailed placement
-PLACE_INPUTS = $(PNR_DIR)/2_1_global.sha256 flow/setup.tcl flow/place.tcl
+PLACE_INPUTS = $(PNR_DIR)/2_1_global.sha256 flow/setup.tcl flow/place.tcl $(FLOW_HOOK_FILES)
 
 $(PNR_DIR)/2_2_place.sha256: $(PNR_DIR)/2_1_global.odb always
 	@$(call stamp,$(PLACE_INPUTS))
