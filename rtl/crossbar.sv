@@ -69,12 +69,12 @@ module crossbar (
     end
   end
 
+  // data loads without an enable to keep the output enable off the select path, and holds still when idle
+  // because the port words and selects do
   always_ff @(posedge clk) begin
     for (int out = 0; out < 16; out++) begin
-      if (drive[out]) begin
-        for (int band = 0; band < BANDS; band++) begin
-          out_data[32*out + BAND_WIDTH*band +: BAND_WIDTH] <= port_word[32*select[out][band] + BAND_WIDTH*band +: BAND_WIDTH];
-        end
+      for (int band = 0; band < BANDS; band++) begin
+        out_data[32*out + BAND_WIDTH*band +: BAND_WIDTH] <= port_word[32*select[out][band] + BAND_WIDTH*band +: BAND_WIDTH];
       end
     end
   end

@@ -189,14 +189,12 @@ module deskew_bank (
   end
 
   always_ff @(posedge clk) begin
-    if (word_busy) begin
-      if (word_index[0]) begin
-        word[0] <= spare_a;
-        word[1] <= capture_b[63:32];
-      end else begin
-        word[0] <= capture_a[31:0];
-        word[1] <= capture_b[31:0];
-      end
+    if (word_index[0]) begin
+      word[0] <= spare_a;
+      word[1] <= capture_b[63:32];
+    end else begin
+      word[0] <= capture_a[31:0];
+      word[1] <= capture_b[31:0];
     end
   end
 

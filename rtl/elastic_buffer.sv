@@ -29,39 +29,59 @@ module elastic_buffer #(
 
   logic fifo_empty;
   logic fifo_full;
+  logic arriving;
+  logic no_arrival;
   logic emptied;
-  logic discard;
-  logic lost;
-  logic keep;
-  logic push;
-  logic pop;
+
+  logic                     push_emptied;
+  logic [COUNT_WIDTH-1:0]   count_emptied;
+  logic                     dropping_emptied;
+
+  logic                     lost_held;
+  logic                     push_held;
+  logic [COUNT_WIDTH-1:0]   count_held;
+  logic                     dropping_held;
+
+  logic                     push;
+  logic [POINTER_WIDTH-1:0] write_pointer_next;
+  logic [POINTER_WIDTH-1:0] read_pointer_next;
 
   function automatic logic [POINTER_WIDTH-1:0] advance(input logic [POINTER_WIDTH-1:0] pointer);
     return (pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
-  // egr_ready reaches only these terms, which select the next state of the registers below
-  assign emptied = ~egr_valid | egr_ready;
-
-  // per-lane drop rule
   assign fifo_empty = count == '0;
   assign fifo_full = count == COUNT_WIDTH'(DEPTH);
-  assign discard = in_valid & ~in_first & dropping;
-  assign lost = in_valid & ~discard & fifo_full & ~emptied;
-  assign keep = in_valid & ~discard & ~lost;
-  assign push = keep & (~emptied | ~fifo_empty);
-  assign pop = emptied & ~fifo_empty;
+  assign arriving = in_valid & (in_first | ~dropping);
+  assign no_arrival = ~arriving;
+  assign write_pointer_next = advance(write_pointer);
+  assign read_pointer_next = advance(read_pointer);
+
+  // next state with the output register emptied
+  assign push_emptied = arriving & ~fifo_empty;
+  assign count_emptied = fifo_empty ? '0 : count - COUNT_WIDTH'(no_arrival);
+  assign dropping_emptied = dropping & ~(in_valid & in_first);
+
+  // next state with the output register held, where a word that meets a full buffer is lost
+  assign lost_held = arriving & fifo_full;
+  assign push_held = arriving & ~fifo_full;
+  assign count_held = count + COUNT_WIDTH'(push_held);
+  assign dropping_held = in_valid ? (in_first ? lost_held : dropping | lost_held) : dropping;
+
+  // egr_ready only selects between the two, so its pin sees one gate and a mux before each register
+  assign emptied = ~egr_valid | egr_ready;
+  assign push = emptied ? push_emptied : push_held;
 
   // entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic [31:0] stored;
+
     clock_gate u_gate (
       .clk         (clk),
       .enable      (push & (write_pointer == POINTER_WIDTH'(i))),
       .test_enable (test_enable),
       .gated_clk   (entry_clock[i])
     );
-
-    logic [31:0] stored;
 
     always_ff @(posedge entry_clock[i]) begin
       stored <= in_data;
@@ -78,22 +98,17 @@ module elastic_buffer #(
       count <= '0;
       dropping <= 1'b0;
       drop_event <= 1'b0;
+    end else if (emptied) begin
+      write_pointer <= push_emptied ? write_pointer_next : write_pointer;
+      read_pointer <= fifo_empty ? read_pointer : read_pointer_next;
+      count <= count_emptied;
+      dropping <= dropping_emptied;
+      drop_event <= 1'b0;
     end else begin
-      if (push) begin
-        write_pointer <= advance(write_pointer);
-      end
-      if (pop) begin
-        read_pointer <= advance(read_pointer);
-      end
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !push) begin
-        count <= count - 1'b1;
-      end
-      if (in_valid) begin
-        dropping <= in_first ? lost : dropping | lost;
-      end
-      drop_event <= lost;
+      write_pointer <= push_held ? write_pointer_next : write_pointer;
+      count <= count_held;
+      dropping <= dropping_held;
+      drop_event <= lost_held;
     end
   end
 
@@ -102,15 +117,13 @@ module elastic_buffer #(
     if (!reset_n || !enable) begin
       egr_valid <= 1'b0;
     end else if (emptied) begin
-      egr_valid <= ~fifo_empty | keep;
+      egr_valid <= ~fifo_empty | arriving;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (emptied && !fifo_empty) begin
-      egr_data <= entry[read_pointer];
-    end else if (emptied && keep) begin
-      egr_data <= in_data;
+    if (emptied) begin
+      egr_data <= fifo_empty ? in_data : entry[read_pointer];
     end
   end
 

@@ -36,7 +36,7 @@ module ingress_port (
   logic        active;
   logic        locked;
   logic        sync_word;
-  logic [11:0] stamp_step;
+  logic [7:0]  next_upper;
   logic        stamp_ahead;
   logic        lane_boundary;
   logic        start_lane;
@@ -61,8 +61,10 @@ module ingress_port (
   assign active = enable & port_enable;
   assign locked = lock & ~realign;
   assign sync_word = (data_q[31:16] == SYNC_PATTERN) & (data_q[15:12] == lane_number);
-  assign stamp_step = data_q[11:0] - last_stamp;
-  assign stamp_ahead = (stamp_step[11:4] == 8'd0) & (stamp_step[3:0] != 4'd0);
+  // 1 to 15 ahead, without a 12-bit subtraction on the input register path
+  assign next_upper = last_stamp[11:4] + 8'd1;
+  assign stamp_ahead = ((data_q[11:4] == last_stamp[11:4]) & (data_q[3:0] > last_stamp[3:0]))
+                     | ((data_q[11:4] == next_upper) & (data_q[3:0] < last_stamp[3:0]));
   assign lane_boundary = locked & (position == 3'd0);
 
   // a sync word that fails in lock still opens a lane through the hunt rule
