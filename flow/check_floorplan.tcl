@@ -258,6 +258,17 @@ foreach blockage [$block getBlockages] {
 set wanted [expr {($revb_end - $revb_start) * 3.0}]
 result band_b_reserve [expr {$reserve >= 0.8 * $wanted}] [format "%.1f of %.1f um2" [um $reserve] [um $wanted]]
 
+# supplies
+set unpowered 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unpowered
+    }
+  }
+}
+result supply_pins [expr {$unpowered == 0}] "$unpowered supply pins without a net"
+
 # layers above the top one
 set top_number [[$tech findLayer M7] getRoutingLevel]
 set high 0

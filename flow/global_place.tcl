@@ -184,6 +184,7 @@ global_placement -timing_driven -routability_driven -density 0.6
 
 # scan chains by location
 stitch_scan_chains
+global_connect
 
 # constraints and supplies
 file mkdir $results/reports
@@ -193,6 +194,18 @@ set text [read $report]
 close $report
 if {[regexp {There are ([0-9]+) unconstrained endpoints} $text -> count]} {
   error "global placement: $count unconstrained endpoints"
+}
+
+set unpowered 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unpowered
+    }
+  }
+}
+if {$unpowered > 0} {
+  error "global placement: $unpowered supply pins without a net"
 }
 
 # cells stand off their rows until detailed placement, so only the grid and the macros are judged here

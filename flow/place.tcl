@@ -9,6 +9,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 optimize_mirroring
+global_connect
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
@@ -37,6 +38,12 @@ foreach unit {vote crossbar} {
   report_checks -path_delay max -corner slow -to $ends -group_path_count 3 -fields {fanout cap slew} \
     > $reports/place_$unit.rpt
 }
+
+# static drop, an estimate from default activity with the grid fed over its M7 straps
+set_pdnsim_net_voltage -net VDD -voltage 0.63 -corner slow
+set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner slow
+analyze_power_grid -net VDD -corner slow -source_type STRAPS
+analyze_power_grid -net VSS -corner slow -source_type STRAPS
 
 # congestion
 global_route -verbose -allow_congestion -congestion_report_file $reports/place_congestion.rpt
