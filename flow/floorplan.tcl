@@ -54,14 +54,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set core_left $core_space
 set core_bottom $core_space
-set core_right [expr {$die_width - $core_space}]
 set core_top [expr {$die_height - $core_space}]
 
 # macros
 # bank k serves ports 2k and 2k+1, and port 0 lies at the north
 set macro_width [expr {double([[$db findMaster $macro_master] getWidth]) / $dbu}]
 set macro_height [expr {double([[$db findMaster $macro_master] getHeight]) / $dbu}]
-set bank_count [llength $macros]
 set banks {}
 foreach inst $macros {
   if {![regexp {([0-9]+)} [$inst getName] -> bank]} {
