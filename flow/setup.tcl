@@ -84,8 +84,8 @@ proc source_hook {name} {
 }
 
 proc save_stage {name} {
-  global results
+  global results tap_master
   write_db $results/$name.odb
   write_def $results/$name.def
-  write_verilog $results/$name.v
+  write_verilog -remove_cells $tap_master $results/$name.v
 }
