@@ -18,7 +18,7 @@ proc result {name ok {detail ""}} {
   global passed failed
   if {$ok} {
     incr passed
-    puts "check: PASS $name"
+    puts "check: PASS $name $detail"
   } else {
     incr failed
     puts "check: FAIL $name $detail"
