@@ -40,15 +40,15 @@ synth: $(SYNTH_NETLIST)
 EQCHECK_ROOT = $(shell readlink -f build)/eqcheck
 EQCHECK_CLOCKS := [clk, axi_clk]
 
-# $(1) job name, $(2) netlist, $(3) extra job lines, $(4) extra reference options
+# $(1) job name, $(2) netlist, $(3) output left out of both designs, $(4) extra job line
 define eqcheck_job
 	rm -rf $(EQCHECK_ROOT)/$(1)
 	mkdir -p $(EQCHECK_ROOT)/$(1)/in
-	cp $(2) $(EQCHECK_ROOT)/$(1)/in/netlist.v
+	$(if $(3),python3 tools/drop_output.py $(2) $(3),cp $(2)) $(EQCHECK_ROOT)/$(1)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_ROOT)/$(1)/in/stages
-	gatesyn ref --top xbs_slice $(foreach lib,$(shell cat $(SYNTH_DIR)/libraries.txt),--lib $(lib)) $(4) \
-		--findings $(EQCHECK_ROOT)/$(1)/in/reference.findings -o $(EQCHECK_ROOT)/$(1)/in/reference.v $(SYNTH_RTL) \
-		> $(EQCHECK_ROOT)/$(1)/reference.log 2>&1
+	gatesyn ref --top xbs_slice $(foreach lib,$(shell cat $(SYNTH_DIR)/libraries.txt),--lib $(lib)) \
+		$(if $(3),--remove-port $(3)) --findings $(EQCHECK_ROOT)/$(1)/in/reference.findings \
+		-o $(EQCHECK_ROOT)/$(1)/in/reference.v $(SYNTH_RTL) > $(EQCHECK_ROOT)/$(1)/reference.log 2>&1
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
@@ -65,7 +65,7 @@ define eqcheck_job
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; \
-	  $(3) } > $(EQCHECK_ROOT)/$(1)/job.yaml
+	  $(if $(4),echo "$(4)";) } > $(EQCHECK_ROOT)/$(1)/job.yaml
 	cd $(EQCHECK_ROOT)/$(1) && eqcheck --config job.yaml > verdict.txt 2>&1; \
 		status=$$?; tail -1 verdict.txt; exit $$status
 endef
@@ -74,10 +74,23 @@ build/eqcheck/synth.sha256: $(SYNTH_NETLIST) tools-always
 	@$(call content_stamp,$(SYNTH_NETLIST) $(SYNTH_RTL) tools/tools.mk,synth)
 
 build/eqcheck/synth.pass: build/eqcheck/synth.sha256
-	$(call eqcheck_job,synth,$(SYNTH_NETLIST),,)
+	$(call eqcheck_job,synth,$(SYNTH_NETLIST))
 	touch $@
 
-.PHONY: eqcheck
+# The placed netlist carries stitched scan chains. It is compared in functional mode, and the scan outputs,
+# which the RTL ties low, are left out of both designs.
+EQCHECK_PLACED_NETLIST ?= build/pnr/2_1_global.v
+EQCHECK_FUNCTIONAL := constants: {scan_en: 0, test_mode: 0}
+
+build/eqcheck/place.sha256: $(EQCHECK_PLACED_NETLIST) tools-always
+	@$(call content_stamp,$(EQCHECK_PLACED_NETLIST) $(SYNTH_RTL) tools/tools.mk tools/drop_output.py,place)
+
+build/eqcheck/place.pass: build/eqcheck/place.sha256 $(SYNTH_NETLIST)
+	$(call eqcheck_job,place,$(EQCHECK_PLACED_NETLIST),scan_out,$(EQCHECK_FUNCTIONAL))
+	touch $@
+
+.PHONY: eqcheck eqcheck-place
 eqcheck: build/eqcheck/synth.pass
+eqcheck-place: build/eqcheck/place.pass
 
 .DEFAULT_GOAL := $(tools_default_goal)
