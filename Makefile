@@ -79,9 +79,11 @@ check-cases:
 	done
 
 # picture
+# a palette of 16 colours keeps the PNG near 80 kB
 $(PNR_DIR)/$(DESIGN)_place.png: $(PNR_DIR)/2_2_place.odb flow/picture.tcl
-	PICTURE_DEF=$(PNR_DIR)/2_2_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(PNR_DIR)/2_2_place.def PICTURE_PNG=$(PNR_DIR)/picture_full.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+	convert $(PNR_DIR)/picture_full.png -colors 16 $@ || cp $(PNR_DIR)/picture_full.png $@
 
 .PHONY: floorplan global_place place picture ci-flow early
 floorplan: $(PNR_DIR)/check_1_floorplan.txt

@@ -11,4 +11,4 @@ set options {}
 foreach option {"Nets/Power" "Nets/Ground" "Rows/asap7sc7p5t" "Instances/Physical/Welltap" "Misc/Instances/Names" "Misc/Instances/Pins"} {
   lappend options -display_option [list $option false]
 }
-save_image -width 520 {*}$options $::env(PICTURE_PNG)
+save_image -width 600 {*}$options $::env(PICTURE_PNG)
