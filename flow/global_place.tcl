@@ -98,7 +98,6 @@ foreach port {"pt_in[0]" "pt_out[0]"} {
 }
 set row_count [expr {int(ceil($bits * $group_width / (0.9 * $band_width)))}]
 
-set core [$block getCoreArea]
 set rows_by_y {}
 foreach row [$block getRows] {
   dict lappend rows_by_y [[$row getBBox] yMin] $row
@@ -177,7 +176,6 @@ foreach {stage port_prefix} {1 pt_in 2 pt_out} {
   }
 }
 utl::report "pass-through: $bits bits a stage in $row_count rows"
-
 
 # global placement
 global_placement -timing_driven -routability_driven -density 0.6
