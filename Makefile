@@ -5,6 +5,7 @@ LOG_DIR := $(PNR_DIR)/logs
 .DEFAULT_GOAL := place
 
 include tools/tools.mk
+include tb/bench.mk
 
 # flow settings
 export FLOW_RESULTS := $(PNR_DIR)
@@ -96,3 +97,7 @@ ci-flow: $(PNR_DIR)/check_1_floorplan.txt $(PNR_DIR)/check_2_1_global.txt check-
 
 early: $(PNR_DIR)/2_1_global.odb
 	signoff run signoff/$(DESIGN).toml --early $(PNR_DIR)/2_1_global.def
+
+# the testbench on the RTL: the project's test command
+.PHONY: test
+test: bench-rtl
