@@ -15,7 +15,7 @@ module crossbar (
   output logic         out_first
 );
 
-  // each output keeps one copy of its select per byte of the word
+  // one select copy per byte of each output, so no select register drives more than eight bits of the mux
   localparam int BANDS = 4;
   localparam int BAND_WIDTH = 32 / BANDS;
 
@@ -69,8 +69,8 @@ module crossbar (
     end
   end
 
-  // data loads without an enable to keep the output enable off the select path, and holds still when idle
-  // because the port words and selects do
+  // Data loads every cycle, because an enable would put the output enable on the select path. It holds
+  // still while idle because the port words and selects do.
   always_ff @(posedge clk) begin
     for (int out = 0; out < 16; out++) begin
       for (int band = 0; band < BANDS; band++) begin

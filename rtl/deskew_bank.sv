@@ -75,8 +75,8 @@ module deskew_bank (
   );
 
   // slot flags
-  // a lane that starts into a slot clears its flag two edges before its first pair is written, so a lane
-  // overwritten by a later one that then fails never reads as present
+  // A lane that starts into a slot clears its flag, two edges before its first pair is written. Pairs are
+  // written ahead of the commit, so a committed lane partly overwritten by a lane that then fails must not read as present.
   always_ff @(posedge clk) begin
     if (!reset_n || !enable) begin
       slot_flag <= '0;
@@ -118,14 +118,12 @@ module deskew_bank (
   end
 
   always_ff @(posedge clk) begin
+    sram_port <= read_address[6];
+    sram_pair <= read_address[1:0];
     if (!reset_n) begin
       sram_valid <= 1'b0;
-      sram_port <= 1'b0;
-      sram_pair <= 2'd0;
     end else begin
       sram_valid <= read_enable;
-      sram_port <= read_address[6];
-      sram_pair <= read_address[1:0];
     end
   end
 
@@ -164,15 +162,20 @@ module deskew_bank (
   assign word_start = sram_valid & sram_port & (sram_pair == 2'd0);
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      word_busy <= 1'b0;
-      word_index <= 3'd0;
-    end else if (word_start) begin
-      word_busy <= 1'b1;
+    if (word_start) begin
       word_index <= 3'd0;
     end else if (word_busy) begin
-      word_busy <= word_index != 3'd7;
       word_index <= word_index + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      word_busy <= 1'b0;
+    end else if (word_start) begin
+      word_busy <= 1'b1;
+    end else if (word_index == 3'd7) begin
+      word_busy <= 1'b0;
     end
   end
 

@@ -61,7 +61,8 @@ module ingress_port (
   assign active = enable & port_enable;
   assign locked = lock & ~realign;
   assign sync_word = (data_q[31:16] == SYNC_PATTERN) & (data_q[15:12] == lane_number);
-  // 1 to 15 ahead, without a 12-bit subtraction on the input register path
+
+  // stamp 1 to 15 ahead, compared in two halves to keep a 12-bit subtractor off this path
   assign next_upper = last_stamp[11:4] + 8'd1;
   assign stamp_ahead = ((data_q[11:4] == last_stamp[11:4]) & (data_q[3:0] > last_stamp[3:0]))
                      | ((data_q[11:4] == next_upper) & (data_q[3:0] < last_stamp[3:0]));
@@ -78,29 +79,33 @@ module ingress_port (
       lock <= 1'b0;
       position <= 3'd0;
       lane_done <= 1'b0;
-      last_stamp <= 12'd0;
       error_event <= 1'b0;
       resync_event <= 1'b0;
       commit <= 1'b0;
-      commit_slot <= 4'd0;
       lane_start <= 1'b0;
     end else begin
       error_event <= frame_error;
       resync_event <= start_lane & ~(lane_boundary & stamp_ahead);
       commit <= active & lane_done & locked & (~valid_q | (sync_word & stamp_ahead));
-      commit_slot <= last_stamp[3:0];
       lane_start <= start_lane;
       lane_done <= data_word & (position == 3'd7);
       if (start_lane) begin
         lock <= 1'b1;
         position <= 3'd1;
-        last_stamp <= data_q[11:0];
       end else if (data_word) begin
         position <= position + 3'd1;
       end else if (!active || frame_error || realign) begin
         lock <= 1'b0;
         position <= 3'd0;
       end
+    end
+  end
+
+  // stamp of the lane in progress, and of a finished lane until its commit
+  always_ff @(posedge clk) begin
+    commit_slot <= last_stamp[3:0];
+    if (start_lane) begin
+      last_stamp <= data_q[11:0];
     end
   end
 
