@@ -175,8 +175,11 @@ s mod 16 of its port and replaces what the slot held. The lane is switched in ce
 is received at or before edge e0(s) - 8 and its word 0 at or after edge e0(s) - 120, where e0(s) is the
 boundary edge that starts cell time s (see Schedule). A lane that misses this window is either switched
 whole or not at all, never in part. A slot's flag is set when a lane is committed into it and cleared when
-the slot is read at its boundary; where the two meet in one cycle the commit wins, and the lane reads as
-stale 16 cell times later.
+the slot is read at its boundary. Where the two meet in one cycle the commit wins, and the lane reads as
+stale 16 cell times later. The pairs of a lane are written into its slot as they arrive, before the
+commit, so the flag is also cleared when a lane starts into the slot. A lane that starts and then fails
+therefore leaves its slot empty, and a committed lane that has not been read yet is lost when a lane 16
+cell times ahead of it (outside the window) starts into its slot.
 
 Schedule
 --------
@@ -245,12 +248,16 @@ cleared. Only enabled ports (``PORT_ENABLE``) take part.
   equals the counter, and disagrees otherwise.
 * The schedule stamp stands unless more flagged ports disagree than agree (a tie stands). When it falls,
   every output idles for the cell time, ``VOTE_FALLS`` counts one, and no port is realigned or held out.
-* When it stands, port p is good when it is flagged, agrees and is not held out. A port that agrees clears
-  its hold-out.
+* When it stands, port p is good when it is flagged, agrees and is not held out. A held-out port that
+  agrees is released by that read and is good from the next cell time.
 * When it stands, a flagged port that disagrees and is not held out is realigned: its checker returns to
   hunt without counting an error, and the resync is counted when it locks again. A port that disagrees in
   two consecutive cell times in which the stamp stands is held out at the second: ``STATUS.hold`` is set,
   its ingress error counter counts one, and it is neither realigned nor counted again until it agrees.
+  The two cell times must follow each other, and a fallen cell time, a cell time in which the port is not
+  flagged, a disabled slice or a loss of alignment ends the run. A hold-out is cleared only by an agreeing
+  read or a core reset, and is kept when ``CONTROL.enable`` or the port's enable is cleared.
+* The vote runs at every boundary while the slice is aligned, whether or not an entry is applied.
 
 Crossbar and egress
 -------------------
@@ -269,8 +276,10 @@ register. The stall envelope is: ``egr_ready`` is low for at most ``DEPTH`` cycl
 cell times of the output. Inside the envelope no word is lost and the backlog drains in the idle cell
 times. Outside it, a word that arrives at an edge where ``DEPTH`` words wait and the output register is not
 emptied is lost, and drops are decided per lane: a lane whose word 0 is lost is dropped whole, and a lane
-that loses a later word loses all its remaining words. Each dropped lane counts once in the output's
-``EGR_DROPS`` counter. The buffer never holds words of a cell time that it has dropped, and never deadlocks.
+that loses a later word is cut: the words before the loss are sent in order and all its remaining words
+are dropped. Each dropped or cut lane counts once in the output's ``EGR_DROPS`` counter. No word is sent
+out of order or after a gap inside its lane, and the buffer never deadlocks. A cut lane cannot be avoided,
+because the buffer cannot know at word 0 whether later stalls will leave room for the rest.
 
 Pass-through
 ------------
