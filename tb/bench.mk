@@ -20,7 +20,7 @@ $(BENCH_DIR)/bench: $(BENCH_DIR)/inputs.sha256
 		$(BENCH_RTL) $(CELL_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 	cp $(BENCH_DIR)/obj/bench $@
 
-# each run passes when its last line is BENCH PASS
+# each run passes when its last line is BENCH PASS (the simulator's own report lines start with "- ")
 .PHONY: bench-rtl
 bench-rtl: $(BENCH_DIR)/bench
 	@passed=0; failed=0; \
@@ -28,7 +28,7 @@ bench-rtl: $(BENCH_DIR)/bench
 		start=$$(date +%s.%N); \
 		$(BENCH_DIR)/bench +verilator+seed+1 +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-		if [ "$$(tail -1 $(BENCH_DIR)/$$run.log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.log; then \
+		if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.log; then \
 			passed=$$((passed + 1)); printf "pass %-16s %6.1f s %s\n" $$run $$seconds "$$(grep -h '^FIGURE' $(BENCH_DIR)/$$run.log | tr '\n' ' ')"; \
 		else \
 			failed=$$((failed + 1)); printf "FAIL %-16s %6.1f s\n" $$run $$seconds; grep -m 5 -i "error\|fail" $(BENCH_DIR)/$$run.log | sed 's/^/     /'; \
