@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import pathlib
+import re
+import sys
+
+import netlist
+import sim_files
+
+CHAINS = 16
+STITCHED = re.compile(r"^scan: chain (\d+) has (\d+) flops$", re.M)
+CHAIN_LINE = re.compile(r"^scan chain (\d+): (PASS|FAIL) (.*)$", re.M)
+SUMMARY = re.compile(r"^scan shift: (\d+) of (\d+) chains pass$", re.M)
+
+
+def prepare(arguments):
+    folder = pathlib.Path(arguments.folder)
+    try:
+        report = pathlib.Path(arguments.stitching).read_text()
+    except OSError:
+        raise sim_files.CannotRun(f"missing stitching report {arguments.stitching}")
+    lengths = {int(chain): int(flops) for chain, flops in STITCHED.findall(report)}
+    if sorted(lengths) != list(range(CHAINS)):
+        raise sim_files.CannotRun(f"{arguments.stitching} names chains {sorted(lengths)}")
+
+    try:
+        flops = sum(number for master, number in netlist.masters(arguments.netlist).items() if master.startswith("SDFH"))
+    except netlist.Unreadable as error:
+        raise sim_files.CannotRun(str(error))
+
+    package = folder / "scan_chains_pkg.sv"
+    folder.mkdir(parents=True, exist_ok=True)
+    values = ", ".join(str(lengths[chain]) for chain in range(CHAINS))
+    package.write_text(f"package scan_chains_pkg;\n  localparam int CHAIN_LENGTH [{CHAINS}] = '{{{values}}};\nendpackage\n")
+    (folder / "chains.json").write_text(json.dumps({"netlist": arguments.netlist, "lengths": lengths, "flops": flops}))
+
+    files = sim_files.kit_models(folder / "cells") + [sim_files.MACRO_MODEL, arguments.netlist, str(package),
+                                                     "signoff/checks/scan_shift_tb.sv"]
+    sim_files.write_list(folder / "files.f", files)
+    print(f"scan_shift: {arguments.netlist}, {flops} scan flops, chains of {min(lengths.values())} to "
+          f"{max(lengths.values())} flops")
+
+
+def judge(arguments):
+    folder = pathlib.Path(arguments.folder)
+    try:
+        chains = json.loads((folder / "chains.json").read_text())
+        log = (folder / "sim.log").read_text(errors="replace")
+    except (OSError, ValueError) as error:
+        raise sim_files.CannotRun(str(error))
+    results = {int(chain): (verdict, detail) for chain, verdict, detail in CHAIN_LINE.findall(log)}
+    summary = SUMMARY.search(log)
+    if sorted(results) != list(range(CHAINS)) or not summary:
+        raise sim_files.CannotRun(f"the simulation ended with status {arguments.status} before its report")
+
+    for chain in range(CHAINS):
+        verdict, detail = results[chain]
+        if verdict == "FAIL":
+            print(f"scan_shift: chain {chain} {detail}")
+    passing = sum(verdict == "PASS" for verdict, _ in results.values())
+    stitched = sum(chains["lengths"].values())
+    missing = chains["flops"] - stitched
+    ok = passing == CHAINS and missing == 0 and arguments.status == 0
+    verdict = "PASS" if ok else "FAIL"
+    print(f"scan_shift: {verdict} {passing} of {CHAINS} chains shift, {stitched} of {chains['flops']} scan flops "
+          f"in the stitching report, simulation status {arguments.status} ({chains['netlist']})")
+    return ok
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    step = commands.add_parser("prepare")
+    step.add_argument("--netlist", required=True)
+    step.add_argument("--stitching", required=True)
+    step.add_argument("--folder", required=True)
+    step = commands.add_parser("judge")
+    step.add_argument("--folder", required=True)
+    step.add_argument("--status", type=int, required=True)
+    arguments = parser.parse_args()
+
+    try:
+        if arguments.command == "prepare":
+            prepare(arguments)
+            return 0
+        return 0 if judge(arguments) else 1
+    except sim_files.CannotRun as error:
+        print(f"scan_shift: FAIL cannot run: {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

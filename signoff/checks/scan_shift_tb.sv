@@ -1,0 +1,135 @@
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+  import scan_chains_pkg::*;
+
+  localparam int CHAINS = 16;
+  localparam int COMPARED = 256;
+  localparam real HALF_PERIOD = 2.5;
+
+  logic           clk = 1'b0;
+  logic           axi_clk = 1'b0;
+  logic           rst_n = 1'b1;
+  logic           axi_rst_n = 1'b1;
+  logic [511:0]   ing_data = '0;
+  logic [15:0]    ing_valid = '0;
+  logic [511:0]   egr_data;
+  logic [15:0]    egr_valid;
+  logic [15:0]    egr_ready = '1;
+  logic [31:0]    sch_data = '0;
+  logic           sch_valid = 1'b0;
+  logic [271:0]   pt_in = '0;
+  logic [271:0]   pt_out;
+  logic           s_axi_awvalid = 1'b0;
+  logic           s_axi_awready;
+  logic [11:0]    s_axi_awaddr = '0;
+  logic [2:0]     s_axi_awprot = '0;
+  logic           s_axi_wvalid = 1'b0;
+  logic           s_axi_wready;
+  logic [31:0]    s_axi_wdata = '0;
+  logic [3:0]     s_axi_wstrb = '0;
+  logic           s_axi_bvalid;
+  logic           s_axi_bready = 1'b1;
+  logic [1:0]     s_axi_bresp;
+  logic           s_axi_arvalid = 1'b0;
+  logic           s_axi_arready;
+  logic [11:0]    s_axi_araddr = '0;
+  logic [2:0]     s_axi_arprot = '0;
+  logic           s_axi_rvalid;
+  logic           s_axi_rready = 1'b1;
+  logic [31:0]    s_axi_rdata;
+  logic [1:0]     s_axi_rresp;
+  logic           scan_en = 1'b1;
+  logic           test_mode = 1'b1;
+  logic [15:0]    scan_in = '0;
+  logic [15:0]    scan_out;
+
+  xbs_slice dut (.*);
+
+  // shift clocks, both 200 MHz and in phase
+  always #(HALF_PERIOD) clk = ~clk;
+  always #(HALF_PERIOD) axi_clk = ~axi_clk;
+
+  int longest;
+  int shifts_total;
+  bit pattern [CHAINS][];
+  int shifts = 0;
+  int wrong [CHAINS];
+  int unknown [CHAINS];
+  int inverted [CHAINS];
+  int first_wrong [CHAINS];
+
+  // a different pseudo-random stream for every chain
+  initial begin
+    logic [31:0] state;
+    longest = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      longest = CHAIN_LENGTH[chain] > longest ? CHAIN_LENGTH[chain] : longest;
+    end
+    shifts_total = longest + COMPARED;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      pattern[chain] = new[shifts_total];
+      state = 32'h9e3779b9 * (chain + 1);
+      for (int shift = 0; shift < shifts_total; shift++) begin
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        pattern[chain][shift] = state[0];
+      end
+      scan_in[chain] = pattern[chain][0];
+      first_wrong[chain] = -1;
+    end
+  end
+
+  always @(posedge clk) begin
+    shifts++;
+  end
+
+  // every stage drives the next one from QN, so a chain of odd length returns the pattern inverted.
+  always @(negedge clk) begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int index;
+      logic expected;
+      index = shifts - CHAIN_LENGTH[chain];
+      if (index >= 0 && index < COMPARED) begin
+        expected = pattern[chain][index] ^ (CHAIN_LENGTH[chain] % 2 == 1);
+        if (scan_out[chain] !== expected) begin
+          wrong[chain]++;
+          if (first_wrong[chain] < 0) begin
+            first_wrong[chain] = shifts;
+          end
+        end
+        if ($isunknown(scan_out[chain])) begin
+          unknown[chain]++;
+        end
+        if (scan_out[chain] === !expected) begin
+          inverted[chain]++;
+        end
+      end
+      if (shifts < shifts_total) begin
+        scan_in[chain] = pattern[chain][shifts];
+      end
+    end
+    if (shifts == shifts_total) begin
+      report();
+      $finish;
+    end
+  end
+
+  function automatic void report();
+    int passing = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (wrong[chain] == 0) begin
+        passing++;
+        $display("scan chain %0d: PASS %0d flops, %0d bits out after %0d shifts", chain, CHAIN_LENGTH[chain],
+                 COMPARED, CHAIN_LENGTH[chain]);
+      end else begin
+        $display("scan chain %0d: FAIL %0d flops, %0d of %0d bits wrong from shift %0d, %0d unknown%s", chain,
+                 CHAIN_LENGTH[chain], wrong[chain], COMPARED, first_wrong[chain], unknown[chain],
+                 inverted[chain] == COMPARED ? ", all inverted" : "");
+      end
+    end
+    $display("scan shift: %0d of %0d chains pass", passing, CHAINS);
+  endfunction
+
+endmodule
