@@ -26,6 +26,10 @@ package xbs_model_pkg;
 
   // register index: 0 to 7 for the first eight words, then the three counter arrays
   localparam int REGISTERS = 56;
+
+  // the spec leaves open whether the fourth dropped arrival, which realigns, counts in SCH_ERRORS; both
+  // readings are kept, the second as a register index past the map
+  localparam int INDEX_SCH_ERRORS_REALIGNED = REGISTERS;
   localparam int INDEX_ING_ERRORS = 8;
   localparam int INDEX_ING_RESYNCS = 24;
   localparam int INDEX_EGR_DROPS = 40;
@@ -523,6 +527,11 @@ package xbs_model_pkg;
     bit [31:0] value;
   } register_change_t;
 
+  // one class per register, because an array of queues is not handled alike by every simulator
+  class xbs_register_history;
+    register_change_t changes[$];
+  endclass
+
   typedef struct {
     longint apply_edge;
     bit [11:0] address;
@@ -544,14 +553,15 @@ package xbs_model_pkg;
     bit [15:0] ing_resyncs[PORTS];
     bit [15:0] egr_drops[PORTS];
     bit [15:0] sch_errors;
+    bit [15:0] sch_errors_realigned;
     bit [15:0] sch_resyncs;
     bit [15:0] vote_falls;
     bit [15:0] held;
     bit [15:0] disagreed;
 
     register_write_t writes[$];
-    register_change_t history[REGISTERS][$];
-    bit [31:0] current[REGISTERS];
+    xbs_register_history history[REGISTERS + 1];
+    bit [31:0] current[REGISTERS + 1];
 
     bit [15:0] egr_valid;
     bit [31:0] egr_data[PORTS];
@@ -582,6 +592,7 @@ package xbs_model_pkg;
     string hazards[$];
 
     function new();
+      xbs_register_history log;
       schedule = new();
       for (int p = 0; p < PORTS; p++) begin
         port_checker[p] = new();
@@ -598,10 +609,11 @@ package xbs_model_pkg;
       boundaries = 0;
       entries_applied = 0;
       reset_state(0);
-      for (int i = 0; i < REGISTERS; i++) begin
-        history[i].delete();
+      for (int i = 0; i <= REGISTERS; i++) begin
+        log = new();
+        history[i] = log;
         current[i] = register_value(i);
-        history[i].push_back('{edge_index: NEVER, value: current[i]});
+        log.changes.push_back('{edge_index: NEVER, value: current[i]});
       end
     endfunction
 
@@ -615,6 +627,7 @@ package xbs_model_pkg;
       lead = CONTROL_RESET[11:8];
       port_enable = PORT_ENABLE_RESET;
       sch_errors = '0;
+      sch_errors_realigned = '0;
       sch_resyncs = '0;
       vote_falls = '0;
       held = '0;
@@ -653,6 +666,7 @@ package xbs_model_pkg;
         end
         4: return {31'd0, schedule.aligned};
         5: return {16'd0, sch_errors};
+        INDEX_SCH_ERRORS_REALIGNED: return {16'd0, sch_errors_realigned};
         6: return {16'd0, sch_resyncs};
         7: return {16'd0, vote_falls};
         default: ;
@@ -666,15 +680,18 @@ package xbs_model_pkg;
       return {16'd0, egr_drops[index - INDEX_EGR_DROPS]};
     endfunction
 
+    // queue methods go through a plain handle, because one simulator loses pushes made through an array element
     function void record_registers(longint edge_index);
       bit [31:0] value;
-      for (int i = 0; i < REGISTERS; i++) begin
+      xbs_register_history log;
+      for (int i = 0; i <= REGISTERS; i++) begin
         value = register_value(i);
         if (value != current[i]) begin
           current[i] = value;
-          history[i].push_back('{edge_index: edge_index, value: value});
-          if (history[i].size() > 16) begin
-            void'(history[i].pop_front());
+          log = history[i];
+          log.changes.push_back('{edge_index: edge_index, value: value});
+          if (log.changes.size() > 16) begin
+            void'(log.changes.pop_front());
           end
         end
       end
@@ -682,30 +699,47 @@ package xbs_model_pkg;
 
     function bit [31:0] value_at(int index, longint edge_index);
       bit [31:0] value;
-      value = history[index][0].value;
-      for (int k = 0; k < history[index].size(); k++) begin
-        if (history[index][k].edge_index <= edge_index) begin
-          value = history[index][k].value;
+      xbs_register_history log;
+      log = history[index];
+      value = log.changes[0].value;
+      for (int k = 0; k < log.changes.size(); k++) begin
+        if (log.changes[k].edge_index <= edge_index) begin
+          value = log.changes[k].value;
         end
       end
       return value;
     endfunction
 
-    // a read acts at one edge of the window; counters and status may move inside it
-    function bit read_matches(bit [11:0] address, longint first_edge, longint last_edge, bit [31:0] data);
+    // a read acts at one edge between its handshake and its response; counters and status are
+    // allowed the pipeline delay of the events that they count as well
+    function bit read_matches(bit [11:0] address, longint handshake_edge, longint response_edge, bit [31:0] data,
+                              bit any_in_window = 1'b0);
       int index;
       index = register_index(address);
       if (index < 0) begin
         return data == '0;
       end
-      if (!register_volatile(index)) begin
-        return data == value_at(index, last_edge);
+      if (index == 5 && read_matches_index(INDEX_SCH_ERRORS_REALIGNED, handshake_edge, response_edge, data)) begin
+        return 1'b1;
       end
+      if (!register_volatile(index) && !any_in_window) begin
+        return data == value_at(index, response_edge);
+      end
+      return read_matches_index(index, handshake_edge, response_edge, data);
+    endfunction
+
+    function bit read_matches_index(int index, longint handshake_edge, longint response_edge, bit [31:0] data);
+      longint first_edge;
+      longint last_edge;
+      xbs_register_history log;
+      first_edge = handshake_edge - 12;
+      last_edge = response_edge + 2;
       if (data == value_at(index, first_edge)) begin
         return 1'b1;
       end
-      for (int k = 0; k < history[index].size(); k++) begin
-        if (history[index][k].edge_index > first_edge && history[index][k].edge_index <= last_edge && history[index][k].value == data) begin
+      log = history[index];
+      for (int k = 0; k < log.changes.size(); k++) begin
+        if (log.changes[k].edge_index > first_edge && log.changes[k].edge_index <= last_edge && log.changes[k].value == data) begin
           return 1'b1;
         end
       end
@@ -719,7 +753,7 @@ package xbs_model_pkg;
     function void disable_slice(longint edge_index);
       schedule.reset();
       for (int p = 0; p < PORTS; p++) begin
-        close_lane(p, edge_index, 1'b1);
+        close_lane(p, edge_index, 1'b0);
         port_checker[p].hunt();
         egress[p].flush();
         for (int s = 0; s < SLOTS; s++) begin
@@ -768,7 +802,10 @@ package xbs_model_pkg;
             end
           end
         end
-        5: sch_errors = '0;
+        5: begin
+          sch_errors = '0;
+          sch_errors_realigned = '0;
+        end
         6: sch_resyncs = '0;
         7: vote_falls = '0;
         default: begin
@@ -877,6 +914,8 @@ package xbs_model_pkg;
       bit [11:0] counter;
       int index;
       bit [31:0] lane_words[PORTS][8];
+      bit [15:0] held_before;
+      xbs_egress output_buffer;
 
       counter = schedule.counter;
       index = int'(counter % SLOTS);
@@ -911,6 +950,7 @@ package xbs_model_pkg;
       end
 
       // vote
+      held_before = held;
       stands = !(disagreeing > agreeing);
       good = '0;
       realigned = '0;
@@ -943,7 +983,7 @@ package xbs_model_pkg;
           if (entry.enable[o] && good[entry.select[o]]) begin
             driven[o] = 1'b1;
           end
-          if (entry.enable[o] && flagged[entry.select[o]] && agree[entry.select[o]] && held[entry.select[o]] != !good[entry.select[o]]) begin
+          if (entry.enable[o] && flagged[entry.select[o]] && agree[entry.select[o]] && held_before[entry.select[o]]) begin
             hazard(edge_index, $sformatf("output %0d selects port %0d in the cell time that ends its hold-out", o, entry.select[o]));
           end
         end
@@ -952,8 +992,9 @@ package xbs_model_pkg;
         if (driven[o]) begin
           lane_serial++;
           lanes_driven++;
+          output_buffer = egress[o];
           for (int w = 0; w < 8; w++) begin
-            egress[o].arrivals[edge_index + EGRESS_LATENCY + w] = '{data: lane_words[entry.select[o]][w], lane_id: lane_serial, index: w, boundary_edge: edge_index};
+            output_buffer.arrivals[edge_index + EGRESS_LATENCY + w] = '{data: lane_words[entry.select[o]][w], lane_id: lane_serial, index: w, boundary_edge: edge_index};
           end
         end
       end
@@ -993,6 +1034,7 @@ package xbs_model_pkg;
       if (enable) begin
         schedule.step(sch_valid, sch_data, edge_index, lead);
         sch_errors = saturating_add(sch_errors, schedule.errors);
+        sch_errors_realigned = saturating_add(sch_errors_realigned, schedule.errors - schedule.resyncs);
         sch_resyncs = saturating_add(sch_resyncs, schedule.resyncs);
         if (schedule.boundary) begin
           vote_and_switch(edge_index);

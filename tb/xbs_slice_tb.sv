@@ -232,6 +232,7 @@ module xbs_slice_tb;
     if (checking) begin
       compare_egress(now);
       compare_side_outputs(now);
+      check_expected_full(now);
     end
     axi_cycle(now);
 
@@ -337,8 +338,9 @@ module xbs_slice_tb;
       return;
     end
 
+    // the slave leaves reset at the second axi_clk edge that sees the pin high
     axi_pin_history = {axi_pin_history[1:0], axi_pin_at_edge};
-    axi_in_reset = axi_pin_history != 3'b111;
+    axi_in_reset = axi_pin_history[1:0] != 2'b11;
 
     if (checking) begin
       check_slave(now);
@@ -394,6 +396,16 @@ module xbs_slice_tb;
   endfunction
 
   function automatic void check_slave(longint now);
+    // axi reset in force
+    if (axi_pin_history != 3'b111) begin
+      b_held = 1'b0;
+      r_held = 1'b0;
+      if (axi_pin_history == 3'b000 && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0
+                                         || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
+        fail("an s_axi output is high in AXI reset");
+      end
+      return;
+    end
     if (axi_awready_before !== axi_wready_before) begin
       fail("awready and wready differ");
     end
@@ -428,12 +440,6 @@ module xbs_slice_tb;
       end
     end
 
-    // axi reset in force
-    if (axi_pin_history == 3'b000) begin
-      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
-        fail("an s_axi output is high in AXI reset");
-      end
-    end
   endfunction
 
   function automatic bit enable_clear(xbs_axi_request request);
@@ -491,7 +497,7 @@ module xbs_slice_tb;
       end
       default: ;
     endcase
-    if (write_state == 0 && write_queue.size() > 0) begin
+    if (write_state == 0 && write_queue.size() > 0 && write_queue[0].not_before <= now) begin
       write_request = write_queue.pop_front();
       write_request.issue_edge = now;
       s_axi_awvalid = 1'b1;
@@ -545,7 +551,7 @@ module xbs_slice_tb;
       end
       default: ;
     endcase
-    if (read_state == 0 && read_queue.size() > 0) begin
+    if (read_state == 0 && read_queue.size() > 0 && read_queue[0].not_before <= now) begin
       read_request = read_queue.pop_front();
       read_request.issue_edge = now;
       s_axi_arvalid = 1'b1;
@@ -593,7 +599,7 @@ module xbs_slice_tb;
     end else if (request.response == SLVERR && request.read_data != '0) begin
       fail($sformatf("read of %h: SLVERR with data %h", request.address, request.read_data));
     end else if (request.response == OKAY
-                 && !model.read_matches(request.address, request.handshake_edge - 12, request.response_edge + 2, request.read_data)) begin
+                 && !model.read_matches(request.address, request.handshake_edge, request.response_edge, request.read_data, near)) begin
       fail($sformatf("read of %s: expected %h, seen %h", register_name(register_index(request.address)),
                      model.value_at(register_index(request.address), request.response_edge), request.read_data));
     end
@@ -648,9 +654,23 @@ module xbs_slice_tb;
     end
   endtask
 
+  // SCH_ERRORS with or without the arrival that realigns, as the spec leaves it open
+  task automatic expect_schedule_errors(int counted, int realignments);
+    bit [31:0] data;
+    axi_read(ADDR_SCH_ERRORS, data);
+    if (data != counted && data != counted - realignments) begin
+      fail($sformatf("SCH_ERRORS reads %0d, expected %0d, or %0d without the realigning arrivals", data, counted,
+                     counted - realignments));
+    end
+  endtask
+
   task automatic expect_counters(bit [15:0] ing_errors, bit [15:0] ing_resyncs, bit [15:0] sch_errors, bit [15:0] sch_resyncs);
     expect_register(ADDR_SCH_ERRORS, {16'd0, sch_errors});
     expect_register(ADDR_SCH_RESYNCS, {16'd0, sch_resyncs});
+    expect_ingress_counters(ing_errors, ing_resyncs);
+  endtask
+
+  task automatic expect_ingress_counters(bit [15:0] ing_errors, bit [15:0] ing_resyncs);
     for (int p = 0; p < PORTS; p++) begin
       expect_register(ADDR_ING_ERRORS + 12'(4 * p), {16'd0, ing_errors});
       expect_register(ADDR_ING_RESYNCS + 12'(4 * p), {16'd0, ing_resyncs});
@@ -670,11 +690,13 @@ module xbs_slice_tb;
   endtask
 
   function automatic bit model_busy();
+    xbs_egress output_buffer;
     if (model.schedule.queue.size() > 0) begin
       return 1'b1;
     end
     for (int o = 0; o < PORTS; o++) begin
-      if (model.egress[o].buffer.size() > 0 || model.egress[o].arrivals.size() > 0) begin
+      output_buffer = model.egress[o];
+      if (output_buffer.buffer.size() > 0 || output_buffer.arrivals.size() > 0) begin
         return 1'b1;
       end
     end
@@ -682,7 +704,7 @@ module xbs_slice_tb;
   endfunction
 
   task automatic wait_drain();
-    while (!stimulus.quiet_after(edge_count) || model_busy()) begin
+    while (!stimulus.quiet_after(edge_count) || model_busy() || expect_full_at.size() > 0) begin
       @(negedge clk);
     end
     wait_edges(16);
@@ -786,6 +808,112 @@ module xbs_slice_tb;
     $finish;
   endfunction
 
+  // planned lanes and entries, for the count of lanes that must be switched
+  bit planned_lane[longint];
+  bit [91:0] planned_entries[$];
+  longint expect_full_at[$];
+
+  function automatic void note_lane(int port, bit [11:0] stamp);
+    planned_lane[longint'(port) * 4096 + longint'(stamp)] = 1'b1;
+  endfunction
+
+  function automatic void put_noted_lane(int port, longint first_edge, bit [11:0] stamp);
+    stimulus.put_lane(port, first_edge, stamp);
+    note_lane(port, stamp);
+  endfunction
+
+  function automatic void note_entry(bit [11:0] stamp, bit [15:0] enable, bit [3:0] select[16]);
+    bit [63:0] selects;
+    for (int o = 0; o < PORTS; o++) begin
+      selects[4*o +: 4] = select[o];
+    end
+    planned_entries.push_back({stamp, enable, selects});
+  endfunction
+
+  function automatic int expected_lanes();
+    int count;
+    bit [11:0] stamp;
+    bit [15:0] enable;
+    bit [63:0] selects;
+    count = 0;
+    foreach (planned_entries[i]) begin
+      {stamp, enable, selects} = planned_entries[i];
+      for (int o = 0; o < PORTS; o++) begin
+        if (enable[o] && planned_lane.exists(longint'(selects[4*o +: 4]) * 4096 + longint'(stamp))) begin
+          count++;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void check_lane_count(int lanes_before);
+    if (model.lanes_driven - lanes_before != expected_lanes()) begin
+      fail($sformatf("%0d lanes switched, %0d granted lanes were sent", model.lanes_driven - lanes_before, expected_lanes()));
+    end
+  endfunction
+
+  // lanes that follow the cell-time counter as the schedule plan sets it
+  function automatic void plan_lanes_by_schedule(longint from_edge, longint to_edge, longint lead_edge, int lead_before,
+                                                 int lead_after, int skew[PORTS]);
+    xbs_schedule probe;
+    bit valid;
+    bit [31:0] data;
+    longint realign;
+    probe = new();
+    probe.waiting_idle = 1'b0;
+    realign = NEVER;
+    for (longint t = from_edge; t <= to_edge; t++) begin
+      valid = stimulus.schedule.exists(t);
+      data = valid ? stimulus.schedule[t] : 32'd0;
+      probe.step(valid, data, t, 4'(t >= lead_edge ? lead_after : lead_before));
+      if (probe.realigned) begin
+        realign = t - 1;
+      end
+      if (probe.boundary) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (t - skew[p] > edge_count + 4) begin
+            stimulus.put_lane(p, t - skew[p], probe.counter);
+          end
+        end
+        if (probe.applied != null && realign != NEVER) begin
+          expect_full_at.push_back(t + EGRESS_LATENCY);
+          $display("%s: realignment at edge %0d, first lane out at edge %0d", test_name, realign, t + EGRESS_LATENCY);
+          realign = NEVER;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_expected_full(longint now);
+    if (expect_full_at.size() > 0 && expect_full_at[0] == now) begin
+      void'(expect_full_at.pop_front());
+      if (egr_valid !== 16'hFFFF) begin
+        fail($sformatf("outputs %h after the realignment, every output should carry word 0", egr_valid));
+      end
+    end
+  endfunction
+
+  function automatic void plan_bad_pairs(xbs_stream stream, int port, bit [11:0] start, int pairs);
+    bit [11:0] first_cell;
+    for (int j = 0; j < pairs; j++) begin
+      first_cell = start + 12'(6 * j);
+      stimulus.put_lane(port, stream.boundary_edge(first_cell) - 24, first_cell + 12'd16);
+      stimulus.put_lane(port, stream.boundary_edge(first_cell) - 16, first_cell + 12'd17);
+    end
+  endfunction
+
+  function automatic bit [15:0] avoid_mask(bit [3:0] select[16], bit [15:0] ports);
+    bit [15:0] mask;
+    mask = 16'hFFFF;
+    for (int o = 0; o < PORTS; o++) begin
+      if (ports[select[o]]) begin
+        mask[o] = 1'b0;
+      end
+    end
+    return mask;
+  endfunction
+
   // runs
 
   task automatic test_workload();
@@ -811,6 +939,974 @@ module xbs_slice_tb;
     expect_register(ADDR_STATUS, 32'h0000_FFFF);
     expect_register(ADDR_SCH_STATUS, 32'd1);
     expect_register(ADDR_VOTE_FALLS, 32'd0);
+    read_all_registers();
+  endtask
+
+  task automatic test_lead_range();
+    int skew[PORTS];
+    int leads[2];
+    real gbps;
+    bit [3:0] lane;
+    xbs_stream stream;
+    leads[0] = 8;
+    leads[1] = 1;
+    lane = 4'(random.range(0, 15));
+    foreach (leads[i]) begin
+      if (i > 0) begin
+        disable_slice();
+      end
+      bring_up(leads[i], lane, 16'hFFFF);
+      stream = new_stream(leads[i], 140);
+      random_skews(skew, 15, 120);
+      plan_full_entries(stream, 0, 140);
+      for (int p = 0; p < PORTS; p++) begin
+        plan_lanes(stream, p, stream.first_read(), 140 + leads[i] - 2, skew[p]);
+      end
+      measure_throughput(120, gbps);
+      $display("lead %0d: throughput %0.2f Gb/s", leads[i], gbps);
+      if (gbps < 576.0) begin
+        fail($sformatf("throughput %0.2f Gb/s at lead %0d", gbps, leads[i]));
+      end
+      wait_drain();
+      expect_register(ADDR_SCH_ERRORS, 32'd0);
+      expect_register(ADDR_SCH_RESYNCS, 32'd0);
+    end
+    expect_counters(16'd0, 16'd2, 16'd0, 16'd0);
+    read_all_registers();
+  endtask
+
+  task automatic test_skew();
+    int skew[PORTS];
+    int cells;
+    int lanes_before;
+    bit [15:0] skipping;
+    longint next_free;
+    longint first_edge;
+    int missed;
+    bit [11:0] stamp;
+    bit [3:0] select[16];
+    xbs_stream stream;
+
+    // the window's two ends, and cell times between
+    skew = '{15, 120, 16, 119, 23, 112, 40, 57, 64, 79, 88, 95, 100, 104, 31, 48};
+    skipping = 16'h2224;
+    cells = 220;
+    lanes_before = model.lanes_driven;
+    bring_up(4, 4'(random.range(0, 15)), 16'hFFFF);
+    stream = new_stream(4, 140);
+    for (int k = 0; k < cells; k++) begin
+      stamp = stream.first_stamp + 12'(k);
+      random.permutation(select);
+      plan_entry(stream, stamp, 16'hFFFF, select);
+      if (k > 0) begin
+        note_entry(stamp, 16'hFFFF, select);
+      end
+    end
+
+    // ports 6, 11 and 14 change their skew halfway, the others in skipping leave cell times out
+    for (int p = 0; p < PORTS; p++) begin
+      next_free = NEVER;
+      missed = 0;
+      for (int k = 0; k < cells + 2; k++) begin
+        stamp = stream.first_read() + 12'(k);
+        if (p == 6 && k == 100) begin
+          skew[p] = 104;
+        end
+        if (p == 11 && k == 120) begin
+          skew[p] = 24;
+        end
+        if (p == 14 && k == 60) begin
+          skew[p] = 96;
+        end
+        first_edge = stream.boundary_edge(stamp) - skew[p];
+        if (first_edge < next_free || (skipping[p] && missed < 13 && random.chance(25))) begin
+          missed++;
+          continue;
+        end
+        put_noted_lane(p, first_edge, stamp);
+        next_free = first_edge + 8;
+        missed = 0;
+      end
+    end
+
+    wait_drain();
+    check_lane_count(lanes_before);
+    expect_counters(16'd0, 16'd1, 16'd0, 16'd0);
+    expect_register(ADDR_VOTE_FALLS, 32'd0);
+    read_all_registers();
+  endtask
+
+  task automatic test_multicast();
+    int skew[PORTS];
+    int cells;
+    int lanes_before;
+    int lead;
+    int hot[3];
+    int pick;
+    bit [15:0] enable;
+    bit [15:0] sparse;
+    bit [11:0] stamp;
+    bit [3:0] select[16];
+    xbs_stream stream;
+    cells = 260;
+    lead = random.range(2, 7);
+    lanes_before = model.lanes_driven;
+    bring_up(lead, 4'(random.range(0, 15)), 16'hFFFF);
+    stream = new_stream(lead, 140);
+    random_skews(skew, 15, 120);
+    for (int k = 0; k < cells; k++) begin
+      stamp = stream.first_stamp + 12'(k);
+      pick = random.range(0, 99);
+      if (pick < 8) begin
+        enable = 16'h0000;
+      end else if (pick < 28) begin
+        enable = 16'hFFFF;
+      end else begin
+        for (int o = 0; o < PORTS; o++) begin
+          enable[o] = random.chance(75);
+        end
+      end
+      foreach (hot[i]) begin
+        hot[i] = random.range(0, 15);
+      end
+      for (int o = 0; o < PORTS; o++) begin
+        pick = random.range(0, 99);
+        select[o] = 4'(pick < 40 ? hot[0] : pick < 60 ? hot[1] : pick < 70 ? hot[2] : random.range(0, 15));
+      end
+      plan_entry(stream, stamp, enable, select);
+      if (k > 0) begin
+        note_entry(stamp, enable, select);
+      end
+    end
+
+    // two ports leave a fifth of their cell times out
+    sparse = '0;
+    sparse[random.range(0, 15)] = 1'b1;
+    sparse[random.range(0, 15)] = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < cells + lead - 2; k++) begin
+        stamp = stream.first_read() + 12'(k);
+        if (sparse[p] && random.chance(20)) begin
+          continue;
+        end
+        put_noted_lane(p, stream.boundary_edge(stamp) - skew[p], stamp);
+      end
+    end
+
+    wait_drain();
+    check_lane_count(lanes_before);
+    expect_counters(16'd0, 16'd1, 16'd0, 16'd0);
+    read_all_registers();
+  endtask
+
+  task automatic test_stalls();
+    int skew[PORTS];
+    int cells;
+    int total;
+    int length;
+    int driven_before;
+    int on_time_before;
+    longint window;
+    longint start;
+    bit [11:0] stamp;
+    bit [15:0] enable;
+    bit [3:0] select[16];
+    bit [31:0] data;
+    xbs_stream stream;
+
+    // ports send every cell time of the whole run, so phases can follow on the same counter
+    cells = 100;
+    bring_up(4, 4'(random.range(0, 15)), 16'hFFFF);
+    stream = new_stream(4, 140);
+    random_skews(skew, 15, 120);
+    for (int p = 0; p < PORTS; p++) begin
+      plan_lanes(stream, p, stream.first_read(), 520, skew[p]);
+    end
+
+    // inside the envelope: each output idles one cell time in four, with at most DEPTH stalls between
+    for (int k = 0; k < cells; k++) begin
+      stamp = stream.first_stamp + 12'(k);
+      for (int o = 0; o < PORTS; o++) begin
+        enable[o] = (k + o) % 4 != 0;
+      end
+      random.permutation(select);
+      plan_entry(stream, stamp, enable, select);
+    end
+    for (int o = 0; o < PORTS; o++) begin
+      for (int k = 1; k < cells; k++) begin
+        if ((k + o) % 4 != 0) begin
+          continue;
+        end
+        window = stream.boundary_edge(stream.first_stamp + 12'(k)) + 14;
+        total = random.range(0, DEPTH);
+        while (total > 0) begin
+          length = random.range(1, total);
+          start = window + longint'(random.range(0, 24 - length));
+          stimulus.put_stall(o, start, length);
+          total -= length;
+        end
+      end
+    end
+    wait_drain();
+    for (int o = 0; o < PORTS; o++) begin
+      expect_register(ADDR_EGR_DROPS + 12'(4 * o), 32'd0);
+    end
+
+    // beyond it: full load, long stalls on outputs 0 to 7
+    stream = continued_stream(40);
+    plan_full_entries(stream, 0, cells);
+    start = stream.boundary_edge(stream.first_stamp);
+    for (int o = 0; o < 4; o++) begin
+      for (longint t = start + random.range(0, 40); t < start + 700; t += random.range(30, 60)) begin
+        stimulus.put_stall(o, t, random.range(5, 30));
+      end
+    end
+    stimulus.put_stall(4, start + 80, 160);
+    for (int i = 0; i < 300; i++) begin
+      if (random.chance(50)) begin
+        stimulus.put_stall(5, start + 200 + i, 1);
+      end
+    end
+    for (longint t = start + 30; t < start + 700; t += 100) begin
+      stimulus.put_stall(6, t, DEPTH + 1);
+    end
+    for (longint t = start + 20; t < start + 700; t += 24) begin
+      stimulus.put_stall(7, t, DEPTH);
+    end
+    wait_drain();
+    for (int o = 0; o < 8; o++) begin
+      axi_read(ADDR_EGR_DROPS + 12'(4 * o), data);
+      if (data == 32'd0) begin
+        fail($sformatf("no lane dropped at output %0d beyond the stall envelope", o));
+      end
+    end
+    for (int o = 8; o < PORTS; o++) begin
+      expect_register(ADDR_EGR_DROPS + 12'(4 * o), 32'd0);
+    end
+
+    // once the backlog is gone every lane leaves at e0+6 again
+    driven_before = model.lanes_driven;
+    on_time_before = on_time_lanes;
+    stream = continued_stream(40);
+    plan_full_entries(stream, 0, 50);
+    wait_drain();
+    if (model.lanes_driven - driven_before != 50 * PORTS || on_time_lanes - on_time_before != 50 * PORTS) begin
+      fail($sformatf("after the stalls %0d lanes switched and %0d left at e0+6, of %0d",
+                     model.lanes_driven - driven_before, on_time_lanes - on_time_before, 50 * PORTS));
+    end
+    expect_counters(16'd0, 16'd1, 16'd0, 16'd0);
+    read_all_registers();
+  endtask
+
+  task automatic test_lane_faults();
+    int skew[PORTS];
+    int cells;
+    int kind;
+    int fault_port[$];
+    int fault_cell[$];
+    int fault_kind[$];
+    int errors_expected[PORTS];
+    int resyncs_expected[PORTS];
+    int position;
+    bit [11:0] stamp;
+    bit [31:0] lane_words[8];
+    bit [31:0] words[$];
+    bit gaps[$];
+    longint first_edge;
+    xbs_stream stream;
+
+    cells = 200;
+    bring_up(4, 4'(random.range(0, 15)), 16'hFFFF);
+    stream = new_stream(4, 140);
+    random_skews(skew, 40, 90);
+    plan_full_entries(stream, 0, cells);
+
+    // two faults of each kind, on ports picked at random, 30 cell times apart on one port
+    for (int p = 0; p < PORTS; p++) begin
+      errors_expected[p] = 0;
+      resyncs_expected[p] = 1;
+    end
+    for (int i = 0; i < 16; i++) begin
+      fault_port.push_back(i);
+      fault_kind.push_back(i / 2);
+      fault_cell.push_back(20 + 30 * random.range(0, 4) + random.range(0, 5));
+    end
+    for (int i = 0; i < 16; i++) begin
+      position = random.range(0, 15);
+      kind = fault_port[i];
+      fault_port[i] = fault_port[position];
+      fault_port[position] = kind;
+    end
+
+    // faults 0 lost word, 1 extra word, 2 gap, 3 bad pattern, 4 wrong lane, 5 repeated stamp,
+    // 6 stamp 20 ahead, 7 gap with a false sync word in the rest of the lane
+    for (int p = 0; p < PORTS; p++) begin
+      first_edge = stream.boundary_edge(stream.first_read()) - skew[p];
+      for (int k = 0; k < cells + 2; k++) begin
+        stamp = stream.first_read() + 12'(k);
+        kind = -1;
+        foreach (fault_port[i]) begin
+          if (fault_port[i] == p && fault_cell[i] == k) begin
+            kind = fault_kind[i];
+          end
+        end
+        stimulus.lane_words(stamp, lane_words);
+        words.delete();
+        gaps.delete();
+        foreach (lane_words[w]) begin
+          words.push_back(lane_words[w]);
+          gaps.push_back(1'b0);
+        end
+        position = random.range(1, 6);
+        case (kind)
+          0: words.delete(position);
+          1: begin
+            words.insert(position, stimulus.payload());
+            gaps.push_back(1'b0);
+          end
+          2: gaps[position] = 1'b1;
+          3: begin
+            position = 16 + random.range(0, 15);
+            lane_words[0][position] = !lane_words[0][position];
+            words[0] = lane_words[0];
+          end
+          4: begin
+            lane_words[0][15:12] = stimulus.lane + 4'(random.range(1, 15));
+            words[0] = lane_words[0];
+          end
+          5: words[0] = sync_word(stimulus.lane, stamp - 12'd1);
+          6: words[0] = sync_word(stimulus.lane, stamp + 12'd20);
+          7: begin
+            gaps[1] = 1'b1;
+            words[3] = sync_word(stimulus.lane, stamp);
+          end
+          default: ;
+        endcase
+        if (kind >= 0) begin
+          errors_expected[p] += kind >= 6 ? 2 : 1;
+          resyncs_expected[p] += kind >= 6 ? 2 : 1;
+        end
+        stimulus.put_sequence(p, first_edge, words, gaps);
+        first_edge += longint'(words.size());
+        foreach (gaps[g]) begin
+          first_edge += longint'(gaps[g]);
+        end
+        first_edge += stream.boundary_edge(stamp + 12'd1) - stream.boundary_edge(stamp) - 8;
+      end
+    end
+
+    wait_drain();
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(ADDR_ING_ERRORS + 12'(4 * p), errors_expected[p]);
+      expect_register(ADDR_ING_RESYNCS + 12'(4 * p), resyncs_expected[p]);
+    end
+    expect_register(ADDR_SCH_ERRORS, 32'd0);
+    read_all_registers();
+  endtask
+
+  task automatic test_vote();
+    int skew[PORTS];
+    int errors_expected[PORTS];
+    int resyncs_expected[PORTS];
+    bit [11:0] s0;
+    bit [11:0] stamp;
+    bit [11:0] bad_start;
+    bit [11:0] recover;
+    bit [15:0] enable;
+    bit [3:0] select[16];
+    xbs_stream stream;
+
+    // ports 0 and 1 alone, port 1 sends lanes sixteen cell times early, in pairs
+    bring_up(4, 4'(random.range(0, 15)), 16'h0003);
+    stream = new_stream(4, 140);
+    s0 = stream.first_stamp;
+    random_skews(skew, 40, 100);
+    for (int k = 0; k < 196; k++) begin
+      stamp = s0 + 12'(k);
+      if (k < 64) begin
+        for (int o = 0; o < PORTS; o++) begin
+          select[o] = 4'(random.range(0, 1));
+        end
+      end else begin
+        random.permutation(select);
+      end
+      enable = 16'hFFFF;
+      if (k == 40) begin
+        enable = avoid_mask(select, 16'h0002);
+      end
+      if (k == 174) begin
+        enable = avoid_mask(select, 16'hFF00);
+      end
+      plan_entry(stream, stamp, enable, select);
+    end
+
+    // port 0 good; port 1 bad from s0+4 and good again from s0+40
+    plan_lanes(stream, 0, stream.first_read(), 108, skew[0]);
+    plan_bad_pairs(stream, 1, s0 + 12'd4, 4);
+    plan_lanes(stream, 1, s0 + 12'd40, 66, skew[1]);
+
+    // ports 2 to 7 from s0+64, ports 8 to 15 from s0+84
+    for (int p = 2; p < 8; p++) begin
+      plan_lanes(stream, p, s0 + 12'd64, 42, skew[p]);
+    end
+    plan_lanes(stream, 8, s0 + 12'd84, 22, skew[8]);
+    for (int p = 9; p < PORTS; p++) begin
+      plan_lanes(stream, p, s0 + 12'd84, 62, skew[p]);
+    end
+
+    // ports 0 to 8 bad at s0+104 for three pairs, so the stamp falls; good again from s0+134
+    bad_start = s0 + 12'd104;
+    recover = s0 + 12'd134;
+    for (int p = 0; p < 9; p++) begin
+      plan_bad_pairs(stream, p, bad_start, 3);
+      plan_lanes(stream, p, recover, p < 8 ? 70 : 12, skew[p]);
+    end
+
+    // ports 8 to 15 bad at s0+144: a tie, so they are realigned and held out; good again from s0+174
+    bad_start = s0 + 12'd144;
+    recover = s0 + 12'd174;
+    for (int p = 8; p < PORTS; p++) begin
+      plan_bad_pairs(stream, p, bad_start, 3);
+      plan_lanes(stream, p, recover, 30, skew[p]);
+    end
+
+    // one hold-out and one count for port 1
+    wait_until(stream.boundary_edge(s0 + 12'd12));
+    expect_register(ADDR_STATUS, 32'h0002_0003);
+    expect_register(ADDR_ING_ERRORS + 12'd4, 32'd1);
+    expect_register(ADDR_ING_RESYNCS + 12'd4, 32'd2);
+    expect_register(ADDR_VOTE_FALLS, 32'd0);
+    wait_until(stream.boundary_edge(s0 + 12'd43));
+    expect_register(ADDR_STATUS, 32'h0000_0003);
+
+    // eight ports down
+    axi_write(ADDR_PORT_ENABLE, 32'h0000_FFFF);
+    wait_until(stream.boundary_edge(s0 + 12'd66));
+    expect_register(ADDR_STATUS, 32'h0000_00FF);
+    expect_register(ADDR_VOTE_FALLS, 32'd0);
+
+    // six falls
+    wait_until(stream.boundary_edge(s0 + 12'd124));
+    expect_register(ADDR_VOTE_FALLS, 32'd6);
+    expect_register(ADDR_STATUS, 32'h0000_FFFF);
+
+    // eight ports held out
+    wait_until(stream.boundary_edge(s0 + 12'd154));
+    expect_register(ADDR_STATUS, 32'hFF00_FFFF);
+
+    wait_drain();
+    for (int p = 0; p < PORTS; p++) begin
+      errors_expected[p] = p == 1 || p >= 8 ? 1 : 0;
+      resyncs_expected[p] = p == 1 || p >= 8 ? 2 : 1;
+      expect_register(ADDR_ING_ERRORS + 12'(4 * p), errors_expected[p]);
+      expect_register(ADDR_ING_RESYNCS + 12'(4 * p), resyncs_expected[p]);
+    end
+    expect_register(ADDR_VOTE_FALLS, 32'd6);
+    expect_register(ADDR_STATUS, 32'h0000_FFFF);
+    read_all_registers();
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] data;
+    bit [31:0] value;
+    bit [3:0] lane;
+    bit [11:0] stamp;
+    bit [11:0] unmapped[$];
+    int strobes[4];
+    int low;
+    int high;
+    longint start;
+    xbs_axi_request write_access;
+    xbs_axi_request read_access;
+    xbs_axi_request pending[$];
+
+    // reset values, with address bits 1:0 ignored
+    expect_register(ADDR_ID, ID_VALUE);
+    expect_register(ADDR_CONTROL, CONTROL_RESET);
+    expect_register(ADDR_PORT_ENABLE, 32'h0000_FFFF);
+    expect_register(ADDR_STATUS, 32'd0);
+    expect_register(ADDR_SCH_STATUS, 32'd0);
+    for (int i = 5; i < REGISTERS; i++) begin
+      expect_register(register_address(i), 32'd0);
+    end
+    for (int b = 1; b < 4; b++) begin
+      expect_register(ADDR_ID + 12'(b), ID_VALUE);
+    end
+
+    // CONTROL fields; lead reads 1 to 8
+    for (int written = 0; written < 16; written++) begin
+      lane = 4'(random.range(0, 15));
+      value = random.word();
+      value[11:8] = 4'(written);
+      value[7:4] = lane;
+      value[0] = 1'b0;
+      axi_write(ADDR_CONTROL, value);
+      expect_register(ADDR_CONTROL, {20'd0, lead_stored(4'(written)), lane, 4'd0});
+    end
+
+    // byte strobes
+    axi_write(ADDR_CONTROL, 32'h0000_0350);
+    axi_write(ADDR_CONTROL, 32'hFFFF_F671, 4'b0001);
+    expect_register(ADDR_CONTROL, 32'h0000_0371);
+    axi_write(ADDR_CONTROL, 32'hFFFF_F5FE, 4'b0010);
+    expect_register(ADDR_CONTROL, 32'h0000_0571);
+    axi_write(ADDR_CONTROL, 32'hFFFF_FFFF, 4'b0000);
+    axi_write(ADDR_CONTROL, 32'hFFFF_FFFF, 4'b1100);
+    expect_register(ADDR_CONTROL, 32'h0000_0571);
+    axi_write(ADDR_CONTROL + 12'd3, 32'h0000_0270);
+    expect_register(ADDR_CONTROL + 12'd2, 32'h0000_0270);
+    axi_write(ADDR_PORT_ENABLE, 32'h0000_1234);
+    axi_write(ADDR_PORT_ENABLE, 32'hFFFF_ABCD, 4'b0001);
+    expect_register(ADDR_PORT_ENABLE, 32'h0000_12CD);
+    axi_write(ADDR_PORT_ENABLE, 32'hFFFF_56FF, 4'b0010);
+    expect_register(ADDR_PORT_ENABLE, 32'h0000_56CD);
+    axi_write(ADDR_PORT_ENABLE, 32'hFFFF_FFFF, 4'b0000);
+    axi_write(ADDR_PORT_ENABLE, 32'hFFFF_FFFF, 4'b1100);
+    expect_register(ADDR_PORT_ENABLE, 32'h0000_56CD);
+    axi_write(ADDR_PORT_ENABLE, 32'h0000_FFFF);
+
+    // read-only registers ignore writes
+    axi_write(ADDR_ID, 32'd0);
+    axi_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    axi_write(ADDR_SCH_STATUS, 32'hFFFF_FFFF);
+    expect_register(ADDR_ID, ID_VALUE);
+    expect_register(ADDR_STATUS, 32'd0);
+    expect_register(ADDR_SCH_STATUS, 32'd0);
+
+    // addresses outside the map
+    unmapped = '{12'h020, 12'h024, 12'h03C, 12'h0C0, 12'h0FC, 12'h0FE, 12'h1C0, 12'h1FC, 12'h200, 12'h440, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i], data);
+      axi_write(unmapped[i], random.word());
+    end
+    read_all_registers();
+
+    // known counts: port p hunts and loses lock p + 1 times, five malformed schedule entries
+    lane = 4'(random.range(0, 15));
+    stimulus.lane = lane;
+    axi_write(ADDR_CONTROL, {20'd0, 4'd4, lane, 4'd1});
+    start = edge_count + 10;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i <= p; i++) begin
+        stimulus.put_word(p, start + 2 * i, sync_word(lane, 12'(random.range(0, 4095))));
+      end
+    end
+    stimulus.put_schedule_word(start, random.word());
+    stimulus.put_schedule_word(start + 2, random.word());
+    stimulus.put_schedule_word(start + 3, random.word());
+    stimulus.put_schedule_word(start + 5, random.word());
+    stimulus.put_schedule_word(start + 7, random.word());
+    stimulus.put_schedule_word(start + 8, random.word());
+    stimulus.put_schedule_word(start + 9, random.word());
+    stimulus.put_schedule_word(start + 10, random.word());
+    stimulus.put_schedule_word(start + 12, {START_CODE, 28'd0});
+    wait_until(start + 50);
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(ADDR_ING_ERRORS + 12'(4 * p), p + 1);
+      expect_register(ADDR_ING_RESYNCS + 12'(4 * p), p + 1);
+    end
+    expect_register(ADDR_SCH_ERRORS, 32'd5);
+    expect_register(ADDR_STATUS, 32'd0);
+
+    // a write to a counter clears it when any strobe is set
+    axi_write(ADDR_ING_ERRORS + 12'd12, 32'hFFFF_FFFF, 4'b0000);
+    expect_register(ADDR_ING_ERRORS + 12'd12, 32'd4);
+    axi_write(ADDR_ING_ERRORS + 12'd12, 32'h1234_5678, 4'b1000);
+    expect_register(ADDR_ING_ERRORS + 12'd12, 32'd0);
+    axi_write(ADDR_ING_RESYNCS + 12'd20, 32'd0, 4'b0001);
+    expect_register(ADDR_ING_RESYNCS + 12'd20, 32'd0);
+    axi_write(ADDR_SCH_ERRORS, 32'hFFFF_FFFF, 4'b0100);
+    expect_register(ADDR_SCH_ERRORS, 32'd0);
+
+    // lane acts at once: port 3 locks on lane, then lane changes under it
+    stamp = 12'(random.range(0, 4095));
+    start = edge_count + 10;
+    stimulus.put_lane(3, start, stamp);
+    wait_until(start + 12);
+    axi_write(ADDR_CONTROL, {20'd0, 4'd4, lane + 4'd5, 4'd1});
+    start = edge_count + 10;
+    stimulus.put_lane(3, start, stamp + 12'd1);
+    stimulus.lane = lane + 4'd5;
+    stimulus.put_lane(3, start + 12, stamp + 12'd2);
+    wait_until(start + 30);
+    expect_register(ADDR_ING_ERRORS + 12'd12, 32'd1);
+    expect_register(ADDR_ING_RESYNCS + 12'd12, 32'd6);
+    expect_register(ADDR_STATUS, 32'h0000_0008);
+
+    // back-to-back accesses on both channels, some with bready or rready held
+    for (int i = 0; i < 8; i++) begin
+      pending.push_back(post_write(ADDR_PORT_ENABLE, {16'd0, 16'(random.word())}));
+      pending.push_back(post_read(i % 2 == 0 ? ADDR_PORT_ENABLE : register_address(random.range(0, REGISTERS - 1))));
+      if (i % 3 == 1) begin
+        pending[$].response_delay = random.range(1, 3);
+        pending[$ - 1].response_delay = random.range(1, 3);
+      end
+    end
+    foreach (pending[i]) begin
+      wait_request(pending[i]);
+    end
+    for (int i = 0; i + 2 < pending.size(); i += 2) begin
+      if (pending[i + 2].issue_edge > pending[i].response_edge + 4 + 2 * pending[i].response_delay) begin
+        fail($sformatf("write %0d was issued %0d edges after the previous response", i / 2 + 1,
+                       pending[i + 2].issue_edge - pending[i].response_edge));
+      end
+    end
+    pending.delete();
+    axi_write(ADDR_PORT_ENABLE, 32'h0000_FFFF);
+
+    // a write and a read of one register presented together
+    for (int i = 0; i < 3; i++) begin
+      case (i)
+        0: begin
+          value = {16'd0, 16'(random.word())};
+          write_access = post_write(ADDR_PORT_ENABLE, value);
+          read_access = post_read(ADDR_PORT_ENABLE);
+        end
+        1: begin
+          value = {20'd0, 4'd6, lane + 4'd5, 4'd1};
+          write_access = post_write(ADDR_CONTROL, value);
+          read_access = post_read(ADDR_CONTROL);
+        end
+        default: begin
+          value = 32'd0;
+          write_access = post_write(ADDR_ING_RESYNCS + 12'd12, 32'hFFFF_FFFF);
+          read_access = post_read(ADDR_ING_RESYNCS + 12'd12);
+        end
+      endcase
+      wait_request(write_access);
+      wait_request(read_access);
+      if (read_access.handshake_edge <= write_access.handshake_edge) begin
+        fail($sformatf("the read of %s was taken before the write presented with it", register_name(register_index(read_access.address))));
+      end
+      if (read_access.read_data !== value) begin
+        fail($sformatf("the read of %s presented with a write returns %h, expected %h",
+                       register_name(register_index(read_access.address)), read_access.read_data, value));
+      end
+    end
+    axi_write(ADDR_PORT_ENABLE, 32'h0000_FFFF);
+
+    // a clear meeting a count: port 0 and the schedule link count an error every second edge
+    for (int trial = 0; trial < 4; trial++) begin
+      start = edge_count + 10;
+      for (int i = 0; i < 60; i++) begin
+        stimulus.put_word(0, start + 2 * i, sync_word(stimulus.lane, 12'(random.range(0, 4095))));
+        stimulus.put_schedule_word(start + 2 * i, random.word());
+      end
+      wait_until(start + 40 + trial);
+      write_access = post_write(ADDR_ING_ERRORS, 32'd0);
+      write_access.check_model = 1'b0;
+      wait_request(write_access);
+      read_access = post_write(ADDR_SCH_ERRORS, 32'd0);
+      read_access.check_model = 1'b0;
+      wait_request(read_access);
+      wait_until(start + 140);
+      check_cleared_count(ADDR_ING_ERRORS, write_access, start + 1);
+      check_cleared_count(ADDR_SCH_ERRORS, read_access, start + 1);
+      axi_write(ADDR_ING_ERRORS, 32'd0);
+      axi_write(ADDR_SCH_ERRORS, 32'd0);
+    end
+
+    // every counter cleared
+    for (int i = 5; i < REGISTERS; i++) begin
+      axi_write(register_address(i), random.word(), 4'(random.range(1, 15)));
+    end
+    read_all_registers();
+  endtask
+
+  // the count after a clear: at least the events after its response, at most those from its handshake,
+  // less a few edges for the pipeline that counts them
+  task automatic check_cleared_count(bit [11:0] address, xbs_axi_request clear, longint first_event);
+    xbs_axi_request request;
+    int low;
+    int high;
+    request = post_read(address);
+    request.check_model = 1'b0;
+    wait_request(request);
+    low = 0;
+    high = 0;
+    for (int i = 0; i < 60; i++) begin
+      if (first_event + 2 * i >= clear.response_edge) begin
+        low++;
+      end
+      if (first_event + 2 * i >= clear.handshake_edge - 8) begin
+        high++;
+      end
+    end
+    if (request.response != OKAY || request.read_data < low || request.read_data > high) begin
+      fail($sformatf("%s reads %0d after a clear among counts, expected %0d to %0d",
+                     register_name(register_index(address)), request.read_data, low, high));
+    end
+  endtask
+
+  task automatic test_resets();
+    int skew[PORTS];
+    int latency;
+    int slverr;
+    int okay;
+    bit [3:0] lane;
+    bit [31:0] data;
+    longint release_edge;
+    longint handshake;
+    xbs_axi_request write_access;
+    xbs_axi_request read_access;
+    xbs_stream stream;
+
+    lane = 4'(random.range(0, 15));
+    bring_up(4, lane, 16'hFFFF);
+    stream = new_stream(4, 140);
+    random_skews(skew, 15, 120);
+    plan_full_entries(stream, 0, 200);
+    for (int p = 0; p < PORTS; p++) begin
+      plan_lanes(stream, p, stream.first_read(), 202, skew[p]);
+    end
+
+    // axi reset alone, with a read waiting for rready; switching goes on
+    wait_until(stream.boundary_edge(stream.first_stamp + 12'd20));
+    read_access = post_read(ADDR_CONTROL);
+    read_access.response_delay = 40;
+    while (read_access.response_edge == NEVER) begin
+      @(negedge clk);
+    end
+    wait_edges(3);
+    axi_rst_n = 1'b0;
+    wait_edges(20);
+    write_access = post_write(ADDR_PORT_ENABLE, 32'h0000_FFFF);
+    read_access = post_read(ADDR_PORT_ENABLE);
+    release_edge = edge_count + 1;
+    axi_rst_n = 1'b1;
+    wait_request(write_access);
+    wait_request(read_access);
+
+    // the slave leaves reset at the second axi_clk edge after the pin rises
+    release_edge = release_edge + longint'(release_edge[0]) + 2;
+    if (write_access.issue_edge != release_edge || write_access.response != OKAY || read_access.response != OKAY) begin
+      fail($sformatf("the access presented at edge %0d, as the AXI reset ends, is presented at %0d and ends %b",
+                     release_edge, write_access.issue_edge, write_access.response));
+    end
+    read_all_registers();
+
+    // axi reset on the handshake edge of a read
+    read_access = post_read(ADDR_ID);
+    wait_request(read_access);
+    latency = int'(read_access.handshake_edge - read_access.issue_edge);
+    for (int offset = -2; offset <= 2; offset += 2) begin
+      read_access = post_read(ADDR_ID);
+      while (read_access.issue_edge == NEVER) begin
+        @(negedge clk);
+      end
+      wait_until(read_access.issue_edge + latency + offset - 1);
+      axi_rst_n = 1'b0;
+      wait_edges(8);
+      axi_rst_n = 1'b1;
+      wait_request(read_access);
+      expect_register(ADDR_ID, ID_VALUE);
+    end
+
+    // enable cleared in mid-traffic; the model ends the lanes four edges after the response
+    wait_until(stream.boundary_edge(stream.first_stamp + 12'd60) + 3);
+    disable_slice();
+    wait_edges(40);
+    expect_register(ADDR_STATUS, 32'd0);
+    expect_register(ADDR_SCH_STATUS, 32'd0);
+    stimulus.clear_from(edge_count + 4);
+    wait_edges(20);
+
+    // again, then a core reset alone in mid-traffic, with a read presented while it lasts
+    bring_up(4, lane, 16'hFFFF);
+    stream = new_stream(4, 140);
+    random_skews(skew, 15, 120);
+    plan_full_entries(stream, 0, 100);
+    for (int p = 0; p < PORTS; p++) begin
+      plan_lanes(stream, p, stream.first_read(), 102, skew[p]);
+    end
+    wait_until(stream.boundary_edge(stream.first_stamp + 12'd30) + 2);
+    rst_n = 1'b0;
+    wait_edges(10);
+    read_access = post_read(ADDR_ID);
+    wait_edges(30);
+    release_edge = edge_count + 1;
+    write_access = post_write(ADDR_CONTROL, {20'd0, 4'd5, lane, 4'd0});
+    write_access.not_before = release_edge + 1;
+    rst_n = 1'b1;
+    wait_request(read_access);
+    wait_request(write_access);
+    if (read_access.handshake_edge <= release_edge || read_access.response != OKAY || read_access.read_data != ID_VALUE) begin
+      fail($sformatf("the read held over the core reset is taken at edge %0d with response %b, the reset ends at edge %0d",
+                     read_access.handshake_edge, read_access.response, release_edge + 1));
+    end
+    if (write_access.response != OKAY) begin
+      fail("the write presented as the core reset ends does not complete normally");
+    end
+    expect_register(ADDR_CONTROL, 32'h0000_0500 | {24'd0, lane, 4'd0});
+    expect_register(ADDR_PORT_ENABLE, 32'h0000_FFFF);
+    expect_register(ADDR_STATUS, 32'd0);
+    expect_register(ADDR_SCH_STATUS, 32'd0);
+    expect_counters(16'd0, 16'd0, 16'd0, 16'd0);
+    stimulus.clear_from(edge_count + 4);
+
+    // an access on the edge where the core reset is taken: either response, never a hang
+    read_access = post_read(ADDR_CONTROL);
+    wait_request(read_access);
+    latency = int'(read_access.handshake_edge - read_access.issue_edge);
+    slverr = 0;
+    okay = 0;
+    for (int offset = -6; offset <= 6; offset++) begin
+      axi_write(ADDR_CONTROL, 32'h0000_0390);
+      if (offset % 2 == 0) begin
+        read_access = post_read(ADDR_CONTROL);
+      end else begin
+        read_access = post_write(ADDR_PORT_ENABLE, 32'h0000_0F0F);
+      end
+      while (read_access.issue_edge == NEVER) begin
+        @(negedge clk);
+      end
+      handshake = read_access.issue_edge + latency;
+      wait_until(handshake + offset - 1);
+      rst_n = 1'b0;
+      wait_edges(12);
+      rst_n = 1'b1;
+      wait_request(read_access);
+      if (read_access.response == SLVERR) begin
+        slverr++;
+      end else begin
+        okay++;
+      end
+      wait_edges(6);
+    end
+    $display("%s: %0d accesses at a core reset ended OKAY and %0d SLVERR", test_name, okay, slverr);
+
+    // switching after it all
+    bring_up(4, lane, 16'hFFFF);
+    stream = new_stream(4, 140);
+    random_skews(skew, 15, 120);
+    plan_full_entries(stream, 0, 40);
+    for (int p = 0; p < PORTS; p++) begin
+      plan_lanes(stream, p, stream.first_read(), 42, skew[p]);
+    end
+    wait_drain();
+    expect_counters(16'd0, 16'd1, 16'd0, 16'd0);
+    read_all_registers();
+  endtask
+
+  task automatic test_schedule_faults();
+    int skew[PORTS];
+    int cells;
+    int offset;
+    longint burst_start;
+    longint lead_edge;
+    bit [3:0] lane;
+    bit [11:0] stamp;
+    bit [3:0] select[16];
+    bit [31:0] words[3];
+    bit [31:0] burst[$];
+    xbs_axi_request request;
+    xbs_stream stream;
+
+    // enable during a long run of valid words, that may look like entries
+    lane = 4'(random.range(0, 15));
+    stimulus.lane = lane;
+    axi_write(ADDR_CONTROL, {20'd0, 4'd4, lane, 4'd0});
+    burst_start = edge_count + 6;
+    for (int i = 0; i < 40; i++) begin
+      burst.push_back(i % 4 == 1 ? {START_CODE, random.word() & 32'h0FFF_FFFF} : random.word());
+    end
+    stimulus.put_burst(burst_start, burst);
+    wait_until(burst_start + 4);
+    request = post_write(ADDR_CONTROL, {20'd0, 4'd4, lane, 4'd1});
+    wait_request(request);
+    if (request.handshake_edge < burst_start + 2 || request.response_edge + 4 > burst_start + 39) begin
+      fail("the enable does not act inside the burst");
+    end
+
+    // one run of entries with single faults, three stamp jumps, and lead 8 from the second jump on
+    cells = 250;
+    stream = new_stream(4, 140);
+    random_skews(skew, 15, 112);
+    for (int k = 0; k < cells; k++) begin
+      // each jump moves the counter by a multiple of 16 cell times, so that no port lane lands in a
+      // slot that is read with the old numbering; the second also takes lead from 4 to 8
+      offset = k < 120 ? 0 : k < 160 ? 96 : k < 210 ? 52 : 84;
+      stamp = stream.first_stamp + 12'(k + offset);
+      random.permutation(select);
+      stimulus.entry_words(stamp, 16'hFFFF, select, words);
+      case (k)
+        30: words[0][27:16] = stamp + 12'd512;
+        40: words[0][31:28] = 4'h5;
+        50: words[2] = '0;
+        60: stimulus.put_schedule_word(stream.complete_edge(stream.first_stamp + 12'(k)) + 1, random.word());
+        70: stimulus.put_schedule_word(stream.complete_edge(stream.first_stamp + 12'(k)) + 3, random.word());
+        80: words[0][27:16] = stamp + 12'd5;
+        90: words[0][27:16] = stamp - 12'd4;
+        100: begin
+          random.permutation(select);
+          stimulus.put_entry(stream.complete_edge(stream.first_stamp + 12'(k)) + 4, stamp + 12'd3, 16'hFFFF, select);
+        end
+        230: words[0][27:16] = stamp + 12'd300;
+        default: ;
+      endcase
+      for (int i = 0; i < 3; i++) begin
+        if (k != 50 || i < 2) begin
+          stimulus.put_schedule_word(stream.complete_edge(stream.first_stamp + 12'(k)) - 2 + i, words[i]);
+        end
+      end
+    end
+    lead_edge = stream.complete_edge(stream.first_stamp + 12'd140);
+    plan_lanes_by_schedule(stream.first_complete - 30, stream.complete_edge(stream.first_stamp + 12'(cells)) + 200,
+                           lead_edge, 4, 8, skew);
+    wait_until(lead_edge - 20);
+    axi_write(ADDR_CONTROL, {20'd0, 4'd8, lane, 4'd1});
+    wait_drain();
+    expect_schedule_errors(23, 3);
+    expect_register(ADDR_SCH_RESYNCS, 32'd3);
+    expect_ingress_counters(16'd3, 16'd4);
+
+    // enable cleared in mid-entry, set again inside a burst
+    stream = continued_stream(30);
+    plan_full_entries(stream, 0, 20);
+    wait_until(stream.complete_edge(stream.first_stamp + 12'd10) - 10);
+    request = post_write(ADDR_CONTROL, {20'd0, 4'd8, lane, 4'd0});
+    wait_request(request);
+    wait_edges(8);
+    stimulus.clear_from(edge_count + 4);
+    expect_register(ADDR_SCH_STATUS, 32'd0);
+    burst_start = edge_count + 6;
+    burst.delete();
+    for (int i = 0; i < 40; i++) begin
+      burst.push_back(i % 4 == 2 ? {START_CODE, random.word() & 32'h0FFF_FFFF} : random.word());
+    end
+    stimulus.put_burst(burst_start, burst);
+    wait_until(burst_start + 4);
+    request = post_write(ADDR_CONTROL, {20'd0, 4'd8, lane, 4'd1});
+    wait_request(request);
+    stream = new_stream(8, 140);
+    random_skews(skew, 15, 120);
+    plan_full_entries(stream, 0, 40);
+    for (int p = 0; p < PORTS; p++) begin
+      plan_lanes(stream, p, stream.first_read(), 46, skew[p]);
+    end
+    wait_drain();
+    expect_schedule_errors(23, 3);
+    expect_register(ADDR_SCH_RESYNCS, 32'd3);
+    expect_ingress_counters(16'd3, 16'd5);
+
+    // core reset in mid-entry
+    stream = continued_stream(30);
+    plan_full_entries(stream, 0, 10);
+    wait_until(stream.complete_edge(stream.first_stamp + 12'd5) - 3);
+    rst_n = 1'b0;
+    wait_edges(10);
+    rst_n = 1'b1;
+    wait_edges(4);
+    stimulus.clear_from(edge_count + 4);
+    bring_up(4, lane, 16'hFFFF);
+    stream = new_stream(4, 140);
+    random_skews(skew, 15, 120);
+    plan_full_entries(stream, 0, 40);
+    for (int p = 0; p < PORTS; p++) begin
+      plan_lanes(stream, p, stream.first_read(), 42, skew[p]);
+    end
+    wait_drain();
+    expect_counters(16'd0, 16'd1, 16'd0, 16'd0);
     read_all_registers();
   endtask
 
@@ -889,6 +1985,15 @@ module xbs_slice_tb;
 
     case (test_name)
       "workload": test_workload();
+      "lead_range": test_lead_range();
+      "skew": test_skew();
+      "schedule_faults": test_schedule_faults();
+      "stalls": test_stalls();
+      "lane_faults": test_lane_faults();
+      "vote": test_vote();
+      "registers": test_registers();
+      "resets": test_resets();
+      "multicast": test_multicast();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

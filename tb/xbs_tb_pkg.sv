@@ -219,16 +219,29 @@ package xbs_tb_pkg;
       return 1'b1;
     endfunction
 
-    // nothing planned from edge_index on
+    // no schedule word and no stall planned from edge_index on; ports may go on sending
     function bit quiet_after(longint edge_index);
       longint index;
-      if (ingress.last(index) && index >= key(edge_index, 0)) begin
+      if (stall.last(index) && index >= key(edge_index, 0)) begin
         return 1'b0;
       end
       if (schedule.last(index) && index >= edge_index) begin
         return 1'b0;
       end
       return 1'b1;
+    endfunction
+
+    function void clear_from(longint edge_index);
+      longint index;
+      while (ingress.last(index) && index >= key(edge_index, 0)) begin
+        ingress.delete(index);
+      end
+      while (schedule.last(index) && index >= edge_index) begin
+        schedule.delete(index);
+      end
+      while (stall.last(index) && index >= key(edge_index, 0)) begin
+        stall.delete(index);
+      end
     endfunction
 
     function longint last_planned();
@@ -258,6 +271,7 @@ package xbs_tb_pkg;
     bit abandoned;
     bit [1:0] response;
     bit [31:0] read_data;
+    longint not_before;
     longint issue_edge;
     longint handshake_edge;
     longint response_edge;
@@ -273,6 +287,7 @@ package xbs_tb_pkg;
       abandoned = 1'b0;
       response = 2'b11;
       read_data = '0;
+      not_before = NEVER;
       issue_edge = NEVER;
       handshake_edge = NEVER;
       response_edge = NEVER;
