@@ -5,7 +5,7 @@ OWN_DIR := build/own_checks
 OWN_TIMEOUT := timeout 900
 
 # the newest layout stage unless one is given
-OWN_STAGE ?= $(if $(wildcard $(PNR_DIR)/6_final.v),6_final,2_2_place)
+OWN_STAGE ?= $(basename $(notdir $(lastword $(sort $(wildcard $(PNR_DIR)/[0-9]_*.v)))))
 OWN_NETLIST = $(PNR_DIR)/$(OWN_STAGE).v
 OWN_TREE_DB ?= $(PNR_DIR)/$(if $(wildcard $(PNR_DIR)/6_final.odb),6_final,3_cts).odb
 OWN_STITCHING := $(PNR_DIR)/logs/2_1_global.log
@@ -65,17 +65,19 @@ own-clock-tree:
 own-latency: bench-rtl
 	@python3 signoff/checks/latency.py $(BENCH_DIR)/workload.log --limit-cycles $(LATENCY_LIMIT_CYCLES)
 
-# outline, utilization, pins and chains are judged by the floorplan check
+# outline, utilization, pins and chains are judged by the floorplan check, on the floorplan and the newest stage
 own-floorplan:
 	@mkdir -p $(OWN_DIR)
-	@CHECK_DEF=$(PNR_DIR)/$(OWN_STAGE).def $(OWN_TIMEOUT) $(PNR) flow/check_floorplan.tcl > $(OWN_DIR)/floorplan.log 2>&1; \
-	status=$$?; summary=$$(grep "^check: [0-9]* passed, [0-9]* failed$$" $(OWN_DIR)/floorplan.log); \
-	grep "^check: FAIL" $(OWN_DIR)/floorplan.log; \
-	if [ $$status -eq 0 ] && echo "$$summary" | grep -q ", 0 failed$$"; then \
-		echo "floorplan: PASS $${summary#check: } ($(OWN_STAGE).def)"; \
-	else \
-		echo "floorplan: FAIL $${summary:-cannot run, status $$status} ($(OWN_STAGE).def)"; exit 1; \
-	fi
+	@failed=0; for stage in $(sort 1_floorplan $(OWN_STAGE)); do \
+		CHECK_DEF=$(PNR_DIR)/$$stage.def $(OWN_TIMEOUT) $(PNR) flow/check_floorplan.tcl > $(OWN_DIR)/floorplan_$$stage.log 2>&1; \
+		status=$$?; summary=$$(sed -n "s/^check: \([0-9]* passed, [0-9]* failed\)$$/\1/p" $(OWN_DIR)/floorplan_$$stage.log); \
+		grep "^check: FAIL" $(OWN_DIR)/floorplan_$$stage.log; \
+		if [ $$status -eq 0 ] && echo "$$summary" | grep -q ", 0 failed$$"; then \
+			echo "floorplan: PASS $$summary ($$stage.def)"; \
+		else \
+			echo "floorplan: FAIL $${summary:-cannot run, status $$status} ($$stage.def)"; failed=1; \
+		fi; \
+	done; exit $$failed
 
 own-checks:
 	@passed=0; failed=0; \

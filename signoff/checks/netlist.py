@@ -3,6 +3,8 @@ import pathlib
 import re
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+STATEMENT = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\((.*?)\)\s*(?:,|$)", re.S)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 THRESHOLD = re.compile(r"_ASAP7_75t_(R|L|SL)$")
@@ -12,16 +14,20 @@ class Unreadable(Exception):
     pass
 
 
-def masters(path, top="xbs_slice"):
+def body(path, top="xbs_slice"):
     try:
         text = pathlib.Path(path).read_text()
     except (OSError, UnicodeDecodeError) as error:
         raise Unreadable(str(error))
-    match = re.search(rf"^module {top}\b(.*?)^endmodule\b", text, re.S | re.M)
+    match = re.search(rf"^module {top}\b.*?;$(.*?)^endmodule\b", text, re.S | re.M)
     if not match:
         raise Unreadable(f"no complete module {top} in {path}")
+    return match.group(1)
+
+
+def masters(path):
     count = collections.Counter()
-    for line in match.group(1).splitlines():
+    for line in body(path).splitlines():
         found = INSTANCE.match(line)
         if found and found.group(1) not in KEYWORDS:
             count[found.group(1)] += 1
@@ -41,3 +47,19 @@ def logic_cells(count):
         elif not PHYSICAL.match(master):
             groups[threshold.group(1)] += number
     return groups, macros
+
+
+# instance name to master and pin nets, and net name to the instance pins on it
+def connections(path):
+    instances = {}
+    loads = collections.defaultdict(list)
+    for master, name, pins in STATEMENT.findall(body(path)):
+        if master in KEYWORDS:
+            continue
+        nets = {pin: net.strip() for pin, net in PIN.findall(pins)}
+        instances[name.lstrip("\\").strip()] = (master, nets)
+        for pin, net in nets.items():
+            loads[net].append((name.lstrip("\\").strip(), pin))
+    if not instances:
+        raise Unreadable(f"no instances in {path}")
+    return instances, loads

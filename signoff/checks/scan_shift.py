@@ -9,6 +9,7 @@ import netlist
 import sim_files
 
 CHAINS = 16
+PASSING = re.compile(r"^(BUF|HB|INV|AND2)")
 STITCHED = re.compile(r"^scan: chain (\d+) has (\d+) flops$", re.M)
 CHAIN_LINE = re.compile(r"^scan chain (\d+): (PASS|FAIL) (.*)$", re.M)
 SUMMARY = re.compile(r"^scan shift: (\d+) of (\d+) chains pass$", re.M)
@@ -25,14 +26,27 @@ def prepare(arguments):
         raise sim_files.CannotRun(f"{arguments.stitching} names chains {sorted(lengths)}")
 
     try:
-        flops = sum(number for master, number in netlist.masters(arguments.netlist).items() if master.startswith("SDFH"))
+        instances, loads = netlist.connections(arguments.netlist)
     except netlist.Unreadable as error:
         raise sim_files.CannotRun(str(error))
+    flops = sum(master.startswith("SDFH") for master, _ in instances.values())
+
+    # Every stage drives the next from QN, and repair may leave inverters on a scan net, so a chain returns
+    # the pattern inverted when its flops and inverters add up to an odd count.
+    inverting = []
+    for chain in range(CHAINS):
+        traced, inverters, complete = trace(chain, instances, loads)
+        if not complete or traced != lengths[chain]:
+            print(f"scan_shift: chain {chain} traced through {traced} flops to "
+                  f"{'scan_out' if complete else 'a net without a scan input'}, the stitching report has {lengths[chain]}")
+        inverting.append((lengths[chain] + inverters) % 2)
 
     package = folder / "scan_chains_pkg.sv"
     folder.mkdir(parents=True, exist_ok=True)
     values = ", ".join(str(lengths[chain]) for chain in range(CHAINS))
-    package.write_text(f"package scan_chains_pkg;\n  localparam int CHAIN_LENGTH [{CHAINS}] = '{{{values}}};\nendpackage\n")
+    inverts = ", ".join(str(value) for value in inverting)
+    package.write_text(f"package scan_chains_pkg;\n  localparam int CHAIN_LENGTH [{CHAINS}] = '{{{values}}};\n"
+                       f"  localparam bit CHAIN_INVERTS [{CHAINS}] = '{{{inverts}}};\nendpackage\n")
     (folder / "chains.json").write_text(json.dumps({"netlist": arguments.netlist, "lengths": lengths, "flops": flops}))
 
     files = sim_files.kit_models(folder / "cells") + [sim_files.MACRO_MODEL, arguments.netlist, str(package),
@@ -40,6 +54,36 @@ def prepare(arguments):
     sim_files.write_list(folder / "files.f", files)
     print(f"scan_shift: {arguments.netlist}, {flops} scan flops, chains of {min(lengths.values())} to "
           f"{max(lengths.values())} flops")
+
+
+# from scan_in through each scan input, and over buffers, inverters and the output gate to scan_out
+def trace(chain, instances, loads):
+    net = f"scan_in[{chain}]"
+    end = f"scan_out[{chain}]"
+    flops = 0
+    inverters = 0
+    while True:
+        frontier = [(net, 0)]
+        found = None
+        for _ in range(16):
+            ahead = []
+            for current, inverted in frontier:
+                if current == end:
+                    return flops, inverters + inverted, True
+                for name, pin in loads[current]:
+                    master, nets = instances[name]
+                    if pin == "SI" and master.startswith("SDFH"):
+                        found = found or (nets["QN"], inverted)
+                    elif pin == "A" and PASSING.match(master) and "Y" in nets:
+                        ahead.append((nets["Y"], inverted + master.startswith("INV")))
+            if found:
+                break
+            frontier = ahead
+        if not found:
+            return flops, inverters, False
+        flops += 1
+        net = found[0]
+        inverters += found[1]
 
 
 def judge(arguments):

@@ -85,14 +85,14 @@ module scan_shift_tb;
     shifts++;
   end
 
-  // every stage drives the next one from QN, so a chain of odd length returns the pattern inverted.
+  // bits out, compared once the chain is full
   always @(negedge clk) begin
     for (int chain = 0; chain < CHAINS; chain++) begin
       int index;
       logic expected;
       index = shifts - CHAIN_LENGTH[chain];
       if (index >= 0 && index < COMPARED) begin
-        expected = pattern[chain][index] ^ (CHAIN_LENGTH[chain] % 2 == 1);
+        expected = pattern[chain][index] ^ CHAIN_INVERTS[chain];
         if (scan_out[chain] !== expected) begin
           wrong[chain]++;
           if (first_wrong[chain] < 0) begin
