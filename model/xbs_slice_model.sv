@@ -27,9 +27,6 @@ package xbs_model_pkg;
   // register index: 0 to 7 for the first eight words, then the three counter arrays
   localparam int REGISTERS = 56;
 
-  // the spec leaves open whether the fourth dropped arrival, which realigns, counts in SCH_ERRORS; both
-  // readings are kept, the second as a register index past the map
-  localparam int INDEX_SCH_ERRORS_REALIGNED = REGISTERS;
   localparam int INDEX_ING_ERRORS = 8;
   localparam int INDEX_ING_RESYNCS = 24;
   localparam int INDEX_EGR_DROPS = 40;
@@ -375,8 +372,10 @@ package xbs_model_pkg;
         streak = 0;
         return;
       end
-      errors++;
       streak++;
+      if (streak < 4) begin
+        errors++;
+      end
 
       // realignment
       if (streak == 4) begin
@@ -553,15 +552,14 @@ package xbs_model_pkg;
     bit [15:0] ing_resyncs[PORTS];
     bit [15:0] egr_drops[PORTS];
     bit [15:0] sch_errors;
-    bit [15:0] sch_errors_realigned;
     bit [15:0] sch_resyncs;
     bit [15:0] vote_falls;
     bit [15:0] held;
     bit [15:0] disagreed;
 
     register_write_t writes[$];
-    xbs_register_history history[REGISTERS + 1];
-    bit [31:0] current[REGISTERS + 1];
+    xbs_register_history history[REGISTERS];
+    bit [31:0] current[REGISTERS];
 
     bit [15:0] egr_valid;
     bit [31:0] egr_data[PORTS];
@@ -609,7 +607,7 @@ package xbs_model_pkg;
       boundaries = 0;
       entries_applied = 0;
       reset_state(0);
-      for (int i = 0; i <= REGISTERS; i++) begin
+      for (int i = 0; i < REGISTERS; i++) begin
         log = new();
         history[i] = log;
         current[i] = register_value(i);
@@ -627,7 +625,6 @@ package xbs_model_pkg;
       lead = CONTROL_RESET[11:8];
       port_enable = PORT_ENABLE_RESET;
       sch_errors = '0;
-      sch_errors_realigned = '0;
       sch_resyncs = '0;
       vote_falls = '0;
       held = '0;
@@ -666,7 +663,6 @@ package xbs_model_pkg;
         end
         4: return {31'd0, schedule.aligned};
         5: return {16'd0, sch_errors};
-        INDEX_SCH_ERRORS_REALIGNED: return {16'd0, sch_errors_realigned};
         6: return {16'd0, sch_resyncs};
         7: return {16'd0, vote_falls};
         default: ;
@@ -684,7 +680,7 @@ package xbs_model_pkg;
     function void record_registers(longint edge_index);
       bit [31:0] value;
       xbs_register_history log;
-      for (int i = 0; i <= REGISTERS; i++) begin
+      for (int i = 0; i < REGISTERS; i++) begin
         value = register_value(i);
         if (value != current[i]) begin
           current[i] = value;
@@ -719,9 +715,6 @@ package xbs_model_pkg;
       if (index < 0) begin
         return data == '0;
       end
-      if (index == 5 && read_matches_index(INDEX_SCH_ERRORS_REALIGNED, handshake_edge, response_edge, data)) begin
-        return 1'b1;
-      end
       if (!register_volatile(index) && !any_in_window) begin
         return data == value_at(index, response_edge);
       end
@@ -752,8 +745,9 @@ package xbs_model_pkg;
 
     function void disable_slice(longint edge_index);
       schedule.reset();
+      disagreed = '0;
       for (int p = 0; p < PORTS; p++) begin
-        close_lane(p, edge_index, 1'b0);
+        close_lane(p, edge_index);
         port_checker[p].hunt();
         egress[p].flush();
         for (int s = 0; s < SLOTS; s++) begin
@@ -797,15 +791,12 @@ package xbs_model_pkg;
           end
           for (int p = 0; p < PORTS; p++) begin
             if (previous[p] && !port_enable[p]) begin
-              close_lane(p, edge_index, 1'b1);
+              close_lane(p, edge_index);
               port_checker[p].hunt();
             end
           end
         end
-        5: begin
-          sch_errors = '0;
-          sch_errors_realigned = '0;
-        end
+        5: sch_errors = '0;
         6: sch_resyncs = '0;
         7: vote_falls = '0;
         default: begin
@@ -829,9 +820,10 @@ package xbs_model_pkg;
       end
       target.writing = 1'b1;
       target.writing_from = edge_index;
+      target.flag = 1'b0;
     endfunction
 
-    function void close_lane(int port, longint edge_index, bit lost);
+    function void close_lane(int port, longint edge_index);
       xbs_slot target;
       if (!port_checker[port].busy()) begin
         return;
@@ -840,9 +832,6 @@ package xbs_model_pkg;
       target.writing = 1'b0;
       target.closed_from = target.writing_from;
       target.closed_to = edge_index;
-      if (lost && target.flag) begin
-        hazard(edge_index, $sformatf("port %0d discards a lane over the flagged slot %0d", port, port_checker[port].lane_stamp() % SLOTS));
-      end
     endfunction
 
     function void read_slot(int port, int index, longint edge_index);
@@ -869,7 +858,7 @@ package xbs_model_pkg;
         end
       end
       if (!enable || !port_enable[port]) begin
-        close_lane(port, edge_index, 1'b1);
+        close_lane(port, edge_index);
         unit.hunt();
         return;
       end
@@ -883,9 +872,6 @@ package xbs_model_pkg;
           target.writing = 1'b0;
           target.closed_from = target.writing_from;
           target.closed_to = edge_index;
-          if (unit.discarded && target.flag) begin
-            hazard(edge_index, $sformatf("port %0d discards a lane over the flagged slot %0d", port, unit.discard_stamp % SLOTS));
-          end
         end
       end else begin
         unit.step(valid, data, lane, edge_index);
@@ -914,7 +900,6 @@ package xbs_model_pkg;
       bit [11:0] counter;
       int index;
       bit [31:0] lane_words[PORTS][8];
-      bit [15:0] held_before;
       xbs_egress output_buffer;
 
       counter = schedule.counter;
@@ -949,8 +934,7 @@ package xbs_model_pkg;
         slot[p][index].flag = 1'b0;
       end
 
-      // vote
-      held_before = held;
+      // vote; a held-out port that agrees is released here and good from the next cell time
       stands = !(disagreeing > agreeing);
       good = '0;
       realigned = '0;
@@ -983,9 +967,6 @@ package xbs_model_pkg;
           if (entry.enable[o] && good[entry.select[o]]) begin
             driven[o] = 1'b1;
           end
-          if (entry.enable[o] && flagged[entry.select[o]] && agree[entry.select[o]] && held_before[entry.select[o]]) begin
-            hazard(edge_index, $sformatf("output %0d selects port %0d in the cell time that ends its hold-out", o, entry.select[o]));
-          end
         end
       end
       for (int o = 0; o < PORTS; o++) begin
@@ -1006,7 +987,7 @@ package xbs_model_pkg;
           if (port_checker[p].busy() || last_valid_edge[p] >= edge_index - 2) begin
             hazard(edge_index, $sformatf("port %0d is realigned while a lane is in progress", p));
           end
-          close_lane(p, edge_index, 1'b1);
+          close_lane(p, edge_index);
           port_checker[p].hunt();
           realign_edge[p] = edge_index;
         end
@@ -1034,7 +1015,6 @@ package xbs_model_pkg;
       if (enable) begin
         schedule.step(sch_valid, sch_data, edge_index, lead);
         sch_errors = saturating_add(sch_errors, schedule.errors);
-        sch_errors_realigned = saturating_add(sch_errors_realigned, schedule.errors - schedule.resyncs);
         sch_resyncs = saturating_add(sch_resyncs, schedule.resyncs);
         if (schedule.boundary) begin
           vote_and_switch(edge_index);

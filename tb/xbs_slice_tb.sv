@@ -91,7 +91,6 @@ module xbs_slice_tb;
   bit axi_phase;
   longint edge_count;
   bit core_pin_at_edge;
-  bit core_pin_before;
   bit axi_pin_at_edge;
   bit [2:0] axi_pin_history;
   bit [5:0] core_pin_history;
@@ -104,7 +103,6 @@ module xbs_slice_tb;
   int errors;
   bit running;
   bit checking;
-  longint core_reset_start;
   longint last_core_reset_edge;
   longint cut_from;
   longint cut_to;
@@ -136,6 +134,9 @@ module xbs_slice_tb;
   bit [1:0] b_held_response;
   bit [1:0] r_held_response;
   bit [31:0] r_held_data;
+
+  // edges where a realignment brings every output back
+  longint expect_full_at[$];
 
   // throughput
   bit measure_armed;
@@ -194,17 +195,11 @@ module xbs_slice_tb;
     bit [15:0] accepted;
     now = edge_count;
 
-    // core reset as the synchronizer sees it
+    // registers take their reset values from the third edge after the pin falls
     core_pin_history = {core_pin_history[4:0], core_pin_at_edge};
-    in_reset = !core_pin_before;
+    in_reset = !core_pin_history[2];
     if (in_reset || !core_pin_at_edge) begin
       last_core_reset_edge = now;
-    end
-    if (in_reset && core_reset_start == NEVER) begin
-      core_reset_start = now;
-    end
-    if (!in_reset) begin
-      core_reset_start = NEVER;
     end
 
     // model
@@ -245,16 +240,12 @@ module xbs_slice_tb;
     end
 
     drive(now + 1);
-    core_pin_before = core_pin_at_edge;
   endfunction
 
   function automatic void compare_egress(longint now);
     bit expected_valid;
     bit [31:0] expected_data;
     bit cut;
-    if (core_reset_start != NEVER && now - core_reset_start <= 1) begin
-      return;
-    end
     cut = cut_from != NEVER && now >= cut_from && (cut_to == NEVER || now <= cut_to);
     for (int o = 0; o < PORTS; o++) begin
       expected_valid = model.egr_valid[o];
@@ -434,7 +425,7 @@ module xbs_slice_tb;
     r_held_data = axi_rdata_before;
 
     // core in reset for a while: no access is taken
-    if (core_pin_history[5:0] == 6'd0 && !core_pin_before) begin
+    if (core_pin_history == 6'd0) begin
       if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0) begin
         fail("a ready is high while the core is in reset");
       end
@@ -654,16 +645,6 @@ module xbs_slice_tb;
     end
   endtask
 
-  // SCH_ERRORS with or without the arrival that realigns, as the spec leaves it open
-  task automatic expect_schedule_errors(int counted, int realignments);
-    bit [31:0] data;
-    axi_read(ADDR_SCH_ERRORS, data);
-    if (data != counted && data != counted - realignments) begin
-      fail($sformatf("SCH_ERRORS reads %0d, expected %0d, or %0d without the realigning arrivals", data, counted,
-                     counted - realignments));
-    end
-  endtask
-
   task automatic expect_counters(bit [15:0] ing_errors, bit [15:0] ing_resyncs, bit [15:0] sch_errors, bit [15:0] sch_resyncs);
     expect_register(ADDR_SCH_ERRORS, {16'd0, sch_errors});
     expect_register(ADDR_SCH_RESYNCS, {16'd0, sch_resyncs});
@@ -811,7 +792,6 @@ module xbs_slice_tb;
   // planned lanes and entries, for the count of lanes that must be switched
   bit planned_lane[longint];
   bit [91:0] planned_entries[$];
-  longint expect_full_at[$];
 
   function automatic void note_lane(int port, bit [11:0] stamp);
     planned_lane[longint'(port) * 4096 + longint'(stamp)] = 1'b1;
@@ -901,17 +881,6 @@ module xbs_slice_tb;
       stimulus.put_lane(port, stream.boundary_edge(first_cell) - 24, first_cell + 12'd16);
       stimulus.put_lane(port, stream.boundary_edge(first_cell) - 16, first_cell + 12'd17);
     end
-  endfunction
-
-  function automatic bit [15:0] avoid_mask(bit [3:0] select[16], bit [15:0] ports);
-    bit [15:0] mask;
-    mask = 16'hFFFF;
-    for (int o = 0; o < PORTS; o++) begin
-      if (ports[select[o]]) begin
-        mask[o] = 1'b0;
-      end
-    end
-    return mask;
   endfunction
 
   // runs
@@ -1312,7 +1281,6 @@ module xbs_slice_tb;
     bit [11:0] stamp;
     bit [11:0] bad_start;
     bit [11:0] recover;
-    bit [15:0] enable;
     bit [3:0] select[16];
     xbs_stream stream;
 
@@ -1330,14 +1298,7 @@ module xbs_slice_tb;
       end else begin
         random.permutation(select);
       end
-      enable = 16'hFFFF;
-      if (k == 40) begin
-        enable = avoid_mask(select, 16'h0002);
-      end
-      if (k == 174) begin
-        enable = avoid_mask(select, 16'hFF00);
-      end
-      plan_entry(stream, stamp, enable, select);
+      plan_entry(stream, stamp, 16'hFFFF, select);
     end
 
     // port 0 good; port 1 bad from s0+4 and good again from s0+40
@@ -1856,9 +1817,7 @@ module xbs_slice_tb;
     wait_until(lead_edge - 20);
     axi_write(ADDR_CONTROL, {20'd0, 4'd8, lane, 4'd1});
     wait_drain();
-    expect_schedule_errors(23, 3);
-    expect_register(ADDR_SCH_RESYNCS, 32'd3);
-    expect_ingress_counters(16'd3, 16'd4);
+    expect_counters(16'd3, 16'd4, 16'd20, 16'd3);
 
     // enable cleared in mid-entry, set again inside a burst
     stream = continued_stream(30);
@@ -1885,9 +1844,7 @@ module xbs_slice_tb;
       plan_lanes(stream, p, stream.first_read(), 46, skew[p]);
     end
     wait_drain();
-    expect_schedule_errors(23, 3);
-    expect_register(ADDR_SCH_RESYNCS, 32'd3);
-    expect_ingress_counters(16'd3, 16'd5);
+    expect_counters(16'd3, 16'd5, 16'd20, 16'd3);
 
     // core reset in mid-entry
     stream = continued_stream(30);
@@ -1918,11 +1875,9 @@ module xbs_slice_tb;
     checking = 1'b0;
     edge_count = -1;
     core_pin_at_edge = 1'b0;
-    core_pin_before = 1'b0;
     core_pin_history = '0;
     axi_pin_at_edge = 1'b0;
     axi_pin_history = '0;
-    core_reset_start = NEVER;
     last_core_reset_edge = NEVER;
     cut_from = NEVER;
     cut_to = NEVER;
