@@ -28,7 +28,7 @@ four_state = python3 signoff/checks/four_state.py prepare --folder $(1) $(2) && 
 	python3 signoff/checks/four_state.py judge --folder $(1) --status $$?; }
 
 # $(1) corner, $(2) case script
-clock_tree = CLOCK_TREE_DB=$(OWN_TREE_DB) CLOCK_TREE_CORNER=$(1) CLOCK_TREE_EDIT=$(2) \
+clock_tree = CLOCK_TREE_DB=$(OWN_TREE_DB) CLOCK_TREE_CORNER=$(1) CLOCK_TREE_EDIT=$(2) CLOCK_TREE_SPEF=$(OWN_DIR)/clock_tree_$(1).spef \
 	CLOCK_TREE_SDC=constraints/xbs_slice_func.sdc CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
 	CLOCK_MATCH_LIMIT_PS=$(CLOCK_MATCH_LIMIT_PS) $(OWN_TIMEOUT) $(PNR) signoff/checks/clock_tree.tcl
 

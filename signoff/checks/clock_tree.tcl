@@ -38,7 +38,10 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 if {[$clock_net getWire] ne "NULL"} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(CLOCK_TREE_SPEF)
+  read_spef $::env(CLOCK_TREE_SPEF)
   set parasitics extracted
 } else {
   estimate_parasitics -placement
