@@ -6,6 +6,7 @@ LOG_DIR := $(PNR_DIR)/logs
 
 include tools/tools.mk
 include tb/bench.mk
+include signoff/checks.mk
 
 # flow settings
 export FLOW_RESULTS := $(PNR_DIR)
