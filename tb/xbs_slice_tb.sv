@@ -108,6 +108,13 @@ module xbs_slice_tb;
   longint cut_to;
   int on_time_lanes;
 
+  // word 0 latency as seen at the pins
+  longint boundary_of_stamp[4096];
+  bit [15:0] stalled;
+  int latency_lanes;
+  int latency_late;
+  int latency_worst;
+
   bit [271:0] pt_previous;
   int pt_loaded;
   bit [15:0] egr_valid_before;
@@ -208,6 +215,13 @@ module xbs_slice_tb;
       fail($sformatf("stimulus hazard, %s", model.hazards.pop_front()));
     end
 
+    if (model.boundary) begin
+      boundary_of_stamp[model.boundary_counter] = now;
+    end
+    if (checking) begin
+      check_latency(now);
+    end
+
     // throughput
     accepted = egr_valid_before & egr_ready;
     if (measure_armed && !measure_done) begin
@@ -268,6 +282,34 @@ module xbs_slice_tb;
       if (egr_valid[o] !== expected_valid || (expected_valid && egr_data[32*o +: 32] !== expected_data)) begin
         fail($sformatf("output %0d: expected valid %b data %h, seen valid %b data %h",
                        o, expected_valid, expected_data, egr_valid[o], egr_data[32*o +: 32]));
+      end
+    end
+  endfunction
+
+  // a word 0 that the output register loads at this edge leaves e0+6 or later, and at e0+6 on an output
+  // that has never been stalled
+  function automatic void check_latency(longint now);
+    bit [31:0] data;
+    longint latency;
+    stalled |= ~egr_ready;
+    for (int o = 0; o < PORTS; o++) begin
+      data = egr_data[32*o +: 32];
+      if (egr_valid[o] !== 1'b1 || data[31:16] != SYNC_PATTERN || (egr_valid_before[o] && !egr_ready[o])) begin
+        continue;
+      end
+      latency = now - boundary_of_stamp[data[11:0]];
+      if (latency < 0 || latency > 200) begin
+        continue;
+      end
+      latency_lanes++;
+      if (latency > latency_worst) begin
+        latency_worst = int'(latency);
+      end
+      if (latency > EGRESS_LATENCY) begin
+        latency_late++;
+      end
+      if (latency < EGRESS_LATENCY || (!stalled[o] && latency != EGRESS_LATENCY)) begin
+        fail($sformatf("output %0d: word 0 %h leaves at e0+%0d", o, data, latency));
       end
     end
   endfunction
@@ -761,6 +803,20 @@ module xbs_slice_tb;
     end
   endfunction
 
+  // full load whose entries, once aligned, complete later than the boundary phase: at lead 1 a shift of 7
+  // completes an entry one edge before the boundary that applies it
+  function automatic void plan_shifted_entries(xbs_stream stream, int cells, int first_shift, int second_shift);
+    bit [3:0] select[16];
+    bit [11:0] stamp;
+    int shift;
+    for (int k = 0; k < cells; k++) begin
+      stamp = stream.first_stamp + 12'(k);
+      shift = k < 20 ? 0 : k < 70 ? first_shift : second_shift;
+      random.permutation(select);
+      stimulus.put_entry(stream.complete_edge(stamp) + shift, stamp, 16'hFFFF, select);
+    end
+  endfunction
+
   function automatic void plan_lanes(xbs_stream stream, int port, bit [11:0] first, int count, int skew);
     for (int k = 0; k < count; k++) begin
       stimulus.put_lane(port, stream.boundary_edge(first + 12'(k)) - skew, first + 12'(k));
@@ -779,6 +835,8 @@ module xbs_slice_tb;
     end
     $display("%s: %0d edges, %0d boundaries, %0d entries applied, %0d lanes switched, %0d lanes dropped, %0d lanes checked at e0+6",
              test_name, edge_count, model.boundaries, model.entries_applied, model.lanes_driven, model.lanes_dropped, on_time_lanes);
+    $display("%s: word 0 of %0d lanes seen at the pins, %0d behind stalls, latest at e0+%0d", test_name, latency_lanes,
+             latency_late, latency_worst);
     running = 1'b0;
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -927,7 +985,7 @@ module xbs_slice_tb;
       bring_up(leads[i], lane, 16'hFFFF);
       stream = new_stream(leads[i], 140);
       random_skews(skew, 15, 120);
-      plan_full_entries(stream, 0, 140);
+      plan_shifted_entries(stream, 140, leads[i] == 8 ? 1 : 7, leads[i] == 8 ? 7 : 3);
       for (int p = 0; p < PORTS; p++) begin
         plan_lanes(stream, p, stream.first_read(), 140 + leads[i] - 2, skew[p]);
       end
@@ -1142,15 +1200,24 @@ module xbs_slice_tb;
     for (longint t = start + 20; t < start + 700; t += 24) begin
       stimulus.put_stall(7, t, DEPTH);
     end
+    for (int o = 8; o < 12; o++) begin
+      for (longint t = start + random.range(0, 20); t < start + 700; t += random.range(8, 40)) begin
+        stimulus.put_stall(o, t, random.range(1, 12));
+      end
+    end
+
+    // outputs 12 to 15 stall from each word position of a lane in turn, so lanes are dropped whole or cut
+    for (int o = 12; o < PORTS; o++) begin
+      for (int k = 0; k < 16; k++) begin
+        stimulus.put_stall(o, start + EGRESS_LATENCY + 40 * k + (k % 8) + 8 * (o - 12), DEPTH + 1 + (k + o) % 3);
+      end
+    end
     wait_drain();
-    for (int o = 0; o < 8; o++) begin
+    for (int o = 0; o < PORTS; o++) begin
       axi_read(ADDR_EGR_DROPS + 12'(4 * o), data);
       if (data == 32'd0) begin
         fail($sformatf("no lane dropped at output %0d beyond the stall envelope", o));
       end
-    end
-    for (int o = 8; o < PORTS; o++) begin
-      expect_register(ADDR_EGR_DROPS + 12'(4 * o), 32'd0);
     end
 
     // once the backlog is gone every lane leaves at e0+6 again
@@ -1289,7 +1356,7 @@ module xbs_slice_tb;
     stream = new_stream(4, 140);
     s0 = stream.first_stamp;
     random_skews(skew, 40, 100);
-    for (int k = 0; k < 196; k++) begin
+    for (int k = 0; k < 236; k++) begin
       stamp = s0 + 12'(k);
       if (k < 64) begin
         for (int o = 0; o < PORTS; o++) begin
@@ -1320,7 +1387,7 @@ module xbs_slice_tb;
     recover = s0 + 12'd134;
     for (int p = 0; p < 9; p++) begin
       plan_bad_pairs(stream, p, bad_start, 3);
-      plan_lanes(stream, p, recover, p < 8 ? 70 : 12, skew[p]);
+      plan_lanes(stream, p, recover, p < 8 ? 52 : 12, skew[p]);
     end
 
     // ports 8 to 15 bad at s0+144: a tie, so they are realigned and held out; good again from s0+174
@@ -1328,7 +1395,15 @@ module xbs_slice_tb;
     recover = s0 + 12'd174;
     for (int p = 8; p < PORTS; p++) begin
       plan_bad_pairs(stream, p, bad_start, 3);
-      plan_lanes(stream, p, recover, 30, skew[p]);
+      plan_lanes(stream, p, recover, 60, skew[p]);
+    end
+
+    // then ports 0 to 7 at s0+184, good again from s0+214
+    bad_start = s0 + 12'd184;
+    recover = s0 + 12'd214;
+    for (int p = 0; p < 8; p++) begin
+      plan_bad_pairs(stream, p, bad_start, 3);
+      plan_lanes(stream, p, recover, 20, skew[p]);
     end
 
     // one hold-out and one count for port 1
@@ -1351,14 +1426,16 @@ module xbs_slice_tb;
     expect_register(ADDR_VOTE_FALLS, 32'd6);
     expect_register(ADDR_STATUS, 32'h0000_FFFF);
 
-    // eight ports held out
+    // eight ports held out, then the other eight
     wait_until(stream.boundary_edge(s0 + 12'd154));
     expect_register(ADDR_STATUS, 32'hFF00_FFFF);
+    wait_until(stream.boundary_edge(s0 + 12'd194));
+    expect_register(ADDR_STATUS, 32'h00FF_FFFF);
 
     wait_drain();
     for (int p = 0; p < PORTS; p++) begin
-      errors_expected[p] = p == 1 || p >= 8 ? 1 : 0;
-      resyncs_expected[p] = p == 1 || p >= 8 ? 2 : 1;
+      errors_expected[p] = p == 1 ? 2 : 1;
+      resyncs_expected[p] = p == 1 ? 3 : 2;
       expect_register(ADDR_ING_ERRORS + 12'(4 * p), errors_expected[p]);
       expect_register(ADDR_ING_RESYNCS + 12'(4 * p), resyncs_expected[p]);
     end
@@ -1442,9 +1519,11 @@ module xbs_slice_tb;
     end
     read_all_registers();
 
-    // known counts: port p hunts and loses lock p + 1 times, five malformed schedule entries
+    // known counts: port p hunts and loses lock p + 1 times, five malformed schedule entries, and port 5
+    // disabled counts nothing
     lane = 4'(random.range(0, 15));
     stimulus.lane = lane;
+    axi_write(ADDR_PORT_ENABLE, 32'h0000_FFDF);
     axi_write(ADDR_CONTROL, {20'd0, 4'd4, lane, 4'd1});
     start = edge_count + 10;
     for (int p = 0; p < PORTS; p++) begin
@@ -1463,11 +1542,24 @@ module xbs_slice_tb;
     stimulus.put_schedule_word(start + 12, {START_CODE, 28'd0});
     wait_until(start + 50);
     for (int p = 0; p < PORTS; p++) begin
-      expect_register(ADDR_ING_ERRORS + 12'(4 * p), p + 1);
-      expect_register(ADDR_ING_RESYNCS + 12'(4 * p), p + 1);
+      expect_register(ADDR_ING_ERRORS + 12'(4 * p), p == 5 ? 0 : p + 1);
+      expect_register(ADDR_ING_RESYNCS + 12'(4 * p), p == 5 ? 0 : p + 1);
     end
     expect_register(ADDR_SCH_ERRORS, 32'd5);
     expect_register(ADDR_STATUS, 32'd0);
+    axi_write(ADDR_PORT_ENABLE, 32'h0000_FFFF);
+
+    // nothing counts while the slice is disabled
+    axi_write(ADDR_CONTROL, {20'd0, 4'd4, lane, 4'd0});
+    start = edge_count + 10;
+    for (int p = 0; p < PORTS; p++) begin
+      stimulus.put_word(p, start, sync_word(lane, 12'(random.range(0, 4095))));
+      stimulus.put_word(p, start + 2, sync_word(lane, 12'(random.range(0, 4095))));
+    end
+    stimulus.put_schedule_word(start, random.word());
+    wait_until(start + 20);
+    axi_write(ADDR_CONTROL, {20'd0, 4'd4, lane, 4'd1});
+    read_all_registers();
 
     // a write to a counter clears it when any strobe is set
     axi_write(ADDR_ING_ERRORS + 12'd12, 32'hFFFF_FFFF, 4'b0000);
@@ -1779,6 +1871,19 @@ module xbs_slice_tb;
       fail("the enable does not act inside the burst");
     end
 
+    // entries that must not align: a wrong stamp eight edges on, the right stamp seven and nine edges on
+    stamp = 12'(random.range(0, 4095));
+    burst_start += 50;
+    random.permutation(select);
+    stimulus.put_entry(burst_start, stamp, 16'hFFFF, select);
+    stimulus.put_entry(burst_start + 8, stamp + 12'd5, 16'hFFFF, select);
+    stimulus.put_entry(burst_start + 17, stamp + 12'd6, 16'hFFFF, select);
+    stimulus.put_entry(burst_start + 26, stamp + 12'd7, 16'hFFFF, select);
+    stimulus.put_entry(burst_start + 33, stamp + 12'd8, 16'hFFFF, select);
+    wait_until(burst_start + 40);
+    expect_register(ADDR_SCH_STATUS, 32'd0);
+    expect_register(ADDR_SCH_ERRORS, 32'd0);
+
     // one run of entries with single faults, three stamp jumps, and lead 8 from the second jump on
     cells = 250;
     stream = new_stream(4, 140);
@@ -1882,6 +1987,13 @@ module xbs_slice_tb;
     cut_from = NEVER;
     cut_to = NEVER;
     on_time_lanes = 0;
+    stalled = '0;
+    latency_lanes = 0;
+    latency_late = 0;
+    latency_worst = 0;
+    foreach (boundary_of_stamp[i]) begin
+      boundary_of_stamp[i] = NEVER;
+    end
     pt_loaded = 0;
     pt_previous = '0;
     egr_valid_before = '0;
