@@ -271,7 +271,7 @@ With ``egr_ready`` high and the output's buffer empty, word 0 changes onto ``egr
 high at edge e0 + 6, and words 1 to 7 follow at edges e0 + 7 to e0 + 13. The latency limit is eight
 cycles, and six are used. A word is taken at an edge where ``egr_valid`` and ``egr_ready`` are both high.
 
-Each output has an elastic buffer of ``DEPTH`` words (4 in this design; 2 to 6 accepted) behind its output
+Each output has an elastic buffer of ``DEPTH`` words (6 in this design; 2 to 6 accepted) behind its output
 register. The stall envelope is: ``egr_ready`` is low for at most ``DEPTH`` cycles in all between two idle
 cell times of the output. Inside the envelope no word is lost and the backlog drains in the idle cell
 times. Outside it, a word that arrives at an edge where ``DEPTH`` words wait and the output register is not

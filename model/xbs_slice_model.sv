@@ -2,7 +2,7 @@ package xbs_model_pkg;
 
   localparam int PORTS = 16;
   localparam int SLOTS = 16;
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 6;
   localparam int QUEUE_ENTRIES = 8;
   localparam int CELL_CYCLES = 8;
   localparam int EGRESS_LATENCY = 6;

@@ -1,5 +1,5 @@
 module xbs_slice #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 6
 ) (
   input  logic           clk,
   input  logic           rst_n,
