@@ -804,7 +804,7 @@ module xbs_slice_tb;
   endfunction
 
   // full load whose entries, once aligned, complete later than the boundary phase: at lead 1 a shift of 7
-  // completes an entry one edge before the boundary that applies it
+  // or 6 completes an entry one or two edges before the boundary that applies it
   function automatic void plan_shifted_entries(xbs_stream stream, int cells, int first_shift, int second_shift);
     bit [3:0] select[16];
     bit [11:0] stamp;
@@ -985,7 +985,7 @@ module xbs_slice_tb;
       bring_up(leads[i], lane, 16'hFFFF);
       stream = new_stream(leads[i], 140);
       random_skews(skew, 15, 120);
-      plan_shifted_entries(stream, 140, leads[i] == 8 ? 1 : 7, leads[i] == 8 ? 7 : 3);
+      plan_shifted_entries(stream, 140, leads[i] == 8 ? 1 : 7, leads[i] == 8 ? 7 : 6);
       for (int p = 0; p < PORTS; p++) begin
         plan_lanes(stream, p, stream.first_read(), 140 + leads[i] - 2, skew[p]);
       end
