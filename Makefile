@@ -2,7 +2,7 @@ DESIGN := xbs_slice
 PNR_DIR := build/pnr
 LOG_DIR := $(PNR_DIR)/logs
 
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := all
 
 include tools/tools.mk
 include tb/bench.mk
@@ -61,6 +61,71 @@ $(PNR_DIR)/2_2_place.sha256: $(PNR_DIR)/2_1_global.odb always
 $(PNR_DIR)/2_2_place.odb: $(PNR_DIR)/2_2_place.sha256
 	$(call run_stage,2_2_place,flow/place.tcl)
 
+# clock trees and repair on placement
+CTS_INPUTS = $(PNR_DIR)/2_2_place.sha256 flow/setup.tcl flow/clock.tcl flow/cts.tcl $(FLOW_HOOK_FILES)
+
+$(PNR_DIR)/3_cts.sha256: $(PNR_DIR)/2_2_place.odb always
+	@$(call stamp,$(CTS_INPUTS))
+
+$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/3_cts.sha256
+	$(call run_stage,3_cts,flow/cts.tcl)
+
+# global route and repair on its wires
+GLOBAL_ROUTE_INPUTS = $(PNR_DIR)/3_cts.sha256 flow/setup.tcl flow/clock.tcl flow/global_route.tcl $(FLOW_HOOK_FILES)
+
+$(PNR_DIR)/4_global_route.sha256: $(PNR_DIR)/3_cts.odb always
+	@$(call stamp,$(GLOBAL_ROUTE_INPUTS))
+
+$(PNR_DIR)/4_global_route.odb: $(PNR_DIR)/4_global_route.sha256
+	$(call run_stage,4_global_route,flow/global_route.tcl)
+
+# fill, detailed route and the final database
+ROUTE_INPUTS = $(PNR_DIR)/4_global_route.sha256 flow/setup.tcl flow/clock.tcl flow/route.tcl $(FLOW_HOOK_FILES)
+
+$(PNR_DIR)/6_final.sha256: $(PNR_DIR)/4_global_route.odb always
+	@$(call stamp,$(ROUTE_INPUTS))
+
+# the route stage alone runs on 8 threads
+$(PNR_DIR)/6_final.odb: private PNR_THREADS = 8
+$(PNR_DIR)/6_final.odb: private FLOW_THREADS = 8
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.sha256
+	$(call run_stage,6_final,flow/route.tcl)
+
+# GDS, with the register files as empty cells
+PYTHON_EXE ?= python3
+
+$(PNR_DIR)/$(DESIGN).gds: $(PNR_DIR)/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(PNR_DIR)/6_final.def --top $(DESIGN) --black-box fakeregfile_128x64 -o $@ \
+		> $(LOG_DIR)/gds.log 2>&1 || { tail -5 $(LOG_DIR)/gds.log; rm -f $@; exit 1; }
+	tail -1 $(LOG_DIR)/gds.log
+
+# hand-off views
+# Timing models are written one corner a session, from constraints without set_driving_cell, which
+# write_timing_model would add to every arc.
+VIEWS_DIR := $(PNR_DIR)/views
+VIEW_CORNERS := ss tt ff
+VIEWS_SDC := $(VIEWS_DIR)/$(DESIGN)_func_model.sdc
+
+$(VIEWS_SDC): $(FLOW_SDC_FILES)
+	mkdir -p $(VIEWS_DIR)
+	sed '/^set_driving_cell/d' constraints/xbs_slice_common.sdc > $(VIEWS_DIR)/$(DESIGN)_common_model.sdc
+	sed 's|constraints/xbs_slice_common.sdc|$(VIEWS_DIR)/$(DESIGN)_common_model.sdc|' $(FLOW_SDC) > $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/6_final.odb $(VIEWS_SDC) flow/views.tcl
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) \
+		$(PNR) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -5 $(LOG_DIR)/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(PNR_DIR)/6_final.odb flow/abstract.tcl
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/abstract.tcl > $(LOG_DIR)/abstract.log 2>&1 || { tail -5 $(LOG_DIR)/abstract.log; exit 1; }
+	cp constraints/*.sdc $(VIEWS_DIR)/
+
+# routed picture
+$(PNR_DIR)/$(DESIGN)_route.png: $(PNR_DIR)/6_final.odb flow/picture.tcl
+	PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=$(PNR_DIR)/picture_route_full.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture_route.log 2>&1
+	convert $(PNR_DIR)/picture_route_full.png -colors 16 $@ || cp $(PNR_DIR)/picture_route_full.png $@
+
 # floorplan and scan checks
 $(PNR_DIR)/check_%.txt: $(PNR_DIR)/%.odb flow/check_floorplan.tcl
 	CHECK_DEF=$(PNR_DIR)/$*.def $(PNR) flow/check_floorplan.tcl > $(LOG_DIR)/check_$*.log 2>&1 || \
@@ -102,3 +167,21 @@ early: $(PNR_DIR)/2_1_global.odb
 # the testbench on the RTL: the project's test command
 .PHONY: test
 test: bench-rtl
+
+# from placement to GDS and the hand-off views
+.PHONY: all cts global_route route gds views picture-route signoff
+all: place gds views $(PNR_DIR)/$(DESIGN)_route.png
+cts: $(PNR_DIR)/3_cts.odb
+global_route: $(PNR_DIR)/4_global_route.odb
+route: $(PNR_DIR)/6_final.odb
+gds: $(PNR_DIR)/$(DESIGN).gds
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(VIEWS_DIR)/$(DESIGN).lef
+picture-route: $(PNR_DIR)/$(DESIGN)_route.png
+
+# sign-off of the whole design, then the project's own checks; one run at a time, since it takes up to 36 GB
+SIGNOFF_JOBS := 8
+
+signoff: all
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN); status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

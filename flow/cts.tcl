@@ -1,0 +1,180 @@
+source flow/setup.tcl
+source flow/clock.tcl
+
+load_design 2_2_place
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# pass-through bus, the only nets that placement left dont_touch
+set bus_names {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend bus_names [$net getName]
+  }
+}
+source_hook pass_through_bus
+
+set reports $results/reports
+file mkdir $reports
+
+# clock wires are estimated as M5, which the trees mostly use, instead of the platform's 51 ohm/um average
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins
+# The tree builder would give the SRAMs a macro tree of their own, well ahead of the registers, so their
+# clock pins stay off the net until the register tree stands.
+set clock_net [$block findNet clk]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    lappend srams $inst
+    foreach pin {rclk wclk} {
+      [$inst findITerm $pin] disconnect
+    }
+  }
+}
+
+# trees
+clock_tree_synthesis -max_skew 40 -max_sink_slew 60
+report_cts -out_file $reports/cts_tree.rpt
+set ::clock_tree_built 1
+estimate_parasitics -placement
+report_clock_summary $reports/cts_clock_tree.rpt
+
+# last buffers of the ungated clk tree, which drive registers, and the net above each tree net
+set leaf_buffers {}
+set queue [list $clock_net]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set driven [[$inst findITerm Y] getNet]
+    set above($driven) $net
+    lappend queue $driven
+    foreach load [$driven getITerms] {
+      if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+        lappend leaf_buffers [list $inst $driven]
+        break
+      }
+    }
+  }
+}
+
+# SRAM clock buffers
+# Each SRAM gets a strong buffer of its own at its clock pins (50 fF together), fed from the tree net
+# two levels above the registers next to it. The SRAM is then clocked about 15 ps ahead of them, so the
+# read path gains that time and the input hold needs fewer delay cells, while the skew stays well
+# inside 80 ps.
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set sram_levels 2
+set register_mean [dict get [clock_summary slow] register_mean]
+foreach sram $srams {
+  set pin_box [[lindex [[[$sram findITerm rclk] getMTerm] getMPins] 0] getBBox]
+  set box [$sram getBBox]
+  set pin_x [expr {[$sram getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+  set pin_y [expr {[$box yMin] + [$pin_box yMin]}]
+
+  set nearest ""
+  foreach leaf $leaf_buffers {
+    lassign $leaf inst leaf_net
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $leaf_net]
+    }
+  }
+  set source [lindex $nearest 1]
+  for {set level 0} {$level < $sram_levels && [info exists above($source)]} {incr level} {
+    set source $above($source)
+  }
+
+  set name [string map {. _ \\ {} [ _ ] {}} [$sram getName]]_clock
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+  $buffer setLocation [expr {$pin_x + round(1.08 * $dbu)}] [expr {$pin_y - round(0.27 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  foreach pin {rclk wclk} {
+    [$sram findITerm $pin] connect $net
+  }
+}
+estimate_parasitics -placement
+foreach sram $srams {
+  utl::report [format "cts: %s clocked %.1f ps ahead of the mean register" [$sram getName] \
+    [expr {$register_mean - [clock_arrival [get_pins [$sram getName]/rclk] slow]}]]
+}
+global_connect
+detailed_placement
+
+# axi_clk insertion delay
+# The AXI tree is much shallower than the core tree, so buffers at its root delay it toward the core
+# registers that it exchanges data with. A buffer costs about twice as much at SS as at FF, so the chain
+# stops where the larger of the two offsets is least.
+set axi_pin [lindex [[$block findBTerm axi_clk] getBPins] 0]
+set axi_box [$axi_pin getBBox]
+set axi_x [expr {double([$axi_box xMin] + [$axi_box xMax]) / 2 / $dbu}]
+set axi_y [expr {double([$axi_box yMax]) / $dbu + 1.0}]
+
+# SLVT buffers scale between SS and FF as the core tree does, where an RVT chain left axi_clk 16 ps early at FF.
+set delay_master BUFx2_ASAP7_75t_SL
+set axi_buffers 0
+set previous ""
+while {$axi_buffers < 30} {
+  estimate_parasitics -placement
+  set offsets [lmap corner $corners {dict get [clock_summary $corner] axi_offset}]
+  if {$previous ne ""} {
+    set predicted [lmap now $offsets before $previous {expr {2 * $now - $before}}]
+    if {[tcl::mathfunc::max {*}[lmap value $predicted {expr {abs($value)}}]] >= \
+        [tcl::mathfunc::max {*}[lmap value $offsets {expr {abs($value)}}]]} {
+      break
+    }
+  }
+  set previous $offsets
+  insert_buffer -net axi_clk -buffer_cell $delay_master -buffer_name axi_clk_delay -net_name axi_clk_delay \
+    -location [list $axi_x [expr {$axi_y + 0.27 * $axi_buffers}]]
+  incr axi_buffers
+}
+utl::report [format "cts: %d buffers ahead of the axi_clk tree, offsets %.1f ps at SS and %.1f at FF" \
+  $axi_buffers {*}$offsets]
+detailed_placement
+
+# timing repair
+# Port budgets count from the mean register arrival, so the constraints are read again on the built tree.
+read_constraints
+estimate_parasitics -placement
+report_clock_summary $reports/cts_clock_before_repair.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+repair_design
+repair_timing -setup -setup_margin 10
+
+# The platform bars the HB delay cells with the other fractional sizes. Hold repair gets them back,
+# since one of them does the work of two or three BUFx2 at FF on the port inputs.
+unset_dont_use {HB*}
+repair_timing -hold -hold_margin 5
+set_dont_use {HB*}
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_clock_summary $reports/cts_clock.rpt
+report_worst_slack -max -digits 1 > $reports/cts_wns.rpt
+report_worst_slack -min -digits 1 >> $reports/cts_wns.rpt
+report_tns -digits 1 >> $reports/cts_wns.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $reports/cts_endpoints.rpt
+report_checks -path_delay max -scenes slow -fields {fanout cap slew} > $reports/cts_worst.rpt
+report_checks -path_delay min -scenes fast -fields {fanout cap slew} > $reports/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.rpt
+report_clock_skew > $reports/cts_skew.rpt
+report_design_area > $reports/cts_area.rpt
+
+save_stage 3_cts

@@ -1,0 +1,54 @@
+source flow/setup.tcl
+source flow/clock.tcl
+
+set ::clock_tree_built 1
+load_design 3_cts
+set block [ord::get_db_block]
+set reports $results/reports
+file mkdir $reports
+
+set bus_names {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend bus_names [$net getName]
+  }
+}
+source_hook pass_through_bus
+
+# global route
+# A fifth of M2 to M5 is kept back for the detailed router, which converges in a few passes here, and a
+# tenth of M6 and M7, whose straps already take an eighth of their tracks.
+set_global_routing_layer_adjustment M2-M5 0.20
+set_global_routing_layer_adjustment M6-M7 0.10
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# repair on global routes
+repair_design
+repair_timing -setup -setup_margin 5
+unset_dont_use {HB*}
+repair_timing -hold -hold_margin 5
+set_dont_use {HB*}
+
+global_route -start_incremental
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
+check_placement -verbose
+
+# reports
+estimate_parasitics -global_routing
+report_clock_summary $reports/grt_clock.rpt
+report_worst_slack -max -digits 1 > $reports/grt_wns.rpt
+report_worst_slack -min -digits 1 >> $reports/grt_wns.rpt
+report_tns -digits 1 >> $reports/grt_wns.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $reports/grt_endpoints.rpt
+report_checks -path_delay max -scenes slow -fields {fanout cap slew} > $reports/grt_worst.rpt
+report_checks -path_delay min -scenes fast -fields {fanout cap slew} > $reports/grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_drv.rpt
+report_design_area > $reports/grt_area.rpt
+
+save_stage 4_global_route

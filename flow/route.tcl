@@ -1,0 +1,51 @@
+source flow/setup.tcl
+source flow/clock.tcl
+
+set ::clock_tree_built 1
+load_design 4_global_route
+set block [ord::get_db_block]
+set reports $results/reports
+file mkdir $reports
+
+set bus_names {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend bus_names [$net getName]
+  }
+}
+source_hook pass_through_bus
+
+# fill
+# Fill and decap cells go in ahead of the router, which then keeps its wires clear of their M1. Every
+# threshold voltage needs its own, so that each gap takes the implant of its neighbours.
+filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -check_only -output_drc $reports/route_check.rpt
+set handle [open $reports/route_check.rpt]
+set violations [regexp -all {violation type} [read $handle]]
+close $handle
+check_wiring
+
+save_stage 6_final
+
+# extracted timing
+# The kit has one set of extraction rules, so both corners read the same parasitics.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $results/6_final.spef
+}
+report_clock_summary $reports/route_clock.rpt
+report_worst_slack -max -digits 1 > $reports/route_wns.rpt
+report_worst_slack -min -digits 1 >> $reports/route_wns.rpt
+report_tns -digits 1 >> $reports/route_wns.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $reports/route_endpoints.rpt
+report_checks -path_delay max -scenes slow -fields {fanout cap slew} > $reports/route_worst.rpt
+report_checks -path_delay min -scenes fast -fields {fanout cap slew} > $reports/route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_drv.rpt
+report_design_area > $reports/route_area.rpt
+utl::report "route: $violations violations left by the router"
