@@ -35,7 +35,9 @@ foreach inst [$block getInsts] {
 }
 
 # trees
-clock_tree_synthesis -max_skew 40 -max_sink_slew 60
+set tree_options {}
+source_hook clock_tree
+clock_tree_synthesis {*}$tree_options
 report_cts -out_file $reports/cts_tree.rpt
 set ::clock_tree_built 1
 estimate_parasitics -placement

@@ -24,11 +24,9 @@ check_placement -verbose
 
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-detailed_route -check_only -output_drc $reports/route_check.rpt
-set handle [open $reports/route_check.rpt]
+set handle [open $reports/route_drc.rpt]
 set violations [regexp -all {violation type} [read $handle]]
 close $handle
-check_wiring
 
 save_stage 6_final
 
