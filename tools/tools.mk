@@ -41,6 +41,8 @@ EQCHECK_ROOT = $(shell readlink -f build)/eqcheck
 EQCHECK_CLOCKS := [clk, axi_clk]
 
 # $(1) job name, $(2) netlist, $(3) output left out of both designs, $(4) extra job line
+# Where the reference holds an x (a read past the end of the DEPTH 6 elastic buffer, for one), the netlist
+# may take any value there, so the job says dont_care. Otherwise it must agree for every value of an x.
 define eqcheck_job
 	rm -rf $(EQCHECK_ROOT)/$(1)
 	mkdir -p $(EQCHECK_ROOT)/$(1)/in
@@ -49,6 +51,10 @@ define eqcheck_job
 	gatesyn ref --top xbs_slice $(foreach lib,$(shell cat $(SYNTH_DIR)/libraries.txt),--lib $(lib)) \
 		$(if $(3),--remove-port $(3)) --findings $(EQCHECK_ROOT)/$(1)/in/reference.findings \
 		-o $(EQCHECK_ROOT)/$(1)/in/reference.v $(SYNTH_RTL) > $(EQCHECK_ROOT)/$(1)/reference.log 2>&1
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_ROOT)/$(1)/in/reference.findings; then \
+		golden_x=dont_care; \
+	fi; \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
@@ -56,7 +62,7 @@ define eqcheck_job
 	  echo "verilog_design2_top: 'xbs_slice'"; \
 	  echo "liberty_files: [$$(sed "s/.*/'&'/" $(SYNTH_DIR)/libraries.txt | paste -sd, -)]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: $$golden_x"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: $(EQCHECK_CLOCKS)"; \
 	  echo "control_rule: off"; \
