@@ -463,7 +463,6 @@ package xbs_model_pkg;
     int dropping_lane;
     bit dropped;
     bit on_time_start;
-    bit late_start;
 
     function new();
       flush();
@@ -475,7 +474,6 @@ package xbs_model_pkg;
       dropping_lane = -1;
       dropped = 1'b0;
       on_time_start = 1'b0;
-      late_start = 1'b0;
     endfunction
 
     function bit valid();
@@ -494,12 +492,8 @@ package xbs_model_pkg;
       egress_word_t word;
       dropped = 1'b0;
       on_time_start = 1'b0;
-      late_start = 1'b0;
       if (buffer.size() > 0 && ready) begin
         void'(buffer.pop_front());
-      end
-      if (buffer.size() > 0 && buffer[0].index == 0 && buffer[0].boundary_edge + EGRESS_LATENCY + 2 < edge_index) begin
-        late_start = 1'b1;
       end
       if (!arrivals.exists(edge_index)) begin
         return;
@@ -564,20 +558,17 @@ package xbs_model_pkg;
     bit [15:0] egr_valid;
     bit [31:0] egr_data[PORTS];
     bit [15:0] on_time_start;
-    bit [15:0] late_start;
 
     // the last boundary, for the bench
     bit boundary;
     longint boundary_edge;
     bit [11:0] boundary_counter;
-    bit entry_applied;
     bit stands;
     bit [15:0] flagged;
     bit [15:0] agree;
     bit [15:0] good;
     bit [15:0] driven;
     bit [15:0] realigned;
-    bit [3:0] driven_select[PORTS];
 
     longint realign_edge[PORTS];
     longint last_valid_edge[PORTS];
@@ -645,7 +636,6 @@ package xbs_model_pkg;
       end
       egr_valid = '0;
       on_time_start = '0;
-      late_start = '0;
       boundary = 1'b0;
     endfunction
 
@@ -849,7 +839,6 @@ package xbs_model_pkg;
     function void ingress_step(int port, bit valid, bit [31:0] data, longint edge_index);
       xbs_checker unit;
       xbs_slot target;
-      bit was_busy;
       unit = port_checker[port];
       if (valid) begin
         last_valid_edge[port] = edge_index;
@@ -863,20 +852,14 @@ package xbs_model_pkg;
         return;
       end
 
-      // a lane that ends here is closed before the checker moves on
-      was_busy = unit.busy();
-      if (was_busy) begin
-        unit.step(valid, data, lane, edge_index);
-        if (unit.commit || unit.discarded) begin
-          target = slot[port][(unit.commit ? unit.commit_words[0][11:0] : unit.discard_stamp) % SLOTS];
-          target.writing = 1'b0;
-          target.closed_from = target.writing_from;
-          target.closed_to = edge_index;
-        end
-      end else begin
-        unit.step(valid, data, lane, edge_index);
+      // a lane that ends here is closed before another opens
+      unit.step(valid, data, lane, edge_index);
+      if (unit.commit || unit.discarded) begin
+        target = slot[port][(unit.commit ? unit.commit_words[0][11:0] : unit.discard_stamp) % SLOTS];
+        target.writing = 1'b0;
+        target.closed_from = target.writing_from;
+        target.closed_to = edge_index;
       end
-
       if (unit.commit) begin
         target = slot[port][unit.commit_words[0][11:0] % SLOTS];
         target.flag = 1'b1;
@@ -908,7 +891,6 @@ package xbs_model_pkg;
       boundary = 1'b1;
       boundary_edge = edge_index;
       boundary_counter = counter;
-      entry_applied = entry != null;
       boundaries++;
       if (entry != null) begin
         entries_applied++;
@@ -963,7 +945,6 @@ package xbs_model_pkg;
       driven = '0;
       if (entry != null && stands) begin
         for (int o = 0; o < PORTS; o++) begin
-          driven_select[o] = entry.select[o];
           if (entry.enable[o] && good[entry.select[o]]) begin
             driven[o] = 1'b1;
           end
@@ -1039,7 +1020,6 @@ package xbs_model_pkg;
         egr_valid[o] = egress[o].valid();
         egr_data[o] = egress[o].data();
         on_time_start[o] = egress[o].on_time_start;
-        late_start[o] = egress[o].late_start;
       end
 
       record_registers(edge_index);

@@ -747,13 +747,6 @@ module xbs_slice_tb;
   endtask
 
   // resets and configuration
-  task automatic reset_core(int edges);
-    @(negedge clk);
-    rst_n = 1'b0;
-    wait_edges(edges);
-    rst_n = 1'b1;
-  endtask
-
   task automatic bring_up(int lead, bit [3:0] lane, bit [15:0] ports);
     stimulus.lane = lane;
     if (ports != 16'hFFFF) begin
@@ -1257,7 +1250,7 @@ module xbs_slice_tb;
     random_skews(skew, 40, 90);
     plan_full_entries(stream, 0, cells);
 
-    // two faults of each kind, on ports picked at random, 30 cell times apart on one port
+    // two faults of each kind, one on every port, at random cell times
     for (int p = 0; p < PORTS; p++) begin
       errors_expected[p] = 0;
       resyncs_expected[p] = 1;
@@ -1327,7 +1320,6 @@ module xbs_slice_tb;
         foreach (gaps[g]) begin
           first_edge += longint'(gaps[g]);
         end
-        first_edge += stream.boundary_edge(stamp + 12'd1) - stream.boundary_edge(stamp) - 8;
       end
     end
 

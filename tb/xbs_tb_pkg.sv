@@ -243,22 +243,6 @@ package xbs_tb_pkg;
         stall.delete(index);
       end
     endfunction
-
-    function longint last_planned();
-      longint index;
-      longint result;
-      result = 0;
-      if (ingress.last(index)) begin
-        result = index / 16;
-      end
-      if (schedule.last(index) && index > result) begin
-        result = index;
-      end
-      if (stall.last(index) && index / 16 > result) begin
-        result = index / 16;
-      end
-      return result;
-    endfunction
   endclass
 
   class xbs_axi_request;
