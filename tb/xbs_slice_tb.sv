@@ -128,19 +128,19 @@ module xbs_slice_tb;
   int read_state;
   longint write_wait;
   longint read_wait;
-  bit axi_awready_before;
-  bit axi_wready_before;
-  bit axi_bvalid_before;
-  bit [1:0] axi_bresp_before;
-  bit axi_arready_before;
-  bit axi_rvalid_before;
-  bit [31:0] axi_rdata_before;
-  bit [1:0] axi_rresp_before;
+  logic axi_awready_before;
+  logic axi_wready_before;
+  logic axi_bvalid_before;
+  logic [1:0] axi_bresp_before;
+  logic axi_arready_before;
+  logic axi_rvalid_before;
+  logic [31:0] axi_rdata_before;
+  logic [1:0] axi_rresp_before;
   bit b_held;
   bit r_held;
-  bit [1:0] b_held_response;
-  bit [1:0] r_held_response;
-  bit [31:0] r_held_data;
+  logic [1:0] b_held_response;
+  logic [1:0] r_held_response;
+  logic [31:0] r_held_data;
 
   // edges where a realignment brings every output back
   longint expect_full_at[$];
@@ -608,10 +608,10 @@ module xbs_slice_tb;
     end
     expected = register_index(request.address) < 0 ? SLVERR : OKAY;
     if (core_reset_near(request)) begin
-      if (request.response != OKAY && request.response != SLVERR) begin
+      if (request.response !== OKAY && request.response !== SLVERR) begin
         fail($sformatf("write to %h at a core reset: response %b", request.address, request.response));
       end
-    end else if (request.response != expected) begin
+    end else if (request.response !== expected) begin
       fail($sformatf("write to %h: expected response %b, seen %b", request.address, expected, request.response));
     end
   endfunction
@@ -625,13 +625,13 @@ module xbs_slice_tb;
     end
     expected = register_index(request.address) < 0 ? SLVERR : OKAY;
     near = core_reset_near(request);
-    if (near && request.response != OKAY && request.response != SLVERR) begin
-      fail($sformatf("read of %h at a core reset: response %b", request.address, request.response));
-    end else if (!near && request.response != expected) begin
+    if ($isunknown(request.read_data) || (near && request.response !== OKAY && request.response !== SLVERR)) begin
+      fail($sformatf("read of %h: response %b, data %h", request.address, request.response, request.read_data));
+    end else if (!near && request.response !== expected) begin
       fail($sformatf("read of %h: expected response %b, seen %b", request.address, expected, request.response));
-    end else if (request.response == SLVERR && request.read_data != '0) begin
+    end else if (request.response === SLVERR && request.read_data !== '0) begin
       fail($sformatf("read of %h: SLVERR with data %h", request.address, request.read_data));
-    end else if (request.response == OKAY
+    end else if (request.response === OKAY
                  && !model.read_matches(request.address, request.handshake_edge, request.response_edge, request.read_data, near)) begin
       fail($sformatf("read of %s: expected %h, seen %h", register_name(register_index(request.address)),
                      model.value_at(register_index(request.address), request.response_edge), request.read_data));
