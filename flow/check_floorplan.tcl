@@ -316,7 +316,7 @@ if {$placed_cells > 0} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         set loads [concat $loads [loads_through_buffers [[$inst findITerm Y] getNet]]]
       } else {
         lappend loads $iterm
