@@ -19,10 +19,11 @@ file mkdir $reports
 
 # port buffers
 # Every switching port meets its logic through a buffer placed at its pin, so the top level sees one
-# known load and driver. Ports that synthesis already gave a buffer keep that one.
+# known load and driver. Ports that synthesis already gave a buffer keep that one. The new buffers are
+# dont_touch, because setup repair takes out those on the reset ports, whose paths have no hold check.
 set core [$block getCoreArea]
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
-set port_buffers 0
+set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
@@ -40,12 +41,12 @@ foreach bterm [$block getBTerms] {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
-  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_buffer \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  incr port_buffers
+  lappend port_buffers [get_full_name [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+    -buffer_name port_buffer -net_name port_buffer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]]
 }
+set_dont_touch [get_cells $port_buffers]
 detailed_placement
-utl::report "cts: $port_buffers port buffers"
+utl::report "cts: [llength $port_buffers] port buffers"
 
 # clock wires are estimated as M5, which the trees mostly use, instead of the platform's 51 ohm/um average
 set_wire_rc -clock -layer M5
