@@ -228,44 +228,68 @@ output budget. The register map is given in Interface of xbs_slice, Registers.
 Sizing
 ------
 
-``DEPTH`` sets the number of words in each elastic buffer. It is planned at 4, and 2 to 6 are accepted. It
+``DEPTH`` sets the number of words in each elastic buffer. It was planned at 4, and 2 to 6 are accepted. It
 sets how many ready-low cycles an output absorbs between idle cell times, and it changes neither the
-throughput nor the latency without stalls. Each further entry adds 16 x 32 flip-flops, about 1,000
-synthesized cells.
+throughput nor the latency without stalls. Each further entry adds 16 x 32 flip-flops.
 
-The cell counts below are estimates at ``DEPTH`` 4.
+The plan estimated 28,000 synthesized and 35,000 placed cells at ``DEPTH`` 4. The first synthesis run
+(see the run record First synthesis) counted 34,029 cells at ``DEPTH`` 4 and 34,976 at ``DEPTH`` 6, and
+no setting of ``DEPTH`` reaches the 50,000 placed cells of the requirements. ``DEPTH`` is therefore 6, the
+value that comes nearest. Nothing is added to reach a size. The synthesized cells at ``DEPTH`` 6 are:
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - synthesized cells (estimate)
+     - plan estimate
+     - synthesized cells
+     - area (um2)
    * - ``ingress_port`` x 16
      - 4,000
+     - 5,198
+     - 966.0
    * - ``deskew_bank`` x 8
      - 3,600
+     - 5,518
+     - 1,021.7
    * - ``schedule_queue``
      - 2,200
+     - 3,382
+     - 574.0
    * - ``vote``
      - 400
+     - 289
+     - 45.7
    * - ``crossbar``
      - 8,000
+     - 6,770
+     - 949.0
    * - ``elastic_buffer`` x 16
-     - 6,000
+     - 6,000 (at 4)
+     - 7,407
+     - 1,540.1
    * - ``pass_through``
      - 550
+     - 816
+     - 170.5
    * - ``control_registers`` and ``axi_lite_slave``
      - 3,300
+     - 4,450
+     - 625.7
+   * - reset synchronizers and port inverters
+     -
+     - 1,146
+     - 54.7
    * - total
      - about 28,000
+     - 34,976
+     - 5,947.4
 
-Placement adds about a quarter for buffering, repair and the clock tree, which gives an estimate of 35,000
-placed cells. At ``DEPTH`` 6 it is about 37,500, still below the 50,000 placed cells of the requirements.
-Nothing is added to reach a size.
-
-The first synthesis run counts the cells of each unit. ``DEPTH`` is then set within 2 to 6 to come nearest
-50,000 placed cells, and this section states the counts of that run and the resulting planned size. Until
-that run the planned size is the estimate above.
+The netlist holds 12,036 flip-flops (3,510.2 um2 before scan) and the eight SRAMs take 2,201.5 um2. The
+first layout runs grew the netlist by 1.08 at placement and by about 1.24 to the routed database, through
+port buffers, the clock trees, hold buffers and repair. The planned size of the block is therefore
+43,000 placed cells (taps and fill not counted), in place of the 50,000 of the requirements. The placed
+count of each run is reported against it.
 
 The sign-off setting ``cells`` is a ceiling on synthesis only. It is 100,000, twice the 50,000 placed
 cells of the requirements, because synthesis settings alone move the count by half. The placed count is
@@ -384,20 +408,30 @@ at RTL freeze.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 34 33 33
 
    * - item
-     - estimate
-   * - standard cells, with 9,000 scan flip-flops at 0.36 um2
-     - 5,100 um2
+     - plan estimate
+     - first synthesis, ``DEPTH`` 6
+   * - standard cells, with scan flip-flops
+     - 5,100 um2 (9,000 flip-flops at 0.36 um2)
+     - 6,824.9 um2 (12,036 flip-flops)
    * - SRAMs, 8 x 8.36 x 33.6 um
      - 2,247 um2
+     - 2,247.2 um2
    * - core area at 46% utilization
      - 15,970 um2
+     - 19,714 um2
    * - core at 1.2:1
      - about 115 x 139 um
+     - 127.872 x 154.170 um
+   * - die, with a 2.16 um margin
+     -
+     - 132.192 x 158.490 um
 
-The first synthesis run replaces these figures, and the flow computes the core from the netlist.
+The flow computes the core from the synthesized netlist, counting every flip-flop as its scan twin, so the
+figures follow the netlist of each run. Those above come from the floorplan run on the ``DEPTH`` 6
+netlist.
 
 Data flows from west to east, and the pass-through bus crosses it from north to south.
 
@@ -418,10 +452,13 @@ wire, the floorplan must keep those paths short.
 SRAM arrangement
 ~~~~~~~~~~~~~~~~
 
-Two columns of four SRAMs need 4 x 33.6 = 134.4 um plus about 8 um for rows and the grid, 142.4 um in all,
-which the core of about 139 um cannot hold. The SRAMs therefore stand in three columns of three, three and
-two, 100.8 um tall. The arrangement is fixed from the first synthesis run, with three columns wherever the
-core is under about 143 um tall.
+Two columns of four SRAMs need 4 x 33.6 = 134.4 um plus about 8 um for rows and the grid, 142.4 um in all.
+The plan's core of about 139 um could not hold them and called for three columns of three, three and two.
+The core of the first synthesis is 154.2 um tall, so the SRAMs stand in two columns of four, which keeps
+each bank nearer its port pair and leaves more of the core east of the SRAMs for the crossbar. Banks 0, 2,
+4 and 6 stand in the west column, flush with the core edge, and banks 1, 3, 5 and 7 in a second column
+about 18 um to the east, each level with its ports as far as the column allows. Every macro is flipped so
+that its pins face east. The arrangement was fixed from the first synthesis run.
 
 Pass-through rows
 ~~~~~~~~~~~~~~~~~
@@ -477,7 +514,9 @@ tracks and the nearest whole number of tracks to 45 um. Since the move is an eve
 pins stay on the same set of tracks. The gap between the bands is 45.024 minus 26.112 = 18.912 um, room
 for 197 pins at the same spacing, of which the other south pins take 183. The revision B band ends 71.1 um
 east of the start of the revision A band. The revision A band must therefore start no further east than
-the die width less 72 um.
+the die width less 72 um. On the 132.192 um die of the ``DEPTH`` 6 netlist, the revision A band runs from
+60.156 to 86.172 um, the other south pins follow it, and the revision B band runs from 105.180 to
+131.196 um, inside the east edge.
 
 The revision B band holds no pin in revision A. A partial placement blockage over the rows above it keeps
 room for the port buffers that the ECO moves there.
