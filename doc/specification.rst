@@ -392,9 +392,9 @@ inside the block is the period less the budget and the setup uncertainty.
 In ``shift`` all ports have 40% of the 5,000 ps period, 2,000 ps.
 
 Revision A is laid out against the tighter schedule and egress budgets of revision B. The ECO then has
-only to move the pass-through pins. The ECO may add or move 2% of the instances, about 700 of the 35,000
-estimated. The 272 port buffers of ``pt_out`` take 272 of them, and the remaining 428 could not cover a
-repair of the 528 egress outputs and 33 schedule inputs. Revision A is still signed off against its own
+only to move the pass-through pins. The ECO may add or move 2% of the instances, about 860 of the 43,000
+planned. The 272 port buffers of ``pt_out`` take 272 of them, and a repair of the 528 egress outputs and
+33 schedule inputs would need nearly all of the rest. Revision A is still signed off against its own
 budgets.
 
 SLVT cells are at most 32% of all cells.
