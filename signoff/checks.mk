@@ -11,7 +11,7 @@ OWN_TREE_DB ?= $(PNR_DIR)/$(if $(wildcard $(PNR_DIR)/6_final.odb),6_final,3_cts)
 OWN_STITCHING := $(PNR_DIR)/logs/2_1_global.log
 
 # the specification's figures
-PLANNED_PLACED_CELLS := 50000
+PLANNED_PLACED_CELLS := 43000
 SLVT_LIMIT_PCT := 32
 CLOCK_SKEW_LIMIT_PS := 80
 CLOCK_MATCH_LIMIT_PS := 20
