@@ -130,7 +130,7 @@ Egress stall envelope
 ---------------------
 
 The transmit link layer may hold ``egr_ready`` of an output low for at most ``DEPTH`` cycles in all
-between two idle cell times of that output. ``DEPTH`` is 4. The scheduler must provide those idle cell
+between two idle cell times of that output. ``DEPTH`` is 6. The scheduler must provide those idle cell
 times, because at full load a backlog drains only while its output is idle. Inside the envelope no word is
 lost. Outside it whole lanes or their remaining words are dropped and counted in ``EGR_DROPS``, as given
 in Interface of xbs_slice, Crossbar and egress.
