@@ -179,9 +179,11 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(
 picture-route: $(PNR_DIR)/$(DESIGN)_route.png
 
 # sign-off of the whole design, then the project's own checks; one run at a time, since it takes up to 36 GB
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which is then committed
 SIGNOFF_JOBS := 8
+SIGNOFF_ARGS ?=
 
 signoff: all
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN); status=$$?; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

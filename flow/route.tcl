@@ -30,6 +30,9 @@ close $handle
 
 save_stage 6_final
 
+# the final netlist leaves out fill and decap as well as taps, so equivalence and simulation read logic alone
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*} $results/6_final.v
+
 # extracted timing
 # The kit has one set of extraction rules, so both corners read the same parasitics.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
