@@ -27,12 +27,6 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and enter two-flop synchronizers of their own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in shift every flip-flop loads its scan input, so the reset pins reach no register"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -43,6 +37,16 @@ reason = "scan flip-flops and the chains are put in after the floorplan and stit
 what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot"]
 reason = "the slave grants every access whatever its protection attributes"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32 bits wide and word aligned, so the byte address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no register field lies above bit 15, so the upper half of the write data is never stored"
 
 [power]
 workload = "test=workload"
