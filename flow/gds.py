@@ -1,5 +1,3 @@
-"""Streams the routed DEF to GDS with the cells' own layouts as instances."""
-
 import argparse
 import os
 import sys

@@ -20,6 +20,7 @@ source_hook pass_through_bus
 # tenth of M6 and M7, whose straps already take an eighth of their tracks.
 set_global_routing_layer_adjustment M2-M5 0.20
 set_global_routing_layer_adjustment M6-M7 0.10
+file delete $reports/grt_congestion.rpt $reports/grt_congestion_repaired.rpt
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -38,6 +39,12 @@ detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
 check_placement -verbose
+
+# overflow stops the flow here, ahead of the detailed router
+if {[file exists $reports/grt_congestion_repaired.rpt]} {
+  write_db $results/global_route_failed.odb
+  error "global route: overflow in $reports/grt_congestion_repaired.rpt"
+}
 
 # reports
 estimate_parasitics -global_routing

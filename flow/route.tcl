@@ -27,6 +27,13 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_
 set handle [open $reports/route_drc.rpt]
 set violations [regexp -all {violation type} [read $handle]]
 close $handle
+utl::report "route: $violations violations left by the router"
+
+# a route that did not close stops the flow before the final database is written
+if {$violations > 0} {
+  write_db $results/route_failed.odb
+  error "route: $violations violations in $reports/route_drc.rpt"
+}
 
 save_stage 6_final
 
@@ -49,4 +56,3 @@ report_checks -path_delay max -scenes slow -fields {fanout cap slew} > $reports/
 report_checks -path_delay min -scenes fast -fields {fanout cap slew} > $reports/route_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_drv.rpt
 report_design_area > $reports/route_area.rpt
-utl::report "route: $violations violations left by the router"
