@@ -158,9 +158,10 @@ on VSS) and equivalence. These failed::
    SIGNOFF FAIL xbs_slice (not signed off): 25 passed; failed: structure, crossings, record; open: mutants
 
 None of them comes from the layout. The RTL reads neither bits 31:16 of the write data nor the two byte
-address bits, and those 20 inputs need an entry under ``[[allow]]`` with their reason. Crossings are searched
-in the functional mode only, so the shift-mode entry for the resets matches nothing and should go. The
-record needs one whole run with ``make signoff SIGNOFF_ARGS=--record``. The own checks then passed 6 of 8.
+address bits, and those 20 inputs needed an entry under ``[[allow]]`` with their reason. Crossings are
+searched in the functional mode only, so the shift-mode entry for the resets matched nothing. The
+configuration now has both changes, and a run of these two checks alone passes them. The record needs one
+whole run with ``make signoff SIGNOFF_ARGS=--record``. The own checks then passed 6 of 8.
 The scan shift and netlist four-state simulations could not compile the final netlist, which still held
 the fill and decap cells. That netlist now leaves them out, and both checks pass on it.
 
