@@ -4,13 +4,15 @@ First route and sign-off
 The DEPTH 6 netlist (34,976 synthesized cells, 12,036 flip-flops) was taken from placement through the
 clock trees, global and detailed routing to GDS and the hand-off views, and then through one whole sign-off
 run (``make signoff``). The layout met timing at every corner and passed every layout, deck and timing
-check. The run failed on three configuration items, which stand in ``signoff/pending``.
+check. The run failed on three items of the sign-off configuration. Two have since been corrected, and the
+third, the first recorded run, stands in ``signoff/pending``.
 
 Clock trees
 -----------
 
 The tree builder gave clk a tree 7 to 8 levels deep with 455 leaf buffers and 16.6 ps of skew at the
-registers (310.0 to 326.7 ps at SS), and axi_clk a tree 2 levels deep at 104 ps. Three things were added by the flow.
+registers (310.0 to 326.7 ps at SS), and axi_clk a tree 2 levels deep at 104 ps. The flow adds three
+things to them.
 
 The SRAM clock pins are taken off clk before the tree is built and hung on it afterwards. Each SRAM gets a
 BUFx16f at its clock pins, fed from the tree net two levels above the registers nearest to it, which clocks
