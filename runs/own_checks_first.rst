@@ -21,8 +21,8 @@ after the chain's length, so the chains are whole and the failure belongs to the
 come in pairs on every chain (none on chains 0, 4 and 10 to 13, up to eight on chain 5), which leaves the
 polarity of each chain as its length gives it. The scan shift check takes its polarity from its own trace
 of the netlist, which counts inverters, so an odd count will not read as a broken chain. The floorplan
-check has to follow inverters in the same way, and until it does its chain items are open on every stage
-after the clock tree.
+check has to follow inverters in the same way. It does so from commit 86159f2, and on the clock tree stage
+of the same run it then read 110 passed, 0 failed, where it had read 104 passed, 6 failed.
 
 .. list-table::
    :header-rows: 1
