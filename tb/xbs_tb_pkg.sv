@@ -187,26 +187,23 @@ package xbs_tb_pkg;
       end
     endfunction
 
-    function void take_ingress(longint edge_index, int port, output bit valid, output bit [31:0] data);
-      longint index;
-      index = key(edge_index, port);
-      valid = ingress.exists(index);
+    // a planned word, or a random one with valid low
+    function void take(ref bit [31:0] planned[longint], input longint index, output bit valid, output bit [31:0] data);
+      valid = planned.exists(index);
       if (valid) begin
-        data = ingress[index];
-        ingress.delete(index);
+        data = planned[index];
+        planned.delete(index);
       end else begin
         data = random.word();
       end
     endfunction
 
+    function void take_ingress(longint edge_index, int port, output bit valid, output bit [31:0] data);
+      take(ingress, key(edge_index, port), valid, data);
+    endfunction
+
     function void take_schedule(longint edge_index, output bit valid, output bit [31:0] data);
-      valid = schedule.exists(edge_index);
-      if (valid) begin
-        data = schedule[edge_index];
-        schedule.delete(edge_index);
-      end else begin
-        data = random.word();
-      end
+      take(schedule, edge_index, valid, data);
     endfunction
 
     function bit take_ready(longint edge_index, int port);
