@@ -120,14 +120,8 @@ module xbs_slice_tb;
   bit [15:0] egr_valid_before;
 
   // axi master
-  xbs_axi_request write_queue[$];
-  xbs_axi_request read_queue[$];
-  xbs_axi_request write_request;
-  xbs_axi_request read_request;
-  int write_state;
-  int read_state;
-  longint write_wait;
-  longint read_wait;
+  xbs_axi_channel writes;
+  xbs_axi_channel reads;
   logic axi_awready_before;
   logic axi_wready_before;
   logic axi_bvalid_before;
@@ -381,18 +375,8 @@ module xbs_slice_tb;
 
     // axi reset abandons what is in flight
     if (axi_in_reset) begin
-      if (write_request != null) begin
-        write_request.abandoned = 1'b1;
-        write_request.done = 1'b1;
-        write_request = null;
-      end
-      if (read_request != null) begin
-        read_request.abandoned = 1'b1;
-        read_request.done = 1'b1;
-        read_request = null;
-      end
-      write_state = 0;
-      read_state = 0;
+      writes.abandon();
+      reads.abandon();
       b_held = 1'b0;
       r_held = 1'b0;
       s_axi_awvalid = 1'b0;
@@ -406,14 +390,14 @@ module xbs_slice_tb;
 
     write_handshake = s_axi_awvalid && s_axi_wvalid && axi_awready_before && axi_wready_before;
     read_handshake = s_axi_arvalid && axi_arready_before;
-    if (checking && write_handshake && read_state == 2) begin
+    if (checking && write_handshake && reads.state == 2) begin
       fail("write accepted while a read waits for its response");
     end
-    if (checking && read_handshake && write_state == 2) begin
+    if (checking && read_handshake && writes.state == 2) begin
       fail("read accepted while a write waits for its response");
     end
-    write_channel(now, write_handshake);
-    read_channel(now, read_handshake);
+    channel_cycle(writes, now, write_handshake, axi_bvalid_before);
+    channel_cycle(reads, now, read_handshake, axi_rvalid_before);
     sample_axi();
   endfunction
 
@@ -454,10 +438,10 @@ module xbs_slice_tb;
     if (r_held && (axi_rvalid_before !== 1'b1 || axi_rresp_before !== r_held_response || axi_rdata_before !== r_held_data)) begin
       fail("rvalid, rresp or rdata changed before rready");
     end
-    if (axi_bvalid_before === 1'b1 && write_state != 2) begin
+    if (axi_bvalid_before === 1'b1 && writes.state != 2) begin
       fail("bvalid without a write in flight");
     end
-    if (axi_rvalid_before === 1'b1 && read_state != 2) begin
+    if (axi_rvalid_before === 1'b1 && reads.state != 2) begin
       fail("rvalid without a read in flight");
     end
     b_held = axi_bvalid_before === 1'b1 && !s_axi_bready;
@@ -479,120 +463,100 @@ module xbs_slice_tb;
     return register_index(request.address) == 1 && request.strobe[0] && !request.data[0] && model.enable;
   endfunction
 
-  function automatic void write_channel(longint now, bit handshake);
-    case (write_state)
+  function automatic void channel_cycle(xbs_axi_channel channel, longint now, bit handshake, bit response_valid);
+    xbs_axi_request request;
+    request = channel.request;
+    case (channel.state)
       1: begin
         if (handshake) begin
-          write_request.handshake_edge = now;
-          s_axi_awvalid = 1'b0;
-          s_axi_wvalid = 1'b0;
-          s_axi_awaddr = random.word();
-          s_axi_wdata = random.word();
-          if (write_request.check_model && !enable_clear(write_request)) begin
-            model.write(write_request.address, write_request.data, write_request.strobe, now + 1);
-          end else if (write_request.check_model) begin
+          request.handshake_edge = now;
+          withdraw(channel.write, 1'b1);
+          if (channel.write && request.check_model && !enable_clear(request)) begin
+            model.write(request.address, request.data, request.strobe, now + 1);
+          end else if (channel.write && request.check_model) begin
             cut_from = now + 1;
             cut_to = NEVER;
           end
-          write_state = 2;
-          write_wait = now;
-          s_axi_bready = write_request.response_delay == 0;
-        end else if (now - write_wait > AXI_TIMEOUT_EDGES) begin
-          fail($sformatf("write to %h is never accepted", write_request.address));
-          s_axi_awvalid = 1'b0;
-          s_axi_wvalid = 1'b0;
-          write_request.done = 1'b1;
-          write_request = null;
-          write_state = 0;
+          channel.state = 2;
+          channel.wait_start = now;
+          set_ready(channel.write, request.response_delay == 0);
+        end else if (now - channel.wait_start > AXI_TIMEOUT_EDGES) begin
+          fail($sformatf("%s is never accepted", channel.access()));
+          withdraw(channel.write, 1'b0);
+          channel.give_up();
         end
       end
       2: begin
-        if (axi_bvalid_before && write_request.response_edge == NEVER) begin
-          write_request.response_edge = now - 2;
-          if (cut_from != NEVER && cut_to == NEVER) begin
-            model.write(write_request.address, write_request.data, write_request.strobe, write_request.response_edge + 4);
-            cut_to = write_request.response_edge + 3;
+        if (response_valid && request.response_edge == NEVER) begin
+          request.response_edge = now - 2;
+          if (channel.write && cut_from != NEVER && cut_to == NEVER) begin
+            model.write(request.address, request.data, request.strobe, request.response_edge + 4);
+            cut_to = request.response_edge + 3;
           end
         end
-        if (axi_bvalid_before && s_axi_bready) begin
-          write_request.response = axi_bresp_before;
-          finish_write(write_request);
-          write_request = null;
-          write_state = 0;
-        end else if (now - write_wait > AXI_TIMEOUT_EDGES) begin
-          fail($sformatf("write to %h gets no response", write_request.address));
-          write_request.done = 1'b1;
-          write_request = null;
-          write_state = 0;
-        end else if (axi_bvalid_before) begin
-          s_axi_bready = now - write_request.response_edge >= 2 * write_request.response_delay;
+        if (response_valid && (channel.write ? s_axi_bready : s_axi_rready)) begin
+          if (channel.write) begin
+            request.response = axi_bresp_before;
+            finish_write(request);
+          end else begin
+            request.response = axi_rresp_before;
+            request.read_data = axi_rdata_before;
+            finish_read(request);
+          end
+          channel.request = null;
+          channel.state = 0;
+        end else if (now - channel.wait_start > AXI_TIMEOUT_EDGES) begin
+          fail($sformatf("%s gets no response", channel.access()));
+          channel.give_up();
+        end else if (response_valid) begin
+          set_ready(channel.write, now - request.response_edge >= 2 * request.response_delay);
         end
       end
       default: ;
     endcase
-    if (write_state == 0 && write_queue.size() > 0 && write_queue[0].not_before <= now) begin
-      write_request = write_queue.pop_front();
-      write_request.issue_edge = now;
-      s_axi_awvalid = 1'b1;
-      s_axi_wvalid = 1'b1;
-      s_axi_awaddr = write_request.address;
-      s_axi_wdata = write_request.data;
-      s_axi_wstrb = write_request.strobe;
-      s_axi_awprot = random.word();
-      s_axi_bready = 1'b0;
-      write_state = 1;
-      write_wait = now;
+    if (channel.start(now)) begin
+      present(channel.write, channel.request);
     end
   endfunction
 
-  function automatic void read_channel(longint now, bit handshake);
-    case (read_state)
-      1: begin
-        if (handshake) begin
-          read_request.handshake_edge = now;
-          s_axi_arvalid = 1'b0;
-          s_axi_araddr = random.word();
-          read_state = 2;
-          read_wait = now;
-          s_axi_rready = read_request.response_delay == 0;
-        end else if (now - read_wait > AXI_TIMEOUT_EDGES) begin
-          fail($sformatf("read of %h is never accepted", read_request.address));
-          s_axi_arvalid = 1'b0;
-          read_request.done = 1'b1;
-          read_request = null;
-          read_state = 0;
-        end
-      end
-      2: begin
-        if (axi_rvalid_before && read_request.response_edge == NEVER) begin
-          read_request.response_edge = now - 2;
-        end
-        if (axi_rvalid_before && s_axi_rready) begin
-          read_request.response = axi_rresp_before;
-          read_request.read_data = axi_rdata_before;
-          finish_read(read_request);
-          read_request = null;
-          read_state = 0;
-        end else if (now - read_wait > AXI_TIMEOUT_EDGES) begin
-          fail($sformatf("read of %h gets no response", read_request.address));
-          read_request.done = 1'b1;
-          read_request = null;
-          read_state = 0;
-        end else if (axi_rvalid_before) begin
-          s_axi_rready = now - read_request.response_edge >= 2 * read_request.response_delay;
-        end
-      end
-      default: ;
-    endcase
-    if (read_state == 0 && read_queue.size() > 0 && read_queue[0].not_before <= now) begin
-      read_request = read_queue.pop_front();
-      read_request.issue_edge = now;
+  function automatic void present(bit write, xbs_axi_request request);
+    if (write) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      s_axi_awaddr = request.address;
+      s_axi_wdata = request.data;
+      s_axi_wstrb = request.strobe;
+      s_axi_awprot = random.word();
+    end else begin
       s_axi_arvalid = 1'b1;
-      s_axi_araddr = read_request.address;
+      s_axi_araddr = request.address;
       s_axi_arprot = random.word();
-      s_axi_rready = 1'b0;
-      read_state = 1;
-      read_wait = now;
+    end
+    set_ready(write, 1'b0);
+  endfunction
+
+  // address and data are scrambled once taken, so a slave that samples them late reads the wrong values
+  function automatic void withdraw(bit write, bit scramble);
+    if (write) begin
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      if (scramble) begin
+        s_axi_awaddr = random.word();
+        s_axi_wdata = random.word();
+      end
+    end else begin
+      s_axi_arvalid = 1'b0;
+      if (scramble) begin
+        s_axi_araddr = random.word();
+      end
+    end
+  endfunction
+
+  function automatic void set_ready(bit write, bit ready);
+    if (write) begin
+      s_axi_bready = ready;
+    end else begin
+      s_axi_rready = ready;
     end
   endfunction
 
@@ -642,14 +606,14 @@ module xbs_slice_tb;
   function automatic xbs_axi_request post_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
     xbs_axi_request request;
     request = new(1'b1, address, data, strobe);
-    write_queue.push_back(request);
+    writes.queue.push_back(request);
     return request;
   endfunction
 
   function automatic xbs_axi_request post_read(bit [11:0] address);
     xbs_axi_request request;
     request = new(1'b0, address, '0, 4'h0);
-    read_queue.push_back(request);
+    reads.queue.push_back(request);
     return request;
   endfunction
 
@@ -1989,12 +1953,8 @@ module xbs_slice_tb;
     pt_loaded = 0;
     pt_previous = '0;
     egr_valid_before = '0;
-    write_state = 0;
-    read_state = 0;
-    write_request = null;
-    read_request = null;
-    write_wait = 0;
-    read_wait = 0;
+    writes = new(1'b1);
+    reads = new(1'b0);
     b_held = 1'b0;
     r_held = 1'b0;
     measure_armed = 1'b0;

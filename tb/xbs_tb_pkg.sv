@@ -276,4 +276,51 @@ package xbs_tb_pkg;
     endfunction
   endclass
 
+  // one side of the bench's axi master, writes or reads, with state 1 while presented and 2 while
+  // waiting for the response
+  class xbs_axi_channel;
+    bit write;
+    int state;
+    xbs_axi_request request;
+    xbs_axi_request queue[$];
+    longint wait_start;
+
+    function new(bit write);
+      this.write = write;
+      state = 0;
+      request = null;
+      wait_start = 0;
+    endfunction
+
+    function string access();
+      return $sformatf("%s %h", write ? "write to" : "read of", request.address);
+    endfunction
+
+    // the next queued request that may be presented at edge now
+    function bit start(longint now);
+      if (state != 0 || queue.size() == 0 || queue[0].not_before > now) begin
+        return 1'b0;
+      end
+      request = queue.pop_front();
+      request.issue_edge = now;
+      state = 1;
+      wait_start = now;
+      return 1'b1;
+    endfunction
+
+    function void give_up();
+      request.done = 1'b1;
+      request = null;
+      state = 0;
+    endfunction
+
+    function void abandon();
+      if (request != null) begin
+        request.abandoned = 1'b1;
+        give_up();
+      end
+      state = 0;
+    endfunction
+  endclass
+
 endpackage
