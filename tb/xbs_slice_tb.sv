@@ -786,6 +786,28 @@ module xbs_slice_tb;
     end
   endfunction
 
+  // an entry every cell time, and every port sending each cell time that the entries read
+  function automatic xbs_stream full_load(int lead, int cells);
+    int skew[PORTS];
+    xbs_stream stream;
+    stream = new_stream(lead, 140);
+    random_skews(skew, 15, 120);
+    plan_full_entries(stream, 0, cells);
+    for (int p = 0; p < PORTS; p++) begin
+      plan_lanes(stream, p, stream.first_read(), cells + lead - 2, skew[p]);
+    end
+    return stream;
+  endfunction
+
+  // switching again after a disturbance, counted as one clean alignment
+  task automatic recover(bit [3:0] lane);
+    bring_up(4, lane, 16'hFFFF);
+    void'(full_load(4, 40));
+    wait_drain();
+    expect_counters(16'd0, 16'd1, 16'd0, 16'd0);
+    read_all_registers();
+  endtask
+
   function automatic void finish_run();
     while (stimulus.conflicts.size() > 0) begin
       fail($sformatf("stimulus conflict, %s", stimulus.conflicts.pop_front()));
@@ -901,18 +923,9 @@ module xbs_slice_tb;
   // runs
 
   task automatic test_workload();
-    int skew[PORTS];
-    int cells;
     real gbps;
-    xbs_stream stream;
-    cells = 320;
     bring_up(4, 4'(random.range(0, 15)), 16'hFFFF);
-    stream = new_stream(4, 140);
-    random_skews(skew, 15, 120);
-    plan_full_entries(stream, 0, cells);
-    for (int p = 0; p < PORTS; p++) begin
-      plan_lanes(stream, p, stream.first_read(), cells + stream.lead - 2, skew[p]);
-    end
+    void'(full_load(4, 320));
     measure_throughput(300, gbps);
     $display("FIGURE throughput_gbps %0.2f", gbps);
     if (gbps < 576.0) begin
@@ -1648,7 +1661,6 @@ module xbs_slice_tb;
   endtask
 
   task automatic test_resets();
-    int skew[PORTS];
     int latency;
     int slverr;
     int okay;
@@ -1662,12 +1674,7 @@ module xbs_slice_tb;
 
     lane = 4'(random.range(0, 15));
     bring_up(4, lane, 16'hFFFF);
-    stream = new_stream(4, 140);
-    random_skews(skew, 15, 120);
-    plan_full_entries(stream, 0, 200);
-    for (int p = 0; p < PORTS; p++) begin
-      plan_lanes(stream, p, stream.first_read(), 202, skew[p]);
-    end
+    stream = full_load(4, 200);
 
     // axi reset alone, with a read waiting for rready; switching goes on
     wait_until(stream.boundary_edge(stream.first_stamp + 12'd20));
@@ -1722,12 +1729,7 @@ module xbs_slice_tb;
 
     // again, then a core reset alone in mid-traffic, with a read presented while it lasts
     bring_up(4, lane, 16'hFFFF);
-    stream = new_stream(4, 140);
-    random_skews(skew, 15, 120);
-    plan_full_entries(stream, 0, 100);
-    for (int p = 0; p < PORTS; p++) begin
-      plan_lanes(stream, p, stream.first_read(), 102, skew[p]);
-    end
+    stream = full_load(4, 100);
     wait_until(stream.boundary_edge(stream.first_stamp + 12'd30) + 2);
     rst_n = 1'b0;
     wait_edges(10);
@@ -1785,16 +1787,7 @@ module xbs_slice_tb;
     $display("%s: %0d accesses at a core reset ended OKAY and %0d SLVERR", test_name, okay, slverr);
 
     // switching after it all
-    bring_up(4, lane, 16'hFFFF);
-    stream = new_stream(4, 140);
-    random_skews(skew, 15, 120);
-    plan_full_entries(stream, 0, 40);
-    for (int p = 0; p < PORTS; p++) begin
-      plan_lanes(stream, p, stream.first_read(), 42, skew[p]);
-    end
-    wait_drain();
-    expect_counters(16'd0, 16'd1, 16'd0, 16'd0);
-    read_all_registers();
+    recover(lane);
   endtask
 
   task automatic test_schedule_faults();
@@ -1898,12 +1891,7 @@ module xbs_slice_tb;
     wait_until(burst_start + 4);
     request = post_write(ADDR_CONTROL, {20'd0, 4'd8, lane, 4'd1});
     wait_request(request);
-    stream = new_stream(8, 140);
-    random_skews(skew, 15, 120);
-    plan_full_entries(stream, 0, 40);
-    for (int p = 0; p < PORTS; p++) begin
-      plan_lanes(stream, p, stream.first_read(), 46, skew[p]);
-    end
+    void'(full_load(8, 40));
     wait_drain();
     expect_counters(16'd3, 16'd5, 16'd20, 16'd3);
 
@@ -1916,16 +1904,7 @@ module xbs_slice_tb;
     rst_n = 1'b1;
     wait_edges(4);
     stimulus.clear_from(edge_count + 4);
-    bring_up(4, lane, 16'hFFFF);
-    stream = new_stream(4, 140);
-    random_skews(skew, 15, 120);
-    plan_full_entries(stream, 0, 40);
-    for (int p = 0; p < PORTS; p++) begin
-      plan_lanes(stream, p, stream.first_read(), 42, skew[p]);
-    end
-    wait_drain();
-    expect_counters(16'd0, 16'd1, 16'd0, 16'd0);
-    read_all_registers();
+    recover(lane);
   endtask
 
   initial begin
