@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-import argparse
 import json
 import pathlib
 import re
@@ -27,11 +26,10 @@ def prepare(arguments):
 
 
 def judge(arguments):
-    folder = pathlib.Path(arguments.folder)
+    record, log = sim_files.run_log(pathlib.Path(arguments.folder), "source.json")
     try:
-        source = json.loads((folder / "source.json").read_text())["source"]
-        log = (folder / "sim.log").read_text(errors="replace")
-    except (OSError, ValueError, KeyError) as error:
+        source = record["source"]
+    except KeyError as error:
         raise sim_files.CannotRun(str(error))
     results = OUTPUT_LINE.findall(log)
     summary = SUMMARY.search(log)
@@ -49,27 +47,11 @@ def judge(arguments):
     return ok
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    commands = parser.add_subparsers(dest="command", required=True)
-    step = commands.add_parser("prepare")
+def prepare_options(step):
     step.add_argument("--folder", required=True)
     step.add_argument("--rtl-root", default=".")
     step.add_argument("--netlist")
-    step = commands.add_parser("judge")
-    step.add_argument("--folder", required=True)
-    step.add_argument("--status", type=int, required=True)
-    arguments = parser.parse_args()
-
-    try:
-        if arguments.command == "prepare":
-            prepare(arguments)
-            return 0
-        return 0 if judge(arguments) else 1
-    except sim_files.CannotRun as error:
-        print(f"four_state: FAIL cannot run: {error}")
-        return 1
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(sim_files.main("four_state", prepare, judge, prepare_options))

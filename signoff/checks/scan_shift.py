@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-import argparse
 import json
 import pathlib
 import re
@@ -87,12 +86,7 @@ def trace(chain, instances, loads):
 
 
 def judge(arguments):
-    folder = pathlib.Path(arguments.folder)
-    try:
-        chains = json.loads((folder / "chains.json").read_text())
-        log = (folder / "sim.log").read_text(errors="replace")
-    except (OSError, ValueError) as error:
-        raise sim_files.CannotRun(str(error))
+    chains, log = sim_files.run_log(pathlib.Path(arguments.folder), "chains.json")
     results = {int(chain): (verdict, detail) for chain, verdict, detail in CHAIN_LINE.findall(log)}
     summary = SUMMARY.search(log)
     if sorted(results) != list(range(CHAINS)) or not summary:
@@ -112,27 +106,11 @@ def judge(arguments):
     return ok
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    commands = parser.add_subparsers(dest="command", required=True)
-    step = commands.add_parser("prepare")
+def prepare_options(step):
     step.add_argument("--netlist", required=True)
     step.add_argument("--stitching", required=True)
     step.add_argument("--folder", required=True)
-    step = commands.add_parser("judge")
-    step.add_argument("--folder", required=True)
-    step.add_argument("--status", type=int, required=True)
-    arguments = parser.parse_args()
-
-    try:
-        if arguments.command == "prepare":
-            prepare(arguments)
-            return 0
-        return 0 if judge(arguments) else 1
-    except sim_files.CannotRun as error:
-        print(f"scan_shift: FAIL cannot run: {error}")
-        return 1
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(sim_files.main("scan_shift", prepare, judge, prepare_options))

@@ -1,3 +1,4 @@
+import argparse
 import json
 import os
 import pathlib
@@ -43,3 +44,30 @@ def write_list(path, files):
         raise CannotRun(f"missing {' '.join(missing)}")
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text("".join(f"{name}\n" for name in files))
+
+
+def run_log(folder, record):
+    try:
+        return json.loads((folder / record).read_text()), (folder / "sim.log").read_text(errors="replace")
+    except (OSError, ValueError) as error:
+        raise CannotRun(str(error))
+
+
+# a prepare step that writes the file list and a judge step that reads the simulation log
+def main(check, prepare, judge, prepare_options):
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    prepare_options(commands.add_parser("prepare"))
+    step = commands.add_parser("judge")
+    step.add_argument("--folder", required=True)
+    step.add_argument("--status", type=int, required=True)
+    arguments = parser.parse_args()
+
+    try:
+        if arguments.command == "prepare":
+            prepare(arguments)
+            return 0
+        return 0 if judge(arguments) else 1
+    except CannotRun as error:
+        print(f"{check}: FAIL cannot run: {error}")
+        return 1
