@@ -1,6 +1,8 @@
+import argparse
 import collections
 import pathlib
 import re
+import sys
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 STATEMENT = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
@@ -47,6 +49,20 @@ def logic_cells(count):
         elif not PHYSICAL.match(master):
             groups[threshold.group(1)] += number
     return groups, macros
+
+
+# a check on the logic cells of the netlist named on the command line, against one figure given as option
+def cell_check(check, option, kind):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument(option, type=kind, required=True)
+    arguments = parser.parse_args()
+    try:
+        groups, macros = logic_cells(masters(arguments.netlist))
+    except Unreadable as error:
+        print(f"{check}: FAIL cannot run: {error}")
+        sys.exit(1)
+    return arguments, groups, macros
 
 
 # instance name to master and pin nets, and net name to the instance pins on it

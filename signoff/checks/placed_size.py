@@ -1,21 +1,11 @@
 #!/usr/bin/env python3
-import argparse
 import sys
 
 import netlist
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    parser.add_argument("--planned", type=int, required=True)
-    arguments = parser.parse_args()
-
-    try:
-        groups, macros = netlist.logic_cells(netlist.masters(arguments.netlist))
-    except netlist.Unreadable as error:
-        print(f"placed_size: FAIL cannot run: {error}")
-        return 1
+    arguments, groups, macros = netlist.cell_check("placed_size", "--planned", int)
 
     # the count informs and has no limit of its own
     placed = sum(groups.values())

@@ -1,21 +1,11 @@
 #!/usr/bin/env python3
-import argparse
 import sys
 
 import netlist
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    parser.add_argument("--limit-pct", type=float, required=True)
-    arguments = parser.parse_args()
-
-    try:
-        groups, macros = netlist.logic_cells(netlist.masters(arguments.netlist))
-    except netlist.Unreadable as error:
-        print(f"slvt_share: FAIL cannot run: {error}")
-        return 1
+    arguments, groups, _ = netlist.cell_check("slvt_share", "--limit-pct", float)
 
     total = sum(groups.values())
     share = 100.0 * groups["SL"] / total
