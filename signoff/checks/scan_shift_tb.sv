@@ -6,45 +6,9 @@ module scan_shift_tb;
   localparam int CHAINS = 16;
   localparam int COMPARED = 256;
   localparam real HALF_PERIOD = 2.5;
+  localparam bit SHIFT = 1'b1;
 
-  logic           clk = 1'b0;
-  logic           axi_clk = 1'b0;
-  logic           rst_n = 1'b1;
-  logic           axi_rst_n = 1'b1;
-  logic [511:0]   ing_data = '0;
-  logic [15:0]    ing_valid = '0;
-  logic [511:0]   egr_data;
-  logic [15:0]    egr_valid;
-  logic [15:0]    egr_ready = '1;
-  logic [31:0]    sch_data = '0;
-  logic           sch_valid = 1'b0;
-  logic [271:0]   pt_in = '0;
-  logic [271:0]   pt_out;
-  logic           s_axi_awvalid = 1'b0;
-  logic           s_axi_awready;
-  logic [11:0]    s_axi_awaddr = '0;
-  logic [2:0]     s_axi_awprot = '0;
-  logic           s_axi_wvalid = 1'b0;
-  logic           s_axi_wready;
-  logic [31:0]    s_axi_wdata = '0;
-  logic [3:0]     s_axi_wstrb = '0;
-  logic           s_axi_bvalid;
-  logic           s_axi_bready = 1'b1;
-  logic [1:0]     s_axi_bresp;
-  logic           s_axi_arvalid = 1'b0;
-  logic           s_axi_arready;
-  logic [11:0]    s_axi_araddr = '0;
-  logic [2:0]     s_axi_arprot = '0;
-  logic           s_axi_rvalid;
-  logic           s_axi_rready = 1'b1;
-  logic [31:0]    s_axi_rdata;
-  logic [1:0]     s_axi_rresp;
-  logic           scan_en = 1'b1;
-  logic           test_mode = 1'b1;
-  logic [15:0]    scan_in = '0;
-  logic [15:0]    scan_out;
-
-  xbs_slice dut (.*);
+  `include "slice_pins.svh"
 
   // shift clocks, both 200 MHz and in phase
   always #(HALF_PERIOD) clk = ~clk;
