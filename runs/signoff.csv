@@ -1,0 +1,15 @@
+name,figure,value
+xbs_slice,bench_throughput_gbps,576
+xbs_slice,cell_area_um2,7635.44
+xbs_slice,core_area_um2,19714
+xbs_slice,die_area_um2,20951.1
+xbs_slice,excepted_endpoints,8
+xbs_slice,exceptions,6
+xbs_slice,hold_slack_ns,0.006273
+xbs_slice,max_delays_ns,0.888889
+xbs_slice,period_ns,0.888889
+xbs_slice,power_mw,112.855
+xbs_slice,setup_slack_ns,0.036969
+xbs_slice,synth_cells,34976
+xbs_slice,timed_endpoints,51426
+xbs_slice,wire_length_um,363659
