@@ -7,6 +7,7 @@ xbs_slice,excepted_endpoints,8
 xbs_slice,exceptions,6
 xbs_slice,hold_slack_ns,0.006273
 xbs_slice,max_delays_ns,0.888889
+xbs_slice,outline_aspect,1.19894
 xbs_slice,period_ns,0.888889
 xbs_slice,power_mw,112.855
 xbs_slice,setup_slack_ns,0.036969

@@ -50,3 +50,18 @@ reason = "no register field lies above bit 15, so the upper half of the write da
 
 [power]
 workload = "test=workload"
+
+# outline frozen with the RTL at commit 60f1fb6
+[[goal]]
+figure = "die_width_um"
+max = 132.192
+
+[[goal]]
+figure = "die_height_um"
+max = 158.49
+
+[[goal]]
+figure = "outline_aspect"
+value = "die_height_um / die_width_um"
+min = 1.19
+max = 1.21

@@ -1,0 +1,27 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 60f1fb6, which set ``DEPTH`` to 6. The first full pass (see First route and
+sign-off) took this RTL from synthesis to GDS and through a whole sign-off run with timing met at every
+corner and the layout and decks clean, so no further RTL change was called for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - synthesized cells
+     - 34,976 (12,036 flip-flops)
+   * - synthesized cell area
+     - 5,947.4 um2, 6,824.9 um2 with scan flip-flops
+   * - SRAMs
+     - 8 x fakeregfile_128x64, 2,247.2 um2 as placed
+   * - core at 46% starting utilization, 1.2 to 1
+     - 127.872 x 154.170 um (19,714.0 um2)
+   * - die, with a 2.16 um margin
+     - 132.192 x 158.490 um (20,951.1 um2)
+   * - placed cells, routed database
+     - 44,449 (taps and fill not counted)
+
+From this commit on, an RTL change needs a reason from a report, a review or a failing test. The outline
+above is held as a goal in the sign-off configuration.
