@@ -8,6 +8,8 @@ OWN_TIMEOUT := timeout 900
 OWN_STAGE ?= $(basename $(notdir $(lastword $(sort $(wildcard $(PNR_DIR)/[0-9]_*.v)))))
 OWN_NETLIST = $(PNR_DIR)/$(OWN_STAGE).v
 OWN_TREE_DB ?= $(PNR_DIR)/$(if $(wildcard $(PNR_DIR)/6_final.odb),6_final,3_cts).odb
+# The clock cases add buffers that a routed database has no wires for, so they edit the clock tree stage.
+OWN_CASE_TREE_DB := $(PNR_DIR)/3_cts.odb
 OWN_STITCHING := $(PNR_DIR)/logs/2_1_global.log
 
 # the specification's figures
@@ -27,8 +29,8 @@ four_state = python3 signoff/checks/four_state.py prepare --folder $(1) $(2) && 
 	{ $(OWN_TIMEOUT) $(call own_sim,$(1)/files.f,four_state_tb) > $(1)/sim.log 2>&1; \
 	python3 signoff/checks/four_state.py judge --folder $(1) --status $$?; }
 
-# $(1) corner, $(2) case script
-clock_tree = CLOCK_TREE_DB=$(OWN_TREE_DB) CLOCK_TREE_CORNER=$(1) CLOCK_TREE_EDIT=$(2) CLOCK_TREE_SPEF=$(OWN_DIR)/clock_tree_$(1).spef \
+# $(1) corner, $(2) case script, $(3) database in place of the newest
+clock_tree = CLOCK_TREE_DB=$(or $(3),$(OWN_TREE_DB)) CLOCK_TREE_CORNER=$(1) CLOCK_TREE_EDIT=$(2) CLOCK_TREE_SPEF=$(OWN_DIR)/clock_tree_$(1).spef \
 	CLOCK_TREE_SDC=constraints/xbs_slice_func.sdc CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
 	CLOCK_MATCH_LIMIT_PS=$(CLOCK_MATCH_LIMIT_PS) $(OWN_TIMEOUT) $(PNR) signoff/checks/clock_tree.tcl
 
@@ -134,12 +136,12 @@ own-case-placed-size:
 
 own-case-clock-skew:
 	@mkdir -p $(OWN_DIR)/cases
-	@$(call clock_tree,SS,tests/cases/clock_skew_late_sram.tcl) > $(OWN_DIR)/cases/clock_skew.log 2>&1; \
+	@$(call clock_tree,SS,tests/cases/clock_skew_late_sram.tcl,$(OWN_CASE_TREE_DB)) > $(OWN_DIR)/cases/clock_skew.log 2>&1; \
 	$(call caught,clock_skew,$$?,^clock_skew SS: FAIL [0-9.]* ps)
 
 own-case-clock-match:
 	@mkdir -p $(OWN_DIR)/cases
-	@$(call clock_tree,SS,tests/cases/clock_match_late_axi.tcl) > $(OWN_DIR)/cases/clock_match.log 2>&1; \
+	@$(call clock_tree,SS,tests/cases/clock_match_late_axi.tcl,$(OWN_CASE_TREE_DB)) > $(OWN_DIR)/cases/clock_match.log 2>&1; \
 	$(call caught,clock_match,$$?,^clock_match SS: FAIL axi_clk [-+][0-9.]* ps)
 
 own-case-latency:
