@@ -175,3 +175,19 @@ wire. The hold figures at the SRAM inputs and the read path rest on the SRAM's t
 derate, and power counts 4 mW for each SRAM, so both are estimates. Hold padding is 4,342 cells, a tenth of
 the design, mostly on port inputs for the reason given above. Fewer of them would need a minimum input
 delay above 0 from the top level, which the specification does not give.
+
+Recorded run
+------------
+
+The whole sign-off was run again with ``--record`` (``make signoff SIGNOFF_ARGS=--record``) on the layout
+of commit 93a6ec7, after the configuration fixes. The layout and its figures were unchanged: setup
++37.0 ps at SS, hold +6.3 ps at FF, 44,449 placed cells, 1.36% static drop. Structure and crossings now
+pass, and the figures went to ``runs/signoff.csv``::
+
+   OPEN  mutants      1 of 2 items passed, 1424 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/run: nothing fails under the pending row xbs_slice:record:run: remove the row
+   SIGNOFF FAIL xbs_slice (not signed off): 27 passed; failed: record; open: mutants
+
+The record row was then removed. The project's own checks of the same run passed, 8 of 8, with the
+floorplan check at 110 of 110 on the final database.

@@ -4,3 +4,4 @@ first_route,6cbf276,cts,12.3,0.0,5.0,,,43392,9870,1758 port buffers and 3340 hol
 first_route,6cbf276,global_route,23.4,0.0,7.2,0,,44449,9931,M2 to M5 at 0.20 and M6 to M7 at 0.10
 first_route,6cbf276,route,25.5,0.0,6.8,0,0,44449,9931,extracted parasitics with clk skew 39.7 ps including the SRAMs
 first_route,6cbf276,signoff,37.0,0.0,6.3,0,0,44449,7635,SIGNOFF FAIL on structure and crossings and record (cell area alone)
+recorded_signoff,93a6ec7,signoff,37.0,0.0,6.3,0,0,44449,7635,27 checks pass; mutants open (25 of 30); record failed on the stale pending row only, since removed; own checks 8 of 8
