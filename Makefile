@@ -183,7 +183,50 @@ picture-route: $(PNR_DIR)/$(DESIGN)_route.png
 SIGNOFF_JOBS := 8
 SIGNOFF_ARGS ?=
 
-signoff: all
+# revision B is signed off after revision A, on its own configuration
+signoff: all eco views-revb
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS); status=$$?; \
+	signoff run signoff/$(DESIGN)_revb.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_revb $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# revision B
+# The ECO reads the routed database of revision A and writes a folder of its own, which the GDS and the
+# views then read in place of build/pnr.
+ECO_DIR := build/eco/revb
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+ECO_INPUTS = $(PNR_DIR)/6_final.sha256 eco/revb.tcl flow/setup.tcl flow/clock.tcl $(FLOW_SDC_FILES) $(FLOW_HOOK_FILES)
+
+$(ECO_DIR)/6_final.sha256: $(PNR_DIR)/6_final.odb always
+	@$(call stamp,$(ECO_INPUTS))
+
+$(ECO_DIR)/6_final.odb: private PNR_THREADS = 8
+$(ECO_DIR)/6_final.odb: private FLOW_THREADS = 8
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.sha256
+	mkdir -p $(ECO_DIR)/logs
+	ECO_RESULTS=$(ECO_DIR) $(PNR) eco/revb.tcl > $(ECO_DIR)/logs/revb.log 2>&1 || { tail -20 $(ECO_DIR)/logs/revb.log; exit 1; }
+	grep "^eco:" $(ECO_DIR)/logs/revb.log
+
+$(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v: $(ECO_DIR)/6_final.odb ;
+
+$(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(ECO_DIR)/6_final.def --top $(DESIGN) --black-box fakeregfile_128x64 -o $@ \
+		> $(ECO_DIR)/logs/gds.log 2>&1 || { tail -5 $(ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	tail -1 $(ECO_DIR)/logs/gds.log
+
+$(ECO_VIEWS_DIR)/$(DESIGN)_%.lib: $(ECO_DIR)/6_final.odb $(VIEWS_SDC) flow/views.tcl
+	mkdir -p $(ECO_VIEWS_DIR)
+	FLOW_RESULTS=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) \
+		$(PNR) flow/views.tcl > $(ECO_DIR)/logs/views_$*.log 2>&1 || { tail -5 $(ECO_DIR)/logs/views_$*.log; exit 1; }
+
+# the abstract script names its pin order after revision A, so the file is renamed here
+$(ECO_VIEWS_DIR)/$(DESIGN).lef: $(ECO_DIR)/6_final.odb flow/abstract.tcl
+	mkdir -p $(ECO_VIEWS_DIR)
+	FLOW_RESULTS=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) $(PNR) flow/abstract.tcl > $(ECO_DIR)/logs/abstract.log 2>&1 || \
+		{ tail -5 $(ECO_DIR)/logs/abstract.log; exit 1; }
+	mv $(ECO_VIEWS_DIR)/$(DESIGN)_rev_a.pins.csv $(ECO_VIEWS_DIR)/$(DESIGN)_rev_b.pins.csv
+	cp constraints/*.sdc $(ECO_VIEWS_DIR)/
+
+.PHONY: eco views-revb
+eco: $(ECO_DIR)/$(DESIGN).gds
+views-revb: $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(ECO_VIEWS_DIR)/$(DESIGN).lef
