@@ -95,8 +95,19 @@ build/eqcheck/place.pass: build/eqcheck/place.sha256 $(SYNTH_NETLIST)
 	$(call eqcheck_job,place,$(EQCHECK_PLACED_NETLIST),scan_out,$(EQCHECK_FUNCTIONAL))
 	touch $@
 
-.PHONY: eqcheck eqcheck-place
+# revision B's netlist is compared as the placed one is
+EQCHECK_REVB_NETLIST ?= build/eco/revb/6_final.v
+
+build/eqcheck/revb.sha256: $(EQCHECK_REVB_NETLIST) tools-always
+	@$(call content_stamp,$(EQCHECK_REVB_NETLIST) $(SYNTH_RTL) tools/tools.mk tools/drop_output.py,revb)
+
+build/eqcheck/revb.pass: build/eqcheck/revb.sha256 $(SYNTH_NETLIST)
+	$(call eqcheck_job,revb,$(EQCHECK_REVB_NETLIST),scan_out,$(EQCHECK_FUNCTIONAL))
+	touch $@
+
+.PHONY: eqcheck eqcheck-place eqcheck-revb
 eqcheck: build/eqcheck/synth.pass
 eqcheck-place: build/eqcheck/place.pass
+eqcheck-revb: build/eqcheck/revb.pass
 
 .DEFAULT_GOAL := $(tools_default_goal)
