@@ -110,4 +110,10 @@ eqcheck: build/eqcheck/synth.pass
 eqcheck-place: build/eqcheck/place.pass
 eqcheck-revb: build/eqcheck/revb.pass
 
+# tool-neutral names for the rest of the project
+.PHONY: equivalence equivalence-place equivalence-revb
+equivalence: eqcheck
+equivalence-place: eqcheck-place
+equivalence-revb: eqcheck-revb
+
 .DEFAULT_GOAL := $(tools_default_goal)
