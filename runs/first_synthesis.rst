@@ -2,7 +2,7 @@ First synthesis
 ===============
 
 The complete RTL at commit 5c378ea was synthesized at SS against the functional constraints
-(``make synth``) and proved equal to the RTL (``make eqcheck``). The run fixed the synthesis settings and
+(``make synth``) and proved equal to the RTL (``make equivalence``). The run fixed the synthesis settings and
 gives the figures from which DEPTH is chosen.
 
 Results at DEPTH 4
