@@ -1,0 +1,125 @@
+Revision B ECO
+==============
+
+Revision B is built by ``eco/revb.tcl`` on the routed revision A database (``build/pnr/6_final.odb``) and
+written to ``build/eco/revb``. The revision A RTL, constraints and flow scripts are unchanged, so ``make``
+rebuilds the starting database and ``make eco views-revb`` the revised layout, GDS and hand-off views. The
+constraints of revision A already hold the schedule input budget of 445 ps and the egress output budget of
+485 ps, so no timing repair was needed.
+
+What moved
+----------
+
+Each of the 272 ``pt_out`` pins moved exactly 45.024 um (938 M5 tracks) east, on M5 and at the same
+height, so the band now runs from 105.180 to 131.196 um. The script checks every new pin shape against the
+old one plus the shift. The port buffer of each pin (a ``dont_touch`` BUFx2) was placed at its new pin and
+legalized with every other cell locked. The buffers settled over the twelve rows of the reserve, up to
+9.1 um from their pins::
+
+   [WARNING DPL-9537] On the routed layout 264 cell(s) moved over 12 rows, port_buffer6039 by 9.1 um, since no place was free nearer.
+
+The stage-2 flip-flops and the inverters behind their inverting outputs stayed in place, on their clock
+leaves and chain positions. The wires of the 544 touched nets (the pin nets and the nets from the inverters
+to the buffers) were destroyed, and these nets alone were routed again inside an incremental global route.
+The fill was then placed again and the detailed router run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - pins moved
+     - 272 (``pt_out``), +45.024 um in x
+   * - instances added
+     - 0
+   * - instances moved
+     - 272 port buffers
+   * - share of the 44,449 placed instances
+     - 0.61% (limit 2%)
+   * - nets rerouted
+     - 544 by the script, 565 as sign-off counts them (the router moved 21 others aside)
+   * - fill and decap cells
+     - 63,324 (63,256 in revision A)
+   * - wire length
+     - 376,675 um (363,659 um in revision A)
+
+Cause and fix
+-------------
+
+**Global route.** The new wires all leave the stage-2 row eastward along the south edge and pass the
+control logic between the two bands. With the other nets fixed, ten gcell edges near x = 83 um stayed over
+their adjusted capacity, although the real tracks were free::
+
+   [INFO GRT-0752] Incremental routing of 544 nets left an overflow of 62.
+   [INFO GRT-9010] 10 gcell edges exceed the adjusted capacity by 11 tracks; all have free tracks.
+
+Further congestion iterations changed nothing, and one edge remained even with no layer held back. The
+ECO therefore accepts the global route with that congestion and judges the result by the detailed router,
+which ended with 0 violations after five passes in 3 s.
+
+**Pin order.** The first partial sign-off failed the frozen check on one pin::
+
+   fail pin_order: 1 changes: sch_valid (was bottom edge after pt_out[271], is bottom edge after the corner)
+
+``sch_valid`` is the westmost of the other south pins, and with the band gone from its west side it now
+follows the corner. It was added to the frozen exceptions with the moved pins and buffers.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - setup WNS at SS, flow with extraction
+     - +25.5 ps
+     - +25.1 ps
+   * - hold at FF, flow with extraction
+     - +6.8 ps
+     - +5.2 ps
+   * - setup and hold, sign-off
+     - +37.0 and +6.3 ps
+     - +35.8 and +5.6 ps
+   * - worst ``pt_out`` setup at SS (400 ps budget)
+     - +236.7 ps
+     - +128.3 ps
+   * - worst ``pt_out`` hold at FF
+     - +47.2 ps
+     - +78.2 ps
+   * - worst egress output setup at SS (485 ps)
+     - +125.2 ps
+     - +125.4 ps
+   * - worst schedule input setup at SS (445 ps)
+     - +159.7 ps
+     - +156.3 ps
+
+TNS is 0 in both. The ``pt_out`` paths lost 108 ps to the 45 um wire behind each INVx1 and still have the
+most slack of the port groups. The worst hold path is the same in both revisions, from
+``u_control_registers.link_answer`` to ``u_axi_lite_slave.s_axi_bresp[1]``, and lost 1.6 ps.
+
+Equivalence and frozen checks
+-----------------------------
+
+The revision B netlist was proved equal to the frozen RTL by ``make eqcheck-revb`` (exit 0,
+EQUIVALENT), in functional mode with the scan outputs left out. The sign-off equivalence check passed
+6 of 6 items.
+
+The sign-off configuration ``signoff/xbs_slice_revb.toml`` starts the frozen check from revision A's final
+DEF and keeps the outline, ports, netlist, logic, clock tree, placement, pins and pin order. The exceptions
+are the 272 moved pins, their 272 port buffers and ``sch_valid``. The goal ``eco_changed_share`` holds
+added and moved cells to 2% of the placed cells.
+
+Sign-off
+--------
+
+A partial run (frozen, placement, routing, slack, electrical, sdc, constrained and equiv) passed every
+check except the pin order item above::
+
+   FAIL  frozen       8 of 9 items passed, 187 s
+   PASS  slack        36 of 36 items passed, 274 s
+   PASS  routing      6 of 6 items passed, 482 s
+   SIGNOFF FAIL xbs_slice_revb (not signed off): 7 passed; failed: frozen
+
+The ``constrained`` and ``sdc`` checks took 29 minutes in that run.
