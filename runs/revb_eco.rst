@@ -115,11 +115,57 @@ Sign-off
 --------
 
 A partial run (frozen, placement, routing, slack, electrical, sdc, constrained and equiv) passed every
-check except the pin order item above::
+check except the pin order item above. With ``sch_valid`` excepted, one whole run with ``--record``
+(``signoff run signoff/xbs_slice_revb.toml -j 8 --record``) took 29 minutes and ended open on the mutant
+check alone, which revision B shares with revision A because the RTL and testbench are the same. Its row
+stands in ``signoff/pending``, and the recorded figures went to ``runs/signoff.csv``::
 
-   FAIL  frozen       8 of 9 items passed, 187 s
-   PASS  slack        36 of 36 items passed, 274 s
-   PASS  routing      6 of 6 items passed, 482 s
-   SIGNOFF FAIL xbs_slice_revb (not signed off): 7 passed; failed: frozen
+   PASS  frozen       9 of 9 items passed, 258 s
+           note: placement: frozen.except allows 272 changes
+           note: pins: frozen.except allows 272 changes
+           note: pin_order: frozen.except allows 2 changes
+   PASS  slack        36 of 36 items passed, 333 s
+   PASS  drc          3 of 3 items passed, 1376 s
+   OPEN  mutants      1 of 2 items passed, 1434 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF OPEN xbs_slice_revb (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
 
-The ``constrained`` and ``sdc`` checks took 29 minutes in that run.
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - revision A
+     - revision B
+   * - cells added, moved, removed, resized
+     -
+     - 0, 272, 0, 0
+   * - ``eco_changed_share``
+     -
+     - 0.0061 (at most 0.02)
+   * - nets rerouted
+     -
+     - 565
+   * - router violations, DRC beyond stock rules
+     - 0, 0
+     - 0, 0
+   * - stock DRC markers
+     - 23,878
+     - 23,847
+   * - port skew, clock slew at TT
+     - 9.4 ps, 28.4 ps
+     - 9.3 ps, 28.4 ps
+   * - power, static IR drop
+     - 112.9 mW, 1.36%
+     - 113.2 mW, 1.36%
+
+Power and IR drop count 4 mW for each SRAM, and the SRAM paths rest on its typical-only view, so those
+figures are estimates.
+
+Not checked
+-----------
+
+The project's own checks (``make own-checks``) were not run on revision B. The whole ``make signoff``, which
+now rebuilds both revisions and signs off revision A before revision B, was not run from a clean checkout.
+The DRC deck ran on 45 of the die's 224 windows, as in revision A. The limits of revision B are not in the
+locked set, so sign-off took them as the configuration's own.

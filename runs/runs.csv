@@ -7,4 +7,5 @@ first_route,6cbf276,signoff,37.0,0.0,6.3,0,0,44449,7635,SIGNOFF FAIL on structur
 recorded_signoff,93a6ec7,signoff,37.0,0.0,6.3,0,0,44449,7635,27 checks pass; mutants open (25 of 30); record failed on the stale pending row only, since removed; own checks 8 of 8
 revb_eco,f4b134c,global_route,23.2,0.0,6.7,10,,44449,9931,incremental route of the 544 touched nets with 10 gcell edges over the adjusted capacity and real tracks free
 revb_eco,f4b134c,route,25.1,0.0,5.2,0,0,44449,9931,272 pt_out pins and their port buffers moved (0.61% of placed cells) with extracted parasitics
-revb_partial_signoff,9fe0fcf,signoff,35.8,0.0,5.6,,,44449,7635,partial run of eight checks: frozen failed on the pin order of sch_valid and it is now excepted
+revb_partial_signoff,f4b134c,signoff,35.8,0.0,5.6,,,44449,7635,partial run of eight checks: frozen failed on the pin order of sch_valid and it is now excepted
+revb_signoff,f4b134c,signoff,35.8,0.0,5.6,0,0,44449,7635,SIGNOFF OPEN with 28 checks passed and mutants open (25 of 30) as in revision A

@@ -14,3 +14,19 @@ xbs_slice,setup_slack_ns,0.036969
 xbs_slice,synth_cells,34976
 xbs_slice,timed_endpoints,51426
 xbs_slice,wire_length_um,363659
+xbs_slice_revb,bench_throughput_gbps,576
+xbs_slice_revb,cell_area_um2,7635.44
+xbs_slice_revb,core_area_um2,19714
+xbs_slice_revb,die_area_um2,20951.1
+xbs_slice_revb,eco_changed_share,0.00611937
+xbs_slice_revb,excepted_endpoints,8
+xbs_slice_revb,exceptions,6
+xbs_slice_revb,hold_slack_ns,0.00556
+xbs_slice_revb,max_delays_ns,0.888889
+xbs_slice_revb,outline_aspect,1.19894
+xbs_slice_revb,period_ns,0.888889
+xbs_slice_revb,power_mw,113.202
+xbs_slice_revb,setup_slack_ns,0.03578
+xbs_slice_revb,synth_cells,34976
+xbs_slice_revb,timed_endpoints,51426
+xbs_slice_revb,wire_length_um,376675
