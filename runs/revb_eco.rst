@@ -162,10 +162,38 @@ stands in ``signoff/pending``, and the recorded figures went to ``runs/signoff.c
 Power and IR drop count 4 mW for each SRAM, and the SRAM paths rest on its typical-only view, so those
 figures are estimates.
 
+Own checks
+----------
+
+The project's own checks that read a netlist or a routed database were run on revision B by hand, with
+``OWN_NETLIST`` and ``OWN_TREE_DB`` set to ``build/eco/revb``. All passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``own-scan-shift``
+     - 16 of 16 chains shift, 12,036 scan flops
+   * - ``own-four-state-netlist``
+     - 10 of 10 control outputs known after reset
+   * - ``own-clock-tree``
+     - skew 45.2 ps at SS and 26.7 ps at FF, axi_clk +4.8 and +10.8 ps from clk
+   * - ``own-slvt``
+     - 2.4% SLVT
+   * - ``own-placed-size``
+     - 44,449 placed cells
+
+The floorplan check passed 105 of 110 items on the revision B DEF. The five that failed (``band_a_pitch``,
+``band_a_start``, ``band_b_inside``, ``band_b_on_tracks`` and ``band_b_reserve``) locate the revision A band
+from ``pt_out[0]``, which now stands in the revision B band, so they do not apply to this layout. Every pin
+is still on its track.
+
 Not checked
 -----------
 
-The project's own checks (``make own-checks``) were not run on revision B. The whole ``make signoff``, which
-now rebuilds both revisions and signs off revision A before revision B, was not run from a clean checkout.
-The DRC deck ran on 45 of the die's 224 windows, as in revision A. The limits of revision B are not in the
-locked set, so sign-off took them as the configuration's own.
+The whole ``make signoff``, which now rebuilds both revisions and signs off revision A before revision B,
+was not run from a clean checkout. The RTL-only own checks (``own-four-state`` and ``own-latency``) were not
+repeated, since revision B shares the RTL and testbench. The DRC deck ran on 45 of the die's 224 windows,
+as in revision A. The limits of revision B are not in the locked set, so sign-off took them as the
+configuration's own.
