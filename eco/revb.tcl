@@ -93,6 +93,7 @@ foreach net $touched {
     odb::dbWire_destroy $wire
   }
 }
+
 # The new wires all leave the stage-2 row eastward along the south edge, and a few gcell edges there
 # stay a track over their adjusted capacity with real tracks free, so the detailed router decides.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
