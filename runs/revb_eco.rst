@@ -102,7 +102,7 @@ most slack of the port groups. The worst hold path is the same in both revisions
 Equivalence and frozen checks
 -----------------------------
 
-The revision B netlist was proved equal to the frozen RTL by ``make eqcheck-revb`` (exit 0,
+The revision B netlist was proved equal to the frozen RTL by ``make equivalence-revb`` (exit 0,
 EQUIVALENT), in functional mode with the scan outputs left out. The sign-off equivalence check passed
 6 of 6 items.
 
