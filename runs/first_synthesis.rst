@@ -87,13 +87,21 @@ inverted output, and registers are never stored inverted, so a register that dri
 
 No path misses the period by far. The worst endpoints are the control register counters, reached from
 the AXI slave's ``link_address`` through the register decode in one core cycle, and the schedule queue's
-``plan_slot``::
+``plan_slot``. Their slacks at synthesis are given below, and the synthesis log lines behind them are
+kept with the tool files.
 
-   Endpoint u_control_registers/schedule_resyncs[13]$_SDFF_PP0_/D, slack -12.1299
-   Startpoint u_axi_lite_slave/link_address[4]$_DFFE_PP_/CLK, rising edge of axi_clk
-     101.6666   344.9134 ^     32    26.0383   186.6637  u_control_registers/_4424_/A -> Y (INVx2_ASAP7_75t_R)
-     105.5754   529.8616 ^     22    17.1336   127.0229  u_control_registers/_4448_/B -> Y (OR2x2_ASAP7_75t_R)
-   Endpoint u_schedule_queue/plan_slot[1]$_SDFF_PP0_/D, slack -10.9073
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - start
+     - slack (ps)
+   * - ``u_control_registers`` ``schedule_resyncs[13]``
+     - ``u_axi_lite_slave`` ``link_address[4]`` (axi_clk)
+     - -12.1
+   * - ``u_schedule_queue`` ``plan_slot[1]``
+     - ``u_schedule_queue``
+     - -10.9
 
 The same decode path was the worst one after the first placement (-14.9 ps). The latest path of the
 layout estimate runs from ``egr_ready`` to the enable of an elastic buffer clock gate, whose clock

@@ -13,10 +13,9 @@ What moved
 Each of the 272 ``pt_out`` pins moved exactly 45.024 um (938 M5 tracks) east, on M5 and at the same
 height, so the band now runs from 105.180 to 131.196 um. The script checks every new pin shape against the
 old one plus the shift. The port buffer of each pin (a ``dont_touch`` BUFx2) was placed at its new pin and
-legalized with every other cell locked. The buffers settled over the twelve rows of the reserve, up to
-9.1 um from their pins::
-
-   [WARNING DPL-9537] On the routed layout 264 cell(s) moved over 12 rows, port_buffer6039 by 9.1 um, since no place was free nearer.
+legalized with every other cell locked. The legalizer spread them over the twelve rows of the reserve,
+264 of them away from their first spot and the farthest 9.1 um from its pin, since no place was free
+nearer. The layout log lines of this step are kept with the tool files.
 
 The stage-2 flip-flops and the inverters behind their inverting outputs stayed in place, on their clock
 leaves and chain positions. The wires of the 544 touched nets (the pin nets and the nets from the inverters
@@ -48,10 +47,9 @@ Cause and fix
 
 **Global route.** The new wires all leave the stage-2 row eastward along the south edge and pass the
 control logic between the two bands. With the other nets fixed, ten gcell edges near x = 83 um stayed over
-their adjusted capacity, although the real tracks were free::
-
-   [INFO GRT-0752] Incremental routing of 544 nets left an overflow of 62.
-   [INFO GRT-9010] 10 gcell edges exceed the adjusted capacity by 11 tracks; all have free tracks.
+their adjusted capacity, although the real tracks were free. The incremental route of the 544 nets left
+an overflow of 62, on 10 gcell edges that exceeded the adjusted capacity by 11 tracks in all, every one
+with free tracks (log lines kept with the tool files).
 
 Further congestion iterations changed nothing, and one edge remained even with no layer held back. The
 ECO therefore accepts the global route with that congestion and judges the result by the detailed router,
