@@ -170,7 +170,7 @@ test: bench-rtl
 
 # from placement to GDS and the hand-off views
 .PHONY: all cts global_route route gds views picture-route signoff
-all: place gds views $(PNR_DIR)/$(DESIGN)_route.png
+all: place gds views $(PNR_DIR)/$(DESIGN)_route.png eco views-revb
 cts: $(PNR_DIR)/3_cts.odb
 global_route: $(PNR_DIR)/4_global_route.odb
 route: $(PNR_DIR)/6_final.odb
