@@ -213,12 +213,18 @@ result pins_checked [expr {[dict size $pins] > 0}] [dict size $pins]
 # revision B moves every pt_out pin 938 M5 tracks (45.024 um) east
 set pitch [expr {round(0.096 * $dbu)}]
 set shift [expr {round(45.024 * $dbu)}]
-set band_start [expr {[dict exists $pins "pt_out\[0\]"] ? [lindex [dict get $pins "pt_out\[0\]"] 1] : 0}]
+set band_start [expr {[dict exists $pins "pt_in\[0\]"] ? [lindex [dict get $pins "pt_in\[0\]"] 1] : 0}]
+set exit_start [expr {[dict exists $pins "pt_out\[0\]"] ? [lindex [dict get $pins "pt_out\[0\]"] 1] : 0}]
+
+# the entry band stays above revision A's band, and only the exit moves
+set revision [expr {$exit_start == $band_start + $shift ? "B" : "A"}]
+set exit_offset [expr {$revision eq "B" ? $shift : 0}]
+result revision 1 $revision
 set band_faults 0
 for {set bit 0} {$bit < 272} {incr bit} {
   set x [expr {$band_start + $bit * $pitch}]
-  foreach port [list "pt_out\[$bit\]" "pt_in\[$bit\]"] {
-    if {![dict exists $pins $port] || [lindex [dict get $pins $port] 1] != $x} {
+  foreach {port offset} [list "pt_out\[$bit\]" $exit_offset "pt_in\[$bit\]" 0] {
+    if {![dict exists $pins $port] || [lindex [dict get $pins $port] 1] != $x + $offset} {
       incr band_faults
     }
   }
@@ -232,7 +238,7 @@ result band_b_on_tracks [expr {[on_track M5 $revb_start x] && [on_track M5 $revb
 set intruders {}
 foreach entry $south {
   lassign $entry name x
-  if {$x > $revb_start - $pitch && $x < $revb_end + $pitch} {
+  if {$x > $revb_start - $pitch && $x < $revb_end + $pitch && !($revision eq "B" && [string match "pt_out*" $name])} {
     lappend intruders $name
   }
 }
