@@ -3,8 +3,9 @@ Design review of xbs_slice
 
 The plan of ``xbs_slice`` was reviewed against the requirements by reviewers who had no part in the
 design. They worked concrete cases through it and recomputed its budgets, and they reported each fault
-with the case that fails. The faults were fixed in the plan. Bench runs are named by their ``test``
-argument.
+with the case that fails. The faults were fixed in the plan. A second review of the plan against the
+requirements, after the RTL freeze, found DR-20 to DR-25. Each was run on the design as it stood, and the
+design was changed only where the case failed. Bench runs are named by their ``test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +88,9 @@ argument.
      - A write handshake or a strobe at the edge where the core reset takes effect is cleared by the core.
        ``bvalid`` or ``rvalid`` never rises, or ``OKAY`` is returned for a discarded write.
      - serious
-     - The slave completes an access pending at a core reset with ``SLVERR`` from its own logic.
-     - ``test=resets``
+     - The slave completes an access pending at a core reset with ``SLVERR`` from its own logic. This left
+       the window of DR-25 open and was replaced by the fix given there.
+     - ``test=resets``, ``test=reset_access``
    * - DR-11 core sized from the placed count
      - Sized from the synthesized netlist with scan flip-flops, the core is about 115 x 139 um. Two columns
        of four SRAMs need 134.4 um plus about 8 um and do not fit, and no rule kept the revision B band,
@@ -148,6 +150,54 @@ argument.
      - Six cycles are planned, and at most one register may be added where placed timing proves it
        necessary.
      - latency assertion in all bench runs
+   * - DR-20 idle port loses its next lane
+     - A port sends stamp 100 and then nothing for 15 cell times, which is normal at light load. Stamp 116
+       is 16 ahead and fails the 1-to-15 check, so the port counts an error and a resync after every such
+       pause, and in the plan's hunt rule the lane is lost in every slice.
+     - serious
+     - The design already restarted on the failing sync word, so the lane was kept, but it counted an error
+       and a resync. After 116 or more idle cycles the stamp check now lapses for the next sync word, while
+       its pattern and lane number are still checked and the read side still compares the stamp.
+     - ``test=idle_port``
+   * - DR-21 stale slot flag mixes two lanes
+     - Lanes committed before the schedule starts leave all 16 flags of a port set. Lane 40 writes pairs 0
+       and 1 into slot 8 and stops after word 3. At cell time 40 the old flag of lane 24 and the new word 0
+       read as good, and words 0 to 3 of lane 40 leave with words 4 to 7 of lane 24.
+     - serious
+     - Already handled: a lane that starts into a slot clears its flag, and only its commit sets it again.
+     - ``test=stale_flag``
+   * - DR-22 schedule restart keeps old entries and phase
+     - At ``LEAD`` 8 with entries 993 to 1000 queued, the scheduler restarts at stamp 0. After the fourth
+       drop the counter moves, but 997 to 1000 stay at the head and block the queue for 1002 cell times. A
+       restart three cycles later in the cell time, with stamps in the window, keeps the old phase in
+       running slices while a slice reset afterwards takes the new one.
+     - serious
+     - A realignment already emptied the queue and set both counter and phase. Entries that complete off the
+       boundary phase now count toward the four that realign the slice, as drops do.
+     - ``test=schedule_restart``
+   * - DR-23 held-out ports outvote healthy ones
+     - Ports 3 and 5 run more than a cell time late and are held out, but still count as disagreeing. At
+       light load a cell time with only port 0 good counts one against two, the stamp falls and every
+       output idles, and port 0's lane is lost while the two links stay late.
+     - serious
+     - Held-out ports are compared, so that a matching read releases them, but are left out of both counts.
+     - ``test=held_ports``
+   * - DR-24 no budget between the two clock pins
+     - The chip divides ``axi_clk`` and routes it separately. With ``clk`` 40 ps after ``axi_clk`` at the
+       pins, a crossing path with 5 ps of hold slack and 8 ps of uncertainty fails by 27 ps, while the
+       block's sign-off and its timing models show nothing.
+     - serious
+     - The integration notes allow the two pins at most 50 ps apart, and the constraints add 50 ps to the
+       setup and hold uncertainty between the clocks.
+     - sign-off timing in ``func`` and ``shift`` at SS and FF
+   * - DR-25 AXI transfer accepted after the core reset
+     - The slave's ready outputs come from ``axi_clk`` registers. With the core reset taken just after an
+       ``axi_clk`` edge that raised ``awready``, the write handshake completes at the next ``axi_clk`` edge
+       while the control registers are already in reset.
+     - serious
+     - The slave sees the synchronized reset at once, and the core registers take it four ``clk`` cycles
+       later, so an accepted access finishes first. Ready rises again only after the core has left reset.
+     - ``test=reset_access``, ``test=resets``
 
 The latency assertion checks in every run that word 0 of each driven lane leaves within eight cycles of
 its boundary.

@@ -98,7 +98,11 @@ Clocks
 
 The block times the two clocks together as synchronous clocks and matches their insertion delays inside
 within 20 ps at the crossing registers. The chip must therefore bring both clocks to the block pins from
-the same source with their rising edges aligned, and no asynchronous clock enters the block. The AXI4-Lite
+the same source, and no asynchronous clock enters the block. Each rising edge of ``axi_clk`` and the
+coinciding edge of ``clk`` must reach their pins within 50 ps of each other, in either order, at every
+corner. The block's constraints add these 50 ps to the setup and hold uncertainty of every path between
+the two clocks, so a larger difference is not covered by the block's sign-off, and the block's timing
+models do not show those internal paths. The AXI4-Lite
 ports are timed against ``axi_clk``. The chip must launch and capture them on ``axi_clk``, or on ``clk``
 edges in the phase of ``axi_clk``. In scan shift both clock ports are driven at 200 MHz.
 
@@ -107,7 +111,9 @@ Resets
 
 ``rst_n`` resets the core and ``axi_rst_n`` the AXI4-Lite slave. Both are active low and may be asserted
 and released asynchronously, because each passes through a two-stage synchronizer in the block. A reset
-takes effect at the second edge of its own clock after the pin changes. Either reset may be used alone.
+takes effect at the second edge of its own clock after the pin changes, and the core's registers follow
+four ``clk`` cycles later, so that the AXI4-Lite slave stops taking accesses before the core is cleared.
+Either reset may be used alone.
 The effect of each is given in Interface of xbs_slice, Resets and enable.
 
 After reset, software must write the lane number of the slice and ``LEAD`` into ``CONTROL`` before it sets

@@ -108,9 +108,11 @@ Ports
      - scan chain outputs, gated by ``test_mode``, so 0 in functional mode
 
 ``AxPROT`` is ignored. Both resets are asynchronous at the pins and act through two-stage synchronizers
-of their own clock. The synchronizer output follows the pin at the second edge, so registers take their
-reset values from the third edge after the pin falls, and the first edge that acts normally is the third
-after the pin rises.
+of their own clock. The synchronizer output follows the pin at the second edge. The AXI4-Lite slave's
+registers therefore take their reset values from the third edge of ``axi_clk`` after ``axi_rst_n`` falls,
+and act normally from the third edge after it rises. The core's registers take the core reset four
+``clk`` cycles later, from the seventh edge after ``rst_n`` falls, and act normally from the seventh edge
+after it rises (see Resets and enable).
 
 Constants
 ---------
@@ -164,6 +166,11 @@ disabled, the checker is in hunt and counts nothing.
 * In lock, a lane is eight consecutive valid words. The first valid word after word 7 (or after a gap
   between lanes) must be a sync word with the pattern, the lane number and a stamp 1 to 15 ahead of the
   previous lane's stamp. A port may skip cell times, so any stamp in that range passes.
+* After a gap of 116 or more idle cycles between lanes, the stamp check lapses for the next sync word,
+  which passes with any stamp. Its pattern and lane number are still checked. At a constant link delay a
+  lane 15 ahead follows a gap of 112 cycles and a lane 16 ahead a gap of 120, so a port that is idle for
+  15 cell times or more is not counted as failing, and a delay that moves by up to three cycles is read
+  correctly. The stamp is still compared with the schedule when the slot is read (see Vote).
 * A word that fails these checks, or an idle cycle inside a lane, counts one ingress error for the port and
   returns the checker to hunt. The lane in progress is discarded, and the failing word may start a new
   lane only through the hunt rule.
@@ -221,15 +228,18 @@ cell times that an entry waits in the queue.
   s + 1 - LEAD at edge c + 8, boundaries fall on edges c + 8 + 8k (k = 1, 2, ...), and the counter
   advances by one at each. The second entry is queued, the first is not. ``STATUS.aligned`` is set.
 * **Arrival.** When aligned, an entry complete at edge c is compared with the counter in force after that
-  edge. It is queued when its stamp is 1 to 8 ahead; otherwise it is dropped and counted as a schedule
-  error. An entry complete on a boundary edge is compared with the new counter, and the pop at that
-  boundary frees its place first, so LEAD 8 loses nothing. The queue holds eight entries.
-* **Realignment.** Four dropped arrivals in a row empty the queue, set the counter to the newest stamp
-  minus LEAD at the fourth entry's completion edge c, move the boundaries to c + 8k, queue that entry and
-  count one schedule resync. The first three count as schedule errors and the fourth does not. A drop for
-  a full queue counts toward the four, and a malformed entry neither counts toward them nor ends the run.
-  Entries emptied this way are not counted. While the slice is not aligned, only malformed entries are
-  counted.
+  edge. It is in order when its stamp is 1 to 8 ahead and the queue has room, and on phase when c is a
+  boundary edge or a multiple of eight edges before or after one. An entry in order is queued; otherwise it
+  is dropped and counted as a schedule error. An entry complete on a boundary edge is compared with the
+  new counter, and the pop at that boundary frees its place first, so LEAD 8 loses nothing. The queue
+  holds eight entries. An entry that is in order but off phase is queued and applied like any other.
+* **Realignment.** Four arrivals in a row that are dropped or off phase realign the slice. The first three
+  are handled as above, and the fourth, with stamp s and complete at edge c, is not counted as an error.
+  At edge c + 2 the queue is emptied, the entry is queued, the counter becomes s - LEAD, the boundaries
+  move to c + 8k (k = 1, 2, ...) and one schedule resync is counted. A boundary at c + 1 or c + 2 still
+  takes place with the queue and counter as they were. An arrival that is in order and on phase ends the
+  run, and a malformed entry neither counts toward it nor ends it. Entries emptied this way are not
+  counted. While the slice is not aligned, only malformed entries are counted.
 * **Boundary.** At each boundary, entries at the head of the queue whose stamps are older than the new
   counter (1 to 2048 behind) are dropped, each counted as a schedule error. The head is then applied if its
   stamp equals the counter and stays queued otherwise. A cell time without an applied entry idles every
@@ -246,8 +256,9 @@ cleared. Only enabled ports (``PORT_ENABLE``) take part.
 
 * Port p is flagged when its slot flag is set. A flagged port agrees when the stamp of its stored word 0
   equals the counter, and disagrees otherwise.
-* The schedule stamp stands unless more flagged ports disagree than agree (a tie stands). When it falls,
-  every output idles for the cell time, ``VOTE_FALLS`` counts one, and no port is realigned or held out.
+* Held-out ports take no part in the count. The schedule stamp stands unless more flagged ports that are
+  not held out disagree than agree (a tie stands). When it falls, every output idles for the cell time,
+  ``VOTE_FALLS`` counts one, and no port is realigned, held out or released.
 * When it stands, port p is good when it is flagged, agrees and is not held out. A held-out port that
   agrees is released by that read and is good from the next cell time.
 * When it stands, a flagged port that disagrees and is not held out is realigned: its checker returns to
@@ -297,8 +308,9 @@ Resets and enable
      - effect
    * - core reset alone
      - every core register takes its reset value, ``egr_valid`` is low, ingress and schedule words are
-       ignored. The AXI4-Lite slave holds ``awready``, ``wready`` and ``arready`` low while the core is in
-       reset, and completes an access that it has already accepted with ``SLVERR`` (read data 0).
+       ignored. The AXI4-Lite slave holds ``awready``, ``wready`` and ``arready`` low from the start of the
+       reset until the core registers have left it, and an access that it accepted before completes
+       normally.
    * - AXI reset alone
      - the slave's handshake state is cleared and its outputs are low; registers keep their values and
        switching goes on. An access in flight is abandoned, and a write in flight may or may not take effect.
@@ -307,9 +319,11 @@ Resets and enable
        flags are cleared, and the elastic buffers are emptied. ``egr_valid`` is low within four ``clk``
        cycles of the write's response, and a lane in progress is cut.
 
-An access that meets the edge where the core reset is taken completes either normally or with ``SLVERR``,
-never hangs. An access presented in the first cycle after either reset ends is accepted once the slave's
-ready rises and completes normally.
+The synchronized core reset reaches the slave at the second ``clk`` edge after ``rst_n`` changes, and
+the other core registers four cycles later. The slave raises no ready while either is in reset. A handshake can therefore complete at most one ``axi_clk`` edge after the slave has seen the
+reset, and the core answers that access within two ``clk`` cycles of it, before its registers are
+cleared. An access presented in the first cycle after either reset ends is accepted once the slave's ready
+rises and completes normally.
 
 AXI4-Lite slave
 ---------------

@@ -35,7 +35,9 @@ Clocks, resets and modes
 The chip divides ``axi_clk`` by two from the source of ``clk``, and each rising edge of ``axi_clk``
 coincides with a rising edge of ``clk``. The two clocks are timed together as synchronous clocks. A path
 between them is timed as an ordinary path of one ``clk`` period and needs no synchronizer. There are no
-asynchronous clocks.
+asynchronous clocks. Because the two clocks reach the block on separate pins, the chip may deliver
+coinciding edges up to 50 ps apart in either order. Every path between the clocks carries these 50 ps as
+added setup and hold uncertainty, which inside the block has its insertion delays matched.
 
 Each domain has an active-low reset, ``rst_n`` for ``clk`` and ``axi_rst_n`` for ``axi_clk``. A reset is
 asynchronous at the pin and passes through a two-stage synchronizer (``reset_sync``) built of plain
@@ -44,8 +46,10 @@ as data, and it is scanned with the rest of the design. All other registers use 
 synchronously.
 
 A core reset alone clears the core registers, idles the egress ports and ignores ingress and schedule
-words. The AXI4-Lite slave then keeps its ready outputs low and answers an access that it has already
-accepted with ``SLVERR``. An AXI reset alone clears the slave's handshake state, and switching goes on.
+words. The synchronized reset reaches the AXI4-Lite slave at once and the other core registers four
+``clk`` cycles later. The slave keeps its ready outputs low from the start of the reset until the core
+has left it. An access that it accepted just before the reset therefore completes normally while the
+core registers still run, and none is accepted while they are in reset. An AXI reset alone clears the slave's handshake state, and switching goes on.
 The pass-through stages have no reset and carry the bus unchanged through either reset. The exact effects
 are given in Interface of xbs_slice, Resets and enable.
 
@@ -158,7 +162,8 @@ Ingress
 
 Word 0 of a lane is a sync word with a fixed pattern, the slice's lane number and a 12-bit cell-time
 stamp. In lock, the stamp of each lane must be 1 to 15 ahead of the previous one, because a port may skip
-cell times. A failed check or a gap inside a lane counts an error and returns the port to hunt. A lane is
+cell times. After 116 or more idle cycles the stamp check lapses for the next lane, since a port that has
+been idle for 15 cell times sends a stamp 16 or more ahead. A failed check or a gap inside a lane counts an error and returns the port to hunt. A lane is
 committed one cycle after its word 7, and only if that cycle is idle or carries a sync word that passes. A
 lost or extra word therefore cannot commit a lane. The rules are given in Interface of xbs_slice, Ingress.
 
@@ -169,7 +174,8 @@ Bank k serves ports 2k and 2k+1. An entry of its SRAM holds one pair of one port
 slot, pair}, where the slot is ``stamp[3:0]``. The 128 entries hold 16 cell times of two ports. Each port
 fills one entry in two cycles. Because the two ports write on alternate cycles, a finished pair waits at
 most one cycle. A 16 x 16 array of slot flags records committed lanes. A flag is set at commit and cleared
-when its slot is read, and a partial or stale lane therefore cannot read as present. A lane must arrive
+when its slot is read or a new lane starts into it, since that lane's pairs are written before its
+commit. A partial or stale lane therefore cannot read as present, and the words of two lanes never mix. A lane must arrive
 within 15 cell times before it is read.
 
 Schedule
@@ -183,8 +189,11 @@ entry completing at the same edge is pushed, so ``LEAD`` 8 loses nothing.
 
 After the slice is enabled, two entries with stamps s and s+1, eight cycles apart, set the cell-time
 counter to s+1 minus ``LEAD`` and fix the boundary phase. An arriving entry whose stamp is not 1 to 8
-ahead of the counter is dropped and counted. Four such entries in a row realign the counter to the newest
-stamp minus ``LEAD`` and count a schedule resync. At each boundary, entries older than the counter are
+ahead of the counter is dropped and counted. An entry that completes away from the boundary phase is off
+phase. Four entries in a row that are dropped or off phase empty the queue, realign the counter to the
+newest stamp minus ``LEAD`` and the boundaries to that entry's phase, and count a schedule resync. A
+restarted scheduler therefore moves every running slice to the counter and phase that a slice aligning
+afresh would take. At each boundary, entries older than the counter are
 dropped and counted, and the head is applied if its stamp equals the counter. A cell time without an
 applied entry idles all outputs. All slices must receive the schedule link with the same latency and the
 same ``LEAD``. Only then do they switch a given stamp in the same cell time. The rules are given in
@@ -196,7 +205,8 @@ Vote
 Each bank compares the stamp in word 0 of its two ports with the schedule stamp as the SRAM data arrives.
 Only 16 match bits and 16 flag bits travel to the vote. A port is good when its flag is set and its stamp
 equals the schedule stamp. The schedule stamp stands unless more flagged ports disagree with it than
-agree, and a tie stands. When it falls, all outputs idle for the cell time and the event is counted.
+agree, and a tie stands. Held-out ports are compared but not counted, so ports with late links cannot
+idle the healthy ones. When it falls, all outputs idle for the cell time and the event is counted.
 
 A flagged port that disagrees is realigned. Its checker drops its stamp expectation and lock, and its next
 sync word restarts it within one cell time. A port that disagrees in two cell times in a row is held out,
