@@ -26,7 +26,6 @@ module axi_lite_slave (
   output logic [11:0] link_address,
   output logic [31:0] link_wdata,
   output logic [3:0]  link_wstrb,
-  input  logic        link_answer,
   input  logic        link_error,
   input  logic [31:0] link_rdata,
   input  logic        link_core_ready
@@ -45,10 +44,6 @@ module axi_lite_slave (
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   state_t state;
-  logic   answer_okay;
-
-  // an access that the core did not answer (core reset) ends with SLVERR
-  assign answer_okay = link_answer && !link_error;
 
   // handshake and response
   always_ff @(posedge axi_clk) begin
@@ -93,12 +88,12 @@ module axi_lite_slave (
           link_strobe <= 1'b0;
           if (link_write) begin
             s_axi_bvalid <= 1'b1;
-            s_axi_bresp <= answer_okay ? RESP_OKAY : RESP_SLVERR;
+            s_axi_bresp <= link_error ? RESP_SLVERR : RESP_OKAY;
             state <= WRITE_RESPONSE;
           end else begin
             s_axi_rvalid <= 1'b1;
-            s_axi_rresp <= answer_okay ? RESP_OKAY : RESP_SLVERR;
-            s_axi_rdata <= answer_okay ? link_rdata : '0;
+            s_axi_rresp <= link_error ? RESP_SLVERR : RESP_OKAY;
+            s_axi_rdata <= link_error ? '0 : link_rdata;
             state <= READ_RESPONSE;
           end
         end

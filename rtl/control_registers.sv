@@ -1,6 +1,7 @@
 module control_registers (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        reset_request_n,
 
   input  logic        link_strobe,
   input  logic        link_phase,
@@ -9,7 +10,6 @@ module control_registers (
   input  logic [31:0] link_wdata,
   input  logic [3:0]  link_wstrb,
 
-  output logic        link_answer,
   output logic        link_error,
   output logic [31:0] link_rdata,
   output logic        link_core_ready,
@@ -65,7 +65,6 @@ module control_registers (
 
   logic        phase_seen;
   logic        access;
-  logic        answer_hold;
   logic        write_access;
   logic        clear_access;
 
@@ -126,20 +125,10 @@ module control_registers (
     end
   end
 
-  // answer, held for two clk cycles so that the next axi_clk edge samples it
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      link_answer <= 1'b0;
-      answer_hold <= 1'b0;
-    end else begin
-      link_answer <= access || answer_hold;
-      answer_hold <= access;
-    end
-  end
+  // both resets are clk registers, so the slave can sample them directly
+  assign link_core_ready = reset_request_n & reset_n;
 
-  // the synchronized reset is itself a clk register, so the slave can sample it directly
-  assign link_core_ready = reset_n;
-
+  // answer, held until the next access, so the next axi_clk edge samples it
   always_ff @(posedge clk) begin
     if (access) begin
       link_error <= !mapped;

@@ -32,12 +32,15 @@ module ingress_port (
   logic        lane_done;
   logic [11:0] last_stamp;
   logic [31:0] even_word;
+  logic [6:0]  idle_count;
 
   logic        active;
   logic        locked;
   logic        sync_word;
   logic [7:0]  next_upper;
   logic        stamp_ahead;
+  logic        stamp_lapsed;
+  logic        stamp_ok;
   logic        lane_boundary;
   logic        start_lane;
   logic        data_word;
@@ -68,10 +71,23 @@ module ingress_port (
                      | ((data_q[11:4] == next_upper) & (data_q[3:0] < last_stamp[3:0]));
   assign lane_boundary = locked & (position == 3'd0);
 
+  // A port idle for 15 cell times sends a stamp 16 or more ahead. The count stops at 116, midway between
+  // the gaps before a stamp 15 ahead (112) and 16 ahead (120), so that the link delay may move a little.
+  always_ff @(posedge clk) begin
+    if (!reset_n || valid_q) begin
+      idle_count <= 7'd0;
+    end else if (idle_count != 7'd116) begin
+      idle_count <= idle_count + 7'd1;
+    end
+  end
+
+  assign stamp_lapsed = idle_count == 7'd116;
+  assign stamp_ok = stamp_ahead | stamp_lapsed;
+
   // a sync word that fails in lock still opens a lane through the hunt rule
   assign start_lane = active & valid_q & sync_word & (~locked | lane_boundary);
   assign data_word = active & valid_q & locked & (position != 3'd0);
-  assign frame_error = active & locked & (valid_q ? lane_boundary & ~(sync_word & stamp_ahead) : position != 3'd0);
+  assign frame_error = active & locked & (valid_q ? lane_boundary & ~(sync_word & stamp_ok) : position != 3'd0);
 
   // checker state
   always_ff @(posedge clk) begin
@@ -85,7 +101,7 @@ module ingress_port (
       lane_start <= 1'b0;
     end else begin
       error_event <= frame_error;
-      resync_event <= start_lane & ~(lane_boundary & stamp_ahead);
+      resync_event <= start_lane & ~(lane_boundary & stamp_ok);
       commit <= active & lane_done & locked & (~valid_q | (sync_word & stamp_ahead));
       lane_start <= start_lane;
       lane_done <= data_word & (position == 3'd7);

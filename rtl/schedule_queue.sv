@@ -47,6 +47,9 @@ module schedule_queue (
   logic [3:0]  candidate_age;
   logic [1:0]  drop_run;
   logic        align;
+  logic        in_order;
+  logic        on_phase;
+  logic        strike;
   logic        accept;
   logic        dropped;
   logic        realign;
@@ -153,10 +156,14 @@ module schedule_queue (
   end
 
   // alignment and realignment
+  // an entry on the boundary phase is judged at phase 1, a whole number of cell times after the one that set the phase
   assign align = entry_good && !aligned && arrival_pairs;
-  assign accept = entry_good && aligned && arrival_in_window && !arrival_queue_full;
-  assign dropped = entry_good && aligned && !(arrival_in_window && !arrival_queue_full);
-  assign realign = dropped && drop_run == 2'd3;
+  assign in_order = arrival_in_window && !arrival_queue_full;
+  assign on_phase = phase == 3'd1;
+  assign strike = entry_good && aligned && !(in_order && on_phase);
+  assign realign = strike && drop_run == 2'd3;
+  assign accept = entry_good && aligned && in_order && !realign;
+  assign dropped = entry_good && aligned && !in_order;
   assign restart = align || realign;
   assign push = (accept && !bypass_early && !bypass_taken) || restart;
   assign restart_counter_next = first_stamp - {8'd0, lead} + 12'd1;
@@ -183,10 +190,12 @@ module schedule_queue (
   always_ff @(posedge clk) begin
     if (!reset_n || !enable || !aligned) begin
       drop_run <= 2'd0;
-    end else if (accept || realign) begin
+    end else if (realign) begin
       drop_run <= 2'd0;
-    end else if (dropped) begin
+    end else if (strike) begin
       drop_run <= drop_run + 2'd1;
+    end else if (accept) begin
+      drop_run <= 2'd0;
     end
   end
 
@@ -323,7 +332,8 @@ module schedule_queue (
   // an entry that completes one or two edges before a boundary is not yet in the queue there,
   // so it is applied from the receiver registers when it would be the head
   assign word_two_arriving = enable && aligned && word_valid && run_live && run_length == 3'd2 && first_start_ok;
-  assign bypass_late = boundary && plan_empty && word_two_arriving && !count[3] && push_equal;
+  // such an entry is off phase, so it is held back when it will be the fourth in a run and realign instead
+  assign bypass_late = boundary && plan_empty && word_two_arriving && !count[3] && push_equal && drop_run != 2'd3;
   assign bypass_early = boundary && plan_empty && accept && push_equal;
 
   always_ff @(posedge clk) begin

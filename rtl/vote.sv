@@ -58,8 +58,9 @@ module vote (
   // majority against the schedule stamp
   assign agree = flag & port_enable & match;
   assign disagree = flag & port_enable & ~match;
-  assign agree_count = population(agree);
-  assign disagree_count = population(disagree);
+  // held-out ports are still compared, so that a match releases them, but they do not vote
+  assign agree_count = population(agree & ~port_hold);
+  assign disagree_count = population(disagree & ~port_hold);
   assign stands = disagree_count <= agree_count;
   assign new_hold = disagree & disagree_last & ~port_hold;
 

@@ -45,6 +45,8 @@ module xbs_slice #(
   output logic [15:0]    scan_out
 );
 
+  logic core_reset_request_n;
+  logic [3:0] core_reset_delay;
   logic core_reset_n;
   logic axi_reset_n_sync;
   logic test_enable;
@@ -55,7 +57,6 @@ module xbs_slice #(
   logic [11:0] link_address;
   logic [31:0] link_wdata;
   logic [3:0]  link_wstrb;
-  logic        link_answer;
   logic        link_error;
   logic [31:0] link_rdata;
   logic        link_core_ready;
@@ -105,8 +106,16 @@ module xbs_slice #(
   reset_sync u_core_reset (
     .clk         (clk),
     .reset_in_n  (rst_n),
-    .reset_out_n (core_reset_n)
+    .reset_out_n (core_reset_request_n)
   );
+
+  // The slave sees the core reset at once and the core four cycles later, so that an access which the slave
+  // accepted just before the reset is answered before the control registers are cleared.
+  always_ff @(posedge clk) begin
+    core_reset_delay <= {core_reset_delay[2:0], core_reset_request_n};
+  end
+
+  assign core_reset_n = core_reset_delay[3];
 
   reset_sync u_axi_reset (
     .clk         (axi_clk),
@@ -146,7 +155,6 @@ module xbs_slice #(
     .link_address    (link_address),
     .link_wdata      (link_wdata),
     .link_wstrb      (link_wstrb),
-    .link_answer     (link_answer),
     .link_error      (link_error),
     .link_rdata      (link_rdata),
     .link_core_ready (link_core_ready)
@@ -155,13 +163,13 @@ module xbs_slice #(
   control_registers u_control_registers (
     .clk                      (clk),
     .reset_n                  (core_reset_n),
+    .reset_request_n          (core_reset_request_n),
     .link_strobe              (link_strobe),
     .link_phase               (link_phase),
     .link_write               (link_write),
     .link_address             (link_address),
     .link_wdata               (link_wdata),
     .link_wstrb               (link_wstrb),
-    .link_answer              (link_answer),
     .link_error               (link_error),
     .link_rdata               (link_rdata),
     .link_core_ready          (link_core_ready),
