@@ -9,6 +9,14 @@ set_clock_uncertainty -setup 26.7 [get_clocks clk]
 set_clock_uncertainty -setup 53.4 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 
+# The two clock pins may see coinciding edges up to 50 ps apart, in either order, so every path between
+# the clocks carries that on top of the capture clock's own uncertainty.
+set pin_offset 50
+set_clock_uncertainty -setup [expr {53.4 + $pin_offset}] -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup [expr {26.7 + $pin_offset}] -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold [expr {8 + $pin_offset}] -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold [expr {8 + $pin_offset}] -from [get_clocks axi_clk] -to [get_clocks clk]
+
 # functional mode
 # Scan shift and test mode are off in functional operation, so the scan muxes and clock gate test enables are held.
 set_case_analysis 0 [get_ports scan_en]

@@ -6,6 +6,13 @@ create_clock -name axi_clk -period $shift_period [get_ports axi_clk]
 set_clock_uncertainty -setup 150 [get_clocks {clk axi_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 
+# the 50 ps allowed between the two clock pins, on paths between the clocks
+set pin_offset 50
+set_clock_uncertainty -setup [expr {150 + $pin_offset}] -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup [expr {150 + $pin_offset}] -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold [expr {8 + $pin_offset}] -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold [expr {8 + $pin_offset}] -from [get_clocks axi_clk] -to [get_clocks clk]
+
 # scan shift mode
 # Shift mode holds the scan enable and test mode high, so every flop loads its scan input and clock gates stay open.
 set_case_analysis 1 [get_ports scan_en]
