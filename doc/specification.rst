@@ -439,9 +439,10 @@ at RTL freeze.
      -
      - 132.192 x 158.490 um
 
-The flow computes the core from the synthesized netlist, counting every flip-flop as its scan twin, so the
-figures follow the netlist of each run. Those above come from the floorplan run on the ``DEPTH`` 6
-netlist.
+The flow computes the core from the synthesized netlist, counting every flip-flop as its scan twin. The
+figures above come from the floorplan run on the ``DEPTH`` 6 netlist at the RTL freeze, and that outline
+is now fixed in the flow. The fixes of DR-20 to DR-25 raise the standard cells to 6,902.0 um2, so the
+frozen core starts at 46.4% instead of 46.0%.
 
 Data flows from west to east, and the pass-through bus crosses it from north to south.
 

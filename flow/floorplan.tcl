@@ -41,10 +41,18 @@ set sites [expr {int(ceil(($die_width - 2 * $core_space) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set rows [expr {int(round(($core_area / $core_width) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
+utl::report [format "floorplan: cells %.1f um2, macros %.1f um2, derived core %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+# The outline was frozen with the RTL at the size derived above, and later fixes to the RTL keep it.
+set sites 2368
+set rows 571
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_space}]
 set die_height [expr {$core_height + 2 * $core_space}]
-utl::report [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+utl::report [format "floorplan: frozen core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
