@@ -55,4 +55,12 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $r
 report_checks -path_delay max -scenes slow -fields {fanout cap slew} > $reports/route_worst.rpt
 report_checks -path_delay min -scenes fast -fields {fanout cap slew} > $reports/route_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_drv.rpt
+
+# paths between the two clocks, which carry the allowance between their pins
+set crossing_report $reports/route_clock_crossing.rpt
+file delete $crossing_report
+foreach {launch capture} {clk axi_clk axi_clk clk} {
+  report_checks -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max -scenes slow -group_path_count 3 -format end >> $crossing_report
+  report_checks -from [get_clocks $launch] -to [get_clocks $capture] -path_delay min -scenes fast -group_path_count 3 -format end >> $crossing_report
+}
 report_design_area > $reports/route_area.rpt
