@@ -41,8 +41,10 @@ foreach bterm [$block getBTerms] {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  # the pass-through exit's buffers get a name of their own, since the revision B ECO moves them
+  set prefix [expr {[string match "pt_out*" [$bterm getName]] ? "pt_out_buffer" : "port_buffer"}]
   lappend port_buffers [get_full_name [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
-    -buffer_name port_buffer -net_name port_buffer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]]
+    -buffer_name $prefix -net_name port_buffer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]]
 }
 set_dont_touch [get_cells $port_buffers]
 detailed_placement
