@@ -6,6 +6,7 @@ package xbs_model_pkg;
   localparam int QUEUE_ENTRIES = 8;
   localparam int CELL_CYCLES = 8;
   localparam int EGRESS_LATENCY = 6;
+  localparam int STAMP_LAPSE_GAP = 116;
   localparam bit [15:0] SYNC_PATTERN = 16'hA5C3;
   localparam bit [3:0] START_CODE = 4'hA;
   localparam bit [31:0] ID_VALUE = 32'h5842_5301;
@@ -169,10 +170,11 @@ package xbs_model_pkg;
       return data[31:16] == SYNC_PATTERN && data[15:12] == lane;
     endfunction
 
-    function bit follows(bit [31:0] data, bit [3:0] lane);
+    // after a long idle gap any stamp passes
+    function bit follows(bit [31:0] data, bit [3:0] lane, longint gap);
       int distance;
       distance = stamp_distance(data[11:0], last_stamp);
-      return is_sync(data, lane) && distance >= 1 && distance <= 15;
+      return is_sync(data, lane) && ((distance >= 1 && distance <= 15) || gap >= STAMP_LAPSE_GAP);
     endfunction
 
     function void discard();
@@ -206,7 +208,7 @@ package xbs_model_pkg;
       pending = 1'b0;
     endfunction
 
-    function void step(bit valid, bit [31:0] data, bit [3:0] lane, longint edge_index);
+    function void step(bit valid, bit [31:0] data, bit [3:0] lane, longint edge_index, longint gap);
       clear_events();
 
       // hunt
@@ -241,7 +243,7 @@ package xbs_model_pkg;
         end
         return;
       end
-      if (follows(data, lane)) begin
+      if (follows(data, lane, gap)) begin
         if (pending) begin
           do_commit();
         end
@@ -292,6 +294,9 @@ package xbs_model_pkg;
     longint next_boundary;
     xbs_entry queue[$];
     int streak;
+    bit realign_pending;
+    xbs_entry realign_entry;
+    longint realign_edge;
 
     bit waiting_idle;
     int burst;
@@ -306,6 +311,7 @@ package xbs_model_pkg;
     int resyncs;
     bit realigned;
     bit boundary;
+    bit [11:0] boundary_counter;
     xbs_entry applied;
 
     function new();
@@ -318,6 +324,9 @@ package xbs_model_pkg;
       next_boundary = NEVER;
       queue.delete();
       streak = 0;
+      realign_pending = 1'b0;
+      realign_entry = null;
+      realign_edge = NEVER;
       waiting_idle = 1'b1;
       burst = 0;
       word2_edge = NEVER;
@@ -328,6 +337,7 @@ package xbs_model_pkg;
       resyncs = 0;
       realigned = 1'b0;
       boundary = 1'b0;
+      boundary_counter = '0;
       applied = null;
     endfunction
 
@@ -346,6 +356,8 @@ package xbs_model_pkg;
 
     function void arrive(xbs_entry entry, bit [3:0] lead);
       int distance;
+      bit in_order;
+      bit on_phase;
 
       // alignment
       if (!aligned) begin
@@ -365,28 +377,40 @@ package xbs_model_pkg;
         return;
       end
 
-      // arrival window
+      // arrival window and boundary phase
       distance = stamp_distance(entry.stamp, counter);
-      if (distance >= 1 && distance <= 8 && queue.size() < QUEUE_ENTRIES) begin
+      in_order = distance >= 1 && distance <= 8 && queue.size() < QUEUE_ENTRIES;
+      on_phase = (entry.complete_edge - next_boundary) % CELL_CYCLES == 0;
+      if (in_order && on_phase) begin
         queue.push_back(entry);
         streak = 0;
         return;
       end
       streak++;
       if (streak < 4) begin
-        errors++;
+        if (in_order) begin
+          queue.push_back(entry);
+        end else begin
+          errors++;
+        end
+        return;
       end
 
-      // realignment
-      if (streak == 4) begin
-        queue.delete();
-        counter = entry.stamp - 12'(lead);
-        next_boundary = entry.complete_edge + CELL_CYCLES;
-        queue.push_back(entry);
-        resyncs++;
-        realigned = 1'b1;
-        streak = 0;
-      end
+      // the fourth realigns two edges after it completes
+      streak = 0;
+      realign_pending = 1'b1;
+      realign_entry = entry;
+      realign_edge = entry.complete_edge + 2;
+    endfunction
+
+    function void realign(bit [3:0] lead);
+      queue.delete();
+      queue.push_back(realign_entry);
+      counter = realign_entry.stamp - 12'(lead);
+      next_boundary = realign_entry.complete_edge + CELL_CYCLES;
+      resyncs++;
+      realigned = 1'b1;
+      realign_pending = 1'b0;
     endfunction
 
     // the receiver sees the word of this edge; an entry whose word 2 came one edge earlier is judged here
@@ -422,6 +446,7 @@ package xbs_model_pkg;
       int behind;
       boundary = 1'b1;
       counter = counter + 12'd1;
+      boundary_counter = counter;
       next_boundary = next_boundary + CELL_CYCLES;
       while (queue.size() > 0) begin
         behind = stamp_distance(counter, queue[0].stamp);
@@ -444,8 +469,13 @@ package xbs_model_pkg;
       boundary = 1'b0;
       applied = null;
       receive(valid, data, edge_index, lead);
+
+      // a boundary on the realignment edge still uses the old queue and counter
       if (aligned && edge_index == next_boundary) begin
         cell_boundary();
+      end
+      if (realign_pending && edge_index == realign_edge) begin
+        realign(lead);
       end
     endfunction
   endclass
@@ -839,7 +869,9 @@ package xbs_model_pkg;
     function void ingress_step(int port, bit valid, bit [31:0] data, longint edge_index);
       xbs_checker unit;
       xbs_slot target;
+      longint gap;
       unit = port_checker[port];
+      gap = edge_index - last_valid_edge[port] - 1;
       if (valid) begin
         last_valid_edge[port] = edge_index;
         if (edge_index <= realign_edge[port] + 16) begin
@@ -853,7 +885,7 @@ package xbs_model_pkg;
       end
 
       // a lane that ends here is closed before another opens
-      unit.step(valid, data, lane, edge_index);
+      unit.step(valid, data, lane, edge_index, gap);
       if (unit.commit || unit.discarded) begin
         target = slot[port][(unit.commit ? unit.commit_words[0][11:0] : unit.discard_stamp) % SLOTS];
         target.writing = 1'b0;
@@ -885,7 +917,8 @@ package xbs_model_pkg;
       bit [31:0] lane_words[PORTS][8];
       xbs_egress output_buffer;
 
-      counter = schedule.counter;
+      // the counter of this boundary, which a realignment at the same edge does not change
+      counter = schedule.boundary_counter;
       index = int'(counter % SLOTS);
       entry = schedule.applied;
       boundary = 1'b1;
@@ -907,16 +940,16 @@ package xbs_model_pkg;
         if (port_enable[p] && slot[p][index].flag) begin
           flagged[p] = 1'b1;
           agree[p] = slot[p][index].words[0][11:0] == counter;
-          if (agree[p]) begin
+          if (!held[p] && agree[p]) begin
             agreeing++;
-          end else begin
+          end else if (!held[p]) begin
             disagreeing++;
           end
         end
         slot[p][index].flag = 1'b0;
       end
 
-      // vote; a held-out port that agrees is released here and good from the next cell time
+      // vote without the held-out ports; one that agrees is released here and good from the next cell time
       stands = !(disagreeing > agreeing);
       good = '0;
       realigned = '0;
@@ -956,6 +989,9 @@ package xbs_model_pkg;
           lanes_driven++;
           output_buffer = egress[o];
           for (int w = 0; w < 8; w++) begin
+            if (output_buffer.arrivals.exists(edge_index + EGRESS_LATENCY + w)) begin
+              hazard(edge_index, $sformatf("output %0d carries two lanes at edge %0d", o, edge_index + EGRESS_LATENCY + w));
+            end
             output_buffer.arrivals[edge_index + EGRESS_LATENCY + w] = '{data: lane_words[entry.select[o]][w], lane_id: lane_serial, index: w, boundary_edge: edge_index};
           end
         end
