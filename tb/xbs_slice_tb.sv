@@ -93,7 +93,7 @@ module xbs_slice_tb;
   bit core_pin_at_edge;
   bit axi_pin_at_edge;
   bit [2:0] axi_pin_history;
-  bit [5:0] core_pin_history;
+  bit [8:0] core_pin_history;
 
   xbs_random random;
   xbs_stimulus stimulus;
@@ -103,7 +103,6 @@ module xbs_slice_tb;
   int errors;
   bit running;
   bit checking;
-  longint last_core_reset_edge;
   longint cut_from;
   longint cut_to;
   int on_time_lanes;
@@ -138,6 +137,17 @@ module xbs_slice_tb;
 
   // edges where a realignment brings every output back
   longint expect_full_at[$];
+
+  // directed expectations at the egress pins
+  xbs_pin_plan pins;
+
+  // schedule-following lane plans: realignments found, and stamps that no port sends
+  longint planned_realign[$];
+  bit skip_stamp[bit [11:0]];
+
+  // first boundary of each counter value, and entries applied
+  longint first_boundary[bit [11:0]];
+  int applied_count[bit [11:0]];
 
   // throughput
   bit measure_armed;
@@ -196,12 +206,9 @@ module xbs_slice_tb;
     bit [15:0] accepted;
     now = edge_count;
 
-    // registers take their reset values from the third edge after the pin falls
-    core_pin_history = {core_pin_history[4:0], core_pin_at_edge};
-    in_reset = !core_pin_history[2];
-    if (in_reset || !core_pin_at_edge) begin
-      last_core_reset_edge = now;
-    end
+    // core registers take their reset values from the seventh edge after the pin falls
+    core_pin_history = {core_pin_history[7:0], core_pin_at_edge};
+    in_reset = !core_pin_history[6];
 
     // model
     model.step(now, in_reset, ing_valid, ing_data, sch_valid, sch_data, egr_ready);
@@ -209,11 +216,18 @@ module xbs_slice_tb;
       fail($sformatf("stimulus hazard, %s", model.hazards.pop_front()));
     end
 
-    if (model.boundary) begin
-      boundary_of_stamp[model.boundary_counter] = now;
-    end
+    // a counter read twice keeps its first boundary for the lane that leaves at this edge
     if (checking) begin
       check_latency(now);
+    end
+    if (model.boundary) begin
+      boundary_of_stamp[model.boundary_counter] = now;
+      if (!first_boundary.exists(model.boundary_counter)) begin
+        first_boundary[model.boundary_counter] = now;
+      end
+      if (model.schedule.applied != null) begin
+        applied_count[model.schedule.applied.stamp]++;
+      end
     end
 
     // throughput
@@ -236,6 +250,7 @@ module xbs_slice_tb;
       compare_egress(now);
       compare_side_outputs(now);
       check_expected_full(now);
+      check_pins(now);
     end
     axi_cycle(now);
 
@@ -450,10 +465,13 @@ module xbs_slice_tb;
     r_held_response = axi_rresp_before;
     r_held_data = axi_rdata_before;
 
-    // core in reset for a while: no access is taken
-    if (core_pin_history == 6'd0) begin
-      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0) begin
-        fail("a ready is high while the core is in reset");
+    // A ready seen at this edge was raised two edges before. There the slave saw the synchronized core
+    // reset of the pin two edges earlier, and the core registers were in reset if the pin was low six earlier.
+    if (axi_awready_before === 1'b1 || axi_wready_before === 1'b1 || axi_arready_before === 1'b1) begin
+      if (!core_pin_history[6]) begin
+        fail("a ready is sampled high while the core registers are in reset");
+      end else if (!core_pin_history[4] || !core_pin_history[8]) begin
+        fail("a ready was raised while the slave saw the core reset");
       end
     end
 
@@ -560,10 +578,7 @@ module xbs_slice_tb;
     end
   endfunction
 
-  function automatic bit core_reset_near(xbs_axi_request request);
-    return last_core_reset_edge >= request.handshake_edge - 8;
-  endfunction
-
+  // an accepted access completes normally, also at a core reset
   function automatic void finish_write(xbs_axi_request request);
     bit [1:0] expected;
     request.done = 1'b1;
@@ -571,32 +586,26 @@ module xbs_slice_tb;
       return;
     end
     expected = register_index(request.address) < 0 ? SLVERR : OKAY;
-    if (core_reset_near(request)) begin
-      if (request.response !== OKAY && request.response !== SLVERR) begin
-        fail($sformatf("write to %h at a core reset: response %b", request.address, request.response));
-      end
-    end else if (request.response !== expected) begin
+    if (request.response !== expected) begin
       fail($sformatf("write to %h: expected response %b, seen %b", request.address, expected, request.response));
     end
   endfunction
 
   function automatic void finish_read(xbs_axi_request request);
     bit [1:0] expected;
-    bit near;
     request.done = 1'b1;
     if (!request.check_model) begin
       return;
     end
     expected = register_index(request.address) < 0 ? SLVERR : OKAY;
-    near = core_reset_near(request);
-    if ($isunknown(request.read_data) || (near && request.response !== OKAY && request.response !== SLVERR)) begin
+    if ($isunknown(request.read_data)) begin
       fail($sformatf("read of %h: response %b, data %h", request.address, request.response, request.read_data));
-    end else if (!near && request.response !== expected) begin
+    end else if (request.response !== expected) begin
       fail($sformatf("read of %h: expected response %b, seen %b", request.address, expected, request.response));
     end else if (request.response === SLVERR && request.read_data !== '0) begin
       fail($sformatf("read of %h: SLVERR with data %h", request.address, request.read_data));
     end else if (request.response === OKAY
-                 && !model.read_matches(request.address, request.handshake_edge, request.response_edge, request.read_data, near)) begin
+                 && !model.read_matches(request.address, request.handshake_edge, request.response_edge, request.read_data)) begin
       fail($sformatf("read of %s: expected %h, seen %h", register_name(register_index(request.address)),
                      model.value_at(register_index(request.address), request.response_edge), request.read_data));
     end
@@ -750,6 +759,7 @@ module xbs_slice_tb;
 
   function automatic void plan_entry(xbs_stream stream, bit [11:0] stamp, bit [15:0] enable, bit [3:0] select[16]);
     stimulus.put_entry(stream.complete_edge(stamp), stamp, enable, select);
+    pins.record_entry(stamp, enable, select);
   endfunction
 
   function automatic void plan_full_entries(xbs_stream stream, int first, int cells);
@@ -760,8 +770,8 @@ module xbs_slice_tb;
     end
   endfunction
 
-  // full load whose entries, once aligned, complete later than the boundary phase: at lead 1 a shift of 7
-  // or 6 completes an entry one or two edges before the boundary that applies it
+  // full load whose entries move off the boundary phase twice, at entries 20 and 70: at lead 1 a shift of
+  // 7 or 6 completes an entry one or two edges before the boundary that applies it
   function automatic void plan_shifted_entries(xbs_stream stream, int cells, int first_shift, int second_shift);
     bit [3:0] select[16];
     bit [11:0] stamp;
@@ -811,6 +821,13 @@ module xbs_slice_tb;
   function automatic void finish_run();
     while (stimulus.conflicts.size() > 0) begin
       fail($sformatf("stimulus conflict, %s", stimulus.conflicts.pop_front()));
+    end
+    while (pins.problems.size() > 0) begin
+      fail(pins.problems.pop_front());
+    end
+    foreach (pins.checks[i]) begin
+      fail($sformatf("%s: output %0d at edge %0d was never checked", pins.checks[i].what, pins.checks[i].output_index,
+                     pins.checks[i].edge_index));
     end
     $display("%s: %0d edges, %0d boundaries, %0d entries applied, %0d lanes switched, %0d lanes dropped, %0d lanes checked at e0+6",
              test_name, edge_count, model.boundaries, model.entries_applied, model.lanes_driven, model.lanes_dropped, on_time_lanes);
@@ -870,34 +887,52 @@ module xbs_slice_tb;
     end
   endfunction
 
-  // lanes that follow the cell-time counter as the schedule plan sets it
+  // lanes that follow the cell-time counter as the schedule plan sets it; a counter that a realignment
+  // repeats gets no second lane
   function automatic void plan_lanes_by_schedule(longint from_edge, longint to_edge, longint lead_edge, int lead_before,
-                                                 int lead_after, int skew[PORTS]);
+                                                 int lead_after, int skew[PORTS], bit full_after_realign = 1'b1);
     xbs_schedule probe;
     bit valid;
     bit [31:0] data;
     longint realign;
+    longint next_free[PORTS];
+    bit [11:0] last_stamp;
+    bit any_lane;
     probe = new();
     probe.waiting_idle = 1'b0;
     realign = NEVER;
+    any_lane = 1'b0;
+    planned_realign.delete();
+    foreach (next_free[p]) begin
+      next_free[p] = NEVER;
+    end
     for (longint t = from_edge; t <= to_edge; t++) begin
       valid = stimulus.schedule.exists(t);
       data = valid ? stimulus.schedule[t] : 32'd0;
       probe.step(valid, data, t, 4'(t >= lead_edge ? lead_after : lead_before));
       if (probe.realigned) begin
-        realign = t - 1;
+        realign = t - 2;
+        planned_realign.push_back(t);
       end
-      if (probe.boundary) begin
+      if (!probe.boundary) begin
+        continue;
+      end
+      if (!(any_lane && probe.boundary_counter == last_stamp) && !skip_stamp.exists(probe.boundary_counter)) begin
         for (int p = 0; p < PORTS; p++) begin
-          if (t - skew[p] > edge_count + 4) begin
-            stimulus.put_lane(p, t - skew[p], probe.counter);
+          if (t - skew[p] > edge_count + 4 && t - skew[p] >= next_free[p]) begin
+            stimulus.put_lane(p, t - skew[p], probe.boundary_counter);
+            next_free[p] = t - skew[p] + 8;
           end
         end
-        if (probe.applied != null && realign != NEVER) begin
+        last_stamp = probe.boundary_counter;
+        any_lane = 1'b1;
+      end
+      if (probe.applied != null && realign != NEVER) begin
+        if (full_after_realign) begin
           expect_full_at.push_back(t + EGRESS_LATENCY);
-          $display("%s: realignment at edge %0d, first lane out at edge %0d", test_name, realign, t + EGRESS_LATENCY);
-          realign = NEVER;
         end
+        $display("%s: realignment at edge %0d, first lane out at edge %0d", test_name, realign, t + EGRESS_LATENCY);
+        realign = NEVER;
       end
     end
   endfunction
@@ -907,6 +942,30 @@ module xbs_slice_tb;
       void'(expect_full_at.pop_front());
       if (egr_valid !== 16'hFFFF) begin
         fail($sformatf("outputs %h after the realignment, every output should carry word 0", egr_valid));
+      end
+    end
+  endfunction
+
+  // the first words of a lane, then nothing
+  function automatic void put_partial_lane(int port, longint first_edge, bit [11:0] stamp, int count);
+    bit [31:0] words[8];
+    stimulus.lane_words(stamp, words);
+    for (int i = 0; i < count; i++) begin
+      stimulus.put_word(port, first_edge + i, words[i]);
+    end
+  endfunction
+
+  function automatic void check_pins(longint now);
+    pin_check_t due[$];
+    while (pins.problems.size() > 0) begin
+      fail(pins.problems.pop_front());
+    end
+    pins.take(now, due);
+    foreach (due[i]) begin
+      if (egr_valid[due[i].output_index] !== due[i].valid
+          || (due[i].valid && egr_data[32*due[i].output_index +: 32] !== due[i].data)) begin
+        fail($sformatf("%s: output %0d expected valid %b data %h, seen valid %b data %h", due[i].what, due[i].output_index,
+                       due[i].valid, due[i].data, egr_valid[due[i].output_index], egr_data[32*due[i].output_index +: 32]));
       end
     end
   endfunction
@@ -954,21 +1013,30 @@ module xbs_slice_tb;
       end
       bring_up(leads[i], lane, 16'hFFFF);
       stream = new_stream(leads[i], 140);
-      random_skews(skew, 15, 120);
+      random_skews(skew, 15, 112);
+
+      // the first three off-phase entries are applied where they fall, the fourth realigns the slice
       plan_shifted_entries(stream, 140, leads[i] == 8 ? 1 : 7, leads[i] == 8 ? 7 : 6);
-      for (int p = 0; p < PORTS; p++) begin
-        plan_lanes(stream, p, stream.first_read(), 140 + leads[i] - 2, skew[p]);
+      plan_lanes_by_schedule(stream.first_complete - 30, stream.boundary_edge(stream.first_stamp + 12'd140) + 16, 0,
+                             leads[i], leads[i], skew, 1'b0);
+      if (planned_realign.size() != 2) begin
+        fail($sformatf("the plan at lead %0d realigns %0d times, expected 2", leads[i], planned_realign.size()));
+        break;
       end
-      measure_throughput(120, gbps);
+
+      // full load on the new phase, one cell time after the first entry that the last realignment applies,
+      // because at lead 1 that entry's boundary comes seven edges after the one before and gets no lanes
+      wait_until(planned_realign[1] + CELL_CYCLES * (leads[i] + 1));
+      measure_throughput(60, gbps);
       $display("lead %0d: throughput %0.2f Gb/s", leads[i], gbps);
       if (gbps < 576.0) begin
         fail($sformatf("throughput %0.2f Gb/s at lead %0d", gbps, leads[i]));
       end
       wait_drain();
       expect_register(ADDR_SCH_ERRORS, 32'd0);
-      expect_register(ADDR_SCH_RESYNCS, 32'd0);
+      expect_register(ADDR_SCH_RESYNCS, 32'(2 * (i + 1)));
     end
-    expect_counters(16'd0, 16'd2, 16'd0, 16'd0);
+    expect_counters(16'd0, 16'd2, 16'd0, 16'd4);
     read_all_registers();
   endtask
 
@@ -1741,9 +1809,10 @@ module xbs_slice_tb;
     rst_n = 1'b1;
     wait_request(read_access);
     wait_request(write_access);
-    if (read_access.handshake_edge <= release_edge || read_access.response != OKAY || read_access.read_data != ID_VALUE) begin
-      fail($sformatf("the read held over the core reset is taken at edge %0d with response %b, the reset ends at edge %0d",
-                     read_access.handshake_edge, read_access.response, release_edge + 1));
+    // the core registers act normally from the seventh edge after the pin rises
+    if (read_access.handshake_edge < release_edge + 6 || read_access.response != OKAY || read_access.read_data != ID_VALUE) begin
+      fail($sformatf("the read held over the core reset is taken at edge %0d with response %b, the core leaves reset at edge %0d",
+                     read_access.handshake_edge, read_access.response, release_edge + 6));
     end
     if (write_access.response != OKAY) begin
       fail("the write presented as the core reset ends does not complete normally");
@@ -1755,7 +1824,7 @@ module xbs_slice_tb;
     expect_counters(16'd0, 16'd0, 16'd0, 16'd0);
     stimulus.clear_from(edge_count + 4);
 
-    // an access on the edge where the core reset is taken: either response, never a hang
+    // an access around the edge where the core reset is taken completes normally
     read_access = post_read(ADDR_CONTROL);
     wait_request(read_access);
     latency = int'(read_access.handshake_edge - read_access.issue_edge);
@@ -1785,6 +1854,9 @@ module xbs_slice_tb;
       wait_edges(6);
     end
     $display("%s: %0d accesses at a core reset ended OKAY and %0d SLVERR", test_name, okay, slverr);
+    if (slverr != 0) begin
+      fail($sformatf("%0d accesses at a core reset ended with SLVERR", slverr));
+    end
 
     // switching after it all
     recover(lane);
@@ -1918,7 +1990,6 @@ module xbs_slice_tb;
     core_pin_history = '0;
     axi_pin_at_edge = 1'b0;
     axi_pin_history = '0;
-    last_core_reset_edge = NEVER;
     cut_from = NEVER;
     cut_to = NEVER;
     on_time_lanes = 0;
@@ -1972,6 +2043,7 @@ module xbs_slice_tb;
     random = new(seed);
     stimulus = new(random);
     model = new();
+    pins = new();
     running = 1'b1;
 
     // both resets at start; outputs are judged once they have acted

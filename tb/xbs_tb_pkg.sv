@@ -242,6 +242,87 @@ package xbs_tb_pkg;
     endfunction
   endclass
 
+  typedef struct {
+    longint edge_index;
+    int output_index;
+    bit valid;
+    bit [31:0] data;
+    string what;
+  } pin_check_t;
+
+  // expected words and idle cycles at the egress pins, against the selects of each planned entry
+  class xbs_pin_plan;
+    pin_check_t checks[$];
+    bit [15:0] entry_enable[bit [11:0]];
+    bit [63:0] entry_select[bit [11:0]];
+    string problems[$];
+
+    function void record_entry(bit [11:0] stamp, bit [15:0] enable, bit [3:0] select[16]);
+      bit [63:0] selects;
+      for (int o = 0; o < PORTS; o++) begin
+        selects[4*o +: 4] = select[o];
+      end
+      entry_enable[stamp] = enable;
+      entry_select[stamp] = selects;
+    endfunction
+
+    function bit selects_port(bit [11:0] stamp, int output_index, int port);
+      bit [63:0] selects;
+      if (!entry_select.exists(stamp)) begin
+        return 1'b0;
+      end
+      selects = entry_select[stamp];
+      return entry_enable[stamp][output_index] && selects[4*output_index +: 4] == 4'(port);
+    endfunction
+
+    function void expect_pins(longint edge_index, int output_index, bit valid, bit [31:0] data, string what);
+      checks.push_back('{edge_index: edge_index, output_index: output_index, valid: valid, data: data, what: what});
+    endfunction
+
+    // word 0 of the port's lane at e0+6 on every output that selects it
+    function void expect_switched(longint boundary_edge, bit [11:0] stamp, int port, bit [3:0] lane, string what);
+      int outputs;
+      outputs = 0;
+      for (int o = 0; o < PORTS; o++) begin
+        if (selects_port(stamp, o, port)) begin
+          expect_pins(boundary_edge + EGRESS_LATENCY, o, 1'b1, sync_word(lane, stamp), what);
+          outputs++;
+        end
+      end
+      if (outputs == 0) begin
+        problems.push_back($sformatf("%s: no output selects port %0d in cell time %h", what, port, stamp));
+      end
+    endfunction
+
+    // nothing for the whole cell time on every output that selects the port, or on all outputs
+    function void expect_idle(longint boundary_edge, bit [11:0] stamp, int port, string what);
+      int outputs;
+      outputs = 0;
+      for (int o = 0; o < PORTS; o++) begin
+        if (port < 0 || selects_port(stamp, o, port)) begin
+          for (int w = 0; w < 8; w++) begin
+            expect_pins(boundary_edge + EGRESS_LATENCY + w, o, 1'b0, '0, what);
+          end
+          outputs++;
+        end
+      end
+      if (outputs == 0) begin
+        problems.push_back($sformatf("%s: no output selects port %0d in cell time %h", what, port, stamp));
+      end
+    endfunction
+
+    // the checks due at an edge leave the plan
+    function void take(longint edge_index, ref pin_check_t due[$]);
+      due.delete();
+      for (int i = checks.size() - 1; i >= 0; i--) begin
+        if (checks[i].edge_index == edge_index) begin
+          due.push_back(checks[i]);
+          checks.delete(i);
+        end
+      end
+    endfunction
+  endclass
+
   class xbs_axi_request;
     bit write;
     bit [11:0] address;
