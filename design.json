@@ -39,7 +39,12 @@
       "+test=vote",
       "+test=registers",
       "+test=resets",
-      "+test=multicast"
+      "+test=multicast",
+      "+test=idle_port",
+      "+test=stale_flag",
+      "+test=schedule_restart",
+      "+test=held_ports",
+      "+test=reset_access"
     ]
   },
   "spec": "doc/specification.rst",

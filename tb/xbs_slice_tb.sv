@@ -1862,6 +1862,439 @@ module xbs_slice_tb;
     recover(lane);
   endtask
 
+  task automatic test_idle_port();
+    int skew[PORTS];
+    int flip;
+    bit [3:0] select[16];
+    bit [31:0] words[8];
+    xbs_stream stream;
+
+    bring_up(4, 4'(random.range(0, 15)), 16'hFFFF);
+    stream = new(edge_count + 140, 12'd90, 4);
+    for (int k = 0; k < 50; k++) begin
+      random.permutation(select);
+      plan_entry(stream, 12'd90 + 12'(k), 16'hFFFF, select);
+    end
+    random_skews(skew, 40, 100);
+    skew[0] = 40;
+    skew[1] = 40;
+    skew[4] = 40;
+    for (int p = 0; p < PORTS; p++) begin
+      plan_lanes(stream, p, 12'd88, 13, skew[p]);
+    end
+
+    // port 0 idles 15 cell times at a constant delay, so 120 idle cycles and a stamp 16 ahead
+    plan_lanes(stream, 0, 12'd116, 20, skew[0]);
+    pins.expect_switched(stream.boundary_edge(12'd116), 12'd116, 0, stimulus.lane, "stamp 116 after 120 idle cycles");
+
+    // ports 1 and 4 come back four and five cycles earlier: gaps of 116 and 115
+    plan_lanes(stream, 1, 12'd116, 20, skew[1] + 4);
+    plan_lanes(stream, 4, 12'd116, 20, skew[4] + 5);
+    pins.expect_switched(stream.boundary_edge(12'd116), 12'd116, 1, stimulus.lane, "stamp 116 after 116 idle cycles");
+    pins.expect_switched(stream.boundary_edge(12'd116), 12'd116, 4, stimulus.lane,
+                         "stamp 116 restarted by the hunt rule after 115 idle cycles");
+
+    // a wrong lane number on port 2 and a wrong pattern on port 3 still fail after the gap
+    for (int p = 2; p < 4; p++) begin
+      stimulus.lane_words(12'd116, words);
+      if (p == 2) begin
+        words[0][15:12] = stimulus.lane + 4'd1;
+      end else begin
+        flip = 16 + random.range(0, 15);
+        words[0][flip] = !words[0][flip];
+      end
+      for (int i = 0; i < 8; i++) begin
+        stimulus.put_word(p, stream.boundary_edge(12'd116) - skew[p] + i, words[i]);
+      end
+      plan_lanes(stream, p, 12'd117, 19, skew[p]);
+      pins.expect_idle(stream.boundary_edge(12'd116), 12'd116, p, $sformatf("port %0d with a bad sync word after a long gap", p));
+      pins.expect_switched(stream.boundary_edge(12'd117), 12'd117, p, stimulus.lane, $sformatf("port %0d locked again", p));
+    end
+
+    // port 5 comes back 30 cell times on
+    plan_lanes(stream, 5, 12'd130, 6, skew[5]);
+    pins.expect_switched(stream.boundary_edge(12'd130), 12'd130, 5, stimulus.lane, "stamp 30 ahead after a long gap");
+    for (int p = 6; p < PORTS; p++) begin
+      plan_lanes(stream, p, 12'd101, 35, skew[p]);
+    end
+
+    wait_drain();
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(ADDR_ING_ERRORS + 12'(4 * p), p >= 2 && p <= 4 ? 32'd1 : 32'd0);
+      expect_register(ADDR_ING_RESYNCS + 12'(4 * p), p >= 2 && p <= 4 ? 32'd2 : 32'd1);
+    end
+    expect_register(ADDR_VOTE_FALLS, 32'd0);
+    expect_register(ADDR_SCH_ERRORS, 32'd0);
+    read_all_registers();
+  endtask
+
+  task automatic test_stale_flag();
+    int skew[PORTS];
+    longint start;
+    bit [3:0] select[16];
+    xbs_stream stream;
+
+    // port 0 fills all 16 slots with lanes 24 to 39 while the slice is enabled and not aligned
+    bring_up(4, 4'(random.range(0, 15)), 16'hFFFF);
+    start = edge_count + 20;
+    for (int k = 0; k < 16; k++) begin
+      stimulus.put_lane(0, start + 8 * k, 12'd24 + 12'(k));
+    end
+
+    // entries 39 and 40 align the slice with the counter at 36
+    stream = new(start + 150, 12'd39, 4);
+    for (int k = 0; k < 41; k++) begin
+      random.permutation(select);
+      plan_entry(stream, 12'd39 + 12'(k), 16'hFFFF, select);
+    end
+    random_skews(skew, 20, 100);
+    skew[0] = 40;
+    skew[2] = 40;
+
+    // lane 40 of port 0 goes into slot 8, still flagged from lane 24, and stops after word 3
+    put_partial_lane(0, stream.boundary_edge(12'd40) - skew[0], 12'd40, 4);
+    plan_lanes(stream, 0, 12'd41, 35, skew[0]);
+    pins.expect_idle(stream.boundary_edge(12'd40), 12'd40, 0, "slot 8 after lane 40 stopped");
+    pins.expect_switched(stream.boundary_edge(12'd41), 12'd41, 0, stimulus.lane, "port 0 locked again");
+
+    // port 2 sends lane 50 after its slot is read, and lane 66 into the same slot stops after word 3
+    plan_lanes(stream, 2, 12'd40, 10, skew[2]);
+    stimulus.put_lane(2, stream.boundary_edge(12'd50) + 8, 12'd50);
+    plan_lanes(stream, 2, 12'd57, 9, skew[2]);
+    put_partial_lane(2, stream.boundary_edge(12'd66) - skew[2], 12'd66, 4);
+    plan_lanes(stream, 2, 12'd67, 9, skew[2]);
+    pins.expect_switched(stream.boundary_edge(12'd49), 12'd49, 2, stimulus.lane, "port 2 before the late lane");
+    pins.expect_idle(stream.boundary_edge(12'd50), 12'd50, 2, "late lane 50");
+    pins.expect_idle(stream.boundary_edge(12'd66), 12'd66, 2, "slot of late lane 50 after lane 66 stopped");
+    pins.expect_switched(stream.boundary_edge(12'd67), 12'd67, 2, stimulus.lane, "port 2 locked again");
+
+    for (int p = 1; p < PORTS; p++) begin
+      if (p != 2) begin
+        plan_lanes(stream, p, 12'd40, 36, skew[p]);
+      end
+    end
+
+    wait_drain();
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(ADDR_ING_ERRORS + 12'(4 * p), p == 0 || p == 2 ? 32'd1 : 32'd0);
+      expect_register(ADDR_ING_RESYNCS + 12'(4 * p), p == 0 || p == 2 ? 32'd2 : 32'd1);
+    end
+    expect_register(ADDR_VOTE_FALLS, 32'd0);
+    expect_register(ADDR_SCH_ERRORS, 32'd0);
+    expect_register(ADDR_SCH_RESYNCS, 32'd0);
+    read_all_registers();
+  endtask
+
+  task automatic test_held_ports();
+    bit [11:0] first;
+    bit [11:0] only_port_0;
+    bit [3:0] select[16];
+    bit [31:0] data;
+    xbs_stream stream;
+
+    bring_up(4, 4'(random.range(0, 15)), 16'hFFFF);
+    stream = new_stream(4, 140);
+    first = stream.first_stamp;
+    only_port_0 = first + 12'd36;
+    $display("%s: late lanes from cell time %h, port 0 alone good at %h", test_name, first, only_port_0);
+    for (int k = 0; k < 49; k++) begin
+      if (first + 12'(k) == only_port_0) begin
+        for (int o = 0; o < PORTS; o++) begin
+          select[o] = o % 3 == 0 ? 4'd0 : o % 3 == 1 ? 4'd3 : 4'd5;
+        end
+      end else begin
+        random.permutation(select);
+      end
+      plan_entry(stream, first + 12'(k), 16'hFFFF, select);
+    end
+
+    // the links of ports 3 and 5 run 20 cycles behind the boundary of each lane, so every lane is
+    // committed after its slot is read and disagrees 16 cell times later
+    for (int p = 3; p <= 5; p += 2) begin
+      for (int k = 0; k < 25; k++) begin
+        if (k < 2 || k >= 17) begin
+          stimulus.put_lane(p, stream.boundary_edge(first + 12'(k)) + 20, first + 12'(k));
+        end
+      end
+    end
+
+    // ports 0, 1 and 2 keep the stamp standing while ports 3 and 5 are realigned and then held out
+    plan_lanes(stream, 0, first + 12'd16, 31, 40);
+    plan_lanes(stream, 1, first + 12'd16, 2, 50);
+    plan_lanes(stream, 2, first + 12'd16, 2, 60);
+    wait_until(stream.boundary_edge(first + 12'd18));
+    axi_read(ADDR_STATUS, data);
+    if (data[31:16] !== 16'h0028) begin
+      fail($sformatf("STATUS.hold %h after two disagreeing reads of ports 3 and 5, expected 0028", data[31:16]));
+    end
+    expect_register(ADDR_ING_ERRORS + 12'd12, 32'd1);
+    expect_register(ADDR_ING_ERRORS + 12'd20, 32'd1);
+
+    // a cell time with port 0 alone good among the held-out ports
+    pins.expect_switched(stream.boundary_edge(only_port_0), only_port_0, 0, stimulus.lane, "port 0 with ports 3 and 5 held out");
+    pins.expect_idle(stream.boundary_edge(only_port_0), only_port_0, 3, "held-out port 3");
+    pins.expect_idle(stream.boundary_edge(only_port_0), only_port_0, 5, "held-out port 5");
+
+    // port 3 on time again: released by its first agreeing read, good from the next cell time
+    plan_lanes(stream, 3, first + 12'd39, 8, 40);
+    pins.expect_idle(stream.boundary_edge(first + 12'd39), first + 12'd39, 3, "port 3 released by this read");
+    pins.expect_switched(stream.boundary_edge(first + 12'd40), first + 12'd40, 3, stimulus.lane, "port 3 after its release");
+    wait_until(stream.boundary_edge(first + 12'd41));
+    axi_read(ADDR_STATUS, data);
+    if (data[31:16] !== 16'h0020) begin
+      fail($sformatf("STATUS.hold %h after port 3 agrees again, expected 0020", data[31:16]));
+    end
+
+    wait_drain();
+    expect_register(ADDR_VOTE_FALLS, 32'd0);
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(ADDR_ING_ERRORS + 12'(4 * p), p == 3 || p == 5 ? 32'd1 : 32'd0);
+      expect_register(ADDR_ING_RESYNCS + 12'(4 * p), p == 3 || p == 5 ? 32'd2 : p < 3 ? 32'd1 : 32'd0);
+    end
+    read_all_registers();
+  endtask
+
+  task automatic test_schedule_restart();
+    int skew[PORTS];
+    bit [3:0] select[16];
+    bit valid;
+    bit [31:0] data;
+    longint edge_c;
+    longint fresh_boundary[bit [11:0]];
+    xbs_stream old_link;
+    xbs_stream restart;
+    xbs_stream shifted;
+    xbs_stream early_one;
+    xbs_stream early_two;
+    xbs_schedule fresh;
+
+    // lead 8, entries 980 to 1000, then the scheduler restarts at stamp 0 on the same phase, restarts
+    // again three cycles later at 20, and moves one and two cycles earlier at 40 and 60
+    bring_up(8, 4'(random.range(0, 15)), 16'hFFFF);
+    old_link = new(edge_count + 140, 12'd980, 8);
+    restart = new(old_link.complete_edge(12'd1000) + CELL_CYCLES, 12'd0, 8);
+    shifted = new(restart.complete_edge(12'd20) + 3, 12'd20, 8);
+    early_one = new(shifted.complete_edge(12'd40) + 7, 12'd40, 8);
+    early_two = new(early_one.complete_edge(12'd60) + 6, 12'd60, 8);
+    for (int k = 980; k <= 1000; k++) begin
+      random.permutation(select);
+      plan_entry(old_link, 12'(k), 16'hFFFF, select);
+    end
+    for (int k = 0; k < 86; k++) begin
+      random.permutation(select);
+      plan_entry(k < 20 ? restart : k < 40 ? shifted : k < 60 ? early_one : early_two, 12'(k), 16'hFFFF, select);
+    end
+
+    // Ports send what the counter reads, except the entries that the restart drops, and resume at 3.
+    // Cell time 3 reuses the slot of 995, read only nine cell times before, so link delays stay short.
+    for (int k = 997; k <= 1000; k++) begin
+      skip_stamp[12'(k)] = 1'b1;
+    end
+    for (int k = 4092; k <= 4098; k++) begin
+      skip_stamp[12'(k)] = 1'b1;
+    end
+    random_skews(skew, 15, 60);
+    plan_lanes_by_schedule(old_link.first_complete - 30, early_two.boundary_edge(12'd86) + 16, 0, 8, 8, skew, 1'b0);
+    if (planned_realign.size() != 4) begin
+      fail($sformatf("the plan realigns %0d times, expected 4", planned_realign.size()));
+    end
+
+    // restart: after the fourth drop the queue holds entry 3 alone, with the counter at 3 - 8 on the old phase
+    edge_c = restart.complete_edge(12'd3);
+    pins.expect_switched(edge_c, 12'd996, 0, stimulus.lane, "the last entry queued before the restart");
+    for (int k = 1; k < 8; k++) begin
+      pins.expect_idle(edge_c + CELL_CYCLES * k, 12'd4091 + 12'(k), -1, "cell time after the restart with its entries dropped");
+    end
+    pins.expect_switched(edge_c + CELL_CYCLES * 8, 12'd3, 0, stimulus.lane, "entry 3, the first after the restart");
+    wait_until(edge_c + 3);
+    if (model.schedule.queue.size() != 1 || model.schedule.queue[0].stamp != 12'd3 || model.schedule.counter != 12'd4091) begin
+      fail($sformatf("after the restart the model queues %0d entries with the counter at %0d",
+                     model.schedule.queue.size(), model.schedule.counter));
+    end
+    wait_edges(20);
+    expect_register(ADDR_SCH_ERRORS, 32'd3);
+    expect_register(ADDR_SCH_RESYNCS, 32'd1);
+
+    // three cycles later: the boundaries move to those of a slice that aligns afresh on the new link
+    fresh = new();
+    fresh.waiting_idle = 1'b0;
+    for (longint t = shifted.complete_edge(12'd20) - 4; t <= shifted.boundary_edge(12'd36); t++) begin
+      valid = stimulus.schedule.exists(t);
+      data = valid ? stimulus.schedule[t] : 32'd0;
+      fresh.step(valid, data, t, 4'd8);
+      if (fresh.boundary && !fresh_boundary.exists(fresh.boundary_counter)) begin
+        fresh_boundary[fresh.boundary_counter] = t;
+      end
+    end
+    edge_c = shifted.complete_edge(12'd23);
+    for (int k = 1; k < 8; k++) begin
+      pins.expect_idle(edge_c + CELL_CYCLES * k, 12'd15 + 12'(k), -1, "cell time whose entry the phase change empties");
+    end
+    for (int k = 23; k <= 36; k++) begin
+      if (!fresh_boundary.exists(12'(k))) begin
+        fail($sformatf("a freshly aligned slice has no boundary for cell time %0d", k));
+        continue;
+      end
+      pins.expect_switched(fresh_boundary[12'(k)], 12'(k), k % PORTS, stimulus.lane, "cell time on the new phase");
+    end
+    wait_until(edge_c + 20);
+    expect_register(ADDR_SCH_RESYNCS, 32'd2);
+
+    // one and two cycles before a boundary: that boundary still applies the old head
+    edge_c = early_one.complete_edge(12'd43);
+    pins.expect_switched(edge_c + 1, 12'd36, 1, stimulus.lane, "boundary one edge after the fourth off-phase entry");
+    for (int k = 2; k < 8; k++) begin
+      pins.expect_idle(edge_c + CELL_CYCLES * k, 12'd35 + 12'(k), -1, "cell time whose entry the phase change empties");
+    end
+    pins.expect_switched(edge_c + CELL_CYCLES * 8, 12'd43, 1, stimulus.lane, "entry 43 on the new phase");
+    edge_c = early_two.complete_edge(12'd63);
+    pins.expect_switched(edge_c + 2, 12'd56, 2, stimulus.lane, "boundary two edges after the fourth off-phase entry");
+    for (int k = 2; k < 8; k++) begin
+      pins.expect_idle(edge_c + CELL_CYCLES * k, 12'd55 + 12'(k), -1, "cell time whose entry the phase change empties");
+    end
+    pins.expect_switched(edge_c + CELL_CYCLES * 8, 12'd63, 2, stimulus.lane, "entry 63 on the new phase");
+
+    wait_drain();
+    for (int k = 16; k <= 36; k++) begin
+      if (first_boundary[12'(k)] != fresh_boundary[12'(k)]) begin
+        fail($sformatf("cell time %0d starts at edge %0d, a freshly aligned slice starts it at %0d", k,
+                       first_boundary[12'(k)], fresh_boundary[12'(k)]));
+      end
+    end
+    for (int k = 981; k <= 1000; k++) begin
+      if (applied_count[12'(k)] != (k <= 996 ? 1 : 0)) begin
+        fail($sformatf("entry %0d applied %0d times", k, applied_count[12'(k)]));
+      end
+    end
+    expect_register(ADDR_SCH_ERRORS, 32'd3);
+    expect_register(ADDR_SCH_RESYNCS, 32'd4);
+    expect_ingress_counters(16'd1, 16'd2);
+    read_all_registers();
+  endtask
+
+  task automatic test_reset_access();
+    int latency[2];
+    int shift;
+    string access_name;
+    bit write;
+    bit mapped;
+    bit [11:0] address;
+    bit [31:0] value;
+    bit [31:0] expected;
+    longint issue;
+    longint raise;
+    longint release_edge;
+    longint first_axi;
+    xbs_axi_request access;
+    xbs_axi_request behind;
+
+    // edges from presenting an access to its handshake, for writes and reads
+    access = post_write(ADDR_PORT_ENABLE, 32'h0000_FFFF);
+    wait_request(access);
+    latency[1] = int'(access.handshake_edge - access.issue_edge);
+    access = post_read(ADDR_ID);
+    wait_request(access);
+    latency[0] = int'(access.handshake_edge - access.issue_edge);
+
+    // The synchronized core reset becomes active just after edge raise + shift, where raise is the
+    // axi_clk edge that raises the ready. A read of PORT_ENABLE follows each access and may be taken
+    // only after the core registers have left the reset.
+    for (int kind = 0; kind < 4; kind++) begin
+      write = kind < 2;
+      mapped = kind % 2 == 0;
+      address = mapped ? ADDR_PORT_ENABLE : 12'h020;
+      access_name = $sformatf("%s %h", write ? "write to" : "read of", address);
+      for (shift = -3; shift <= 2; shift++) begin
+        value = {16'd0, 16'(random.range(0, 65534))};
+        axi_write(ADDR_PORT_ENABLE, value);
+        issue = edge_count + 10;
+        issue += longint'(issue[0]);
+        if (write) begin
+          access = post_write(address, value ^ 32'h0000_5A5A);
+        end else begin
+          access = post_read(address);
+        end
+        behind = post_read(ADDR_PORT_ENABLE);
+        access.not_before = issue;
+        behind.not_before = issue;
+        raise = issue + latency[write] - 2;
+        wait_until(raise + shift - 2);
+        rst_n = 1'b0;
+        wait_edges(16);
+        release_edge = edge_count + 1;
+        rst_n = 1'b1;
+        wait_request(access);
+        wait_request(behind);
+
+        // taken at once when the slave raised its ready before it saw the reset, else after the reset
+        if (shift >= 0 ? access.handshake_edge != raise + 2 : access.handshake_edge < release_edge + 6) begin
+          fail($sformatf("%s with the reset %0d edges after the ready rises: taken at edge %0d, ready raised at %0d, %s %0d",
+                         access_name, shift, access.handshake_edge, raise, "core out of reset at", release_edge + 6));
+        end
+        if (access.response !== (mapped ? OKAY : SLVERR)) begin
+          fail($sformatf("%s with the reset %0d edges after the ready rises: response %b", access_name, shift,
+                         access.response));
+        end
+        if (!write) begin
+          expected = !mapped ? 32'd0 : shift >= 0 ? value : 32'h0000_FFFF;
+          if (access.read_data !== expected) begin
+            fail($sformatf("%s with the reset %0d edges after the ready rises returns %h, expected %h", access_name, shift,
+                           access.read_data, expected));
+          end
+        end
+        expected = write && mapped && shift < 0 ? value ^ 32'h0000_5A5A : 32'h0000_FFFF;
+        if (behind.handshake_edge < release_edge + 6 || behind.read_data !== expected) begin
+          fail($sformatf("the read behind it is taken at edge %0d and returns %h, expected %h after edge %0d",
+                         behind.handshake_edge, behind.read_data, expected, release_edge + 6));
+        end
+      end
+    end
+
+    // an access presented as the core reset ends, on each axi_clk edge from the pin's rise
+    for (int delay = 0; delay <= 8; delay += 2) begin
+      rst_n = 1'b0;
+      wait_edges(12);
+      release_edge = edge_count + 1;
+      rst_n = 1'b1;
+      issue = release_edge + delay;
+      issue += longint'(issue[0]);
+      value = {16'd0, 16'(random.range(0, 65534))};
+      access = post_write(ADDR_PORT_ENABLE, value);
+      behind = post_read(ADDR_PORT_ENABLE);
+      access.not_before = issue;
+      behind.not_before = issue;
+      wait_request(access);
+      wait_request(behind);
+      if (access.response !== OKAY || behind.response !== OKAY || behind.read_data !== value) begin
+        fail($sformatf("write presented at edge %0d after the core reset: response %b, read back %h, expected %h",
+                       issue, access.response, behind.read_data, value));
+      end
+    end
+
+    // the same after an AXI reset alone; the slave acts from the third axi_clk edge after the pin rises
+    for (int delay = 0; delay <= 4; delay += 2) begin
+      axi_rst_n = 1'b0;
+      wait_edges(10);
+      release_edge = edge_count + 1;
+      axi_rst_n = 1'b1;
+      first_axi = release_edge + longint'(release_edge[0]);
+      value = {16'd0, 16'(random.range(0, 65534))};
+      access = post_write(ADDR_PORT_ENABLE, value);
+      behind = post_read(ADDR_PORT_ENABLE);
+      access.not_before = first_axi + 2 + delay;
+      behind.not_before = first_axi + 2 + delay;
+      wait_request(access);
+      wait_request(behind);
+      if (access.issue_edge != first_axi + 2 + delay || access.response !== OKAY || behind.response !== OKAY
+          || behind.read_data !== value) begin
+        fail($sformatf("write presented at edge %0d after the AXI reset: presented at %0d, response %b, read back %h, expected %h",
+                       first_axi + 2 + delay, access.issue_edge, access.response, behind.read_data, value));
+      end
+    end
+    axi_write(ADDR_PORT_ENABLE, 32'h0000_FFFF);
+    read_all_registers();
+  endtask
+
   task automatic test_schedule_faults();
     int skew[PORTS];
     int cells;
@@ -2064,6 +2497,11 @@ module xbs_slice_tb;
       "registers": test_registers();
       "resets": test_resets();
       "multicast": test_multicast();
+      "idle_port": test_idle_port();
+      "stale_flag": test_stale_flag();
+      "schedule_restart": test_schedule_restart();
+      "held_ports": test_held_ports();
+      "reset_access": test_reset_access();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
