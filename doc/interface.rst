@@ -237,7 +237,9 @@ cell times that an entry waits in the queue.
   are handled as above, and the fourth, with stamp s and complete at edge c, is not counted as an error.
   At edge c + 2 the queue is emptied, the entry is queued, the counter becomes s - LEAD, the boundaries
   move to c + 8k (k = 1, 2, ...) and one schedule resync is counted. A boundary at c + 1 or c + 2 still
-  takes place with the queue and counter as they were. An arrival that is in order and on phase ends the
+  takes place with the queue and counter as they were, and its vote is taken, but every output idles in
+  the cell time that it starts, because the boundary at c + 8 follows too soon to carry whole lanes. An
+  arrival that is in order and on phase ends the
   run, and a malformed entry neither counts toward it nor ends it. Entries emptied this way are not
   counted. While the slice is not aligned, only malformed entries are counted.
 * **Boundary.** At each boundary, entries at the head of the queue whose stamps are older than the new

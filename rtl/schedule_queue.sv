@@ -53,6 +53,7 @@ module schedule_queue (
   logic        accept;
   logic        dropped;
   logic        realign;
+  logic        cut_cell;
   logic        restart;
   logic        push;
   logic [11:0] restart_counter_next;
@@ -344,10 +345,21 @@ module schedule_queue (
     end
   end
 
+  // A realignment one or two edges after a boundary puts the next one only six or seven edges later, which
+  // would cut that cell's lanes, so the cell idles. The judging cycle then has phase 0 or 7.
+  assign cut_cell = realign && (phase == 3'd7 || phase == 3'd0);
+
   // cell outputs, loaded at the boundary edge
   always_ff @(posedge clk) begin
     if (!reset_n || !enable) begin
       cell_stamp <= 12'd0;
+      cell_apply <= 1'b0;
+      cell_enable <= 16'd0;
+      cell_select <= 64'd0;
+    end else if (cut_cell) begin
+      if (boundary) begin
+        cell_stamp <= counter_next;
+      end
       cell_apply <= 1'b0;
       cell_enable <= 16'd0;
       cell_select <= 64'd0;
