@@ -470,9 +470,13 @@ package xbs_model_pkg;
       applied = null;
       receive(valid, data, edge_index, lead);
 
-      // a boundary on the realignment edge still uses the old queue and counter
+      // A boundary one or two edges after the fourth entry completes still uses the old queue and counter
+      // and takes its vote, but applies nothing, since the next boundary follows six or seven edges later.
       if (aligned && edge_index == next_boundary) begin
         cell_boundary();
+        if (realign_pending && edge_index >= realign_edge - 1) begin
+          applied = null;
+        end
       end
       if (realign_pending && edge_index == realign_edge) begin
         realign(lead);

@@ -2130,7 +2130,8 @@ module xbs_slice_tb;
     for (int k = 1; k < 8; k++) begin
       pins.expect_idle(edge_c + CELL_CYCLES * k, 12'd15 + 12'(k), -1, "cell time whose entry the phase change empties");
     end
-    for (int k = 23; k <= 36; k++) begin
+    // cell time 36 starts one edge after the fourth entry of the next move, so it idles below
+    for (int k = 23; k <= 35; k++) begin
       if (!fresh_boundary.exists(12'(k))) begin
         fail($sformatf("a freshly aligned slice has no boundary for cell time %0d", k));
         continue;
@@ -2140,15 +2141,15 @@ module xbs_slice_tb;
     wait_until(edge_c + 20);
     expect_register(ADDR_SCH_RESYNCS, 32'd2);
 
-    // one and two cycles before a boundary: that boundary still applies the old head
+    // one and two cycles before a boundary: that boundary keeps the old counter, and its cell idles
     edge_c = early_one.complete_edge(12'd43);
-    pins.expect_switched(edge_c + 1, 12'd36, 1, stimulus.lane, "boundary one edge after the fourth off-phase entry");
+    pins.expect_idle(edge_c + 1, 12'd36, -1, "boundary one edge after the fourth off-phase entry");
     for (int k = 2; k < 8; k++) begin
       pins.expect_idle(edge_c + CELL_CYCLES * k, 12'd35 + 12'(k), -1, "cell time whose entry the phase change empties");
     end
     pins.expect_switched(edge_c + CELL_CYCLES * 8, 12'd43, 1, stimulus.lane, "entry 43 on the new phase");
     edge_c = early_two.complete_edge(12'd63);
-    pins.expect_switched(edge_c + 2, 12'd56, 2, stimulus.lane, "boundary two edges after the fourth off-phase entry");
+    pins.expect_idle(edge_c + 2, 12'd56, -1, "boundary two edges after the fourth off-phase entry");
     for (int k = 2; k < 8; k++) begin
       pins.expect_idle(edge_c + CELL_CYCLES * k, 12'd55 + 12'(k), -1, "cell time whose entry the phase change empties");
     end
