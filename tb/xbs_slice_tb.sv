@@ -770,8 +770,8 @@ module xbs_slice_tb;
     end
   endfunction
 
-  // full load whose entries move off the boundary phase twice, at entries 20 and 70: at lead 1 a shift of
-  // 7 or 6 completes an entry one or two edges before the boundary that applies it
+  // full load whose entries move off the boundary phase twice, at entries 20 and 70: at lead 1 a shift of 6,
+  // and then 5 on the phase that it set, completes an entry two and then one edge before the boundary that applies it
   function automatic void plan_shifted_entries(xbs_stream stream, int cells, int first_shift, int second_shift);
     bit [3:0] select[16];
     bit [11:0] stamp;
@@ -1016,7 +1016,7 @@ module xbs_slice_tb;
       random_skews(skew, 15, 112);
 
       // the first three off-phase entries are applied where they fall, the fourth realigns the slice
-      plan_shifted_entries(stream, 140, leads[i] == 8 ? 1 : 7, leads[i] == 8 ? 7 : 6);
+      plan_shifted_entries(stream, 140, leads[i] == 8 ? 1 : 6, leads[i] == 8 ? 7 : 5);
       plan_lanes_by_schedule(stream.first_complete - 30, stream.boundary_edge(stream.first_stamp + 12'd140) + 16, 0,
                              leads[i], leads[i], skew, 1'b0);
       if (planned_realign.size() != 2) begin
@@ -1025,7 +1025,7 @@ module xbs_slice_tb;
       end
 
       // full load on the new phase, one cell time after the first entry that the last realignment applies,
-      // because at lead 1 that entry's boundary comes seven edges after the one before and gets no lanes
+      // because at lead 1 that entry's boundary comes six or seven edges after the one before and gets no lanes
       wait_until(planned_realign[1] + CELL_CYCLES * (leads[i] + 1));
       measure_throughput(60, gbps);
       $display("lead %0d: throughput %0.2f Gb/s", leads[i], gbps);
