@@ -1494,6 +1494,8 @@ module xbs_slice_tb;
     xbs_axi_request write_access;
     xbs_axi_request read_access;
     xbs_axi_request pending[$];
+    int latency;
+    longint apply;
 
     // reset values, with address bits 1:0 ignored
     expect_register(ADDR_ID, ID_VALUE);
@@ -1695,6 +1697,43 @@ module xbs_slice_tb;
       axi_write(ADDR_ING_ERRORS, 32'd0);
       axi_write(ADDR_SCH_ERRORS, 32'd0);
     end
+
+    // Ports disabled at the edge where their lanes break count nothing. Even ports go idle after word 3,
+    // and odd ports send a sync word of another lane number after word 7.
+    axi_write(ADDR_PORT_ENABLE, 32'h0000_0000);
+    axi_write(ADDR_PORT_ENABLE, 32'h0000_FFFF);
+    for (int p = 0; p < PORTS; p++) begin
+      axi_write(ADDR_ING_ERRORS + 12'(4 * p), 32'd0);
+      axi_write(ADDR_ING_RESYNCS + 12'(4 * p), 32'd0);
+    end
+    start = edge_count + 10;
+    start += longint'(start[0]);
+    write_access = post_write(ADDR_PORT_ENABLE, 32'h0000_FFFF);
+    write_access.not_before = start;
+    wait_request(write_access);
+    latency = int'(write_access.handshake_edge - write_access.issue_edge);
+    start = edge_count + 30;
+    start += longint'(start[0]);
+    apply = start + latency + 1;
+    for (int p = 0; p < PORTS; p++) begin
+      stamp = 12'(random.range(0, 4095));
+      if (p % 2 == 0) begin
+        put_partial_lane(p, apply - 4, stamp, 4);
+      end else begin
+        stimulus.put_lane(p, apply - 8, stamp);
+        stimulus.put_word(p, apply, sync_word(stimulus.lane + 4'd1, stamp + 12'd1));
+      end
+    end
+    write_access = post_write(ADDR_PORT_ENABLE, 32'h0000_0000);
+    write_access.not_before = start;
+    wait_request(write_access);
+    if (write_access.handshake_edge + 1 != apply) begin
+      fail($sformatf("the port disable acts at edge %0d, planned for %0d", write_access.handshake_edge + 1, apply));
+    end
+    wait_until(apply + 10);
+    expect_ingress_counters(16'd0, 16'd1);
+    expect_register(ADDR_STATUS, 32'd0);
+    axi_write(ADDR_PORT_ENABLE, 32'h0000_FFFF);
 
     // every counter cleared
     for (int i = 5; i < REGISTERS; i++) begin
