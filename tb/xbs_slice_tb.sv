@@ -1953,8 +1953,10 @@ module xbs_slice_tb;
     // port 5 comes back 30 cell times on
     plan_lanes(stream, 5, 12'd130, 6, skew[5]);
     pins.expect_switched(stream.boundary_edge(12'd130), 12'd130, 5, stimulus.lane, "stamp 30 ahead after a long gap");
+
+    // the other ports idle as long, with gaps of 116 and 120
     for (int p = 6; p < PORTS; p++) begin
-      plan_lanes(stream, p, 12'd101, 35, skew[p]);
+      plan_lanes(stream, p, 12'd116, 20, p % 2 == 0 ? skew[p] + 4 : skew[p]);
     end
 
     wait_drain();
