@@ -2313,6 +2313,22 @@ module xbs_slice_tb;
       end
     end
 
+    // an AXI reset after a read outside the map leaves every slave output low until the next access
+    axi_read(12'h020, value);
+    axi_rst_n = 1'b0;
+    wait_edges(10);
+    axi_rst_n = 1'b1;
+    repeat (16) begin
+      @(negedge clk);
+      if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp} !== '0
+          || s_axi_rdata !== '0) begin
+        fail($sformatf("after an AXI reset: awready %b wready %b bvalid %b bresp %b arready %b rvalid %b rresp %b rdata %h",
+                       s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp,
+                       s_axi_rdata));
+        break;
+      end
+    end
+
     // the same after an AXI reset alone; the slave acts from the third axi_clk edge after the pin rises
     for (int delay = 0; delay <= 4; delay += 2) begin
       axi_rst_n = 1'b0;
