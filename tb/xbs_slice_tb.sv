@@ -2101,6 +2101,8 @@ module xbs_slice_tb;
     bit valid;
     bit [31:0] data;
     longint edge_c;
+    longint stale_start;
+    longint resume;
     longint fresh_boundary[bit [11:0]];
     xbs_stream old_link;
     xbs_stream restart;
@@ -2167,6 +2169,23 @@ module xbs_slice_tb;
         fresh_boundary[fresh.boundary_counter] = t;
       end
     end
+
+    // Port 5 sends lane 20 after its slot is read and then pauses, so the idle cell time 36 below reads
+    // the stale lane. Its vote realigns the port, which locks again on its next lane.
+    edge_c = early_one.complete_edge(12'd43);
+    stale_start = fresh_boundary[12'd20] + CELL_CYCLES;
+    resume = edge_c + 18;
+    while (!stimulus.ingress.exists(stimulus.key(resume, 5)) || stimulus.ingress[stimulus.key(resume, 5)][31:16] != SYNC_PATTERN) begin
+      resume++;
+    end
+    if (stimulus.ingress[stimulus.key(fresh_boundary[12'd20] - skew[5], 5)] != sync_word(stimulus.lane, 12'd20)) begin
+      fail("port 5 has no lane 20 to hold back");
+    end
+    for (longint t = fresh_boundary[12'd20] - skew[5]; t < resume; t++) begin
+      stimulus.ingress.delete(stimulus.key(t, 5));
+    end
+    stimulus.put_lane(5, stale_start, 12'd20);
+
     edge_c = shifted.complete_edge(12'd23);
     for (int k = 1; k < 8; k++) begin
       pins.expect_idle(edge_c + CELL_CYCLES * k, 12'd15 + 12'(k), -1, "cell time whose entry the phase change empties");
@@ -2210,7 +2229,10 @@ module xbs_slice_tb;
     end
     expect_register(ADDR_SCH_ERRORS, 32'd3);
     expect_register(ADDR_SCH_RESYNCS, 32'd4);
-    expect_ingress_counters(16'd1, 16'd2);
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(ADDR_ING_ERRORS + 12'(4 * p), 32'd1);
+      expect_register(ADDR_ING_RESYNCS + 12'(4 * p), p == 5 ? 32'd3 : 32'd2);
+    end
     read_all_registers();
   endtask
 
