@@ -2175,7 +2175,8 @@ module xbs_slice_tb;
     edge_c = early_one.complete_edge(12'd43);
     stale_start = fresh_boundary[12'd20] + CELL_CYCLES;
     resume = edge_c + 18;
-    while (!stimulus.ingress.exists(stimulus.key(resume, 5)) || stimulus.ingress[stimulus.key(resume, 5)][31:16] != SYNC_PATTERN) begin
+    while (!stimulus.ingress.exists(stimulus.key(resume, 5))
+           || stimulus.ingress[stimulus.key(resume, 5)][31:16] != SYNC_PATTERN) begin
       resume++;
     end
     if (stimulus.ingress[stimulus.key(fresh_boundary[12'd20] - skew[5], 5)] != sync_word(stimulus.lane, 12'd20)) begin
