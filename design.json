@@ -41,10 +41,7 @@
       "+test=resets",
       "+test=multicast",
       "+test=idle_port",
-      "+test=stale_flag",
-      "+test=schedule_restart",
-      "+test=held_ports",
-      "+test=reset_access"
+      "+test=schedule_restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -734,6 +734,24 @@ module xbs_slice_tb;
     wait_edges(8);
   endtask
 
+  // Core reset between the two parts of a run. The records of stalls, cut lanes, boundaries and entries
+  // are cleared with it, to avoid judging the second part by the first.
+  task automatic restart_core();
+    stimulus.clear_from(edge_count + 4);
+    rst_n = 1'b0;
+    wait_edges(10);
+    rst_n = 1'b1;
+    wait_edges(8);
+    stalled = '0;
+    cut_from = NEVER;
+    cut_to = NEVER;
+    foreach (boundary_of_stamp[i]) begin
+      boundary_of_stamp[i] = NEVER;
+    end
+    pins.entry_enable.delete();
+    pins.entry_select.delete();
+  endtask
+
   function automatic xbs_stream new_stream(int lead, int margin);
     xbs_stream stream;
     stream = new(edge_count + margin, 12'(random.range(0, 4095)), lead);
@@ -2573,16 +2591,25 @@ module xbs_slice_tb;
       "skew": test_skew();
       "schedule_faults": test_schedule_faults();
       "stalls": test_stalls();
-      "lane_faults": test_lane_faults();
-      "vote": test_vote();
+      "lane_faults": begin
+        test_lane_faults();
+        restart_core();
+        test_stale_flag();
+      end
+      "vote": begin
+        test_vote();
+        restart_core();
+        test_held_ports();
+      end
       "registers": test_registers();
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        restart_core();
+        test_reset_access();
+      end
       "multicast": test_multicast();
       "idle_port": test_idle_port();
-      "stale_flag": test_stale_flag();
       "schedule_restart": test_schedule_restart();
-      "held_ports": test_held_ports();
-      "reset_access": test_reset_access();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
