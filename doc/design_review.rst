@@ -90,7 +90,7 @@ design was changed only where the case failed. Bench runs are named by their ``t
      - serious
      - The slave completes an access pending at a core reset with ``SLVERR`` from its own logic. This left
        the window of DR-25 open and was replaced by the fix given there.
-     - ``test=resets``, ``test=reset_access``
+     - ``test=resets``
    * - DR-11 core sized from the placed count
      - Sized from the synthesized netlist with scan flip-flops, the core is about 115 x 139 um. Two columns
        of four SRAMs need 134.4 um plus about 8 um and do not fit, and no rule kept the revision B band,
@@ -165,7 +165,7 @@ design was changed only where the case failed. Bench runs are named by their ``t
        read as good, and words 0 to 3 of lane 40 leave with words 4 to 7 of lane 24.
      - serious
      - Already handled: a lane that starts into a slot clears its flag, and only its commit sets it again.
-     - ``test=stale_flag``
+     - ``test=lane_faults``
    * - DR-22 schedule restart keeps old entries and phase
      - At ``LEAD`` 8 with entries 993 to 1000 queued, the scheduler restarts at stamp 0. After the fourth
        drop the counter moves, but 997 to 1000 stay at the head and block the queue for 1002 cell times. A
@@ -181,7 +181,7 @@ design was changed only where the case failed. Bench runs are named by their ``t
        output idles, and port 0's lane is lost while the two links stay late.
      - serious
      - Held-out ports are compared, so that a matching read releases them, but are left out of both counts.
-     - ``test=held_ports``
+     - ``test=vote``
    * - DR-24 no budget between the two clock pins
      - The chip divides ``axi_clk`` and routes it separately. With ``clk`` 40 ps after ``axi_clk`` at the
        pins, a crossing path with 5 ps of hold slack and 8 ps of uncertainty fails by 27 ps, while the
@@ -197,7 +197,7 @@ design was changed only where the case failed. Bench runs are named by their ``t
      - serious
      - The slave sees the synchronized reset at once, and the core registers take it four ``clk`` cycles
        later, so an accepted access finishes first. Ready rises again only after the core has left reset.
-     - ``test=reset_access``, ``test=resets``
+     - ``test=resets``
 
 The latency assertion checks in every run that word 0 of each driven lane leaves within eight cycles of
 its boundary.
