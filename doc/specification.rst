@@ -441,7 +441,7 @@ at RTL freeze.
 
 The flow computes the core from the synthesized netlist, counting every flip-flop as its scan twin. The
 figures above come from the floorplan run on the ``DEPTH`` 6 netlist at the RTL freeze, and that outline
-is now fixed in the flow. The fixes of DR-20 to DR-25 raise the standard cells to 6,902.0 um2, so the
+is now fixed in the flow. The fixes of DR-20 to DR-25 raise the standard cells to 6,900.1 um2, so the
 frozen core starts at 46.4% instead of 46.0%.
 
 Data flows from west to east, and the pass-through bus crosses it from north to south.

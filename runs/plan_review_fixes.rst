@@ -64,8 +64,8 @@ specification and the model say so. Its vote is still taken. All 15 runs then pa
 Layout
 ------
 
-The fixes raised the synthesized netlist from 34,976 to 35,866 cells and its cell area with scan
-flip-flops from 6,824.9 to 6,902.0 um2. The floorplan still derived the core from that area, so the first
+The fixes raised the synthesized netlist from 34,976 to 35,884 cells and its cell area with scan
+flip-flops from 6,824.9 to 6,900.1 um2. The floorplan still derived the core from that area, so the first
 run grew the die to 132.732 x 159.300 um, past the frozen outline goals. The floorplan now keeps the
 frozen outline, which starts at 46.4% instead of 46.0%, and the floorplan check passes (111 of 111).
 
@@ -78,10 +78,10 @@ check failed on 272 exception names that matched nothing. The pass-through exit'
 
    * - figure
      - before (layout of 93a6ec7)
-     - after (layout of 412cd6f, partial sign-off)
+     - after (sign-off of 0de6f33, layout as at 412cd6f)
    * - synthesized cells
      - 34,976
-     - 35,866
+     - 35,884
    * - setup at SS, func
      - +37.0 ps
      - +51.9 ps (revision B +51.1 ps)
@@ -99,9 +99,28 @@ The figures between the clocks come from ``report_checks -from -to`` on sign-off
 one corner a session. The route stage writes the same paths in the flow's own timing to
 ``route_clock_crossing.rpt``.
 
+Sign-off
+--------
+
+``make signoff`` on a clean checkout of commit 0de6f33 rebuilt both revisions from the RTL and ended::
+
+   SIGNOFF PASS xbs_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS xbs_slice_revb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   own checks: 8 passed, 0 failed
+
+The lock was not compared in that checkout, which lies outside the project's usual folder; run in the
+project's own checkout, ``signoff run --only lock`` passed (2 of 2). The mutant check caught 26 of 30
+over all modules and 19 of 20 in control logic. The survivors are a clock gate test enable stuck at 1 on
+an even-word register that is loaded in the cycle before its pair anyway, two deskew write mutants that
+only rewrite a pair already written, a lost reset of one ``pair_ready``, and the ``EGR_DROPS``
+saturation constant, which needs 65,535 dropped lanes.
+
 Not checked
 -----------
 
 The bench does not see a raced write to a mapped register take effect, because the reset clears it two or
 three edges later. The raced access is shown to reach the core by the ``SLVERR`` of an unmapped address,
 which the core decides, and by the data of raced reads.
+
+The run ``lane_faults`` fails at seed 7 on a hazard of its own stimulus, as it did before the directed
+checks were folded into it. Sign-off runs seed 1, and the hazard is not fixed.

@@ -25,3 +25,30 @@ corner and the layout and decks clean, so no further RTL change was called for.
 
 From this commit on, an RTL change needs a reason from a report, a review or a failing test. The outline
 above is held as a goal in the sign-off configuration.
+
+Second freeze
+-------------
+
+The six cases of the second plan review (see Second plan review) changed the RTL after the freeze, in
+four units and the core reset. The RTL is frozen again at commit 412cd6f, the last of those changes, and
+revision B is proved equal to it. The outline of the first freeze is kept unchanged, so the core now
+starts at 46.4%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first freeze (60f1fb6)
+     - second freeze (412cd6f)
+   * - synthesized cells
+     - 34,976
+     - 35,884
+   * - cell area with scan flip-flops
+     - 6,824.9 um2
+     - 6,900.1 um2
+   * - starting utilization of the frozen core
+     - 46.0%
+     - 46.4%
+   * - placed cells, routed database
+     - 44,449
+     - 45,301

@@ -9,3 +9,9 @@ revb_eco,f4b134c,global_route,23.2,0.0,6.7,10,,44449,9931,incremental route of t
 revb_eco,f4b134c,route,25.1,0.0,5.2,0,0,44449,9931,272 pt_out pins and their port buffers moved (0.61% of placed cells) with extracted parasitics
 revb_partial_signoff,f4b134c,signoff,35.8,0.0,5.6,,,44449,7635,partial run of eight checks: frozen failed on the pin order of sch_valid and it is now excepted
 revb_signoff,f4b134c,signoff,35.8,0.0,5.6,0,0,44449,7635,SIGNOFF OPEN with 28 checks passed and mutants open (25 of 30) as in revision A
+plan_review_fixes,412cd6f,place,29.6,0.0,,0,,,9421,frozen outline at 46.4% starting utilization after the review fixes
+plan_review_fixes,412cd6f,cts,20.6,0.0,7.0,,,,9937,50 ps added to the uncertainty between clk and axi_clk
+plan_review_fixes,412cd6f,global_route,40.5,0.0,6.5,0,,,9998,overflow cleared in the second extra iteration
+plan_review_fixes,412cd6f,route,51.4,0.0,6.2,0,0,45301,9998,extracted parasitics in the flow's own timing
+recorded_signoff,0de6f33,signoff,51.9,0.0,4.6,0,0,45301,7702,SIGNOFF PASS with 27 checks from a clean checkout (make signoff); mutants 26 of 30
+revb_signoff,0de6f33,signoff,51.1,0.0,5.7,0,0,45301,7702,SIGNOFF PASS with 28 checks (frozen included) in the same run; 272 moved of 45301 (0.60%)
