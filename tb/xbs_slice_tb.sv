@@ -2264,7 +2264,7 @@ module xbs_slice_tb;
     bit [11:0] address;
     bit [31:0] value;
     bit [31:0] expected;
-    longint issue;
+    longint offer_edge;
     longint raise;
     longint release_edge;
     longint first_axi;
@@ -2290,17 +2290,17 @@ module xbs_slice_tb;
       for (shift = -3; shift <= 2; shift++) begin
         value = {16'd0, 16'(random.range(0, 65534))};
         axi_write(ADDR_PORT_ENABLE, value);
-        issue = edge_count + 10;
-        issue += longint'(issue[0]);
+        offer_edge = edge_count + 10;
+        offer_edge += longint'(offer_edge[0]);
         if (write) begin
           access = post_write(address, value ^ 32'h0000_5A5A);
         end else begin
           access = post_read(address);
         end
         behind = post_read(ADDR_PORT_ENABLE);
-        access.not_before = issue;
-        behind.not_before = issue;
-        raise = issue + latency[write] - 2;
+        access.not_before = offer_edge;
+        behind.not_before = offer_edge;
+        raise = offer_edge + latency[write] - 2;
         wait_until(raise + shift - 2);
         rst_n = 1'b0;
         wait_edges(16);
@@ -2339,18 +2339,18 @@ module xbs_slice_tb;
       wait_edges(12);
       release_edge = edge_count + 1;
       rst_n = 1'b1;
-      issue = release_edge + delay;
-      issue += longint'(issue[0]);
+      offer_edge = release_edge + delay;
+      offer_edge += longint'(offer_edge[0]);
       value = {16'd0, 16'(random.range(0, 65534))};
       access = post_write(ADDR_PORT_ENABLE, value);
       behind = post_read(ADDR_PORT_ENABLE);
-      access.not_before = issue;
-      behind.not_before = issue;
+      access.not_before = offer_edge;
+      behind.not_before = offer_edge;
       wait_request(access);
       wait_request(behind);
       if (access.response !== OKAY || behind.response !== OKAY || behind.read_data !== value) begin
         fail($sformatf("write presented at edge %0d after the core reset: response %b, read back %h, expected %h",
-                       issue, access.response, behind.read_data, value));
+                       offer_edge, access.response, behind.read_data, value));
       end
     end
 
