@@ -100,25 +100,85 @@ $(PNR_DIR)/$(DESIGN).gds: $(PNR_DIR)/6_final.odb flow/gds.py
 	tail -1 $(LOG_DIR)/gds.log
 
 # hand-off views
-# Timing models are written one corner a session, from constraints without set_driving_cell, which
-# write_timing_model would add to every arc.
-VIEWS_DIR := $(PNR_DIR)/views
+# Each revision gets one folder of views. Timing models are written one corner a session, from constraints
+# without set_driving_cell, which write_timing_model would add to every arc.
 VIEW_CORNERS := ss tt ff
-VIEWS_SDC := $(VIEWS_DIR)/$(DESIGN)_func_model.sdc
+VIEW_MODES := func shift
+MODEL_SDC_DIR := build/views_sdc
 
-$(VIEWS_SDC): $(FLOW_SDC_FILES)
-	mkdir -p $(VIEWS_DIR)
-	sed '/^set_driving_cell/d' constraints/xbs_slice_common.sdc > $(VIEWS_DIR)/$(DESIGN)_common_model.sdc
-	sed 's|constraints/xbs_slice_common.sdc|$(VIEWS_DIR)/$(DESIGN)_common_model.sdc|' $(FLOW_SDC) > $@
+$(MODEL_SDC_DIR)/$(DESIGN)_%_model.sdc: constraints/$(DESIGN)_%.sdc constraints/xbs_slice_common.sdc
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' constraints/xbs_slice_common.sdc > $(@D)/$(DESIGN)_common_model.sdc
+	sed 's|constraints/xbs_slice_common.sdc|$(@D)/$(DESIGN)_common_model.sdc|' $< > $@
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/6_final.odb $(VIEWS_SDC) flow/views.tcl
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) \
-		$(PNR) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -5 $(LOG_DIR)/views_$*.log; exit 1; }
+# $(1) results folder, $(2) views folder, $(3) revision (a or b), $(4) limits, $(5) log folder
+define revision_views
+$(2)/$(DESIGN)_%.lib $(2)/$(DESIGN)_%.spef $(2)/$(DESIGN)_func_%.insertion.json &: $(1)/6_final.odb \
+		$(MODEL_SDC_DIR)/$(DESIGN)_func_model.sdc flow/views.tcl
+	mkdir -p $(2) $(5)
+	FLOW_RESULTS=$(1) VIEWS_DIR=$(2) VIEWS_SDC=$(MODEL_SDC_DIR)/$(DESIGN)_func_model.sdc VIEW_MODE=func \
+		VIEW_CORNER=$$$$(echo $$* | tr a-z A-Z) $$(PNR) flow/views.tcl > $(5)/views_$$*.log 2>&1 || \
+		{ tail -5 $(5)/views_$$*.log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN).lef: $(PNR_DIR)/6_final.odb flow/abstract.tcl
-	mkdir -p $(VIEWS_DIR)
-	VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/abstract.tcl > $(LOG_DIR)/abstract.log 2>&1 || { tail -5 $(LOG_DIR)/abstract.log; exit 1; }
-	cp constraints/*.sdc $(VIEWS_DIR)/
+$(2)/$(DESIGN)_shift_%.lib $(2)/$(DESIGN)_shift_%.insertion.json &: $(1)/6_final.odb \
+		$(MODEL_SDC_DIR)/$(DESIGN)_shift_model.sdc flow/views.tcl
+	mkdir -p $(2) $(5)
+	FLOW_RESULTS=$(1) VIEWS_DIR=$(2) VIEWS_SDC=$(MODEL_SDC_DIR)/$(DESIGN)_shift_model.sdc VIEW_MODE=shift \
+		VIEW_CORNER=$$$$(echo $$* | tr a-z A-Z) $$(PNR) flow/views.tcl > $(5)/views_shift_$$*.log 2>&1 || \
+		{ tail -5 $(5)/views_shift_$$*.log; exit 1; }
+
+# the abstract script names its pin order after revision A
+$(2)/$(DESIGN).lef $(2)/$(DESIGN).v $(2)/$(DESIGN)_rev_$(3).pins.csv &: $(1)/6_final.odb flow/abstract.tcl
+	mkdir -p $(2) $(5)
+	FLOW_RESULTS=$(1) VIEWS_DIR=$(2) $$(PNR) flow/abstract.tcl > $(5)/abstract.log 2>&1 || \
+		{ tail -5 $(5)/abstract.log; exit 1; }
+	[ $(3) = a ] || mv $(2)/$(DESIGN)_rev_a.pins.csv $(2)/$(DESIGN)_rev_$(3).pins.csv
+
+$(2)/$(DESIGN).gds: $(1)/$(DESIGN).gds
+	mkdir -p $(2)
+	cp $$< $$@
+
+# hand-off constraints, which read with the timing model alone; a copy with a port name that matches
+# nothing must fail the same check
+$(2)/handoff/stamp: $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(2)/$(DESIGN)_$(mode)_$(corner).insertion.json) \
+		$(2)/$(DESIGN)_$(corner).lib $(2)/$(DESIGN)_shift_$(corner).lib) \
+		$(2)/$(DESIGN).v $(4) $(FLOW_SDC) flow/handoff_sdc.py flow/handoff_wrapper.py flow/handoff_check.tcl
+	rm -rf $(2)/handoff
+	python3 flow/handoff_sdc.py --limits $(4) --sdc $(FLOW_SDC) --revision $(3) --out $(2)/handoff \
+		--insertion $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode):$(corner)=$(2)/$(DESIGN)_$(mode)_$(corner).insertion.json))
+	python3 flow/handoff_wrapper.py $(2)/$(DESIGN).v -o $(2)/handoff/$(DESIGN)_chip.v
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		log=$(5)/handoff_$$$${mode}_$$$$corner.log; \
+		VIEWS_DIR=$(2) VIEW_CORNER=$$$$corner VIEW_MODE=$$$$mode HANDOFF_SDC=$(2)/handoff/$(DESIGN)_$$$${mode}_$$$$corner.sdc \
+			$$(PNR) flow/handoff_check.tcl > $$$$log 2>&1 || { tail -5 $$$$log; exit 1; }; \
+		if sed -n '/^handoff: reading/,/^handoff: read/p' $$$$log | grep -n "WARNING\|ERROR\|Warning\|Error"; then exit 1; fi; \
+		grep -q "^handoff: read" $$$$log || exit 1; \
+		echo "$$$$mode $$$$corner: $$$$(grep '^worst slack' $$$$log | tr '\n' ' ')"; \
+	done; done
+	sed 's/get_ports {pt_in\[\*\]}/get_ports {pt_inn[*]}/' $(2)/handoff/$(DESIGN)_func_ss.sdc > $(5)/handoff_bad.sdc
+	if VIEWS_DIR=$(2) VIEW_CORNER=ss VIEW_MODE=func HANDOFF_SDC=$(5)/handoff_bad.sdc \
+		$$(PNR) flow/handoff_check.tcl > $(5)/handoff_bad.log 2>&1 && \
+		! sed -n '/^handoff: reading/,/^handoff: read/p' $(5)/handoff_bad.log | grep -q "WARNING\|ERROR\|Warning\|Error"; then \
+		echo "a hand-off SDC with an unknown port passed the check"; exit 1; fi
+	echo "bad copy refused: $$$$(grep -m1 'pt_inn' $(5)/handoff_bad.log)"
+	touch $$@
+
+# every view is there and holds something
+$(2)/views.txt: $(2)/handoff/stamp $(2)/$(DESIGN).gds $(2)/$(DESIGN).lef $(2)/$(DESIGN).v $(2)/$(DESIGN)_rev_$(3).pins.csv \
+		$(foreach corner,$(VIEW_CORNERS),$(2)/$(DESIGN)_$(corner).lib $(2)/$(DESIGN)_shift_$(corner).lib \
+		$(2)/$(DESIGN)_$(corner).spef) flow/views_list.py
+	python3 flow/views_list.py --dir $(2) --revision $(3) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) -o $$@
+endef
+
+VIEWS_DIR := $(PNR_DIR)/views
+ECO_DIR := build/eco/revb
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+
+$(eval $(call revision_views,$(PNR_DIR),$(VIEWS_DIR),a,signoff/xbs_slice.limits.toml,$(LOG_DIR)))
+$(eval $(call revision_views,$(ECO_DIR),$(ECO_VIEWS_DIR),b,signoff/xbs_slice_revb.limits.toml,$(ECO_DIR)/logs))
+
+# pictures
+include flow/picture.mk
 
 # routed picture
 $(PNR_DIR)/$(DESIGN)_route.png: $(PNR_DIR)/6_final.odb flow/picture.tcl
@@ -170,12 +230,12 @@ test: bench-rtl
 
 # from placement to GDS and the hand-off views
 .PHONY: all cts global_route route gds views picture-route signoff
-all: place gds views $(PNR_DIR)/$(DESIGN)_route.png eco views-revb
+all: place gds views $(PNR_DIR)/$(DESIGN)_route.png eco views-revb picture-units
 cts: $(PNR_DIR)/3_cts.odb
 global_route: $(PNR_DIR)/4_global_route.odb
 route: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/$(DESIGN).gds
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(VIEWS_DIR)/$(DESIGN).lef
+views: $(VIEWS_DIR)/views.txt
 picture-route: $(PNR_DIR)/$(DESIGN)_route.png
 
 # sign-off of the whole design, then the project's own checks; one run at a time, since it takes up to 36 GB
@@ -193,8 +253,6 @@ signoff: all eco views-revb
 # revision B
 # The ECO reads the routed database of revision A and writes a folder of its own, which the GDS and the
 # views then read in place of build/pnr.
-ECO_DIR := build/eco/revb
-ECO_VIEWS_DIR := $(ECO_DIR)/views
 ECO_INPUTS = $(PNR_DIR)/6_final.sha256 eco/revb.tcl flow/setup.tcl flow/clock.tcl $(FLOW_SDC_FILES) $(FLOW_HOOK_FILES)
 
 $(ECO_DIR)/6_final.sha256: $(PNR_DIR)/6_final.odb always
@@ -214,19 +272,6 @@ $(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/6_final.odb flow/gds.py
 		> $(ECO_DIR)/logs/gds.log 2>&1 || { tail -5 $(ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
 	tail -1 $(ECO_DIR)/logs/gds.log
 
-$(ECO_VIEWS_DIR)/$(DESIGN)_%.lib: $(ECO_DIR)/6_final.odb $(VIEWS_SDC) flow/views.tcl
-	mkdir -p $(ECO_VIEWS_DIR)
-	FLOW_RESULTS=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) \
-		$(PNR) flow/views.tcl > $(ECO_DIR)/logs/views_$*.log 2>&1 || { tail -5 $(ECO_DIR)/logs/views_$*.log; exit 1; }
-
-# the abstract script names its pin order after revision A, so the file is renamed here
-$(ECO_VIEWS_DIR)/$(DESIGN).lef: $(ECO_DIR)/6_final.odb flow/abstract.tcl
-	mkdir -p $(ECO_VIEWS_DIR)
-	FLOW_RESULTS=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) $(PNR) flow/abstract.tcl > $(ECO_DIR)/logs/abstract.log 2>&1 || \
-		{ tail -5 $(ECO_DIR)/logs/abstract.log; exit 1; }
-	mv $(ECO_VIEWS_DIR)/$(DESIGN)_rev_a.pins.csv $(ECO_VIEWS_DIR)/$(DESIGN)_rev_b.pins.csv
-	cp constraints/*.sdc $(ECO_VIEWS_DIR)/
-
 .PHONY: eco views-revb
 eco: $(ECO_DIR)/$(DESIGN).gds
-views-revb: $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(ECO_VIEWS_DIR)/$(DESIGN).lef
+views-revb: $(ECO_VIEWS_DIR)/views.txt

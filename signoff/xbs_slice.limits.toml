@@ -89,3 +89,14 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 576.0
+
+# outline of the RTL freeze: 46% starting utilization at 1.2 tall to 1 wide, die 132.192 x 158.490 um
+[[goal]]
+figure = "die_area_um2"
+max = 20951.2
+
+[[goal]]
+figure = "outline_aspect"
+value = "die_height_um / die_width_um"
+min = 1.19
+max = 1.21

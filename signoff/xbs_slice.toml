@@ -51,7 +51,7 @@ reason = "no register field lies above bit 15, so the upper half of the write da
 [power]
 workload = "test=workload"
 
-# outline frozen with the RTL at commit 60f1fb6
+# outline frozen with the RTL at commit 60f1fb6; the limits give its area and aspect, and these goals hold its width and height
 [[goal]]
 figure = "die_width_um"
 max = 132.192
@@ -60,8 +60,3 @@ max = 132.192
 figure = "die_height_um"
 max = 158.49
 
-[[goal]]
-figure = "outline_aspect"
-value = "die_height_um / die_width_um"
-min = 1.19
-max = 1.21

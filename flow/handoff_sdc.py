@@ -1,0 +1,182 @@
+#!/usr/bin/env python3
+
+import argparse
+import fnmatch
+import json
+import re
+import tomllib
+from pathlib import Path
+
+MODES = ("func", "shift")
+
+# port groups in the order that the constraints give them, with their clock
+CORE_CHAINS = [f"scan_in[{chain}]" for chain in range(15)], [f"scan_out[{chain}]" for chain in range(15)]
+GROUPS = [
+    # name, clock, direction, ports, limit pattern
+    ("ingress", "clk", "input", ["ing_data[*]", "ing_valid[*]"], "ing_data"),
+    ("egress", "clk", "output", ["egr_data[*]", "egr_valid[*]"], "egr_data"),
+    ("egress ready", "clk", "input", ["egr_ready[*]"], "egr_ready"),
+    ("schedule link", "clk", "input", ["sch_data[*]", "sch_valid"], "sch_data"),
+    ("pass-through in", "clk", "input", ["pt_in[*]"], "pt_in"),
+    ("pass-through out", "clk", "output", ["pt_out[*]"], "pt_out"),
+    ("AXI4-Lite in", "axi_clk", "input", ["s_axi_*"], "s_axi_awaddr"),
+    ("AXI4-Lite out", "axi_clk", "output", ["s_axi_*"], "s_axi_rdata"),
+    ("core scan in", "clk", "input", ["scan_en", "test_mode", *CORE_CHAINS[0]], "scan_in"),
+    ("core scan out", "clk", "output", CORE_CHAINS[1], "scan_out"),
+    ("AXI scan in", "axi_clk", "input", ["scan_in[15]"], "scan_in"),
+    ("AXI scan out", "axi_clk", "output", ["scan_out[15]"], "scan_out"),
+]
+
+
+def load_limits(path):
+    with open(path, "rb") as handle:
+        return tomllib.load(handle)
+
+
+def first_match(entries, name, mode):
+    for entry in entries:
+        if fnmatch.fnmatchcase(name, entry["name"]) and mode in entry.get("modes", MODES):
+            return entry
+    raise SystemExit(f"no limit for {name} in mode {mode}")
+
+
+# The limits give each period rounded up to 0.1 ps, so the periods come from the signed-off constraints.
+SIGNED_PERIODS = {}
+
+
+def clock_limits(limits, clock, mode):
+    entry = first_match(limits["timing"]["clock"], clock, mode)
+    period = SIGNED_PERIODS[mode][clock]
+    if period > entry["period_ns"] * 1000.0:
+        raise SystemExit(f"{clock} in {mode}: {period} ps is longer than the limit")
+    hold, setup = (value * 1000.0 for value in entry["uncertainty_ns"])
+    return period, setup, hold
+
+
+def signed_periods(sdc_folder):
+    def value(path, name):
+        found = re.search(rf"^set {name} (\d+(?:\.\d+)?)", Path(path).read_text(), re.MULTILINE)
+        if not found:
+            raise SystemExit(f"{path}: no {name}")
+        return float(found.group(1))
+
+    func = Path(sdc_folder) / "xbs_slice_func.sdc"
+    shift = Path(sdc_folder) / "xbs_slice_shift.sdc"
+    SIGNED_PERIODS["func"] = {"clk": value(func, "clk_period"), "axi_clk": value(func, "axi_period")}
+    SIGNED_PERIODS["shift"] = {"clk": value(shift, "shift_period"), "axi_clk": value(shift, "shift_period")}
+
+
+def budget(limits, pattern, mode, direction, period):
+    entry = first_match(limits["timing"]["port"], pattern, mode)
+    if f"{direction}_ns" in entry:
+        low, high = entry[f"{direction}_ns"]
+        return low * 1000.0, high * 1000.0
+    low, high = entry[f"{direction}_pct"]
+    return low * period / 100.0, high * period / 100.0
+
+
+def pin_offset(sdc):
+    found = re.search(r"^set pin_offset (\d+(?:\.\d+)?)", Path(sdc).read_text(), re.MULTILINE)
+    if not found:
+        raise SystemExit(f"{sdc}: no pin_offset")
+    return float(found.group(1))
+
+
+def port_query(group, direction):
+    ports = " ".join(group)
+    if group == ["s_axi_*"]:
+        return f'[get_ports -filter "direction == {direction}" s_axi_*]'
+    return f"[get_ports {{{ports}}}]"
+
+
+def write_mode(limits, mode, corner, insertion, offset, revision, out):
+    lines = []
+    periods = {}
+
+    lines.append("# clocks")
+    for clock in ("clk", "axi_clk"):
+        period, setup, hold = clock_limits(limits, clock, mode)
+        periods[clock] = period
+        lines.append(f"create_clock -name {clock} -period {period:.3f} [get_ports {clock}]")
+    for clock in ("clk", "axi_clk"):
+        _, setup, hold = clock_limits(limits, clock, mode)
+        lines.append(f"set_clock_uncertainty -setup {setup:.1f} [get_clocks {clock}]")
+        lines.append(f"set_clock_uncertainty -hold {hold:.1f} [get_clocks {clock}]")
+    lines.append("")
+    lines.append("# The timing model carries its own clock tree, so its arcs count from the clock pins only with")
+    lines.append("# propagated clocks.")
+    lines.append("set_propagated_clock [all_clocks]")
+    lines.append("")
+    lines.append(f"# The clk and axi_clk pins may see coinciding edges up to {offset:g} ps apart in either order.")
+    for launch, capture in (("clk", "axi_clk"), ("axi_clk", "clk")):
+        _, setup, hold = clock_limits(limits, capture, mode)
+        lines.append(f"set_clock_uncertainty -setup {setup + offset:.1f} -from [get_clocks {launch}] -to [get_clocks {capture}]")
+        lines.append(f"set_clock_uncertainty -hold {hold + offset:.1f} -from [get_clocks {launch}] -to [get_clocks {capture}]")
+    lines.append("")
+
+    level = 0 if mode == "func" else 1
+    lines.append("# test controls")
+    lines.append(f"set_case_analysis {level} [get_ports scan_en]")
+    lines.append(f"set_case_analysis {level} [get_ports test_mode]")
+    lines.append("")
+
+    lines.append("# outside loads")
+    lines.append("set_load 10 [all_outputs]")
+    lines.append("")
+
+    lines.append("# resets")
+    lines.append("# Both resets are asynchronous and enter two-flop synchronizers, so they keep a bound of one core")
+    lines.append("# period and no hold check.")
+    lines.append("set_input_delay -clock clk 0 [get_ports rst_n]")
+    lines.append("set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]")
+    core_period = clock_limits(limits, "clk", "func")[0]
+    lines.append(f"set_max_delay {core_period:.3f} -ignore_clock_latency -from [get_ports {{rst_n axi_rst_n}}]")
+    lines.append("set_false_path -hold -from [get_ports {rst_n axi_rst_n}]")
+    lines.append("")
+
+    # Sign-off counts port budgets from the mean clock arrival at the registers, which only the routed tree
+    # gives. Here they count from the clock pins, so inputs get the corner's mean insertion delay added and
+    # outputs have it taken off.
+    lines.append(f"# port budgets of revision {revision.upper()}, counted from the clock pins")
+    lines.append(f"# mean insertion delay at {corner.upper()}: clk {insertion['clk']:.1f} ps, axi_clk {insertion['axi_clk']:.1f} ps")
+    for name, clock, direction, ports, pattern in GROUPS:
+        low, high = budget(limits, pattern, mode, direction, periods[clock])
+        latency = insertion[clock]
+        query = port_query(ports, direction)
+        if direction == "input":
+            command = "set_input_delay"
+            late, early = high + latency, low + latency
+        else:
+            command = "set_output_delay"
+            late, early = high - latency, low - latency
+        lines.append(f"# {name}: {high:.1f} ps")
+        lines.append(f"{command} -clock {clock} -max {late:.1f} {query}")
+        lines.append(f"{command} -clock {clock} -min {early:.1f} {query}")
+    lines.append("")
+
+    out.write_text("\n".join(lines))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--sdc", required=True, help="the signed-off functional constraints, for the pin allowance")
+    parser.add_argument("--revision", required=True)
+    parser.add_argument("--insertion", nargs="+", required=True, help="MODE:CORNER=FILE.json")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    limits = load_limits(arguments.limits)
+    offset = pin_offset(arguments.sdc)
+    signed_periods(Path(arguments.sdc).parent)
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    for item in arguments.insertion:
+        key, path = item.split("=", 1)
+        mode, corner = key.split(":")
+        insertion = json.loads(Path(path).read_text())
+        write_mode(limits, mode, corner, insertion, offset, arguments.revision, out / f"xbs_slice_{mode}_{corner}.sdc")
+
+
+if __name__ == "__main__":
+    main()

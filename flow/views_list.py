@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+# list a revision's hand-off views; a missing or empty view stops the build
+
+import argparse
+import hashlib
+from pathlib import Path
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--dir", required=True)
+parser.add_argument("--revision", required=True)
+parser.add_argument("--corners", nargs="+", required=True)
+parser.add_argument("--modes", nargs="+", required=True)
+parser.add_argument("-o", "--out", required=True)
+arguments = parser.parse_args()
+
+design = "xbs_slice"
+views = [
+    ("layout", f"{design}.gds"),
+    ("abstract", f"{design}.lef"),
+    ("netlist", f"{design}.v"),
+    ("pin order", f"{design}_rev_{arguments.revision}.pins.csv"),
+]
+for corner in arguments.corners:
+    views.append((f"timing model func {corner.upper()}", f"{design}_{corner}.lib"))
+for corner in arguments.corners:
+    views.append((f"timing model shift {corner.upper()}", f"{design}_shift_{corner}.lib"))
+for corner in arguments.corners:
+    views.append((f"parasitics {corner.upper()}", f"{design}_{corner}.spef"))
+for mode in arguments.modes:
+    for corner in arguments.corners:
+        views.append((f"constraints {mode} {corner.upper()}", f"handoff/{design}_{mode}_{corner}.sdc"))
+
+folder = Path(arguments.dir)
+missing = []
+lines = [f"# hand-off views of revision {arguments.revision.upper()}: view, file, bytes, sha256"]
+for kind, name in views:
+    path = folder / name
+    if not path.is_file() or path.stat().st_size == 0:
+        missing.append(name)
+        continue
+    digest = hashlib.sha256(path.read_bytes()).hexdigest()
+    lines.append(f"{kind},{name},{path.stat().st_size},{digest}")
+
+if missing:
+    raise SystemExit(f"{folder}: missing or empty: {' '.join(missing)}")
+Path(arguments.out).write_text("\n".join(lines) + "\n")
+print(f"{folder}: {len(views)} views")
