@@ -177,6 +177,24 @@ ECO_VIEWS_DIR := $(ECO_DIR)/views
 $(eval $(call revision_views,$(PNR_DIR),$(VIEWS_DIR),a,signoff/xbs_slice.limits.toml,$(LOG_DIR)))
 $(eval $(call revision_views,$(ECO_DIR),$(ECO_VIEWS_DIR),b,signoff/xbs_slice_revb.limits.toml,$(ECO_DIR)/logs))
 
+# revision B's pins and abstract against revision A's and the pin request; a copy of revision B's pin order
+# with one ingress pin moved must fail the same comparison
+COMPARE_INPUTS = $(VIEWS_DIR)/$(DESIGN)_rev_a.pins.csv $(ECO_VIEWS_DIR)/$(DESIGN)_rev_b.pins.csv \
+	$(VIEWS_DIR)/$(DESIGN).lef $(ECO_VIEWS_DIR)/$(DESIGN).lef $(PNR_DIR)/6_final.def flow/compare_views.py
+
+build/views_compare.txt: $(COMPARE_INPUTS)
+	python3 flow/compare_views.py --pins $(wordlist 1,2,$^) --lef $(wordlist 3,4,$^) --def $(PNR_DIR)/6_final.def -o $@.new
+	sed 's/^\(ing_data\[0\],M[0-9]*,[0-9.]*,\)\([0-9]*\)\.\([0-9]*\)/\1\2.9\3/' $(ECO_VIEWS_DIR)/$(DESIGN)_rev_b.pins.csv \
+		> build/views_compare_bad.csv
+	if python3 flow/compare_views.py --pins $(word 1,$^) build/views_compare_bad.csv --lef $(wordlist 3,4,$^) \
+		--def $(PNR_DIR)/6_final.def -o build/views_compare_bad.txt > /dev/null; then \
+		echo "a moved ingress pin passed the comparison"; exit 1; fi
+	grep -m1 FAULT build/views_compare_bad.txt
+	mv $@.new $@
+
+.PHONY: compare-views
+compare-views: build/views_compare.txt
+
 # pictures
 include flow/picture.mk
 
@@ -230,7 +248,7 @@ test: bench-rtl
 
 # from placement to GDS and the hand-off views
 .PHONY: all cts global_route route gds views picture-route signoff
-all: place gds views $(PNR_DIR)/$(DESIGN)_route.png eco views-revb picture-units
+all: place gds views $(PNR_DIR)/$(DESIGN)_route.png eco views-revb compare-views picture-units
 cts: $(PNR_DIR)/3_cts.odb
 global_route: $(PNR_DIR)/4_global_route.odb
 route: $(PNR_DIR)/6_final.odb
