@@ -63,6 +63,27 @@ pin with its edge, its layer and the coordinates of its center, which lie on a r
 layer. The two files differ only in the 272 ``pt_out`` pins. In revision B each of them lies 45.024 um
 east of its position in revision A, on the same M5 track parity.
 
+``make compare-views`` reads both pin order files and both LEF abstracts against each other and against
+that request, and stops the build on any other difference. In the release 1.0 run it found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - result
+   * - pin order
+     - 1,799 pins in both. 1,527 are identical in name, layer, coordinates and edge, and the 272
+       ``pt_out`` pins lie 45.024 um (938 M5 tracks) east on M5 with the same y, edge and track parity.
+       The unmoved pins keep their order.
+   * - LEF abstract
+     - the same macro header and size (132.192 x 158.490 um) and 1,801 pins. 1,529 pins are identical in
+       direction, use and shapes, the ``VDD`` and ``VSS`` straps among them, and the shapes of the 272
+       ``pt_out`` pins are those of revision A moved 45.024 um east. The obstructions are identical.
+
+A copy of revision B's pin order with one ingress pin moved fails the same comparison, so the comparison
+is seen to catch a stray pin.
+
 Pass-through exit
 ~~~~~~~~~~~~~~~~~
 
@@ -75,9 +96,141 @@ not change.
 Timing at the ports
 -------------------
 
-The port budgets of both revisions, the driving cell and the load that the block was timed with are given
-in Specification of xbs_slice, Timing budgets. Minimum external delays were taken as 0. Budgets count from
-the mean clock arrival at the port registers of the block.
+Budgets are the external delays that the chip may use. Each is counted from the mean clock arrival at the
+block's registers and is given with a minimum external delay of 0. The inputs were driven by
+``BUFx2_ASAP7_75t_R`` and the outputs loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 12 14 14 16
+
+   * - ports
+     - dir
+     - clock
+     - rev A
+     - rev B
+     - minimum
+   * - ``ing_data``, ``ing_valid``
+     - in
+     - ``clk``
+     - 400 ps
+     - 400 ps
+     - 0
+   * - ``sch_data``, ``sch_valid``
+     - in
+     - ``clk``
+     - 355 ps
+     - 445 ps
+     - 0
+   * - ``egr_data``, ``egr_valid``
+     - out
+     - ``clk``
+     - 400 ps
+     - 485 ps
+     - 0
+   * - ``egr_ready``
+     - in
+     - ``clk``
+     - 400 ps
+     - 400 ps
+     - 0
+   * - ``pt_in``, ``pt_out``
+     - in, out
+     - ``clk``
+     - 400 ps
+     - 400 ps
+     - 0
+   * - ``s_axi_*``
+     - in, out
+     - ``axi_clk``
+     - 890 ps
+     - 890 ps
+     - 0
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - in, out
+     - chain clock
+     - 40% of the period
+     - 40% of the period
+     - 0
+
+In ``shift`` every port has 40% of the 5,000 ps period. Both revisions were signed off with the
+constraints of revision B on the schedule and egress ports, which leave the block 90 ps less on
+``sch_*`` and 85 ps less on ``egr_data`` and ``egr_valid`` than revision A's budgets. Revision A
+therefore meets its own budgets with that margin to spare.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The signed-off constraints find the mean clock arrival from the routed clock tree, which a timer that
+holds only the block's timing model cannot see. The hand-off constraints therefore count every budget
+from the clock pins. For each mode, corner and revision one file gives the clocks, their uncertainties,
+the 50 ps between the clock pins, the case analysis of the mode, the load, the reset exceptions and the
+port delays. Each input delay is the budget plus the mean insertion delay of its clock at that corner, and
+each output delay is the budget less it. Minimum delays move in the same way. The files propagate the
+clocks, because the timing models carry the block's clock tree and their arcs count from the clock pins
+only then. They leave out the on-chip variation, under which the models were written, and the driving
+cell, which names a library that the chip need not load. The insertion delays below were measured by the
+views step of the release 1.0 run on each revision. They differ between the revisions by at most 2.1 ps
+(``axi_clk`` at SS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - mean insertion delay
+     - SS
+     - TT
+     - FF
+   * - ``clk``, revision A
+     - 320.0 ps
+     - 231.4 ps
+     - 180.7 ps
+   * - ``axi_clk``, revision A
+     - 332.6 ps
+     - 244.6 ps
+     - 194.6 ps
+   * - ``clk``, revision B
+     - 320.3 ps
+     - 231.6 ps
+     - 180.9 ps
+   * - ``axi_clk``, revision B
+     - 334.7 ps
+     - 246.0 ps
+     - 195.6 ps
+
+``make views`` reads each hand-off file with the block's timing model of its mode and corner and nothing
+else, under a top that only instantiates the block. A warning or error while the constraints are read
+stops the build, and a copy with a port name that matches nothing is refused by the same step. The worst
+port slacks that this step reported on the models in the release 1.0 run are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - mode, corner
+     - rev A setup
+     - rev A hold
+     - rev B setup
+     - rev B hold
+   * - ``func`` SS
+     - 83.9 ps
+     - 43.6 ps
+     - 83.9 ps
+     - 44.8 ps
+   * - ``func`` TT
+     - 196.9 ps
+     - 24.8 ps
+     - 196.9 ps
+     - 25.8 ps
+   * - ``func`` FF
+     - 261.0 ps
+     - 15.6 ps
+     - 260.9 ps
+     - 16.3 ps
+
+The model's figures differ from sign-off's because the model drives every input with a sharp edge and
+folds the block's paths into arcs. The signed-off figures are those of Specification of xbs_slice and the
+release record.
 
 Clocks
 ------
@@ -110,15 +263,37 @@ Resets
 ------
 
 ``rst_n`` resets the core and ``axi_rst_n`` the AXI4-Lite slave. Both are active low and may be asserted
-and released asynchronously, because each passes through a two-stage synchronizer in the block. A reset
-takes effect at the second edge of its own clock after the pin changes, and the core's registers follow
-four ``clk`` cycles later, so that the AXI4-Lite slave stops taking accesses before the core is cleared.
-Either reset may be used alone.
-The effect of each is given in Interface of xbs_slice, Resets and enable.
+and released asynchronously, because each passes through a two-stage synchronizer in the block. The
+synchronizers sample the pins as data, so a reset acts only while its clock runs. A reset takes effect at
+the second edge of its own clock after the pin changes, and the core's registers follow four ``clk``
+cycles later, so that the AXI4-Lite slave stops taking accesses before the core is cleared. Either reset
+may be used alone.
 
-After reset, software must write the lane number of the slice and ``LEAD`` into ``CONTROL`` before it sets
-``enable``. Each slice of the fabric carries a different lane, and a new ``LEAD`` acts only from the next
-alignment.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - reset
+     - effect
+     - the chip must
+   * - ``rst_n`` alone
+     - every core register takes its reset value, ``egr_valid`` is low and ingress and schedule words are
+       ignored. The slave takes no new access until the core has left reset, and completes one that it
+       had accepted. ``pt_out`` keeps following ``pt_in``.
+     - keep ``clk`` running and hold ``rst_n`` low for at least two ``clk`` cycles. Keep ``axi_clk``
+       running if an access may be pending. Hold ``scan_en`` and ``test_mode`` low. Ingress, schedule and
+       ``egr_ready`` may take any value.
+   * - ``axi_rst_n`` alone
+     - the slave's handshake state is cleared and its outputs are low. The registers keep their values and
+       switching goes on. An access in flight is abandoned, and a write in flight may or may not take
+       effect.
+     - keep ``axi_clk`` running and hold ``axi_rst_n`` low for at least two ``axi_clk`` cycles. The master
+       must drive ``awvalid``, ``wvalid`` and ``arvalid`` low and expect no response to an access in
+       flight.
+
+After a core reset, software must write the lane number of the slice and ``LEAD`` into ``CONTROL`` before
+it sets ``enable``. Each slice of the fabric carries a different lane, and a new ``LEAD`` acts only from
+the next alignment. The exact effects are given in Interface of xbs_slice, Resets and enable.
 
 Schedule link and LEAD
 ----------------------
@@ -144,36 +319,83 @@ in Interface of xbs_slice, Crossbar and egress.
 Power
 -----
 
-The supply pins are the M7 straps of the block. The static IR drop limit of 3% of the supply applies to
-the block alone, measured from those pins, with each SRAM taken at 4 mW (an estimate). The drop of the
-chip grid up to the block pins comes on top of it and must be budgeted at the chip level.
+The supply pins are 12 ``VDD`` and 12 ``VSS`` straps on M7, 0.544 um wide, which run from y = 2.151 to
+156.339 um at a pitch of 10.8 um for each net. The first ``VSS`` strap starts at x = 3.888 um and the
+first ``VDD`` strap at x = 4.592 um. The chip grid must connect to every strap of both nets from M8 or
+above, since the block was analysed with each strap fed along its whole length.
+
+The static IR drop limit of 3% of the supply applies to the block alone, measured from those pins. The
+block takes the whole 3% as its share, and the drop of the chip grid up to the block pins comes on top of
+it and must be budgeted at the chip level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure (revision A, TT, workload of the testbench)
+     - value
+   * - power
+     - 113.1 mW
+   * - of it, the eight SRAMs (Liberty 50.0 mW and 4 mW added to each)
+     - 82.0 mW
+   * - static IR drop, worst rail
+     - 1.29% (9.1 mV)
+   * - power, revision B
+     - 113.4 mW
+
+Power and drop are estimates because of the SRAM view, as Specification of xbs_slice, Power grid
+explains. The figures come from sign-off in the release 1.0 run.
 
 Hand-off views
 --------------
 
+``make`` builds the views of each revision into a folder of its own, ``build/pnr/views`` for revision A
+and ``build/eco/revb/views`` for revision B. Revision B's views are written from its ECO database alone.
+A missing or empty view stops the build, and ``views.txt`` in each folder lists every view with its size
+and checksum. None of the built views is committed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 24 30 46
 
    * - view
+     - file
      - contents
    * - GDS
-     - the routed layout
+     - ``xbs_slice.gds``
+     - the routed layout, with each SRAM as an empty cell ``fakeregfile_128x64``
    * - LEF
-     - outline, pins, obstructions
-   * - Liberty
-     - timing models at SS, TT and FF
+     - ``xbs_slice.lef``
+     - outline, pins and obstructions of every layer that the block uses
+   * - Liberty, functional
+     - ``xbs_slice_ss.lib``, ``_tt``, ``_ff``
+     - timing models of ``func`` at SS, TT and FF, each written in a session with that corner alone
+   * - Liberty, scan shift
+     - ``xbs_slice_shift_ss.lib``, ``_tt``, ``_ff``
+     - timing models of ``shift``
    * - netlist
-     - the routed netlist with scan chains
+     - ``xbs_slice.v``
+     - the routed netlist with scan chains, without tap, fill and decap cells
    * - SPEF
-     - extracted parasitics
+     - ``xbs_slice_ss.spef``, ``_tt``, ``_ff``
+     - extracted parasitics. The kit has one set of extraction rules, so the three differ only in name
    * - SDC
-     - the constraints of the modes ``func`` and ``shift``
+     - ``handoff/xbs_slice_func_ss.sdc`` and the others
+     - hand-off constraints for each mode and corner
    * - pin order
-     - every pin with its edge, layer and coordinates
+     - ``xbs_slice_rev_a.pins.csv`` or ``_rev_b``
+     - every pin with its layer, coordinates and edge
 
-Each view is delivered for both revisions. The LEF outlines of the two revisions are identical, and their
-pins differ only in ``pt_out``.
+The GDS holds the eight SRAM instances as references to a cell ``fakeregfile_128x64`` with no shapes. The
+chip must merge the SRAM's own layout under that name, as it does for its other macros. Everything else
+in the block, the standard cells included, is in the GDS.
+
+The views of the two revisions differ in the ``pt_out`` pins of the LEF, the pin order and the GDS, in the
+placement and wiring of the 272 ``pt_out`` port buffers, and in the timing models and parasitics that
+follow from them. The outline, the supply straps and every other pin are identical.
+
+The functional models have no arcs to ``scan_out``, which is held at 0 in ``func``. A timer reports those
+outputs as unconstrained in that mode.
 
 Scan
 ----
@@ -190,14 +412,48 @@ Scan
      - shift enable, 1 in ``shift`` and 0 in ``func``
    * - ``test_mode``
      - in
-     - test mode, 1 in ``shift`` and 0 in ``func``
+     - test mode, 1 in ``shift`` and 0 in ``func``. It opens the clock gates and enables ``scan_out``
    * - ``scan_in[15:0]``
      - in
-     - chain inputs, chains 0 to 14 on ``clk`` and chain 15 on ``axi_clk``
+     - chain inputs
    * - ``scan_out[15:0]``
      - out
      - chain outputs, gated by ``test_mode`` and therefore 0 in ``func``
 
-The chip must hold ``scan_en`` and ``test_mode`` low in functional operation. The scan flip-flops have
-only an inverting output, so a chain can invert the data that it shifts. The length and polarity of each
-chain follow from the stitching after placement, and the routed netlist is the reference for both.
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The tester drives both clock ports at 200 MHz in
+phase during shift, and holds ``scan_en`` and ``test_mode`` high. The chip must hold both low in
+functional operation. The scan flip-flops have only an inverting output, so a chain with an odd number of
+flip-flops returns its data inverted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - chains
+     - clock
+     - flip-flops
+     - returns data
+   * - 0, 3, 7, 11
+     - ``clk``
+     - 804 each
+     - as shifted in
+   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
+     - ``clk``
+     - 805 each
+     - inverted
+   * - 15
+     - ``axi_clk``
+     - 79
+     - inverted
+
+The lengths and polarities are those of the routed revision A, read by the own scan shift check of the
+release 1.0 run, which shifts a pattern through all 16 chains of the routed netlist. Revision B has the
+same chains, because its ECO moves no flip-flop. The routed netlist is the reference for the order of the
+flip-flops in each chain.
+
+Figures resting on the SRAM view
+--------------------------------
+
+The SRAM has only a typical timing view, which the block derates by 10% at every corner. The following
+figures rest on it and are estimates: the read path from the SRAMs, hold at the SRAM inputs, power and the
+IR drop. The timing models of the block carry the same estimate in the arcs that pass through the SRAMs.

@@ -550,9 +550,42 @@ Power grid
    * - M7
      - straps that carry the supply pins of the block, since M7 is the top layer
 
-The static IR drop limit is 3% of the supply on each rail, with 4 mW taken for each SRAM (32 mW in all, an
-estimate). In the chip the drops of the levels add. The block takes the whole 3% as its share, measured
-from its M7 supply pins, and the drop of the chip grid to those pins comes on top of it.
+The static IR drop limit is 3% of the supply on each rail. The block takes the whole 3% as its share,
+measured from its M7 supply pins, and the drop of the chip grid to those pins comes on top of it.
+
+Power is taken at TT on the workload run of the testbench, with the activity of the routed netlist. Each
+SRAM counts twice in it. Its typical Liberty view gives internal and leakage power at the workload
+activity, 6.25 mW for each instance with the switching of its output nets, and the limits add 4 mW to
+each instance as an estimate of what that view leaves out. The eight SRAMs therefore count 82.0 mW, of which 50.0 mW come from Liberty and 32.0 mW
+from the added estimate. The IR drop is computed at the total. Both figures are estimates because they
+rest on the SRAM view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - figure (revision A, TT, workload)
+     - value
+     - share
+   * - total power
+     - 113.1 mW
+     -
+   * - SRAMs, Liberty internal, leakage and output nets
+     - 50.0 mW
+     - 44%
+   * - SRAMs, 4 mW added to each
+     - 32.0 mW
+     - 28%
+   * - standard cells (internal 18.4, switching 12.7, leakage 0.02)
+     - 31.1 mW
+     - 28%
+   * - static IR drop, worst rail
+     - 1.29% (9.1 mV)
+     -
+
+The figures come from the power and IR checks of sign-off on revision A in the release 1.0 run, and
+``power/instances.tsv`` of that run gives each instance. The first route record gives 112.9 mW for an
+earlier layout, with the SRAMs counted in the same way.
 
 Clock tree
 ----------
