@@ -532,6 +532,25 @@ the die width less 72 um. On the 132.192 um die of the ``DEPTH`` 6 netlist, the 
 The revision B band holds no pin in revision A. A partial placement blockage over the rows above it keeps
 room for the port buffers that the ECO moves there.
 
+.. figure:: xbs_slice_floorplan.png
+   :width: 100%
+   :alt: Placement of revision A with each unit in its own colour and the pin bands of both revisions
+
+   Routed revision A, with each unit in its own colour and the pin bands of revisions A and B outside the
+   die edge. Fill, tap and decap cells are left out, and buffers and top-level gates are grey. The picture
+   is drawn by ``make picture-units`` from the routed DEF files of both revisions.
+
+The crossbar is placed in the upper middle of the core, between the deskew banks on its west side and the
+elastic buffers on its east side, above the schedule queue. Measured from the lower left corner of the
+die, 84% of its 6,769 cells lie between x = 64 and 100 um and y = 67 and 108.5 um. The two SRAM columns
+stand at the west edge among the ingress ports, 95% of the deskew cells lie west of x = 61 um and 95% of
+the elastic buffer cells east of x = 99 um. The pass-through stages are placed only at the two ends of
+their band (x = 60.156 to 86.172 um): stage 1 in the top rows (y = 150.9 to 156.3 um) under ``pt_in`` and
+stage 2 in the bottom rows (y = 2.2 to 7.6 um) over ``pt_out``. Their 272 nets cross the die over the
+crossbar, 79% of their length on M7 and 20% on M5, although 58% of the crossbar cells lie within the x
+range of the band. The crossbar ends 17.0 um above the stage 2 rows and 22.4 um below the stage 1 rows,
+so the two are kept apart and do not interleave.
+
 Power grid
 ----------
 
