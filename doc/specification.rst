@@ -542,14 +542,13 @@ room for the port buffers that the ECO moves there.
 
 The crossbar is placed in the upper middle of the core, between the deskew banks on its west side and the
 elastic buffers on its east side, above the schedule queue. Measured from the lower left corner of the
-die, 84% of its 6,769 cells lie between x = 64 and 100 um and y = 67 and 108.5 um. The two SRAM columns
-stand at the west edge among the ingress ports, 95% of the deskew cells lie west of x = 61 um and 95% of
-the elastic buffer cells east of x = 99 um. The pass-through stages are placed only at the two ends of
-their band (x = 60.156 to 86.172 um): stage 1 in the top rows (y = 150.9 to 156.3 um) under ``pt_in`` and
-stage 2 in the bottom rows (y = 2.2 to 7.6 um) over ``pt_out``. Their 272 nets cross the die over the
-crossbar, 79% of their length on M7 and 20% on M5, although 58% of the crossbar cells lie within the x
-range of the band. The crossbar ends 17.0 um above the stage 2 rows and 22.4 um below the stage 1 rows,
-so the two are kept apart and do not interleave.
+die, the middle 90% of its 6,769 cells lie between x = 64.3 and 100.0 um and y = 67.6 and 108.4 um, while
+those of the deskew banks end at x = 61.4 um and those of the elastic buffers begin at x = 99.9 um. The
+two SRAM columns stand at the west edge among the ingress ports. The pass-through stages are placed only
+at the two ends of their band (x = 60.156 to 86.172 um), stage 1 in the top rows under ``pt_in`` and
+stage 2 in the bottom rows over ``pt_out``, and their 272 nets cross the die above the crossbar and the
+schedule queue. No pass-through cell lies among the crossbar cells, so the two do not interleave, although
+the crossbar spans the x range of the band. The extents are printed by ``make picture-units``.
 
 Power grid
 ----------

@@ -158,6 +158,13 @@ for key, label, _, _ in units:
           f"y {extent.bottom / um:.1f} to {extent.top / um:.1f} um, "
           f"centroid ({sum_x / count / um:.1f}, {sum_y / count / um:.1f}) um")
 
+    # the middle 90% of the cell centres, which stray repair cells don't stretch
+    xs = sorted(box.center().x for box in boxes[key])
+    ys = sorted(box.center().y for box in boxes[key])
+    low, high = int(0.05 * (count - 1)), int(0.95 * (count - 1))
+    print(f"unit {key}: 90% of cells in x {xs[low] / um:.1f} to {xs[high] / um:.1f} um, "
+          f"y {ys[low] / um:.1f} to {ys[high] / um:.1f} um")
+
 # die, text and pin bars
 die_layer = layout.layer(20, 0)
 text_layer = layout.layer(21, 0)
