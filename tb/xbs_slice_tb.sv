@@ -1331,7 +1331,7 @@ module xbs_slice_tb;
     end
 
     // faults 0 lost word, 1 extra word, 2 gap, 3 bad pattern, 4 wrong lane, 5 repeated stamp,
-    // 6 stamp 20 ahead, 7 gap with a false sync word in the rest of the lane
+    // 6 stamp 16 ahead of the previous lane, 7 gap with a false sync word in the rest of the lane
     for (int p = 0; p < PORTS; p++) begin
       first_edge = stream.boundary_edge(stream.first_read()) - skew[p];
       for (int k = 0; k < cells + 2; k++) begin
@@ -1367,7 +1367,10 @@ module xbs_slice_tb;
             words[0] = lane_words[0];
           end
           5: words[0] = sync_word(stimulus.lane, stamp - 12'd1);
-          6: words[0] = sync_word(stimulus.lane, stamp + 12'd20);
+          // The jumped sync word starts a lane through the hunt rule, which writes its pairs before the next
+          // sync word discards it. Stamp s + 15 puts them in the slot of lane s - 1, which the fault discards
+          // as well. A larger jump can write a slot while the lane held there is read.
+          6: words[0] = sync_word(stimulus.lane, stamp + 12'd15);
           7: begin
             gaps[1] = 1'b1;
             words[3] = sync_word(stimulus.lane, stamp);
