@@ -37,3 +37,10 @@ bench-rtl: $(BENCH_DIR)/bench
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# every run over several stimulus seeds, outside sign-off, which runs seed 1 alone
+BENCH_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20
+
+.PHONY: bench-seeds
+bench-seeds: $(BENCH_DIR)/bench
+	@tb/bench_seeds.sh $(BENCH_DIR)/bench $(BENCH_DIR)/seeds $(BENCH_PERIOD) "$(BENCH_RUNS)" "$(BENCH_SEEDS)"
