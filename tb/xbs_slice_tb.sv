@@ -5,7 +5,6 @@ module xbs_slice_tb;
   import xbs_model_pkg::*;
   import xbs_tb_pkg::*;
 
-  localparam longint WATCHDOG_EDGES = 60000;
   localparam int AXI_TIMEOUT_EDGES = 400;
   localparam int ERROR_LIMIT = 40;
   localparam bit [1:0] OKAY = 2'b00;
@@ -106,6 +105,7 @@ module xbs_slice_tb;
   longint cut_from;
   longint cut_to;
   int on_time_lanes;
+  longint watchdog_edge;
 
   // word 0 latency as seen at the pins
   longint boundary_of_stamp[4096];
@@ -140,6 +140,10 @@ module xbs_slice_tb;
 
   // directed expectations at the egress pins
   xbs_pin_plan pins;
+
+  // the long stall, run without the model
+  xbs_long_stall long_stall;
+  longint hold_from;
 
   // schedule-following lane plans: realignments found, and stamps that no port sends
   longint planned_realign[$];
@@ -210,6 +214,11 @@ module xbs_slice_tb;
     core_pin_history = {core_pin_history[7:0], core_pin_at_edge};
     in_reset = !core_pin_history[6];
 
+    if (long_stall != null) begin
+      long_stall_cycle(now);
+      return;
+    end
+
     // model
     model.step(now, in_reset, ing_valid, ing_data, sch_valid, sch_data, egr_ready);
     while (model.hazards.size() > 0) begin
@@ -254,15 +263,53 @@ module xbs_slice_tb;
     end
     axi_cycle(now);
 
-    if (now > WATCHDOG_EDGES) begin
+    watchdog(now);
+    drive(now + 1);
+  endfunction
+
+  function automatic void watchdog(longint now);
+    if (now > watchdog_edge) begin
       fail("watchdog");
       finish_run();
     end
     if (errors > ERROR_LIMIT) begin
       finish_run();
     end
+  endfunction
 
-    drive(now + 1);
+  // Each output holds word 0 of its first lane while the stall lasts, and then sends words 1 to 6, which
+  // the buffer kept while the rest of that lane and every later lane were dropped.
+  function automatic void long_stall_cycle(longint now);
+    bit valid;
+    bit [31:0] data;
+    bit [11:0] stamp;
+    stamp = long_stall.first_stamp + 12'd1;
+    for (int o = 0; o < PORTS; o++) begin
+      valid = now >= hold_from && now < long_stall.stall_to + 6;
+      if (now < long_stall.stall_to) begin
+        data = sync_word(long_stall.lane, stamp);
+      end else begin
+        data = long_stall.payload(int'(now - long_stall.stall_to) + 1, long_stall.select[o], stamp);
+      end
+      if (egr_valid[o] !== valid || (valid && egr_data[32*o +: 32] !== data)) begin
+        fail($sformatf("output %0d in the long stall: expected valid %b data %h, seen valid %b data %h", o, valid, data,
+                       egr_valid[o], egr_data[32*o +: 32]));
+      end
+    end
+    compare_side_outputs(now);
+    axi_cycle(now);
+    watchdog(now);
+
+    drive_side();
+    for (int p = 0; p < PORTS; p++) begin
+      long_stall.ingress_word(now + 1, p, valid, data);
+      ing_valid[p] = valid;
+      ing_data[32*p +: 32] = data;
+      egr_ready[p] = long_stall.ready(now + 1);
+    end
+    long_stall.schedule_word(now + 1, valid, data);
+    sch_valid = valid;
+    sch_data = data;
   endfunction
 
   function automatic void compare_egress(longint now);
@@ -332,11 +379,8 @@ module xbs_slice_tb;
     end
   endfunction
 
-  function automatic void drive(longint next_edge);
-    bit valid;
+  function automatic void drive_side();
     bit [31:0] data;
-
-    // pass-through
     pt_previous = pt_in;
     if (pt_loaded < 2) begin
       pt_loaded++;
@@ -347,6 +391,12 @@ module xbs_slice_tb;
     data = random.word();
     pt_in[271:256] = data[15:0];
     scan_in = random.word();
+  endfunction
+
+  function automatic void drive(longint next_edge);
+    bit valid;
+    bit [31:0] data;
+    drive_side();
 
     // ingress, schedule and ready
     for (int p = 0; p < PORTS; p++) begin
@@ -650,6 +700,18 @@ module xbs_slice_tb;
     axi_read(address, data);
     if (data !== value) begin
       fail($sformatf("%s reads %h, expected %h", register_name(register_index(address)), data, value));
+    end
+  endtask
+
+  // for the long stall, which the model does not follow
+  task automatic expect_unmodelled(bit [11:0] address, bit [31:0] value);
+    xbs_axi_request request;
+    request = post_read(address);
+    request.check_model = 1'b0;
+    wait_request(request);
+    if (request.response !== OKAY || request.read_data !== value) begin
+      fail($sformatf("%s reads %h with response %b, expected %h", register_name(register_index(address)),
+                     request.read_data, request.response, value));
     end
   endtask
 
@@ -1288,6 +1350,50 @@ module xbs_slice_tb;
     end
     expect_counters(16'd0, 16'd1, 16'd0, 16'd0);
     read_all_registers();
+  endtask
+
+  // Every output stalls from its first lane on, so each later lane is dropped whole and counted once.
+  // EGR_DROPS is read in runs of entries with no output enabled, where no count can fall between the
+  // edges at which a read may act.
+  task automatic test_long_stall();
+    bit [3:0] lane;
+    lane = 4'(random.range(0, 15));
+    bring_up(4, lane, 16'hFFFF);
+    long_stall = new(edge_count + 140, 12'(random.range(0, 4095)), 4, lane, 65534, 32);
+    random_skews(long_stall.skew, 15, 120);
+    random.permutation(long_stall.select);
+    long_stall.stall_from = edge_count + 2;
+    long_stall.stall_to = long_stall.boundary_edge(long_stall.last_entry + 8);
+    hold_from = long_stall.boundary_edge(1) + EGRESS_LATENCY;
+    watchdog_edge = long_stall.stall_to + 2000;
+
+    // 65,534 lanes, then one more after each read, past the saturation
+    expect_drops(long_stall.full_entries + 1, 32'hFFFE);
+    expect_drops(long_stall.full_entries + long_stall.quiet_entries + 2, 32'hFFFF);
+    expect_drops(long_stall.full_entries + 2 * long_stall.quiet_entries + 3, 32'hFFFF);
+
+    long_stall.stall_to = edge_count + 4;
+    wait_until(long_stall.stall_to + 16);
+    expect_unmodelled(ADDR_SCH_ERRORS, 32'd0);
+    expect_unmodelled(ADDR_SCH_RESYNCS, 32'd0);
+    expect_unmodelled(ADDR_VOTE_FALLS, 32'd0);
+    for (int p = 0; p < PORTS; p++) begin
+      expect_unmodelled(ADDR_ING_ERRORS + 12'(4 * p), 32'd0);
+      expect_unmodelled(ADDR_ING_RESYNCS + 12'(4 * p), 32'd1);
+    end
+    $display("%s: %0d lanes dropped at each output in the long stall, edges %0d to %0d", test_name,
+             long_stall.full_entries + 2, long_stall.stall_from, long_stall.stall_to);
+  endtask
+
+  // every output's drop count, read in the quiet run that starts with entry k
+  task automatic expect_drops(int k, bit [31:0] value);
+    wait_until(long_stall.boundary_edge(k) + 8);
+    for (int o = 0; o < PORTS; o++) begin
+      expect_unmodelled(ADDR_EGR_DROPS + 12'(4 * o), value);
+    end
+    if (edge_count > long_stall.boundary_edge(k + long_stall.quiet_entries) + EGRESS_LATENCY) begin
+      fail("the drop counters were read after the quiet entries");
+    end
   endtask
 
   task automatic test_lane_faults();
@@ -2571,6 +2677,7 @@ module xbs_slice_tb;
 
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    watchdog_edge = 60000;
     test_name = "workload";
     if ($value$plusargs("test=%s", text)) begin
       test_name = text;
@@ -2593,7 +2700,11 @@ module xbs_slice_tb;
       "lead_range": test_lead_range();
       "skew": test_skew();
       "schedule_faults": test_schedule_faults();
-      "stalls": test_stalls();
+      "stalls": begin
+        test_stalls();
+        restart_core();
+        test_long_stall();
+      end
       "lane_faults": begin
         test_lane_faults();
         restart_core();

@@ -242,6 +242,100 @@ package xbs_tb_pkg;
     endfunction
   endclass
 
+  // Full load with every output stalled for tens of thousands of cell times, long enough to saturate the
+  // drop counters. Its words are made up edge by edge, because planned words and the model would take
+  // more than half a minute over that many edges. Entry k has stamp first_stamp + k and completes at
+  // first_complete + 8k, and its lanes leave the outputs only if driven(k).
+  class xbs_long_stall;
+    longint first_complete;
+    bit [11:0] first_stamp;
+    int lead;
+    bit [3:0] lane;
+    int skew[PORTS];
+    bit [3:0] select[16];
+    int full_entries;
+    int quiet_entries;
+    int last_entry;
+    longint stall_from;
+    longint stall_to;
+
+    function new(longint first_complete, bit [11:0] first_stamp, int lead, bit [3:0] lane, int full_entries,
+                 int quiet_entries);
+      this.first_complete = first_complete;
+      this.first_stamp = first_stamp;
+      this.lead = lead;
+      this.lane = lane;
+      this.full_entries = full_entries;
+      this.quiet_entries = quiet_entries;
+      last_entry = full_entries + 3 * quiet_entries + 2;
+      stall_from = NEVER;
+      stall_to = NEVER;
+    endfunction
+
+    // entries 1 to full_entries, then one more after each of the first two quiet runs
+    function bit driven(longint k);
+      return (k >= 1 && k <= full_entries) || k == full_entries + quiet_entries + 1
+             || k == full_entries + 2 * quiet_entries + 2;
+    endfunction
+
+    function longint boundary_edge(longint k);
+      return first_complete + CELL_CYCLES * (k + lead);
+    endfunction
+
+    function bit [31:0] payload(int word_index, int port, bit [11:0] stamp);
+      return {4'(word_index), 4'(port), stamp, ~stamp};
+    endfunction
+
+    function void schedule_word(longint edge_index, output bit valid, output bit [31:0] data);
+      longint offset;
+      longint k;
+      bit [11:0] stamp;
+      offset = edge_index - (first_complete - 2);
+      k = offset / CELL_CYCLES;
+      valid = offset >= 0 && k <= last_entry && offset % CELL_CYCLES < 3;
+      data = '0;
+      if (!valid) begin
+        return;
+      end
+      stamp = first_stamp + 12'(k);
+      case (offset % CELL_CYCLES)
+        0: data = {START_CODE, stamp, driven(k) ? 16'hFFFF : 16'h0000};
+        1: begin
+          for (int o = 0; o < 8; o++) begin
+            data[4*o +: 4] = select[o];
+          end
+        end
+        default: begin
+          for (int o = 0; o < 8; o++) begin
+            data[4*o +: 4] = select[o + 8];
+          end
+        end
+      endcase
+    endfunction
+
+    // every port sends a lane for each cell time that the entries read
+    function void ingress_word(longint edge_index, int port, output bit valid, output bit [31:0] data);
+      longint offset;
+      longint k;
+      int word_index;
+      bit [11:0] stamp;
+      offset = edge_index - (boundary_edge(2 - lead) - skew[port]);
+      k = 2 - lead + offset / CELL_CYCLES;
+      valid = offset >= 0 && k <= last_entry;
+      data = '0;
+      if (!valid) begin
+        return;
+      end
+      word_index = int'(offset % CELL_CYCLES);
+      stamp = first_stamp + 12'(k);
+      data = word_index == 0 ? sync_word(lane, stamp) : payload(word_index, port, stamp);
+    endfunction
+
+    function bit ready(longint edge_index);
+      return edge_index < stall_from || edge_index >= stall_to;
+    endfunction
+  endclass
+
   typedef struct {
     longint edge_index;
     int output_index;
