@@ -5,7 +5,8 @@ The plan of ``xbs_slice`` was reviewed against the requirements by reviewers who
 design. They worked concrete cases through it and recomputed its budgets, and they reported each fault
 with the case that fails. The faults were fixed in the plan. A second review of the plan against the
 requirements, after the RTL freeze, found DR-20 to DR-25. Each was run on the design as it stood, and the
-design was changed only where the case failed. Bench runs are named by their ``test`` argument.
+design was changed only where the case failed. DR-26 was found by reading the logic that two surviving
+mutants change. Bench runs are named by their ``test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -198,6 +199,18 @@ design was changed only where the case failed. Bench runs are named by their ``t
      - The slave sees the synchronized reset at once, and the core registers take it four ``clk`` cycles
        later, so an accepted access finishes first. Ready rises again only after the core has left reset.
      - ``test=resets``
+   * - DR-26 deskew write arbiter serves no output
+     - With the clear of ``write_waiting`` removed (``deskew_bank``, the ``& write_turn`` term), a deferred
+       pair stays requested and is written again in every turn of its port, with the same data at the same
+       address until the next pair is staged. No output differs for any input that the specification
+       allows, and writing the staged pair in every turn would not change one either. The ``|
+       write_waiting`` term inside the same clear is redundant, because a port's flag is set only as its
+       turn begins and is cleared in that turn.
+     - minor
+     - Kept, because the arbiter limits SRAM writes to staged pairs, which saves write energy below full
+       load. The specification now states this in Deskew. The redundant term changes no logic function and is left in
+       the frozen RTL. The two mutants stay as survivors.
+     - mutant check, mutants 26 and 28 (run record Bench seeds and surviving mutants)
 
 The latency assertion checks in every run that word 0 of each driven lane leaves within eight cycles of
 its boundary.

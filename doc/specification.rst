@@ -173,7 +173,8 @@ Deskew
 Bank k serves ports 2k and 2k+1. An entry of its SRAM holds one pair of one port at the address {port,
 slot, pair}, where the slot is ``stamp[3:0]``. The 128 entries hold 16 cell times of two ports. Each port
 fills one entry in two cycles. Because the two ports write on alternate cycles, a finished pair waits at
-most one cycle. A 16 x 16 array of slot flags records committed lanes. A flag is set at commit and cleared
+most one cycle. Each staged pair is written once and no write takes place in a turn without one. Writing a
+pair again would change no output, so the arbiter serves only to save SRAM write energy below full load. A 16 x 16 array of slot flags records committed lanes. A flag is set at commit and cleared
 when its slot is read or a new lane starts into it, since that lane's pairs are written before its
 commit. A partial or stale lane therefore cannot read as present, and the words of two lanes never mix. A lane must arrive
 within 15 cell times before it is read.
