@@ -15,3 +15,6 @@ plan_review_fixes,412cd6f,global_route,40.5,0.0,6.5,0,,,9998,overflow cleared in
 plan_review_fixes,412cd6f,route,51.4,0.0,6.2,0,0,45301,9998,extracted parasitics in the flow's own timing
 recorded_signoff,0de6f33,signoff,51.9,0.0,4.6,0,0,45301,7702,SIGNOFF PASS with 27 checks from a clean checkout (make signoff); mutants 26 of 30
 revb_signoff,0de6f33,signoff,51.1,0.0,5.7,0,0,45301,7702,SIGNOFF PASS with 28 checks (frozen included) in the same run; 272 moved of 45301 (0.60%)
+record_1_0,7b03163,signoff,51.9,0.0,4.6,0,0,45301,7702,SIGNOFF PASS at both levels (28 and 29 checks) with --record from a clean clone; runs/signoff.csv unchanged
+release_1_0,7b03163,signoff,51.9,0.0,4.6,0,0,45301,7702,SIGNOFF PASS xbs_slice with --release (29 checks) from a clean clone in 5165 s; own checks 8 of 8
+release_1_0_revb,7b03163,signoff,51.1,0.0,5.7,0,0,45301,7702,SIGNOFF PASS xbs_slice_revb with --release (30 checks); 272 moved of 45301 (0.60%)
