@@ -19,6 +19,7 @@ views = [
     ("abstract", f"{design}.lef"),
     ("netlist", f"{design}.v"),
     ("pin order", f"{design}_rev_{arguments.revision}.pins.csv"),
+    ("spare list", f"{design}_spares.csv"),
 ]
 for corner in arguments.corners:
     views.append((f"timing model func {corner.upper()}", f"{design}_{corner}.lib"))
@@ -36,6 +37,9 @@ lines = [f"# hand-off views of revision {arguments.revision.upper()}: view, file
 for kind, name in views:
     path = folder / name
     if not path.is_file() or path.stat().st_size == 0:
+        missing.append(name)
+        continue
+    if kind == "spare list" and len(path.read_text().splitlines()) < 2:
         missing.append(name)
         continue
     digest = hashlib.sha256(path.read_bytes()).hexdigest()
