@@ -383,20 +383,48 @@ if {$placed_cells > 0} {
     result "chain_end $chain" [expr {!$first_stage}] [$last getName]
   }
 
-  set loose 0
+  # A spare flop is known by its name, its master and its D on the low tie of its own cluster, so that a
+  # functional flop that lost its scan swap still counts as outside the chains.
+  proc spare_flop {inst} {
+    if {![regexp {^spare([0-9]{2,})_dff_[01]$} [$inst getName] -> cluster] || \
+        [[$inst getMaster] getName] ne "DFFHQNx1_ASAP7_75t_R"} {
+      return 0
+    }
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL" || [$net getName] ne "spare${cluster}_tie_0"} {
+      return 0
+    }
+    set tie [$net getFirstOutput]
+    return [expr {$tie ne "NULL" && [[$tie getInst] getName] eq "spare${cluster}_tie_0" && \
+      [[[$tie getInst] getMaster] getName] eq "TIELOx1_ASAP7_75t_R"}]
+  }
+
+  # every flop and latch of the kit, the clock gates left out
+  set loose {}
+  set spares 0
   set enable_bad 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      if {![dict exists $chained [$inst getName]]} {
-        incr loose
-      }
-      if {[driver_through_buffers [[$inst findITerm SE] getNet]] ne "scan_en"} {
-        incr enable_bad
-      }
+    if {![regexp {^(ASYNC_)?(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[spare_flop $inst]} {
+      incr spares
+      continue
+    }
+    if {![dict exists $chained [$inst getName]]} {
+      lappend loose [$inst getName]
+    }
+    set enable [$inst findITerm SE]
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL" || [driver_through_buffers [$enable getNet]] ne "scan_en"} {
+      incr enable_bad
     }
   }
-  result chains_cover_flops [expr {$chain_ok && $loose == 0}] "$loose flops outside the chains"
-  result scan_enable [expr {$enable_bad == 0}] "$enable_bad SE pins not on scan_en"
+  set detail "[llength $loose] flops outside the chains, $spares spare flops left out"
+  if {[llength $loose] > 0} {
+    append detail " ([join [lrange $loose 0 3]])"
+  }
+  result chains_cover_flops [expr {$chain_ok && [llength $loose] == 0}] $detail
+  result scan_enable [expr {$enable_bad == 0}] "$enable_bad flops without SE on scan_en"
 
   # pass-through rows stay at the north and south edges
   set stray 0
