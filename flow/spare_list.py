@@ -118,5 +118,6 @@ print(f"spare_list: {len(clusters)} clusters, {len(spares)} cells ({arguments.de
 spare_faults = 2 * sum(signal_pins[master] for _, master, _, _, _ in spares)
 design_faults = 2 * sum(signal_pins[master] for _, master, _, _, _ in components
                         if master in sizes and not PHYSICAL.match(master))
+share = 100.0 * spare_faults / design_faults
 print(f"spare_list: stuck-at sites on spare and tie cells {spare_faults} of {design_faults} on standard-cell pins "
-      f"({100.0 * spare_faults / design_faults:.3f}%), coverage at most {100.0 - 100.0 * spare_faults / design_faults:.3f}%")
+      f"({share:.3f}%), coverage at most {100.0 - share:.3f}%")

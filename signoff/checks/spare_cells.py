@@ -153,9 +153,16 @@ def check(plan, components, nets, directions):
             findings.append(f"{instance} is named as a spare but is not in the plan")
 
     # ties, inputs and outputs
+    # A tie net is the net on its tie cell's output, whatever its name.
     for cluster, roles in sorted(clusters.items()):
-        tie_nets = {f"tie_{level}": f"spare{cluster:02d}_tie_{level}" for level in (0, 1)}
-        expected = {net: {(roles.get(tie, ""), "L")} for tie, net in tie_nets.items()}
+        tie_nets = {}
+        for tie in ("tie_0", "tie_1"):
+            instance = roles.get(tie)
+            if instance in components:
+                tie_nets[tie] = pin_net.get((instance, "L"))
+                if tie_nets[tie] is None:
+                    findings.append(f"{instance} L drives no net")
+        expected = {net: {(roles[tie], "L")} for tie, net in tie_nets.items() if net}
         for role, instance in sorted(roles.items()):
             if instance not in components or role.startswith("tie"):
                 continue
@@ -163,30 +170,28 @@ def check(plan, components, nets, directions):
             if master not in directions:
                 findings.append(f"{instance} has master {master}, which is not in the cell library")
                 continue
-            tie_net = tie_nets["tie_0" if role in LOW_TIE_ROLES else "tie_1"]
+            tie = "tie_0" if role in LOW_TIE_ROLES else "tie_1"
+            tie_net = tie_nets.get(tie)
             for pin, direction in sorted(directions[master].items()):
                 net = pin_net.get((instance, pin))
                 if role.startswith("dff") and pin == "CLK":
                     continue
                 if direction == "INPUT":
-                    expected[tie_net].add((instance, pin))
-                    if net != tie_net:
-                        findings.append(f"{instance} {pin} on {net or 'no net'}, not {tie_net}")
+                    if tie_net:
+                        expected[tie_net].add((instance, pin))
+                    if net is None or net != tie_net:
+                        findings.append(f"{instance} {pin} on {net or 'no net'}, not on the net of {roles.get(tie)}")
                 elif net is not None:
                     others = [f"{other} {other_pin}" for other, other_pin in nets[net]["pins"]
                               if (other, other_pin) != (instance, pin)]
                     if others:
                         findings.append(f"{instance} {pin} output on {net} drives {' '.join(others[:4])}")
         for tie, net in tie_nets.items():
-            instance = roles.get(tie)
-            if instance in components and pin_net.get((instance, "L")) != net:
-                findings.append(f"{instance} L on {pin_net.get((instance, 'L')) or 'no net'}, not {net}")
-            if net not in nets:
-                findings.append(f"tie net {net} missing from the DEF")
+            if not net:
                 continue
             extra = [f"{instance} {pin}" for instance, pin in nets[net]["pins"] if (instance, pin) not in expected[net]]
             if extra:
-                findings.append(f"tie net {net} also carries {' '.join(extra[:4])}")
+                findings.append(f"tie net {net} of {roles[tie]} also carries {' '.join(extra[:4])}")
 
         # clock pins of the flops
         for role in ("dff_0", "dff_1"):
