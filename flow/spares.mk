@@ -24,7 +24,7 @@ spare-lists: $(VIEWS_DIR)/$(DESIGN)_spares.csv $(ECO_VIEWS_DIR)/$(DESIGN)_spares
 # spare cells of both revisions against the plan
 spare_cells = python3 signoff/checks/spare_cells.py --plan $(SPARE_PLAN) --def $(1)
 
-.PHONY: own-spare-cells own-case-spare-cells
+.PHONY: own-spare-cells own-case-spare-cells own-case-scan-nonscan
 
 own-spare-cells:
 	@failed=0; for def in $(PNR_DIR)/6_final.def $(ECO_DIR)/6_final.def; do \
@@ -40,3 +40,11 @@ own-case-spare-cells:
 	@sed -f tests/cases/spare_output_used.sed $(PNR_DIR)/6_final.def > $(OWN_DIR)/cases/spare_output_used.def
 	@$(call spare_cells,$(OWN_DIR)/cases/spare_output_used.def) > $(OWN_DIR)/cases/spare_output_used.log 2>&1; \
 	$(call caught,spare_output_used,$$?,^spare_cells: spare00_inv_0 Y output on rst_n drives)
+
+# a functional flop swapped back to DFFHQNx1, off its chain, must fail the scan shift check
+own-case-scan-nonscan:
+	@mkdir -p $(OWN_DIR)/cases/scan_nonscan
+	@sed -z -f tests/cases/scan_nonscan_flop.sed $(OWN_NETLIST) > $(OWN_DIR)/cases/scan_nonscan/netlist.v
+	@{ $(call scan_shift,$(OWN_DIR)/cases/scan_nonscan/netlist.v,$(OWN_DIR)/cases/scan_nonscan); } \
+		> $(OWN_DIR)/cases/scan_nonscan.log 2>&1; \
+	$(call caught,scan_nonscan,$$?,^scan_shift: .*first_stage.101.* (DFFHQNx1_ASAP7_75t_R) is in no chain and has no)

@@ -9,6 +9,8 @@ import sim_files
 
 CHAINS = 16
 PASSING = re.compile(r"^(BUF|HB|INV|AND2)")
+SEQUENTIAL = re.compile(r"^(ASYNC_)?(DFF|SDF|DHL|DLL)")
+SPARE_FLOP = re.compile(r"^spare(\d{2,})_dff_[01]$")
 STITCHED = re.compile(r"^scan: chain (\d+) has (\d+) flops$", re.M)
 CHAIN_LINE = re.compile(r"^scan chain (\d+): (PASS|FAIL) (.*)$", re.M)
 SUMMARY = re.compile(r"^scan shift: (\d+) of (\d+) chains pass$", re.M)
@@ -28,17 +30,28 @@ def prepare(arguments):
         instances, loads = netlist.connections(arguments.netlist)
     except netlist.Unreadable as error:
         raise sim_files.CannotRun(str(error))
-    flops = sum(master.startswith("SDFH") for master, _ in instances.values())
+    spares = {name for name in instances if spare_flop(name, instances)}
+    flops = {name for name, (master, _) in instances.items() if SEQUENTIAL.match(master) and name not in spares}
 
     # Every stage drives the next from QN, and repair may leave inverters on a scan net, so a chain returns
     # the pattern inverted when its flops and inverters add up to an odd count.
     inverting = []
+    chained = set()
     for chain in range(CHAINS):
         traced, inverters, complete = trace(chain, instances, loads)
-        if not complete or traced != lengths[chain]:
-            print(f"scan_shift: chain {chain} traced through {traced} flops to "
+        chained.update(traced)
+        if not complete or len(traced) != lengths[chain]:
+            print(f"scan_shift: chain {chain} traced through {len(traced)} flops to "
                   f"{'scan_out' if complete else 'a net without a scan input'}, the stitching report has {lengths[chain]}")
         inverting.append((lengths[chain] + inverters) % 2)
+
+    # flops that no chain reaches, those without a scan input first
+    unchained = sorted(flops - chained, key=lambda name: ("SI" in instances[name][1], name))
+    for name in unchained[:10]:
+        master, nets = instances[name]
+        print(f"scan_shift: {name} ({master}) is in no chain{'' if 'SI' in nets else ' and has no scan input'}")
+    if unchained:
+        print(f"scan_shift: {len(unchained)} flops in no chain")
 
     package = folder / "scan_chains_pkg.sv"
     folder.mkdir(parents=True, exist_ok=True)
@@ -46,20 +59,34 @@ def prepare(arguments):
     inverts = ", ".join(str(value) for value in inverting)
     package.write_text(f"package scan_chains_pkg;\n  localparam int CHAIN_LENGTH [{CHAINS}] = '{{{values}}};\n"
                        f"  localparam bit CHAIN_INVERTS [{CHAINS}] = '{{{inverts}}};\nendpackage\n")
-    (folder / "chains.json").write_text(json.dumps({"netlist": arguments.netlist, "lengths": lengths, "flops": flops}))
+    record = {"netlist": arguments.netlist, "lengths": lengths, "flops": len(flops), "unchained": len(unchained),
+              "spares": len(spares)}
+    (folder / "chains.json").write_text(json.dumps(record))
 
     files = sim_files.kit_models(folder / "cells") + [sim_files.MACRO_MODEL, arguments.netlist, str(package),
                                                      "signoff/checks/scan_shift_tb.sv"]
     sim_files.write_list(folder / "files.f", files)
-    print(f"scan_shift: {arguments.netlist}, {flops} scan flops, chains of {min(lengths.values())} to "
-          f"{max(lengths.values())} flops")
+    print(f"scan_shift: {arguments.netlist}, {len(flops)} flops and {len(spares)} spare flops, chains of "
+          f"{min(lengths.values())} to {max(lengths.values())} flops")
+
+
+# A spare flop is known by its name, its master and its D on the net of its own cluster's low tie cell, so
+# that a functional flop that lost its scan swap still counts as a flop to chain.
+def spare_flop(name, instances):
+    match = SPARE_FLOP.match(name)
+    master, nets = instances[name]
+    if not match or master != "DFFHQNx1_ASAP7_75t_R":
+        return False
+    tie = f"spare{match.group(1)}_tie_0"
+    tie_master, tie_nets = instances.get(tie, ("", {}))
+    return tie_master == "TIELOx1_ASAP7_75t_R" and "D" in nets and nets["D"] == tie_nets.get("L")
 
 
 # from scan_in through each scan input, and over buffers, inverters and the output gate to scan_out
 def trace(chain, instances, loads):
     net = f"scan_in[{chain}]"
     end = f"scan_out[{chain}]"
-    flops = 0
+    flops = []
     inverters = 0
     while True:
         frontier = [(net, 0)]
@@ -72,7 +99,7 @@ def trace(chain, instances, loads):
                 for name, pin in loads[current]:
                     master, nets = instances[name]
                     if pin == "SI" and master.startswith("SDFH"):
-                        found = found or (nets["QN"], inverted)
+                        found = found or (nets["QN"], inverted, name)
                     elif pin == "A" and PASSING.match(master) and "Y" in nets:
                         ahead.append((nets["Y"], inverted + master.startswith("INV")))
             if found:
@@ -80,7 +107,7 @@ def trace(chain, instances, loads):
             frontier = ahead
         if not found:
             return flops, inverters, False
-        flops += 1
+        flops.append(found[2])
         net = found[0]
         inverters += found[1]
 
@@ -99,10 +126,11 @@ def judge(arguments):
     passing = sum(verdict == "PASS" for verdict, _ in results.values())
     stitched = sum(chains["lengths"].values())
     missing = chains["flops"] - stitched
-    ok = passing == CHAINS and missing == 0 and arguments.status == 0
+    ok = passing == CHAINS and missing == 0 and chains["unchained"] == 0 and arguments.status == 0
     verdict = "PASS" if ok else "FAIL"
-    print(f"scan_shift: {verdict} {passing} of {CHAINS} chains shift, {stitched} of {chains['flops']} scan flops "
-          f"in the stitching report, simulation status {arguments.status} ({chains['netlist']})")
+    print(f"scan_shift: {verdict} {passing} of {CHAINS} chains shift, {stitched} of {chains['flops']} flops "
+          f"in the stitching report, {chains['unchained']} in no chain, {chains['spares']} spare flops left out, "
+          f"simulation status {arguments.status} ({chains['netlist']})")
     return ok
 
 
