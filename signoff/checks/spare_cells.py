@@ -193,7 +193,7 @@ def check(plan, components, nets, directions):
             if extra:
                 findings.append(f"tie net {net} of {roles[tie]} also carries {' '.join(extra[:4])}")
 
-        # clock pins of the flops
+        # clock pins of the flops, each on a USE CLOCK net that leads back to the clk port
         for role in ("dff_0", "dff_1"):
             instance = roles.get(role)
             if instance not in components:
