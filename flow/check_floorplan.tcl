@@ -383,20 +383,19 @@ if {$placed_cells > 0} {
     result "chain_end $chain" [expr {!$first_stage}] [$last getName]
   }
 
-  # A spare flop is known by its name, its master and its D on the low tie of its own cluster, so that a
-  # functional flop that lost its scan swap still counts as outside the chains.
+  # A spare flop is known by its name, its master and its D on the net of its own cluster's low tie cell, so
+  # that a functional flop that lost its scan swap still counts as outside the chains.
   proc spare_flop {inst} {
     if {![regexp {^spare([0-9]{2,})_dff_[01]$} [$inst getName] -> cluster] || \
         [[$inst getMaster] getName] ne "DFFHQNx1_ASAP7_75t_R"} {
       return 0
     }
     set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL" || [$net getName] ne "spare${cluster}_tie_0"} {
+    set tie [[ord::get_db_block] findInst "spare${cluster}_tie_0"]
+    if {$net eq "NULL" || $tie eq "NULL" || [[$tie getMaster] getName] ne "TIELOx1_ASAP7_75t_R"} {
       return 0
     }
-    set tie [$net getFirstOutput]
-    return [expr {$tie ne "NULL" && [[$tie getInst] getName] eq "spare${cluster}_tie_0" && \
-      [[[$tie getInst] getMaster] getName] eq "TIELOx1_ASAP7_75t_R"}]
+    return [expr {[[$tie findITerm L] getNet] eq $net}]
   }
 
   # every flop and latch of the kit, the clock gates left out
