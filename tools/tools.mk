@@ -39,6 +39,7 @@ synth: $(SYNTH_NETLIST)
 # real folder and reads copies one level below it.
 EQCHECK_ROOT = $(shell readlink -f build)/eqcheck
 EQCHECK_CLOCKS := [clk, axi_clk]
+EQCHECK_THREADS ?= 4
 
 # $(1) job name, $(2) netlist, $(3) output left out of both designs, $(4) extra job line
 # Where the reference holds an x (a read past the end of the DEPTH 6 elastic buffer, for one), the netlist
@@ -67,7 +68,7 @@ define eqcheck_job
 	  echo "clock: $(EQCHECK_CLOCKS)"; \
 	  echo "control_rule: off"; \
 	  echo "hints: ['in/stages']"; \
-	  echo "threads: 8"; \
+	  echo "threads: $(EQCHECK_THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; \
@@ -105,15 +106,27 @@ build/eqcheck/revb.pass: build/eqcheck/revb.sha256 $(SYNTH_NETLIST)
 	$(call eqcheck_job,revb,$(EQCHECK_REVB_NETLIST),scan_out,$(EQCHECK_FUNCTIONAL))
 	touch $@
 
-.PHONY: eqcheck eqcheck-place eqcheck-revb
+# the routed revision A netlist is compared as the placed one is
+EQCHECK_ROUTE_NETLIST ?= build/pnr/6_final.v
+
+build/eqcheck/route.sha256: $(EQCHECK_ROUTE_NETLIST) tools-always
+	@$(call content_stamp,$(EQCHECK_ROUTE_NETLIST) $(SYNTH_RTL) tools/tools.mk tools/drop_output.py,route)
+
+build/eqcheck/route.pass: build/eqcheck/route.sha256 $(SYNTH_NETLIST)
+	$(call eqcheck_job,route,$(EQCHECK_ROUTE_NETLIST),scan_out,$(EQCHECK_FUNCTIONAL))
+	touch $@
+
+.PHONY: eqcheck eqcheck-place eqcheck-revb eqcheck-route
 eqcheck: build/eqcheck/synth.pass
 eqcheck-place: build/eqcheck/place.pass
 eqcheck-revb: build/eqcheck/revb.pass
+eqcheck-route: build/eqcheck/route.pass
 
 # tool-neutral names for the rest of the project
-.PHONY: equivalence equivalence-place equivalence-revb
+.PHONY: equivalence equivalence-place equivalence-revb equivalence-route
 equivalence: eqcheck
 equivalence-place: eqcheck-place
 equivalence-revb: eqcheck-revb
+equivalence-route: eqcheck-route
 
 .DEFAULT_GOAL := $(tools_default_goal)
