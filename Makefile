@@ -44,7 +44,8 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha256
 	$(call run_stage,1_floorplan,flow/floorplan.tcl)
 
 # global placement and scan chains
-GLOBAL_INPUTS = $(PNR_DIR)/1_floorplan.sha256 flow/setup.tcl flow/global_place.tcl flow/scan.tcl $(FLOW_HOOK_FILES)
+GLOBAL_INPUTS = $(PNR_DIR)/1_floorplan.sha256 flow/setup.tcl flow/global_place.tcl flow/spares.tcl flow/scan.tcl \
+	$(FLOW_HOOK_FILES)
 
 $(PNR_DIR)/2_1_global.sha256: $(PNR_DIR)/1_floorplan.odb always
 	@$(call stamp,$(GLOBAL_INPUTS))
@@ -177,6 +178,9 @@ ECO_VIEWS_DIR := $(ECO_DIR)/views
 $(eval $(call revision_views,$(PNR_DIR),$(VIEWS_DIR),a,signoff/xbs_slice.limits.toml,$(LOG_DIR)))
 $(eval $(call revision_views,$(ECO_DIR),$(ECO_VIEWS_DIR),b,signoff/xbs_slice_revb.limits.toml,$(ECO_DIR)/logs))
 
+# spare lists and the spare check
+include flow/spares.mk
+
 # revision B's pins and abstract against revision A's and the pin request; a copy of revision B's pin order
 # with one ingress pin moved must fail the same comparison
 COMPARE_INPUTS = $(VIEWS_DIR)/$(DESIGN)_rev_a.pins.csv $(ECO_VIEWS_DIR)/$(DESIGN)_rev_b.pins.csv \
@@ -293,3 +297,20 @@ $(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/6_final.odb flow/gds.py
 .PHONY: eco views-revb
 eco: $(ECO_DIR)/$(DESIGN).gds
 views-revb: $(ECO_VIEWS_DIR)/views.txt
+
+# trial metal-only change
+# One spare cluster is wired into a toggle bit on a scratch copy of the routed revision A database, and
+# sign-off's frozen check then holds every base layer to the start. It is not part of any release.
+TRIAL_DIR := build/eco/spare_trial
+
+$(TRIAL_DIR)/6_final.odb: private PNR_THREADS = 8
+$(TRIAL_DIR)/6_final.odb: private FLOW_THREADS = 8
+$(TRIAL_DIR)/6_final.odb: $(PNR_DIR)/6_final.odb eco/spare_trial.tcl flow/setup.tcl flow/clock.tcl
+	mkdir -p $(TRIAL_DIR)/logs
+	ECO_RESULTS=$(TRIAL_DIR) $(PNR) eco/spare_trial.tcl > $(TRIAL_DIR)/logs/trial.log 2>&1 || \
+		{ tail -20 $(TRIAL_DIR)/logs/trial.log; exit 1; }
+	grep "^trial:" $(TRIAL_DIR)/logs/trial.log
+
+.PHONY: spare-trial
+spare-trial: $(TRIAL_DIR)/6_final.odb
+	signoff run signoff/xbs_slice_spare_trial.toml --only frozen --out build/signoff/spare_trial

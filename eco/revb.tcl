@@ -9,12 +9,7 @@ set eco $::env(ECO_RESULTS)
 set reports $eco/reports
 file mkdir $reports
 
-set bus_names {}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    lappend bus_names [$net getName]
-  }
-}
+set bus_names [pass_through_bus_names]
 source_hook pass_through_bus
 
 foreach inst [$block getInsts] {

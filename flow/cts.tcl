@@ -5,13 +5,8 @@ load_design 2_2_place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# pass-through bus, the only nets that placement left dont_touch
-set bus_names {}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    lappend bus_names [$net getName]
-  }
-}
+# pass-through bus
+set bus_names [pass_through_bus_names]
 source_hook pass_through_bus
 
 set reports $results/reports

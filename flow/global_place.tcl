@@ -180,6 +180,9 @@ utl::report "pass-through: $bits bits a stage in $row_count rows"
 # global placement
 global_placement -timing_driven -routability_driven -density 0.6
 
+# spare cells, placed among the logic that global placement has spread
+source flow/spares.tcl
+
 # scan chains by location
 stitch_scan_chains
 global_connect

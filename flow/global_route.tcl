@@ -7,12 +7,7 @@ set block [ord::get_db_block]
 set reports $results/reports
 file mkdir $reports
 
-set bus_names {}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    lappend bus_names [$net getName]
-  }
-}
+set bus_names [pass_through_bus_names]
 source_hook pass_through_bus
 
 # global route

@@ -7,12 +7,7 @@ set block [ord::get_db_block]
 set reports $results/reports
 file mkdir $reports
 
-set bus_names {}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    lappend bus_names [$net getName]
-  }
-}
+set bus_names [pass_through_bus_names]
 source_hook pass_through_bus
 
 # fill
@@ -35,18 +30,78 @@ if {$violations > 0} {
   error "route: $violations violations in $reports/route_drc.rpt"
 }
 
+# extracted timing
+# The kit has one set of extraction rules, so both corners read the same parasitics.
+proc extract_routes {} {
+  global platform results corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/6_final.spef
+  foreach corner $corners {
+    read_spef -corner $corner $results/6_final.spef
+  }
+}
+extract_routes
+
+# hold on the extracted routes
+# Detailed routing can leave a port input path a few ps below the hold that global routing promised. Hold
+# is then repaired once more on the extracted parasitics. Every cell that was there stays locked, and only
+# the new delay cells and the nets they split are placed and routed again.
+set routed_hold [sta::worst_slack -min]
+utl::report [format "route: hold %.1f ps on the extracted routes" $routed_hold]
+if {$routed_hold < 3.0} {
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] 1
+  }
+  remove_fillers
+  global_route -start_incremental
+  unset_dont_use {HB*}
+  repair_timing -hold -hold_margin 5
+  set_dont_use {HB*}
+
+  set added {}
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $placed [$inst getName]]} {
+      lappend added $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/route_hold_congestion.rpt
+  filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+  global_connect
+  check_placement -verbose
+
+  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  set handle [open $reports/route_drc.rpt]
+  set violations [regexp -all {violation type} [read $handle]]
+  close $handle
+  utl::report "route: [llength $added] hold cells added on the extracted routes, $violations violations left"
+  if {$violations > 0} {
+    write_db $results/route_failed.odb
+    error "route: $violations violations in $reports/route_drc.rpt"
+  }
+  extract_routes
+}
+
 save_stage 6_final
 
 # the final netlist leaves out fill and decap as well as taps, so equivalence and simulation read logic alone
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*} $results/6_final.v
-
-# extracted timing
-# The kit has one set of extraction rules, so both corners read the same parasitics.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/6_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $results/6_final.spef
-}
 report_clock_summary $reports/route_clock.rpt
 report_worst_slack -max -digits 1 > $reports/route_wns.rpt
 report_worst_slack -min -digits 1 >> $reports/route_wns.rpt

@@ -18,7 +18,9 @@ proc swap_scan_flops {} {
 
   foreach inst [$block getInsts] {
     set old_master [$inst getMaster]
-    if {![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(R|L|SL)$} [$old_master getName] -> drive vt]} {
+    # spare flops stay out of the chains, should a later change swap again
+    if {![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(R|L|SL)$} [$old_master getName] -> drive vt] || \
+        [regexp {^spare[0-9]+_dff_} [$inst getName]]} {
       continue
     }
     set master [$db findMaster SDFH${drive}_ASAP7_75t_$vt]

@@ -83,6 +83,23 @@ proc source_hook {name} {
   }
 }
 
+# pass-through bus
+# The bus is found by the names of the stage-2 registers, whose D pins it drives. Spare tie nets and port
+# buffers are dont_touch as well, so dont_touch alone does not mark it.
+proc pass_through_bus_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_pass_through\.data_out\\?\[[0-9]+\\?\]} [$inst getName]]} {
+      lappend names [[[$inst findITerm D] getNet] getName]
+    }
+  }
+  if {[llength $names] != 272} {
+    error "pass-through: [llength $names] bus nets found by name"
+  }
+  utl::report "pass-through: 272 bus nets found by name"
+  return $names
+}
+
 proc save_stage {name} {
   global results tap_master
   write_db $results/$name.odb

@@ -27,6 +27,7 @@ lef_files = [os.path.join(platform, name) for name in (
 # units, first match wins
 units = [
     ("sram", "SRAMs (fakeregfile_128x64)", "#1b2a6b", None),
+    ("spare", "spare cells (spareNN_*)", "#000000", r"spare\d+_"),
     ("deskew", "deskew banks (g_deskew)", "#8fbce6", r"g_deskew\["),
     ("ingress", "ingress ports (g_ingress)", "#2ca02c", r"g_ingress\["),
     ("vote", "vote (u_vote)", "#ff7f0e", r"u_vote\."),

@@ -13,7 +13,8 @@ OWN_CASE_TREE_DB := $(PNR_DIR)/3_cts.odb
 OWN_STITCHING := $(PNR_DIR)/logs/2_1_global.log
 
 # the specification's figures
-PLANNED_PLACED_CELLS := 43000
+# 43,000 of logic and 756 spare and tie cells
+PLANNED_PLACED_CELLS := 43756
 SLVT_LIMIT_PCT := 32
 CLOCK_SKEW_LIMIT_PS := 80
 CLOCK_MATCH_LIMIT_PS := 20
@@ -38,7 +39,7 @@ clock_tree = CLOCK_TREE_DB=$(or $(3),$(OWN_TREE_DB)) CLOCK_TREE_CORNER=$(1) CLOC
 	own-latency own-floorplan
 
 OWN_CHECKS := own-scan-shift own-four-state own-four-state-netlist own-slvt own-placed-size own-clock-tree \
-	own-latency own-floorplan
+	own-latency own-floorplan own-spare-cells
 
 own-scan-shift:
 	@$(call scan_shift,$(OWN_NETLIST),$(OWN_DIR)/scan_shift)
@@ -103,7 +104,7 @@ caught = status=$(2); grep -E ": (PASS|FAIL)" $(OWN_DIR)/cases/$(1).log; \
 	own-case-clock-skew own-case-clock-match own-case-latency
 
 OWN_CASES := own-case-scan-shift own-case-four-state own-case-slvt own-case-placed-size own-case-clock-skew \
-	own-case-clock-match own-case-latency
+	own-case-clock-match own-case-latency own-case-spare-cells own-case-scan-nonscan
 
 own-case-scan-shift:
 	@mkdir -p $(OWN_DIR)/cases/scan_shift
