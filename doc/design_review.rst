@@ -6,7 +6,9 @@ design. They worked concrete cases through it and recomputed its budgets, and th
 with the case that fails. The faults were fixed in the plan. A second review of the plan against the
 requirements, after the RTL freeze, found DR-20 to DR-25. Each was run on the design as it stood, and the
 design was changed only where the case failed. DR-26 was found by reading the logic that two surviving
-mutants change. Bench runs are named by their ``test`` argument.
+mutants change. The plan for spare cells and for checking the hand-off timing model at every port was
+reviewed in the same way before that work, and found DR-27 to DR-30. Bench runs are named by their
+``test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -211,6 +213,28 @@ mutants change. Bench runs are named by their ``test`` argument.
        load. The specification now states this in Deskew. The redundant term changes no logic function and is left in
        the frozen RTL. The two mutants stay as survivors.
      - mutant check, mutants 26 and 28 (run record Bench seeds and surviving mutants)
+   * - DR-27 spare flip-flops against scan stitching and the scan checks
+     - A spare of the scan cell SDFH that is placed after stitching stands in no chain, and the floorplan
+       check (``chains_cover_flops``, ``scan_enable``) and the scan shift check fail the layout on it.
+       Placed before stitching, it is pulled into a chain behind a tied input. A check that counts only
+       SDFH cells passes instead a functional flip-flop left as ``DFFHQNx1``: the floorplan check passed
+       such a DEF.
+     - serious
+     - Spares are non-scan ``DFFHQNx1``, the stitcher takes only scan cells and the scan swap skips spare
+       names. Both checks count every flip-flop of the kit and leave one out only where its name, cell and
+       tie net mark it as a spare.
+     - ``make check-cases`` (a functional flip-flop left as ``DFFHQNx1`` fails ``chains_cover_flops`` and
+       ``scan_enable``), ``own-case-scan-nonscan``, and both checks on the release layout with 108 spare
+       flip-flops left out
+   * - DR-28 ``dont_touch`` nets taken as the pass-through bus
+     - The clock tree, global route, route and revision B scripts took every ``dont_touch`` net to be a
+       pass-through bit and bound it to M5 to M7. The 108 spare tie nets, ``dont_touch`` so that repair
+       keeps them, would each have climbed to M5 with a via stack at 10 to 13 pins.
+     - serious
+     - The bus is found by the names of the 272 stage-2 registers (``u_pass_through.data_out``), whose D
+       pins it drives, and every stage stops unless it finds exactly 272 nets.
+     - every stage's log in the release run (272 bus nets found by name), and the spare tie nets routed on
+       M1 to M3 only
 
 The latency assertion checks in every run that word 0 of each driven lane leaves within eight cycles of
 its boundary.

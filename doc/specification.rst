@@ -299,8 +299,9 @@ value that comes nearest. Nothing is added to reach a size. The synthesized cell
 The netlist holds 12,036 flip-flops (3,510.2 um2 before scan) and the eight SRAMs take 2,201.5 um2. The
 first layout runs grew the netlist by 1.08 at placement and by about 1.24 to the routed database, through
 port buffers, the clock trees, hold buffers and repair. The planned size of the block is therefore
-43,000 placed cells (taps and fill not counted), in place of the 50,000 of the requirements. The placed
-count of each run is reported against it.
+43,000 placed cells of logic (taps and fill not counted), in place of the 50,000 of the requirements.
+The 756 spare and tie cells (see Spare cells) are added to it, so the planned size is 43,756 placed cells.
+The placed count of each run is reported against it.
 
 The sign-off setting ``cells`` is a ceiling on synthesis only. It is 100,000, twice the 50,000 placed
 cells of the requirements, because synthesis settings alone move the count by half. The placed count is
@@ -551,6 +552,109 @@ stage 2 in the bottom rows over ``pt_out``, and their 272 nets cross the die abo
 schedule queue. No pass-through cell lies among the crossbar cells, so the two do not interleave, although
 the crossbar spans the x range of the band. The extents are printed by ``make picture-units``.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a late functional fix be made in metal alone. They are placed in clusters of one fixed
+mix, which is enough for a counter bit, a register field with its decode or a gated enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - role
+     - cell
+     - per cluster
+   * - ``dff_0``, ``dff_1``
+     - ``DFFHQNx1_ASAP7_75t_R``, without scan
+     - 2
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - 1 each
+   * - ``xor2``
+     - ``XOR2x2_ASAP7_75t_R``
+     - 1
+   * - ``inv_0``, ``inv_1``, ``buf``
+     - ``INVx1_ASAP7_75t_R``, ``BUFx2_ASAP7_75t_R``
+     - 2 and 1
+   * - ``tie_0``, ``tie_1``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 2
+
+Every cell is RVT, so the spares add no leakage worth counting and no SLVT cells. A cluster takes two
+abutting rows about 3.2 um long and is named ``spareNN_ROLE``. Every input is tied low through one of
+the cluster's two tie cells (nets ``spareNN_low_0`` and ``spareNN_low_1``), and every output is left
+open. The cells are fixed after placement, and every cell and tie net except the flip-flops is
+``dont_touch``, so that repair and buffer removal keep them. The spare list of each revision, with the
+instance, cell, place and region of every spare, is a hand-off view.
+
+Spare flip-flops take the core clock and stand on the clock tree like any other sink. They are timed and
+constrained like every register, and a change can use one without touching the tree, whose leaf nets
+could not be given more load in metal alone without moving its skew. The cost is 108 sinks out of about
+12,300 on ``clk``. Because the tree builder cannot reconnect a ``dont_touch`` sink, the flip-flops are
+left free of ``dont_touch``, and the fixed placement keeps them. Spare flip-flops stay out of the scan
+chains (see Scan and test).
+
+Clusters stand on a grid of 21.6 um squares laid over the core from its lower left corner, six columns
+and eight rows, with the last row and column cut at the core edge. A square gets a cluster at its centre
+where the logic placed in it at global placement covers at least 10% of its area, so that none is put
+over the SRAMs or in an empty square. Where the crossbar, elastic buffers, schedule queue, vote, control
+registers and AXI4-Lite slave together cover at least 25% of the square, a second cluster is placed at
+the square's lower-left quarter point. Four more stand beside the pass-through rows, at the west and
+east ends of each stage. A cluster is placed on the nearest two free rows, never on a fixed cell, under
+a placement blockage (the revision B reserve) or in the rows cut off around the SRAMs. The flow places
+54 clusters, 50 of them on the grid.
+
+The pitch is set so that any cell is near a spare. In the routed revision A, every logic cell lies within
+19.7 um of a cluster, 95% within 12.1 um and the vote's cells within 10.8 um. The regions below are those
+of the spare list, where a cluster belongs to the unit that owns most logic cells within 10 um of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - clusters
+     - cells
+   * - ingress ports
+     - 11
+     - 154
+   * - elastic buffers
+     - 10
+     - 140
+   * - control, AXI4-Lite and resets (vote included)
+     - 10
+     - 140
+   * - crossbar
+     - 8
+     - 112
+   * - deskew banks
+     - 7
+     - 98
+   * - schedule queue
+     - 6
+     - 84
+   * - pass-through rows
+     - 2
+     - 28
+   * - all
+     - 54
+     - 756
+
+The 756 cells (648 spares and 108 tie cells) are 1.65% of the 45,799 placed cells of the routed revision
+A, and the spares alone 1.41%. They are added to the planned size (see Sizing). Revision B keeps every
+spare in place, since its ECO starts from the routed revision A database.
+
+A change is made by the ECO flow of the trial in ``eco/spare_trial.tcl``: the cells put to use give up
+their ``dont_touch``, their inputs leave the tie nets, the new connections are made, the wires of every
+net whose pins changed are removed, and the router completes them without adding, moving or resizing a
+cell. Sign-off's frozen check then holds every base layer to the start.
+
 Power grid
 ----------
 
@@ -640,7 +744,14 @@ then.
      - ``axi_clk``
      - the AXI4-Lite slave and the ``axi_clk`` reset synchronizer
 
-No chain crosses clocks. At the estimate of 9,000 flip-flops a ``clk`` chain holds about 600. The test
+No chain crosses clocks. At the estimate of 9,000 flip-flops a ``clk`` chain holds about 600.
+Spare flip-flops (see Spare cells) are plain ``DFFHQNx1`` cells and stay out of the chains, because
+their inputs are tied and their outputs open, so a chain through them would test nothing that a metal
+change does not rewire. The stitcher takes only scan cells. The floorplan check and the scan shift check
+count every flip-flop of the kit as one that must be chained and leave a flip-flop out only where its
+name, cell and tie net mark it as a spare, so a functional flip-flop that lost its scan cell still fails
+them. The spares and their tie cells hold 4,212 of the 385,304 stuck-at fault sites on standard-cell pins
+(1.09%), which no pattern can detect, so stuck-at coverage is at most 98.9%. The test
 enable of the clock gates is driven by ``scan_en`` or ``test_mode``. Each ``scan_out`` is gated by
 ``test_mode`` and is constant in ``func``. No chain ends on the first stage of a reset synchronizer,
 because that flip-flop samples an asynchronous pin and must drive only the second stage.

@@ -18,3 +18,4 @@ revb_signoff,0de6f33,signoff,51.1,0.0,5.7,0,0,45301,7702,SIGNOFF PASS with 28 ch
 record_1_0,7b03163,signoff,51.9,0.0,4.6,0,0,45301,7702,SIGNOFF PASS at both levels (28 and 29 checks) with --record from a clean clone; runs/signoff.csv unchanged
 release_1_0,7b03163,signoff,51.9,0.0,4.6,0,0,45301,7702,SIGNOFF PASS xbs_slice with --release (29 checks) from a clean clone in 5165 s; own checks 8 of 8
 release_1_0_revb,7b03163,signoff,51.1,0.0,5.7,0,0,45301,7702,SIGNOFF PASS xbs_slice_revb with --release (30 checks); 272 moved of 45301 (0.60%)
+spare_trial,3571ad2,eco,57.5,0.0,5.9,0,0,109457,,trial metal-only change on a scratch copy of routed revision A: one spare cluster wired into a toggle bit; frozen (base_layers) passed, 6 nets rerouted, no cell changed
