@@ -270,7 +270,11 @@ signoff: all eco views-revb
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS); status=$$?; \
 	signoff run signoff/$(DESIGN)_revb.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_revb $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory release-paths release-hold-cells || status=1; \
 	exit $$status
+
+# path excerpts and hold repair cells of both revisions, from sign-off's parasitics and reports
+include flow/release_reports.mk
 
 # revision B
 # The ECO reads the routed database of revision A and writes a folder of its own, which the GDS and the
