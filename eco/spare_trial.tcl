@@ -76,6 +76,16 @@ set state_n [odb::dbNet_create $block ${prefix}_trial_state_n]
 set state [odb::dbNet_create $block ${prefix}_trial_state]
 set next [odb::dbNet_create $block ${prefix}_trial_next]
 set touched [list $enable_net $state_n $state $next]
+
+# the cells put to use give up their dont_touch, as do their tie nets
+foreach inst [list $flop $inverter $gate] {
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+}
 foreach {inst pin net} [list $flop QN $state_n $inverter A $state_n $inverter Y $state \
     $gate A $state $gate B $enable_net $gate Y $next $flop D $next] {
   set iterm [$inst findITerm $pin]
@@ -87,7 +97,6 @@ foreach {inst pin net} [list $flop QN $state_n $inverter A $state_n $inverter Y 
   $iterm connect $net
 }
 foreach net $touched {
-  $net setDoNotTouch 0
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
