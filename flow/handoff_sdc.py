@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import csv
 import fnmatch
 import json
 import re
@@ -82,6 +83,19 @@ def pin_offset(sdc):
     return float(found.group(1))
 
 
+# A missing table is a fault, because without it the model would be handed off optimistic.
+def load_margins(path, revision, mode, corner):
+    names = {group[0] for group in GROUPS} | {"resets"}
+    margins = {}
+    rows = [line for line in Path(path).read_text().splitlines() if line and not line.startswith("#")]
+    for row in csv.DictReader(rows):
+        if row["group"] not in names:
+            raise SystemExit(f"{path}: unknown port group {row['group']}")
+        if (row["revision"], row["mode"], row["corner"]) == (revision, mode, corner):
+            margins[row["group"]] = {"setup": float(row["setup_ps"]), "hold": float(row["hold_ps"])}
+    return margins
+
+
 def port_query(group, direction):
     ports = " ".join(group)
     if group == ["s_axi_*"]:
@@ -89,7 +103,7 @@ def port_query(group, direction):
     return f"[get_ports {{{ports}}}]"
 
 
-def write_mode(limits, mode, corner, insertion, offset, revision, out):
+def write_mode(limits, mode, corner, insertion, offset, revision, margins, out):
     lines = []
     periods = {}
 
@@ -126,11 +140,13 @@ def write_mode(limits, mode, corner, insertion, offset, revision, out):
 
     lines.append("# resets")
     lines.append("# Both resets are asynchronous and enter two-flop synchronizers, so they keep a bound of one core")
-    lines.append("# period and no hold check.")
-    lines.append("set_input_delay -clock clk 0 [get_ports rst_n]")
-    lines.append("set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]")
+    lines.append("# period and no hold check. The model's arcs at these pins already take off the clock tree, so the")
+    lines.append("# bound counts from the mean insertion delay like the port budgets and keeps the clock latency.")
     core_period = clock_limits(limits, "clk", "func")[0]
-    lines.append(f"set_max_delay {core_period:.3f} -ignore_clock_latency -from [get_ports {{rst_n axi_rst_n}}]")
+    reset_margin = margins.get("resets", {}).get("setup", 0.0)
+    lines.append(f"set_input_delay -clock clk {insertion['clk']:.1f} [get_ports rst_n]")
+    lines.append(f"set_input_delay -clock axi_clk {insertion['axi_clk']:.1f} [get_ports axi_rst_n]")
+    lines.append(f"set_max_delay {core_period - reset_margin:.3f} -from [get_ports {{rst_n axi_rst_n}}]")
     lines.append("set_false_path -hold -from [get_ports {rst_n axi_rst_n}]")
     lines.append("")
 
@@ -139,9 +155,14 @@ def write_mode(limits, mode, corner, insertion, offset, revision, out):
     # outputs have it taken off.
     lines.append(f"# port budgets of revision {revision.upper()}, counted from the clock pins")
     lines.append(f"# mean insertion delay at {corner.upper()}: clk {insertion['clk']:.1f} ps, axi_clk {insertion['axi_clk']:.1f} ps")
+    if margins:
+        lines.append("# Where the model was measured optimistic against signed-off flat timing, the group's delays")
+        lines.append("# are tightened by that margin.")
     for name, clock, direction, ports, pattern in GROUPS:
         low, high = budget(limits, pattern, mode, direction, periods[clock])
         latency = insertion[clock]
+        setup_margin = margins.get(name, {}).get("setup", 0.0)
+        hold_margin = margins.get(name, {}).get("hold", 0.0)
         query = port_query(ports, direction)
         if direction == "input":
             command = "set_input_delay"
@@ -149,7 +170,11 @@ def write_mode(limits, mode, corner, insertion, offset, revision, out):
         else:
             command = "set_output_delay"
             late, early = high - latency, low - latency
-        lines.append(f"# {name}: {high:.1f} ps")
+        late, early = late + setup_margin, early - hold_margin
+        if setup_margin or hold_margin:
+            lines.append(f"# {name}: {high:.1f} ps, margins {setup_margin:.1f} ps setup and {hold_margin:.1f} ps hold")
+        else:
+            lines.append(f"# {name}: {high:.1f} ps")
         lines.append(f"{command} -clock {clock} -max {late:.1f} {query}")
         lines.append(f"{command} -clock {clock} -min {early:.1f} {query}")
     lines.append("")
@@ -163,6 +188,8 @@ def main():
     parser.add_argument("--sdc", required=True, help="the signed-off functional constraints, for the pin allowance")
     parser.add_argument("--revision", required=True)
     parser.add_argument("--insertion", nargs="+", required=True, help="MODE:CORNER=FILE.json")
+    parser.add_argument("--margins", default=Path(__file__).resolve().parent / "model_compare_margins.csv",
+                        help="model against flat margins per revision, mode, corner and port group")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -175,7 +202,8 @@ def main():
         key, path = item.split("=", 1)
         mode, corner = key.split(":")
         insertion = json.loads(Path(path).read_text())
-        write_mode(limits, mode, corner, insertion, offset, arguments.revision, out / f"xbs_slice_{mode}_{corner}.sdc")
+        margins = load_margins(arguments.margins, arguments.revision, mode, corner)
+        write_mode(limits, mode, corner, insertion, offset, arguments.revision, margins, out / f"xbs_slice_{mode}_{corner}.sdc")
 
 
 if __name__ == "__main__":
