@@ -89,13 +89,13 @@ $(eval $(call model_compare_run,model-compare-case,a_func_ss,$(MODEL_COMPARE_CAS
 own-case-model-compare:
 	@rm -rf $(MODEL_COMPARE_CASE_DIR)
 	@mkdir -p $(MODEL_COMPARE_CASE_DIR)/views
-	@{ [ -s $(MODEL_COMPARE_VIEWS_A)/xbs_slice_ss.lib ] || { echo "model_compare: FAIL cannot run, no model"; exit 1; }; \
+	@( [ -s $(MODEL_COMPARE_VIEWS_A)/xbs_slice_ss.lib ] || { echo "model_compare: FAIL cannot run, no model"; exit 1; }; \
 		sed -f tests/cases/model_setup_arc.sed $(MODEL_COMPARE_VIEWS_A)/xbs_slice_ss.lib > $(MODEL_COMPARE_CASE_DIR)/views/xbs_slice_ss.lib; \
 		if cmp -s $(MODEL_COMPARE_VIEWS_A)/xbs_slice_ss.lib $(MODEL_COMPARE_CASE_DIR)/views/xbs_slice_ss.lib; then \
 			echo "model_compare: FAIL cannot run, the edit changed nothing"; exit 1; fi; \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) model-compare-case && \
-		$(call model_compare_judge,$(MODEL_COMPARE_CASE_DIR),a,func,ss); \
-	} > $(MODEL_COMPARE_CASE_DIR).log 2>&1; \
+		$(call model_compare_judge,$(MODEL_COMPARE_CASE_DIR),a,func,ss) \
+	) > $(MODEL_COMPARE_CASE_DIR).log 2>&1; \
 	$(call model_compare_caught,$$?,setup ing_data\[5\]: model .* optimistic)
 
 # The case passes only where the comparison fails with its own finding, not where it cannot run.
