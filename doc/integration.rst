@@ -98,7 +98,9 @@ Timing at the ports
 
 Budgets are the external delays that the chip may use. Each is counted from the mean clock arrival at the
 block's registers and is given with a minimum external delay of 0. The inputs were driven by
-``BUFx2_ASAP7_75t_R`` and the outputs loaded with 10 fF.
+``BUFx2_ASAP7_75t_R``, the clock pins included, and the outputs loaded with 10 fF. Sign-off counts a budget
+from the register whose clock arrival lies nearest that mean, at its late arrival for a maximum delay and
+at its early arrival for a minimum delay. At SS the two lie 26.3 ps either side of the mean of ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -164,14 +166,25 @@ Hand-off constraints
 The signed-off constraints find the mean clock arrival from the routed clock tree, which a timer that
 holds only the block's timing model cannot see. The hand-off constraints therefore count every budget
 from the clock pins. For each mode, corner and revision one file gives the clocks, their uncertainties,
-the 50 ps between the clock pins, the case analysis of the mode, the load, the reset exceptions and the
-port delays. Each input delay is the budget plus the mean insertion delay of its clock at that corner, and
-each output delay is the budget less it. Minimum delays move in the same way. The files propagate the
-clocks, because the timing models carry the block's clock tree and their arcs count from the clock pins
-only then. They leave out the on-chip variation, under which the models were written, and the driving
-cell, which names a library that the chip need not load. The insertion delays below were measured by the
-views step of the release 1.0 run on each revision. They differ between the revisions by at most 2.1 ps
-(``axi_clk`` at SS).
+the 50 ps between the clock pins, the case analysis of the mode, the load, the reset bound and the port
+delays. Each input delay is the budget plus the mean insertion delay of its clock at that corner, and
+each output delay is the budget less it. Minimum delays move in the same way. Where the model was found
+optimistic against the signed-off timing, the delays of the port group are tightened further by the
+margin given in Timing models against sign-off. The files propagate the clocks, because the timing models
+carry the block's clock tree and their arcs count from the clock pins only then. They leave out the
+driving cell, which names a library that the chip need not load, and the on-chip variation, which the
+models already hold.
+
+The insertion delays below were measured by the views step of the release 1.0 run on each revision, in
+the session that writes the model. That session reads the constraints without the driving cell, so its
+clock pins switch with an ideal edge. Sign-off drives them with ``BUFx2_ASAP7_75t_R`` and reports 329.5 ps
+for ``clk`` at SS, 9.5 ps more than the views step. The same routed database and parasitics give 320.0 ps without the
+driver and 329.6 ps with it, and sign-off's parasitics in place of the views step's change the mean by
+0.1 ps, so the difference is the driver's alone. The hand-off constraints use the views step's figure,
+because the chip's own driver sets the edge at the clock pins and the model follows that edge through its
+tables. The 9.5 ps of the assumed driver, and the 26.3 ps between the mean and the late or early arrival
+that sign-off counts from, are part of the margins. The insertion delays differ between the revisions by
+at most 2.1 ps (``axi_clk`` at SS).
 
 .. list-table::
    :header-rows: 1
@@ -198,10 +211,42 @@ views step of the release 1.0 run on each revision. They differ between the revi
      - 246.0 ps
      - 195.6 ps
 
+The signed-off constraints bound each reset from its pin to the first synchronizer stage by one core
+period with ``-ignore_clock_latency``, which counts the wires and buffers alone. The model's arcs at
+``rst_n`` and ``axi_rst_n`` already take off the synchronizer's clock arrival, so the same exception on the
+model would allow the insertion delay more (1,133.9 ps of slack on ``rst_n`` at SS, against 829.1 ps
+signed off). The hand-off constraints therefore give each reset an input delay of the mean insertion delay
+of its clock and a ``set_max_delay`` of 888.889 ps that keeps the clock latency and uncertainty. Flat
+timing and the model read this bound alike: 790.5 and 791.2 ps of slack on ``rst_n`` at SS, 756.6 and
+756.7 ps on ``axi_rst_n``. It is tighter than the signed-off bound by the clock uncertainty and the
+synchronizer's distance from the mean arrival.
+
 ``make views`` reads each hand-off file with the block's timing model of its mode and corner and nothing
 else, under a top that only instantiates the block. A warning or error while the constraints are read
-stops the build, and a copy with a port name that matches nothing is refused by the same step. The worst
-port slacks that this step reported on the models in the release 1.0 run are:
+stops the build, and a copy with a port name that matches nothing is refused by the same step.
+
+Timing models against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model writer applies the signed-off derates to every arc it builds. The setup arc of ``ing_data[5]``
+at SS begins at -121.3 ps in the delivered model, at -144.1 ps when the same session sets the derates to
+1, and at -53.0 ps at 20%. Derates in the chip's constraints therefore act on top of the block's own. The
+model's clock tree path attributes carry no derate. A model written by OpenSTA's own writer would hold no
+derate, because that writer sets them aside while it builds the arcs.
+
+``make own-model-compare`` times every port bit of both revisions in both modes at SS, TT and FF twice:
+flat, with the routed netlist, sign-off's parasitics and libraries, the signed-off constraints, derates,
+driver and load, and on the model under its hand-off constraints with the same driver. The flat run must
+reproduce sign-off's worst setup and hold to 0.1 ps before it counts. Where a revision's budgets differ
+from the signed-off constraints, the flat slack is moved by the difference. A model is accepted where no
+port's setup or hold slack on the model exceeds the flat slack by more than 2 ps. The check prints every
+port outside that and fails, and a copy of the model with one setup arc edited fails it
+(``make own-case-model-compare``).
+
+The figures below come from this comparison on the release 1.0 layout (commit 7b03163), as recorded in
+Timing models against signed-off flat timing. With hand-off files that counted from the mean insertion delay alone, the
+model showed more slack than the flat timing at almost every input bit and at every output's hold. The
+largest excess at any bit was:
 
 .. list-table::
    :header-rows: 1
@@ -213,25 +258,128 @@ port slacks that this step reported on the models in the release 1.0 run are:
      - rev B setup
      - rev B hold
    * - ``func`` SS
-     - 83.9 ps
-     - 43.6 ps
-     - 83.9 ps
-     - 44.8 ps
+     - 44.7 ps
+     - 24.6 ps
+     - 46.6 ps
+     - 25.4 ps
    * - ``func`` TT
-     - 196.9 ps
-     - 24.8 ps
-     - 196.9 ps
-     - 25.8 ps
+     - 30.7 ps
+     - 16.9 ps
+     - 32.5 ps
+     - 17.4 ps
    * - ``func`` FF
-     - 261.0 ps
-     - 15.6 ps
-     - 260.9 ps
-     - 16.3 ps
+     - 24.6 ps
+     - 13.9 ps
+     - 24.6 ps
+     - 13.2 ps
+   * - ``shift`` SS
+     - 44.7 ps
+     - 24.6 ps
+     - 46.7 ps
+     - 25.4 ps
 
-The model's figures differ from sign-off's because the model drives every input with a sharp edge and
-folds the block's paths into arcs. The signed-off figures are those of Specification of xbs_slice and the
-release record.
+``shift`` at TT and FF matches ``func`` within 0.1 ps. Most of the excess is the distance between the
+mean insertion delay and the arrival that sign-off counts from: 35.7 ps on the setup of ``ing_data[110]``
+at SS (320.0 against a late arrival of 355.7 ps) and 16.8 ps on its hold (early arrival 303.2 ps). The
+rest comes from folding the paths into arcs and varies between the bits of a group. The outputs' setup and
+the resets were pessimistic on the model at every bit, by up to 28.1 ps and 68.7 ps at SS.
 
+The hand-off files therefore tighten each port group by the largest excess of its bits in that revision,
+mode and corner. With these margins no bit exceeds its flat slack by more than 0.1 ps in any of the twelve
+cases. The chip closes on the model under the hand-off files as delivered and adds nothing. A chip that
+writes its own port constraints instead must carry the margins into them. In ``func`` they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - group, setup and hold
+     - rev A SS
+     - rev B SS
+     - rev A FF
+     - rev B FF
+   * - ingress
+     - 41.2, 24.7 ps
+     - 42.4, 24.9 ps
+     - 21.6, 14.0 ps
+     - 21.1, 13.3 ps
+   * - egress
+     - 0, 11.3 ps
+     - 0, 11.1 ps
+     - 0, 4.1 ps
+     - 0, 4.8 ps
+   * - egress ready
+     - 33.4, 19.9 ps
+     - 34.6, 20.1 ps
+     - 19.0, 11.5 ps
+     - 18.5, 10.8 ps
+   * - schedule link
+     - 36.4, 20.1 ps
+     - 37.4, 20.7 ps
+     - 19.9, 12.2 ps
+     - 19.3, 11.7 ps
+   * - pass-through in
+     - 38.8, 19.3 ps
+     - 40.0, 19.5 ps
+     - 20.6, 12.3 ps
+     - 20.1, 11.5 ps
+   * - pass-through out
+     - 0, 13.6 ps
+     - 0, 25.5 ps
+     - 0, 4.8 ps
+     - 0, 11.8 ps
+   * - AXI4-Lite in
+     - 30.1, 19.7 ps
+     - 31.0, 19.0 ps
+     - 15.5, 11.4 ps
+     - 15.9, 10.9 ps
+   * - AXI4-Lite out
+     - 0, 16.7 ps
+     - 0, 17.6 ps
+     - 0, 7.7 ps
+     - 0, 8.2 ps
+   * - core scan in
+     - 44.7, 21.2 ps
+     - 46.7, 21.5 ps
+     - 24.7, 12.9 ps
+     - 24.6, 12.3 ps
+   * - AXI scan in
+     - 29.7, 17.4 ps
+     - 30.7, 16.9 ps
+     - 15.4, 10.3 ps
+     - 16.0, 9.8 ps
+
+TT lies between SS and FF. ``shift`` takes the same margins within 0.1 ps and adds the scan outputs (up
+to 1.1 ps setup and 15.9 ps hold at SS). The margins were measured on the release 1.0 layout. A new layout
+can move them, and the comparison then fails until they are measured again.
+
+Read alone on the models, the hand-off files with the margins give the following worst slacks, close to
+the signed-off +51.9 ps setup at SS and +4.6 ps hold at FF of revision A:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - mode, corner
+     - rev A setup
+     - rev A hold
+     - rev B setup
+     - rev B hold
+   * - ``func`` SS
+     - 50.5 ps
+     - 23.9 ps
+     - 49.3 ps
+     - 25.8 ps
+   * - ``func`` TT
+     - 173.9 ps
+     - 10.3 ps
+     - 173.0 ps
+     - 11.9 ps
+   * - ``func`` FF
+     - 242.0 ps
+     - 4.1 ps
+     - 242.4 ps
+     - 5.4 ps
 Clocks
 ------
 
@@ -385,6 +533,9 @@ and checksum. None of the built views is committed.
    * - pin order
      - ``xbs_slice_rev_a.pins.csv`` or ``_rev_b``
      - every pin with its layer, coordinates and edge
+   * - spare list
+     - ``xbs_slice_spares.csv``
+     - every spare and tie cell with its cell, place, orientation, cluster and region
 
 The GDS holds the eight SRAM instances as references to a cell ``fakeregfile_128x64`` with no shapes. The
 chip must merge the SRAM's own layout under that name, as it does for its other macros. Everything else
@@ -396,6 +547,16 @@ follow from them. The outline, the supply straps and every other pin are identic
 
 The functional models have no arcs to ``scan_out``, which is held at 0 in ``func``. A timer reports those
 outputs as unconstrained in that mode.
+
+Spare cells
+-----------
+
+Both revisions carry the same 54 clusters of spare cells, 648 spares and 108 tie cells at the same
+places (the specification, Spare cells). They have no function, so the timing models, the netlist's
+behaviour at the pins and the scan chains do not see them, while the GDS, the LEF obstructions and the
+SPEF include them. A metal-only change to the block is made on the block's routed database by the
+project's ECO flow and delivered as a new set of views. The spare list tells the chip which spare is
+where, and a change that uses spares removes them from the list of its revision.
 
 Scan
 ----

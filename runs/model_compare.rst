@@ -1,0 +1,243 @@
+Timing models against signed-off flat timing
+============================================
+
+The layout, views and sign-off outputs are those of release 1.0 (commit 7b03163), read from the cached
+build of that run. Only the hand-off constraints, the comparison and the documents changed. The models
+themselves are the released ones.
+
+Comparison
+----------
+
+``make own-model-compare`` times both revisions in ``func`` and ``shift`` at SS, TT and FF. Sign-off has a
+TT corner with its own parasitics, so TT is compared as well. Each case is timed twice. The flat run reads
+the routed DEF, sign-off's SPEF and libraries and the signed-off constraints with their derates, driver and
+load. The model run reads the model with the hand-off file of its mode and corner and drives every input
+with ``BUFx2_ASAP7_75t_R``. The comparison takes the worst setup and hold slack of every port bit on both
+sides, moves the flat slack by any difference between the signed-off and the revision's budgets, and fails
+where the model's slack exceeds the flat slack by more than 2 ps. The make variables pointed the run at the
+cached release build::
+
+   make own-model-compare MODEL_COMPARE_LAYOUT_A=.../pnr MODEL_COMPARE_LAYOUT_B=.../eco/revb \
+       MODEL_COMPARE_SIGNOFF_A=.../signoff/xbs_slice MODEL_COMPARE_SIGNOFF_B=.../signoff/xbs_slice_revb \
+       MODEL_COMPARE_HANDOFF_A=HANDOFF_A MODEL_COMPARE_HANDOFF_B=HANDOFF_B
+
+where ``HANDOFF_A`` and ``HANDOFF_B`` held the hand-off files of this work.
+
+Before a flat run counts, its worst setup and hold and both mean clock arrivals must equal sign-off's
+figures within 0.1 ps. They did in all twelve cases (``func`` SS of revision A: +51.87 ps, +15.01 ps,
+329.47 ps). Two first attempts did not and were replaced:
+
+- The router's own timer counts a port budget from another arrival at its reference register. It gave
+  +53.93 ps where sign-off has +51.87 ps, and 35.8 ps less slack than sign-off on ``egr_data[5]``. The flat
+  run now uses the timer that sign-off runs, which gives sign-off's figures exactly.
+- Sign-off reads its own copies of the sequential libraries. With the kit's files the worst hold in
+  ``shift`` at SS was +19.96 ps instead of +15.01 ps. The flat run now reads sign-off's copies.
+
+The timer reports a slack of minus the arrival for a port that reaches no check (``scan_en`` in ``func``,
+-711.3 ps). Such ports are searched path by path, and both sides agree that 28 inputs and 16 outputs have
+no path in ``func``. A search of every port took over a quarter of an hour a case, so only ports with a
+negative slack are searched.
+
+Model writer and derates
+------------------------
+
+The model writer was run on revision A at SS three times in one session, once with the signed-off derates,
+once with them set to 1 and once at 20%. The setup arc of ``ing_data[5]`` begins::
+
+   derates 5%         values("-121.33,-119.35,-117.39,-113.63,-106.38,-94.95,-79,-56.51",\
+   derates of 1       values("-144.12,-142.23,-140.36,-136.78,-129.88,-118.99,-103.8,-82.38",\
+   derates 20%        values("-52.99,-50.72,-48.47,-44.18,-35.9,-22.83,-4.61,21.1",\
+
+The delivered model holds the first. The writer in use keeps the derates in its arcs, unlike OpenSTA's own
+writer, which moves the derating factors aside while it builds them. The clock tree path attributes were
+the same in all three. The integration notes keep saying that the models hold the on-chip variation.
+
+Insertion delay
+---------------
+
+The views step reported 320.0 ps for ``clk`` at SS and sign-off 329.5 ps. Timed in the router on the same
+routed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - constraints, parasitics
+     - ``clk``
+     - ``axi_clk``
+   * - model constraints, views step's SPEF
+     - 320.0 ps
+     - 332.5 ps
+   * - signed-off constraints, views step's SPEF
+     - 329.6 ps
+     - 340.0 ps
+   * - signed-off constraints, sign-off's SPEF
+     - 329.4 ps
+     - 339.9 ps
+
+The model constraints leave out ``set_driving_cell`` so that the model does not carry it, and the clock pins
+then switch with an ideal edge. ``BUFx2_ASAP7_75t_R`` on the clock pins accounts for the 9.5 ps, and the
+parasitics for 0.1 ps. The hand-off constraints keep the views step's figure, because the chip's own
+driver sets the edge at the clock pins and the model's tables follow it.
+
+A larger part of the difference between model and flat comes from how sign-off counts a budget. The flat
+input path of ``ing_data[110]`` at SS starts from the reference register's late arrival for setup and its
+early arrival for hold::
+
+   355.72 ^ g_ingress[11].u_ingress_port.pair_data[63]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   755.72 v input external delay
+   ...
+   303.22 ^ g_ingress[11].u_ingress_port.pair_data[63]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   303.22 ^ input external delay
+
+against 320.0 ps in the hand-off file, 35.7 ps and 16.8 ps of the 41.1 ps setup and 24.6 ps hold that
+the model had in excess at that bit.
+
+Resets
+------
+
+The released hand-off files bounded ``rst_n`` and ``axi_rst_n`` with ``set_max_delay 888.889
+-ignore_clock_latency`` from an input delay of 0. On the model that left ``rst_n`` 1,133.9 ps of slack at
+SS against 829.1 ps flat, because the model's arc already takes off the synchronizer's clock arrival. The
+files now give each reset the mean insertion delay as input delay and ``set_max_delay 888.889`` without the
+option. The same lines in the flat session give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ``func`` SS, revision A
+     - flat, signed-off lines
+     - flat, hand-off lines
+     - model, hand-off lines
+   * - ``rst_n``
+     - 829.1 ps
+     - 790.5 ps
+     - 791.2 ps
+   * - ``axi_rst_n``
+     - 825.4 ps
+     - 756.6 ps
+     - 756.7 ps
+
+The new bound is tighter than the signed-off one by the clock uncertainty and the synchronizers' distance
+from the mean arrival. The comparison counts it against the signed-off lines, on which the model is
+pessimistic.
+
+Margins
+-------
+
+The first full run, with hand-off files without margins, failed in all twelve cases. Its summary lines
+were, for revision A::
+
+   model_compare: A func SS: 1753 ports, model against flat setup +44.7 ps (scan_in[1]) to -68.7 ps (axi_rst_n), hold +24.6 ps (ing_data[110]) to -1.6 ps (s_axi_awaddr[11]), 2656 outside 2 ps
+   model_compare: A func FF: 1753 ports, model against flat setup +24.6 ps (scan_in[1]) to -62.2 ps (axi_rst_n), hold +13.9 ps (ing_data[110]) to +0.6 ps (s_axi_awaddr[11]), 2627 outside 2 ps
+
+``flow/model_compare_margins.csv`` holds the largest excess of each port group, rounded up to 0.1 ps, as
+that run wrote it. The hand-off files add the setup margin to the maximum delays and take the hold margin
+off the minimum delays. The run with the margins gave::
+
+   model_compare: A func SS: 1753 ports, model against flat setup +0.0 ps (sch_data[19]) to -68.7 ps (axi_rst_n), hold +0.1 ps (s_axi_rdata[26]) to -21.3 ps (s_axi_awaddr[11]), 0 outside 2 ps
+   model_compare: A func FF: 1753 ports, model against flat setup +0.0 ps (scan_in[15]) to -62.2 ps (axi_rst_n), hold +0.0 ps (s_axi_araddr[3]) to -10.8 ps (s_axi_awaddr[11]), 0 outside 2 ps
+   model_compare: B func SS: 1753 ports, model against flat setup +0.0 ps (egr_ready[7]) to -67.8 ps (axi_rst_n), hold +0.0 ps (s_axi_araddr[10]) to -22.2 ps (s_axi_awaddr[11]), 0 outside 2 ps
+   model_compare: B shift SS: 1769 ports, model against flat setup +0.0 ps (egr_ready[7]) to -164.4 ps (axi_rst_n), hold +0.0 ps (s_axi_araddr[10]) to -22.2 ps (s_axi_awaddr[11]), 0 outside 2 ps
+   model_compare: PASS 12 of 12 within 2 ps
+
+That run was made with the scripts of commit c57d21f and took 572 s at four sessions of one thread, while
+other builds shared the machine.
+
+.. list-table:: Largest excess of model over flat slack at any port bit
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - revision, mode
+     - before, setup
+     - before, hold
+     - after, setup
+     - after, hold
+   * - A ``func`` SS
+     - 44.7 ps
+     - 24.6 ps
+     - 0.0 ps
+     - 0.1 ps
+   * - A ``func`` TT
+     - 30.7 ps
+     - 16.9 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - A ``func`` FF
+     - 24.6 ps
+     - 13.9 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - A ``shift`` SS
+     - 44.7 ps
+     - 24.6 ps
+     - 0.0 ps
+     - 0.1 ps
+   * - A ``shift`` TT
+     - 30.7 ps
+     - 16.9 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - A ``shift`` FF
+     - 24.7 ps
+     - 13.9 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - B ``func`` SS
+     - 46.6 ps
+     - 25.4 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - B ``func`` TT
+     - 32.5 ps
+     - 17.4 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - B ``func`` FF
+     - 24.6 ps
+     - 13.2 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - B ``shift`` SS
+     - 46.7 ps
+     - 25.4 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - B ``shift`` TT
+     - 32.5 ps
+     - 17.4 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - B ``shift`` FF
+     - 24.5 ps
+     - 13.2 ps
+     - 0.0 ps
+     - 0.0 ps
+
+The margins that this run writes back differ from the committed ones by 0.1 ps in three groups, from
+rounding.
+
+Bad case
+--------
+
+``make own-case-model-compare`` copies revision A's SS model, sets the setup arc of ``ing_data[5]`` to
+-400 ps throughout with ``tests/cases/model_setup_arc.sed`` and compares that case alone::
+
+   model_compare: FAIL 1 of 1 outside 2 ps: A func SS
+     A func SS setup ing_data[5]: model 497.4 ps, flat 211.8 ps, model optimistic by 285.7 ps
+   case model_compare: caught
+
+The case took 168 s, nearly all of it the flat run. With the model missing, the same target fails with
+``model_compare: FAIL cannot run, no model`` instead of passing, and a flat run with a missing SPEF stops
+the comparison with ``FAIL cannot run``.
+
+Not run
+-------
+
+``make views`` was not run with the new hand-off constraints. They were written by ``flow/handoff_sdc.py``
+by hand, with the arguments of the make rule, into a work folder, and read there by
+``flow/handoff_check.tcl`` with each model alone without a warning. The worst slacks that the
+integration notes give for the models under the hand-off files come from that reading. Sign-off was not run again. The
+margins rest on the release 1.0 layout alone. The writer's handling of derates was checked on revision A
+at SS only.
