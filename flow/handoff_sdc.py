@@ -85,6 +85,8 @@ def pin_offset(sdc):
 
 # A missing table is a fault, because without it the model would be handed off optimistic.
 def load_margins(path, revision, mode, corner):
+    if not Path(path).is_file():
+        raise SystemExit(f"{path}: no margin table")
     names = {group[0] for group in GROUPS} | {"resets"}
     margins = {}
     rows = [line for line in Path(path).read_text().splitlines() if line and not line.startswith("#")]
