@@ -279,9 +279,9 @@ largest excess at any bit was:
      - 25.4 ps
 
 ``shift`` at TT and FF matches ``func`` within 0.1 ps. Most of the excess is the distance between the
-mean insertion delay and the arrival that sign-off counts from: 35.7 ps on the setup of ``ing_data[110]``
-at SS (320.0 against a late arrival of 355.7 ps) and 16.8 ps on its hold (early arrival 303.2 ps). The
-rest comes from folding the paths into arcs and varies between the bits of a group. The outputs' setup and
+mean insertion delay and the arrival that sign-off counts from, 35.7 ps for setup at SS (a late arrival
+of 355.7 ps against 320.0 ps) and 16.8 ps for hold (an early arrival of 303.2 ps). The rest comes from
+folding the paths into arcs and varies between the bits of a group. The outputs' setup and
 the resets were pessimistic on the model at every bit, by up to 28.1 ps and 68.7 ps at SS.
 
 The hand-off files therefore tighten each port group by the largest excess of its bits in that revision,

@@ -25,7 +25,7 @@ where ``HANDOFF_A`` and ``HANDOFF_B`` held the hand-off files of this work.
 
 Before a flat run counts, its worst setup and hold and both mean clock arrivals must equal sign-off's
 figures within 0.1 ps. They did in all twelve cases (``func`` SS of revision A: +51.87 ps, +15.01 ps,
-329.47 ps). Two first attempts did not and were replaced:
+329.47 ps). Two earlier versions of the flat run did not:
 
 - The router's own timer counts a port budget from another arrival at its reference register. It gave
   +53.93 ps where sign-off has +51.87 ps, and 35.8 ps less slack than sign-off on ``egr_data[5]``. The flat
@@ -35,14 +35,14 @@ figures within 0.1 ps. They did in all twelve cases (``func`` SS of revision A: 
 
 The timer reports a slack of minus the arrival for a port that reaches no check (``scan_en`` in ``func``,
 -711.3 ps). Such ports are searched path by path, and both sides agree that 28 inputs and 16 outputs have
-no path in ``func``. A search of every port took over a quarter of an hour a case, so only ports with a
-negative slack are searched.
+no path in ``func``. Searching every port would have taken about a quarter of an hour a case (half of them in
+eight minutes), so only ports with a negative slack are searched.
 
 Model writer and derates
 ------------------------
 
 The model writer was run on revision A at SS three times in one session, once with the signed-off derates,
-once with them set to 1 and once at 20%. The setup arc of ``ing_data[5]`` begins::
+once with them set to 1 and once at 20% on cells and nets. The setup arc of ``ing_data[5]`` begins::
 
    derates 5%         values("-121.33,-119.35,-117.39,-113.63,-106.38,-94.95,-79,-56.51",\
    derates of 1       values("-144.12,-142.23,-140.36,-136.78,-129.88,-118.99,-103.8,-82.38",\
@@ -90,8 +90,9 @@ early arrival for hold::
    303.22 ^ g_ingress[11].u_ingress_port.pair_data[63]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
    303.22 ^ input external delay
 
-against 320.0 ps in the hand-off file, 35.7 ps and 16.8 ps of the 41.1 ps setup and 24.6 ps hold that
-the model had in excess at that bit.
+The hand-off file has 320.0 ps in both places, which gives the model 35.7 ps more setup slack and 16.8 ps
+more hold slack at that bit. The model showed 29.3 ps and 24.6 ps more than flat there, so its arcs
+themselves were 6.4 ps pessimistic on setup and 7.8 ps optimistic on hold.
 
 Resets
 ------
