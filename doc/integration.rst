@@ -380,6 +380,7 @@ the signed-off +51.9 ps setup at SS and +4.6 ps hold at FF of revision A:
      - 4.1 ps
      - 242.4 ps
      - 5.4 ps
+
 Clocks
 ------
 
