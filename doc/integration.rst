@@ -351,7 +351,8 @@ writes its own port constraints instead must carry the margins into them. In ``f
 
 TT lies between SS and FF. ``shift`` takes the same margins within 0.1 ps and adds the scan outputs (up
 to 1.1 ps setup and 15.9 ps hold at SS). The margins were measured on the release 1.0 layout. A new layout
-can move them, and the comparison then fails until they are measured again.
+can move them, and the comparison then fails until they are measured again. Each run of the comparison
+writes the margins that would cover it into its output folder, from which the table is renewed.
 
 Read alone on the models, the hand-off files with the margins give the following worst slacks, close to
 the signed-off +51.9 ps setup at SS and +4.6 ps hold at FF of revision A:
