@@ -143,7 +143,8 @@ $(2)/$(DESIGN).gds: $(1)/$(DESIGN).gds
 # nothing must fail the same check
 $(2)/handoff/stamp: $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(2)/$(DESIGN)_$(mode)_$(corner).insertion.json) \
 		$(2)/$(DESIGN)_$(corner).lib $(2)/$(DESIGN)_shift_$(corner).lib) \
-		$(2)/$(DESIGN).v $(4) $(FLOW_SDC) flow/handoff_sdc.py flow/handoff_wrapper.py flow/handoff_check.tcl
+		$(2)/$(DESIGN).v $(4) $(FLOW_SDC) flow/handoff_sdc.py flow/handoff_wrapper.py flow/handoff_check.tcl \
+		flow/model_compare_margins.csv
 	rm -rf $(2)/handoff
 	python3 flow/handoff_sdc.py --limits $(4) --sdc $(FLOW_SDC) --revision $(3) --out $(2)/handoff \
 		--insertion $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode):$(corner)=$(2)/$(DESIGN)_$(mode)_$(corner).insertion.json))

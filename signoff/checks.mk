@@ -1,4 +1,5 @@
 include tools/own_checks.mk
+include flow/model_compare.mk
 
 PNR_DIR ?= build/pnr
 OWN_DIR := build/own_checks
@@ -39,7 +40,7 @@ clock_tree = CLOCK_TREE_DB=$(or $(3),$(OWN_TREE_DB)) CLOCK_TREE_CORNER=$(1) CLOC
 	own-latency own-floorplan
 
 OWN_CHECKS := own-scan-shift own-four-state own-four-state-netlist own-slvt own-placed-size own-clock-tree \
-	own-latency own-floorplan own-spare-cells
+	own-latency own-floorplan own-spare-cells own-model-compare
 
 own-scan-shift:
 	@$(call scan_shift,$(OWN_NETLIST),$(OWN_DIR)/scan_shift)
