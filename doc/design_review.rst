@@ -235,6 +235,29 @@ reviewed in the same way before that work, and found DR-27 to DR-30. Bench runs 
        pins it drives, and every stage stops unless it finds exactly 272 nets.
      - every stage's log in the release run (272 bus nets found by name), and the spare tie nets routed on
        M1 to M3 only
+   * - DR-29 timing model optimistic against signed-off timing
+     - The hand-off model was compared with flat timing on one path only. Under the hand-off constraints of
+       release 1.0 it shows up to 46.6 ps more setup slack and 25.4 ps more hold slack than signed-off flat
+       timing at SS, and +15.6 ps of hold at FF where sign-off has +4.6 ps. Sign-off counts a maximum delay
+       from the reference register's late arrival and a minimum delay from its early arrival, while the
+       constraints use the mean insertion delay. A comparison with flat timing without derates would pass
+       such a model.
+     - serious
+     - Every port bit is timed flat (sign-off's parasitics, libraries, derates, driver and load, each run
+       held to sign-off's worst slacks and clock arrivals within 0.1 ps) and on the model, and the check
+       fails where the model shows more than 2 ps above flat. The hand-off constraints tighten each port
+       group by a measured margin table.
+     - ``own-model-compare`` at both revisions, both modes and SS, TT and FF, and ``own-case-model-compare``
+       (one edited arc)
+   * - DR-30 reset bound of the hand-off constraints
+     - ``set_max_delay 888.889 -ignore_clock_latency`` on ``rst_n`` and ``axi_rst_n`` is read against the
+       model's arcs, which already take off the clock insertion, so the model gave ``rst_n`` 1,133.9 ps of
+       slack at SS where sign-off has 829.1 ps, about 305 ps more than the block's bound allows.
+     - serious
+     - The hand-off constraints give the mean insertion delay as the resets' input delay and a one-period
+       maximum delay that keeps the clock latency, which flat timing and the model read alike (``rst_n``
+       790.5 and 791.2 ps at SS).
+     - ``own-model-compare`` (port group resets)
 
 The latency assertion checks in every run that word 0 of each driven lane leaves within eight cycles of
 its boundary.
