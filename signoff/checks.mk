@@ -105,7 +105,7 @@ caught = status=$(2); grep -E ": (PASS|FAIL)" $(OWN_DIR)/cases/$(1).log; \
 	own-case-clock-skew own-case-clock-match own-case-latency
 
 OWN_CASES := own-case-scan-shift own-case-four-state own-case-slvt own-case-placed-size own-case-clock-skew \
-	own-case-clock-match own-case-latency own-case-spare-cells own-case-scan-nonscan
+	own-case-clock-match own-case-latency own-case-spare-cells own-case-scan-nonscan own-case-model-compare
 
 own-case-scan-shift:
 	@mkdir -p $(OWN_DIR)/cases/scan_shift
