@@ -80,10 +80,13 @@ def revision_budgets(limits, mode, ports):
 
 def read_margins(path):
     margins = {}
-    if path and Path(path).is_file():
-        for row in csv.DictReader(line for line in Path(path).read_text().splitlines() if not line.startswith("#")):
-            key = (row["revision"], row["mode"], row["corner"], row["group"])
-            margins[key] = {"setup": float(row["setup_ps"]), "hold": float(row["hold_ps"])}
+    if not path:
+        return margins
+    if not Path(path).is_file():
+        raise SystemExit(f"model_compare: FAIL cannot run, {path} is missing")
+    for row in csv.DictReader(line for line in Path(path).read_text().splitlines() if not line.startswith("#")):
+        key = (row["revision"], row["mode"], row["corner"], row["group"])
+        margins[key] = {"setup": float(row["setup_ps"]), "hold": float(row["hold_ps"])}
     return margins
 
 
