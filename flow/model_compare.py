@@ -210,6 +210,12 @@ def main():
         for (revision, mode, corner, group, check), worst in worst_groups.items():
             old = margins.get((revision, mode, corner, group), {}).get(check, 0.0)
             table.setdefault((revision, mode, corner, group), {})[check] = max(0.0, math.ceil((old + worst) * 10) / 10)
+
+        # A case left out of this run keeps its old margins, so that a partial run can't drop them.
+        compared = {key[:3] for key in worst_groups}
+        for key, value in margins.items():
+            if key[:3] not in compared:
+                table[key] = dict(value)
         with open(arguments.margins_out, "w") as handle:
             handle.write("revision,mode,corner,group,setup_ps,hold_ps\n")
             for key in sorted(table):
