@@ -538,8 +538,9 @@ room for the port buffers that the ECO moves there.
    :width: 100%
    :alt: Placement of revision A with each unit in its own colour and the pin bands of both revisions
 
-   Routed revision A, with each unit in its own colour and the pin bands of revisions A and B outside the
-   die edge. Fill, tap and decap cells are left out, and buffers and top-level gates are grey. The picture
+   Routed revision A, with each unit in its own colour, the spare cells in black and the pin bands of
+   revisions A and B outside the die edge. Fill, tap and decap cells are left out, and buffers and
+   top-level gates are grey. The picture
    is drawn by ``make picture-units`` from the routed DEF files of both revisions.
 
 The crossbar is placed in the upper middle of the core, between the deskew banks on its west side and the
