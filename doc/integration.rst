@@ -100,7 +100,8 @@ Budgets are the external delays that the chip may use. Each is counted from the 
 block's registers and is given with a minimum external delay of 0. The inputs were driven by
 ``BUFx2_ASAP7_75t_R``, the clock pins included, and the outputs loaded with 10 fF. Sign-off counts a budget
 from the register whose clock arrival lies nearest that mean, at its late arrival for a maximum delay and
-at its early arrival for a minimum delay. At SS the two lie 26.3 ps either side of the mean of ``clk``.
+at its early arrival for a minimum delay. In the release 1.1 layout (commit 3571ad2) the two lie 25.6 ps
+either side of the mean of ``clk`` at SS.
 
 .. list-table::
    :header-rows: 1
@@ -175,16 +176,18 @@ carry the block's clock tree and their arcs count from the clock pins only then.
 driving cell, which names a library that the chip need not load, and the on-chip variation, which the
 models already hold.
 
-The insertion delays below were measured by the views step of the release 1.0 run on each revision, in
-the session that writes the model. That session reads the constraints without the driving cell, so its
-clock pins switch with an ideal edge. Sign-off drives them with ``BUFx2_ASAP7_75t_R`` and reports 329.5 ps
-for ``clk`` at SS, 9.5 ps more than the views step. The same routed database and parasitics give 320.0 ps without the
-driver and 329.6 ps with it, and sign-off's parasitics in place of the views step's change the mean by
-0.1 ps, so the difference is the driver's alone. The hand-off constraints use the views step's figure,
-because the chip's own driver sets the edge at the clock pins and the model follows that edge through its
-tables. The 9.5 ps of the assumed driver, and the 26.3 ps between the mean and the late or early arrival
-that sign-off counts from, are part of the margins. The insertion delays differ between the revisions by
-at most 2.1 ps (``axi_clk`` at SS).
+The insertion delays below were measured by the views step on each revision of the release 1.1 layout
+(commit 3571ad2), in the session that writes the model. That session reads the constraints without the
+driving cell, so its clock pins switch with an ideal edge. The sign-off run of that commit drives them with
+``BUFx2_ASAP7_75t_R`` and reports 296.0 ps for ``clk`` at SS in revision A, 21.0 ps more than the views
+step. On the same routed database the driver adds 16.7 ps. The root of the clock tree is a
+``BUFx12f_ASAP7_75t_R`` with 2.2 fF at its input, which the assumed driver reaches with a 24.9 ps edge.
+Sign-off's parasitics in place of the views step's add another 4.1 ps, because its extraction gives the
+upper levels of the tree more capacitance. The hand-off constraints use the views step's figure, because
+the chip's own driver sets the edge at the clock pins and the model follows that edge through its tables.
+The 21.0 ps of the assumed driver and the extraction, and the 25.6 ps between the mean and the late or
+early arrival that sign-off counts from, are part of the margins. The insertion delays differ between the
+revisions by at most 2.0 ps (``axi_clk`` at SS).
 
 .. list-table::
    :header-rows: 1
@@ -195,31 +198,32 @@ at most 2.1 ps (``axi_clk`` at SS).
      - TT
      - FF
    * - ``clk``, revision A
-     - 320.0 ps
-     - 231.4 ps
-     - 180.7 ps
+     - 275.0 ps
+     - 197.2 ps
+     - 153.4 ps
    * - ``axi_clk``, revision A
-     - 332.6 ps
-     - 244.6 ps
-     - 194.6 ps
+     - 293.3 ps
+     - 215.8 ps
+     - 172.1 ps
    * - ``clk``, revision B
-     - 320.3 ps
-     - 231.6 ps
-     - 180.9 ps
+     - 275.4 ps
+     - 197.5 ps
+     - 153.6 ps
    * - ``axi_clk``, revision B
-     - 334.7 ps
-     - 246.0 ps
-     - 195.6 ps
+     - 295.3 ps
+     - 217.1 ps
+     - 173.1 ps
 
 The signed-off constraints bound each reset from its pin to the first synchronizer stage by one core
 period with ``-ignore_clock_latency``, which counts the wires and buffers alone. The model's arcs at
 ``rst_n`` and ``axi_rst_n`` already take off the synchronizer's clock arrival, so the same exception on the
-model would allow the insertion delay more (1,133.9 ps of slack on ``rst_n`` at SS, against 829.1 ps
-signed off). The hand-off constraints therefore give each reset an input delay of the mean insertion delay
-of its clock and a ``set_max_delay`` of 888.889 ps that keeps the clock latency and uncertainty. Flat
-timing and the model read this bound alike: 790.5 and 791.2 ps of slack on ``rst_n`` at SS, 756.6 and
-756.7 ps on ``axi_rst_n``. It is tighter than the signed-off bound by the clock uncertainty and the
-synchronizer's distance from the mean arrival.
+model would allow the insertion delay more (on the release 1.0 layout, 1,133.9 ps of slack on ``rst_n`` at
+SS against 829.1 ps signed off). The hand-off constraints therefore give each reset an input delay of the
+mean insertion delay of its clock and a ``set_max_delay`` of 888.889 ps that keeps the clock latency and
+uncertainty. Flat timing and the model read this bound alike. On revision A of the release 1.1 layout at
+SS they give 793.0 and 788.1 ps of slack on ``rst_n`` and 756.3 and 755.9 ps on ``axi_rst_n``, where the
+signed-off bound gives 827.5 and 824.1 ps. The new bound is tighter than the signed-off one by the clock
+uncertainty and the synchronizer's distance from the mean arrival.
 
 ``make views`` reads each hand-off file with the block's timing model of its mode and corner and nothing
 else, under a top that only instantiates the block. A warning or error while the constraints are read
@@ -229,10 +233,10 @@ Timing models against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The model writer applies the signed-off derates to every arc it builds. The setup arc of ``ing_data[5]``
-at SS begins at -121.3 ps in the delivered model, at -144.1 ps when the same session sets the derates to
-1, and at -53.0 ps at 20%. Derates in the chip's constraints therefore act on top of the block's own. The
-model's clock tree path attributes carry no derate. A model written by OpenSTA's own writer would hold no
-derate, because that writer sets them aside while it builds the arcs.
+in revision A's SS model of the release 1.1 layout begins at -79.0 ps, at -99.5 ps when the same session
+sets the derates to 1, and at -17.4 ps at 20%. Derates in the chip's constraints therefore act on top of
+the block's own. The model's clock tree path attributes carry no derate. A model written by OpenSTA's own
+writer would hold no derate, because that writer sets them aside while it builds the arcs.
 
 ``make own-model-compare`` times every port bit of both revisions in both modes at SS, TT and FF twice:
 flat, with the routed netlist, sign-off's parasitics and libraries, the signed-off constraints, derates,
@@ -243,10 +247,13 @@ port's setup or hold slack on the model exceeds the flat slack by more than 2 ps
 port outside that and fails, and a copy of the model with one setup arc edited fails it
 (``make own-case-model-compare``).
 
-The figures below come from this comparison on the release 1.0 layout (commit 7b03163), as recorded in
-Timing models against signed-off flat timing. With hand-off files that counted from the mean insertion delay alone, the
-model showed more slack than the flat timing at almost every input bit and at every output's hold. The
-largest excess at any bit was:
+The figures below come from this comparison on the release 1.1 layout (commit 3571ad2) and the sign-off
+run of that commit, as recorded in Timing models against signed-off flat timing. The comparison ran with
+hand-off files that carried the margins measured on release 1.0. A margin moves the model's slack by
+exactly its own value, so the excess of the model over flat timing without margins is that margin plus the
+excess measured on top of it. Without margins the model would show more slack than the flat timing in
+every setup check of an input and every hold check of an output, and in all but 64 of the 10,920 hold
+checks of inputs over the twelve cases. The largest excess at any bit, rounded up to 0.1 ps, is:
 
 .. list-table::
    :header-rows: 1
@@ -258,34 +265,35 @@ largest excess at any bit was:
      - rev B setup
      - rev B hold
    * - ``func`` SS
-     - 44.7 ps
-     - 24.6 ps
-     - 46.6 ps
-     - 25.4 ps
+     - 47.6 ps
+     - 20.0 ps
+     - 50.4 ps
+     - 31.1 ps
    * - ``func`` TT
-     - 30.7 ps
-     - 16.9 ps
-     - 32.5 ps
-     - 17.4 ps
+     - 33.7 ps
+     - 13.7 ps
+     - 31.2 ps
+     - 24.0 ps
    * - ``func`` FF
-     - 24.6 ps
-     - 13.9 ps
-     - 24.6 ps
-     - 13.2 ps
+     - 24.1 ps
+     - 10.1 ps
+     - 24.1 ps
+     - 16.4 ps
    * - ``shift`` SS
-     - 44.7 ps
-     - 24.6 ps
-     - 46.7 ps
-     - 25.4 ps
+     - 47.6 ps
+     - 21.1 ps
+     - 50.4 ps
+     - 31.1 ps
 
-``shift`` at TT and FF matches ``func`` within 0.1 ps. Most of the excess is the distance between the
-mean insertion delay and the arrival that sign-off counts from, 35.7 ps for setup at SS (a late arrival
-of 355.7 ps against 320.0 ps) and 16.8 ps for hold (an early arrival of 303.2 ps). The rest comes from
-folding the paths into arcs and varies between the bits of a group. The outputs' setup and
-the resets were pessimistic on the model at every bit, by up to 28.1 ps and 68.7 ps at SS.
+``shift`` at TT and FF gives the same figures as ``func``. Most of the setup excess is the distance between
+the views step's insertion delay and the arrival that sign-off counts from, 46.6 ps at SS (a late arrival
+of 321.6 ps against 275.0 ps). For hold that distance is 4.7 ps (an early arrival of 270.3 ps). The rest,
+and most of the hold excess, comes from folding the paths into arcs and varies between the bits of a group.
+The outputs' setup and the resets were pessimistic on the model at every bit, by up to 37.3 ps and 68.2 ps
+at SS.
 
 The hand-off files therefore tighten each port group by the largest excess of its bits in that revision,
-mode and corner. With these margins no bit exceeds its flat slack by more than 0.1 ps in any of the twelve
+mode and corner. With these margins no bit shows more slack on the model than flat in any of the twelve
 cases. The chip closes on the model under the hand-off files as delivered and adds nothing. A chip that
 writes its own port constraints instead must carry the margins into them. In ``func`` they are:
 
@@ -299,63 +307,65 @@ writes its own port constraints instead must carry the margins into them. In ``f
      - rev A FF
      - rev B FF
    * - ingress
-     - 41.2, 24.7 ps
-     - 42.4, 24.9 ps
-     - 21.6, 14.0 ps
-     - 21.1, 13.3 ps
+     - 45.3, 15.4 ps
+     - 47.9, 16.6 ps
+     - 22.0, 8.0 ps
+     - 21.8, 7.3 ps
    * - egress
-     - 0, 11.3 ps
-     - 0, 11.1 ps
-     - 0, 4.1 ps
-     - 0, 4.8 ps
+     - 0, 16.9 ps
+     - 0, 15.8 ps
+     - 0, 8.9 ps
+     - 0, 9.6 ps
    * - egress ready
-     - 33.4, 19.9 ps
-     - 34.6, 20.1 ps
-     - 19.0, 11.5 ps
-     - 18.5, 10.8 ps
+     - 40.5, 12.5 ps
+     - 43.1, 13.7 ps
+     - 22.6, 6.5 ps
+     - 22.4, 5.9 ps
    * - schedule link
-     - 36.4, 20.1 ps
-     - 37.4, 20.7 ps
-     - 19.9, 12.2 ps
-     - 19.3, 11.7 ps
+     - 43.5, 12.7 ps
+     - 45.8, 14.4 ps
+     - 20.8, 7.2 ps
+     - 20.4, 6.7 ps
    * - pass-through in
-     - 38.8, 19.3 ps
-     - 40.0, 19.5 ps
-     - 20.6, 12.3 ps
-     - 20.1, 11.5 ps
+     - 42.8, 17.9 ps
+     - 45.4, 19.1 ps
+     - 20.8, 10.0 ps
+     - 20.5, 9.4 ps
    * - pass-through out
-     - 0, 13.6 ps
-     - 0, 25.5 ps
-     - 0, 4.8 ps
-     - 0, 11.8 ps
+     - 0, 20.0 ps
+     - 0, 31.1 ps
+     - 0, 8.9 ps
+     - 0, 16.4 ps
    * - AXI4-Lite in
-     - 30.1, 19.7 ps
-     - 31.0, 19.0 ps
-     - 15.5, 11.4 ps
-     - 15.9, 10.9 ps
+     - 27.9, 17.9 ps
+     - 29.0, 17.7 ps
+     - 14.5, 10.1 ps
+     - 14.8, 10.0 ps
    * - AXI4-Lite out
-     - 0, 16.7 ps
-     - 0, 17.6 ps
-     - 0, 7.7 ps
-     - 0, 8.2 ps
+     - 0, 15.2 ps
+     - 0, 16.1 ps
+     - 0, 7.1 ps
+     - 0, 7.5 ps
    * - core scan in
-     - 44.7, 21.2 ps
-     - 46.7, 21.5 ps
-     - 24.7, 12.9 ps
-     - 24.6, 12.3 ps
+     - 47.6, 13.4 ps
+     - 50.4, 14.5 ps
+     - 24.1, 7.7 ps
+     - 24.1, 6.4 ps
    * - AXI scan in
-     - 29.7, 17.4 ps
-     - 30.7, 16.9 ps
-     - 15.4, 10.3 ps
-     - 16.0, 9.8 ps
+     - 27.9, 16.2 ps
+     - 29.1, 15.4 ps
+     - 14.3, 9.4 ps
+     - 14.9, 9.0 ps
 
-TT lies between SS and FF. ``shift`` takes the same margins within 0.1 ps and adds the scan outputs (up
-to 1.1 ps setup and 15.9 ps hold at SS). The margins were measured on the release 1.0 layout. A new layout
-can move them, and the comparison then fails until they are measured again. Each run of the comparison
-writes the margins that would cover it into its output folder, from which the table is renewed.
+TT lies between SS and FF. ``shift`` takes the same margins within 0.1 ps and adds the scan outputs (no
+setup margin, and up to 21.1 ps hold at SS). The margins hold for the release 1.1 layout only. A new layout
+can move them, as the spare cells of release 1.1 moved them by up to 8.5 ps, and the comparison then fails
+until they are measured again. Each run of the comparison writes the margins that would cover it into its
+output folder, from which the table is renewed.
 
-Read alone on the models, the hand-off files with the margins give the following worst slacks, close to
-the signed-off +51.9 ps setup at SS and +4.6 ps hold at FF of revision A:
+Read alone on the models of the release 1.1 layout, the hand-off files with the margins give the following
+worst slacks, close to the signed-off +56.2 ps setup at SS and +5.6 ps hold at FF of revision A and +54.2
+ps and +6.7 ps of revision B:
 
 .. list-table::
    :header-rows: 1
@@ -367,20 +377,20 @@ the signed-off +51.9 ps setup at SS and +4.6 ps hold at FF of revision A:
      - rev B setup
      - rev B hold
    * - ``func`` SS
-     - 50.5 ps
-     - 23.9 ps
-     - 49.3 ps
-     - 25.8 ps
+     - 47.3 ps
+     - 25.4 ps
+     - 44.8 ps
+     - 27.1 ps
    * - ``func`` TT
-     - 173.9 ps
-     - 10.3 ps
-     - 173.0 ps
-     - 11.9 ps
+     - 175.4 ps
+     - 10.8 ps
+     - 178.6 ps
+     - 12.2 ps
    * - ``func`` FF
-     - 242.0 ps
-     - 4.1 ps
-     - 242.4 ps
-     - 5.4 ps
+     - 245.5 ps
+     - 4.8 ps
+     - 245.7 ps
+     - 5.7 ps
 
 Clocks
 ------
