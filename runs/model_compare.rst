@@ -1,9 +1,10 @@
 Timing models against signed-off flat timing
 ============================================
 
-The layout, views and sign-off outputs are those of release 1.0 (commit 7b03163), read from the cached
-build of that run. Only the hand-off constraints, the comparison and the documents changed. The models
-themselves are the released ones.
+The comparison was first made on the release 1.0 layout (commit 7b03163), with the views and sign-off
+outputs of that release's build. Only the hand-off constraints, the comparison and the documents changed
+then, and the models were the released ones. The sections from Comparison to Not run record that first
+measurement. The margins were measured again on the release 1.1 layout, as given in Release 1.1 layout.
 
 Comparison
 ----------
@@ -239,6 +240,231 @@ Not run
 ``make views`` was not run with the new hand-off constraints. They were written by ``flow/handoff_sdc.py``
 by hand, with the arguments of the make rule, into a work folder, and read there by
 ``flow/handoff_check.tcl`` with each model alone without a warning. The worst slacks that the
-integration notes give for the models under the hand-off files come from that reading. Sign-off was not run again. The
-margins rest on the release 1.0 layout alone. The writer's handling of derates was checked on revision A
-at SS only.
+integration notes then gave for the models under the hand-off files came from that reading. Sign-off was
+not run again. The margins rested on the release 1.0 layout alone. The writer's handling of derates was
+checked on revision A at SS only.
+
+Release 1.1 layout
+------------------
+
+The release 1.1 layout is the layout of commit 3571ad2. Its 54 clusters of spare cells in revision A,
+which revision B inherits, changed the clock tree, and the comparison failed in all twelve cases with the
+release 1.0 margin table. The comparison read ``build/pnr`` and ``build/eco/revb`` of that layout, their
+views written with the scripts of that commit and the release 1.0 table, and the sign-off run of that
+commit, which passed for both revisions::
+
+   make own-model-compare MODEL_COMPARE_DIR=... \
+       MODEL_COMPARE_SIGNOFF_A=.../signoff/xbs_slice MODEL_COMPARE_SIGNOFF_B=.../signoff/xbs_slice_revb
+
+Every flat run reproduced sign-off's worst slacks and clock arrivals within 0.1 ps (``func`` SS of
+revision A: +56.15 ps, +26.34 ps, 295.98 ps).
+
+Two faults of ``flow/model_compare.py`` were mended first. A margin table that was named but missing was
+read as all zeros, and the renewed table then came out without the old margins. That now fails with
+``cannot run``, as a run given a missing table was seen to do. The renewed table also lost every
+revision, mode and corner that a run left out, so a run of revision A alone would have dropped revision B's
+margins. Those rows are now carried over unchanged.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The views step now reports 275.0 ps for ``clk`` at SS of revision A and sign-off 296.0 ps, 21.0 ps apart
+where release 1.0 had 9.5 ps. Timed in the router on the routed database of revision A, one step at a time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - constraints, parasitics
+     - ``clk``
+     - ``axi_clk``
+   * - model constraints, views step's SPEF
+     - 275.0 ps
+     - 293.3 ps
+   * - model constraints and driver, views step's SPEF
+     - 291.8 ps
+     - 300.4 ps
+   * - model constraints and driver, sign-off's SPEF
+     - 295.9 ps
+     - 300.4 ps
+   * - sign-off
+     - 296.0 ps
+     - 300.4 ps
+
+The driver is still the larger part, 16.7 ps instead of 9.6 ps. The clock tree builder placed a
+``BUFx12f_ASAP7_75t_R`` at the root of ``clk`` (2.18 fF at its input) where release 1.0 had a
+``BUFx8_ASAP7_75t_R`` (0.80 fF), and ``BUFx2_ASAP7_75t_R`` reaches it with a 24.9 ps edge. Sign-off's
+parasitics add 4.1 ps, where they added 0.1 ps on release 1.0. Sign-off's extraction gives the 606 nets
+of both clock trees 12% less capacitance in total but the top of the tree more, for example 11.6 fF on
+``clknet_0_clk`` against 10.1 fF in the views step's SPEF. The hand-off constraints keep the views step's
+figure, and the margins take up the difference.
+
+The flat input path of ``ing_data[110]`` at SS now counts from ``u_crossbar.out_data[443]$_DFF_P_/CLK``::
+
+   321.62 ^ u_crossbar.out_data[443]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   721.62 v input external delay
+   ...
+   270.33 ^ u_crossbar.out_data[443]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   270.33 ^ input external delay
+
+Against the 275.0 ps of the hand-off file this gives the model 46.6 ps more setup slack and 4.7 ps more
+hold slack, where release 1.0 had 35.7 and 16.8 ps. Without margins the model showed 41.5 ps and 12.1 ps
+more than flat at that bit, so its arcs were 5.1 ps pessimistic on setup and 7.4 ps optimistic on hold,
+close to the 6.4 and 7.8 ps of release 1.0. The reference register's late and early arrivals lie 25.6 ps
+either side of the mean of 296.0 ps. The margins of the input groups therefore grow for setup and shrink
+for hold.
+
+Resets and derates
+~~~~~~~~~~~~~~~~~~
+
+The reset bound was timed flat once more with the hand-off lines in place of the signed-off ones, on
+revision A in ``func`` at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ``func`` SS, revision A
+     - flat, signed-off lines
+     - flat, hand-off lines
+     - model, hand-off lines
+   * - ``rst_n``
+     - 827.5 ps
+     - 793.0 ps
+     - 788.1 ps
+   * - ``axi_rst_n``
+     - 824.1 ps
+     - 756.3 ps
+     - 755.9 ps
+
+The model is now 4.9 ps pessimistic on ``rst_n``, where it was 0.7 ps optimistic on release 1.0.
+
+The views step was run again on revision A at SS into a work folder with the derates set to 1 and to 20%.
+The setup arc of ``ing_data[5]`` begins::
+
+   derates 5%         values("-78.98,-77,-75.05,-71.29,-64.07,-52.71,-36.84,-14.49",\
+   derates of 1       values("-99.49,-97.61,-95.75,-92.16,-85.29,-74.47,-59.36,-38.07",\
+   derates 20%        values("-17.44,-15.18,-12.95,-8.65,-0.4,12.59,30.72,56.27",\
+
+The clock tree path attributes were again the same in all three, so the writer still keeps the derates in
+the arcs alone.
+
+Margins
+~~~~~~~
+
+With the release 1.0 table the comparison gave, at SS::
+
+   model_compare: A func SS: 1753 ports, model against flat setup +7.1 ps (sch_data[13]) to -68.2 ps (axi_rst_n), hold +6.4 ps (pt_out[255]) to -22.3 ps (s_axi_awaddr[9]), 603 outside 2 ps
+   model_compare: B func SS: 1753 ports, model against flat setup +8.4 ps (egr_ready[5]) to -67.0 ps (axi_rst_n), hold +5.5 ps (pt_out[178]) to -21.9 ps (s_axi_awaddr[11]), 757 outside 2 ps
+   model_compare: B shift SS: 1769 ports, model against flat setup +8.4 ps (egr_ready[5]) to -163.6 ps (axi_rst_n), hold +5.8 ps (scan_out[9]) to -21.9 ps (s_axi_awaddr[11]), 762 outside 2 ps
+   model_compare: FAIL 12 of 12 outside 2 ps: A func SS, A func TT, A func FF, A shift SS, A shift TT, A shift FF, B func SS, B func TT, B func FF, B shift SS, B shift TT, B shift FF
+
+The renewed table is the one that run wrote. Each margin is the old one plus the largest excess of its
+group, rounded up to 0.1 ps and never below 0, since a margin moves the model's slack by exactly its own
+value. The largest are 50.4 ps setup (core scan in) and 31.1 ps hold (pass-through out), both revision B
+at SS. Against the release 1.0 table the margins grew by up to 8.5 ps for setup (egress ready, revision B
+in ``shift`` at SS) and 7.0 ps for hold (egress, revision B at TT), beyond the 2 ps tolerance in 36 setup
+and 29 hold entries. They shrank by up to 9.3 ps (ingress hold, revision A at SS), where the model is now
+pessimistic over the old margin. ``make views views-revb -j3`` then wrote the hand-off files again in 5 s.
+It was given the routed databases, GDS files and DEF files of both revisions as old files (``make -o``), so
+that nothing but the hand-off files could be rebuilt, and two threads a session. The comparison with the
+new files gave::
+
+   model_compare: A func SS: 1753 ports, model against flat setup +0.0 ps (s_axi_wstrb[2]) to -68.2 ps (axi_rst_n), hold +0.0 ps (sch_valid) to -20.5 ps (s_axi_awaddr[9]), 0 outside 2 ps
+   model_compare: B func SS: 1753 ports, model against flat setup +0.0 ps (sch_data[13]) to -67.0 ps (axi_rst_n), hold +0.0 ps (pt_in[223]) to -21.1 ps (pt_out[102]), 0 outside 2 ps
+   model_compare: B shift SS: 1769 ports, model against flat setup +0.0 ps (pt_in[147]) to -163.6 ps (axi_rst_n), hold +0.0 ps (pt_in[223]) to -21.1 ps (pt_out[102]), 0 outside 2 ps
+   model_compare: PASS 12 of 12 within 2 ps
+
+.. list-table:: Largest excess of model over flat slack at any port bit
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - revision, mode
+     - release 1.0 margins, setup
+     - release 1.0 margins, hold
+     - renewed margins, setup
+     - renewed margins, hold
+   * - A ``func`` SS
+     - 7.1 ps
+     - 6.4 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - A ``func`` TT
+     - 7.2 ps
+     - 3.3 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - A ``func`` FF
+     - 3.6 ps
+     - 4.7 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - A ``shift`` SS
+     - 7.1 ps
+     - 6.4 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - A ``shift`` TT
+     - 7.2 ps
+     - 3.3 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - A ``shift`` FF
+     - 3.6 ps
+     - 4.7 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - B ``func`` SS
+     - 8.4 ps
+     - 5.5 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - B ``func`` TT
+     - 3.0 ps
+     - 6.9 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - B ``func`` FF
+     - 3.8 ps
+     - 4.8 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - B ``shift`` SS
+     - 8.4 ps
+     - 5.8 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - B ``shift`` TT
+     - 3.0 ps
+     - 6.9 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - B ``shift`` FF
+     - 3.8 ps
+     - 4.8 ps
+     - 0.0 ps
+     - 0.0 ps
+
+No bit shows more slack on the model than flat with the renewed margins (the largest difference in the
+port table is 0.00 ps), and the table that this run writes back is the committed one, entry for entry. The
+run took 520 s at four sessions of one thread.
+
+Bad case
+~~~~~~~~
+
+``make own-case-model-compare`` on the renewed hand-off files fails as it must, with the one finding::
+
+   model_compare: FAIL 1 of 1 outside 2 ps: A func SS
+     A func SS setup ing_data[5]: model 542.1 ps, flat 210.4 ps, model optimistic by 331.7 ps
+   case model_compare: caught
+
+The case took 186 s.
+
+Not run
+~~~~~~~
+
+Sign-off was not run again, and the layouts and models were not rebuilt. The insertion steps, the reset
+bound and the derate settings were timed on revision A at SS alone, and the share of the parasitics in the
+insertion difference was measured in the router's timer, not in sign-off's. The comparison and its bad
+case wrote into a work folder (``MODEL_COMPARE_DIR`` and ``MODEL_COMPARE_CASE_DIR``) and not into
+``build/own_checks``.
