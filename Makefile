@@ -115,14 +115,14 @@ $(MODEL_SDC_DIR)/$(DESIGN)_%_model.sdc: constraints/$(DESIGN)_%.sdc constraints/
 # $(1) results folder, $(2) views folder, $(3) revision (a or b), $(4) limits, $(5) log folder
 define revision_views
 $(2)/$(DESIGN)_%.lib $(2)/$(DESIGN)_%.spef $(2)/$(DESIGN)_func_%.insertion.json &: $(1)/6_final.odb \
-		$(MODEL_SDC_DIR)/$(DESIGN)_func_model.sdc flow/views.tcl
+		$(MODEL_SDC_DIR)/$(DESIGN)_func_model.sdc flow/views.tcl flow/corner_views.tcl
 	mkdir -p $(2) $(5)
 	FLOW_RESULTS=$(1) VIEWS_DIR=$(2) VIEWS_SDC=$(MODEL_SDC_DIR)/$(DESIGN)_func_model.sdc VIEW_MODE=func \
 		VIEW_CORNER=$$$$(echo $$* | tr a-z A-Z) $$(PNR) flow/views.tcl > $(5)/views_$$*.log 2>&1 || \
 		{ tail -5 $(5)/views_$$*.log; exit 1; }
 
 $(2)/$(DESIGN)_shift_%.lib $(2)/$(DESIGN)_shift_%.insertion.json &: $(1)/6_final.odb \
-		$(MODEL_SDC_DIR)/$(DESIGN)_shift_model.sdc flow/views.tcl
+		$(MODEL_SDC_DIR)/$(DESIGN)_shift_model.sdc flow/views.tcl flow/corner_views.tcl
 	mkdir -p $(2) $(5)
 	FLOW_RESULTS=$(1) VIEWS_DIR=$(2) VIEWS_SDC=$(MODEL_SDC_DIR)/$(DESIGN)_shift_model.sdc VIEW_MODE=shift \
 		VIEW_CORNER=$$$$(echo $$* | tr a-z A-Z) $$(PNR) flow/views.tcl > $(5)/views_shift_$$*.log 2>&1 || \

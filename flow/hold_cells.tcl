@@ -1,5 +1,4 @@
 set design xbs_slice
-set platform $::env(FLOW_HOME)/platforms/asap7
 set process $::env(HOLD_CORNER)
 set classes $::env(HOLD_CLASSES)
 set_thread_count $::env(FLOW_THREADS)
@@ -13,21 +12,9 @@ if {$process ni {FF TT}} {
   error "hold cells: corner $process is neither FF nor TT"
 }
 
-# One corner a session. The cells are sorted at FF, where hold was repaired, and counted at TT.
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach tag {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeregfile_128x64.lef
-foreach tag {R L SL} {
-  set vt ${tag}VT
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-  foreach group {AO OA SIMPLE} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-}
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+# The cells are sorted at FF, where hold was repaired, and counted at TT.
+source flow/corner_views.tcl
+read_corner_views $process
 
 read_verilog $::env(HOLD_NETLIST)
 link_design $design

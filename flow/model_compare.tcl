@@ -28,20 +28,8 @@ if {$side eq "flat"} {
     read_liberty $path
   }
 
-  foreach tag {R L SL} {
-    set vt ${tag}VT
-    read_signed_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-    foreach group {AO OA SIMPLE} {
-      read_signed_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
-    }
-    read_signed_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-  }
-  read_signed_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach tag {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-  }
-  read_lef $platform/lef/fakeregfile_128x64.lef
+  source flow/corner_views.tcl
+  read_corner_views $process read_signed_liberty
   read_def $::env(COMPARE_DEF)
 
   # the extractor writes a divider of its own

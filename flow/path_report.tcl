@@ -1,5 +1,4 @@
 set design xbs_slice
-set platform $::env(FLOW_HOME)/platforms/asap7
 set process $::env(PATHS_CORNER)
 set output $::env(PATHS_OUT)
 set_thread_count $::env(FLOW_THREADS)
@@ -13,21 +12,8 @@ if {$process ni {SS FF}} {
   error "path report: corner $process is neither SS nor FF"
 }
 
-# One corner a session, since with several loaded the early and late delays of the corners mix.
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach tag {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeregfile_128x64.lef
-foreach tag {R L SL} {
-  set vt ${tag}VT
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-  foreach group {AO OA SIMPLE} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-}
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+source flow/corner_views.tcl
+read_corner_views $process
 
 read_verilog $::env(PATHS_NETLIST)
 link_design $design

@@ -7,21 +7,9 @@ set corner [string tolower $process]
 set mode $::env(VIEW_MODE)
 set_thread_count $::env(FLOW_THREADS)
 
-# One corner a session, since with several loaded every model takes the slow clock-to-output.
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach tag {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeregfile_128x64.lef
-foreach tag {R L SL} {
-  set vt ${tag}VT
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-  foreach group {AO OA SIMPLE} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-}
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+# With several corners loaded every model would take the slow clock-to-output.
+source flow/corner_views.tcl
+read_corner_views $process
 read_db $results/6_final.odb
 
 # parasitics
