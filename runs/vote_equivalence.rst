@@ -96,6 +96,17 @@ A job with registers paired by name was tried and gave no answer, because the re
 registers by number (21,150 registers without a partner). So the project's step proves the 81 registers
 only through the pins, and the register by register proof above rests on sign-off's miter.
 
+Release 1.1
+-----------
+
+Release 1.1 adds spare cells and a new clock tree to the same synthesized netlist, so the vote's logic
+is unchanged. The rtl check of the release 1.1 run (commit b7ce9db) left the same 81 points to random
+cycles at both revisions, with the same note. Its miters, joined and written as CNF in the same way, were
+proved unsatisfiable by the equivalence checker's solver in 23.7 s (revision A) and 22.6 s (revision B).
+The project's equivalence step proved the routed netlists of both revisions of the release 1.1 layout
+(``make equivalence-route`` and ``make equivalence-revb``). The satisfiable mutant was not made again on
+these miters.
+
 Later change
 ------------
 
