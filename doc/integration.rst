@@ -64,7 +64,7 @@ layer. The two files differ only in the 272 ``pt_out`` pins. In revision B each 
 east of its position in revision A, on the same M5 track parity.
 
 ``make compare-views`` reads both pin order files and both LEF abstracts against each other and against
-that request, and stops the build on any other difference. In the release 1.0 run it found:
+that request, and stops the build on any other difference. In the release 1.1 run it found:
 
 .. list-table::
    :header-rows: 1
@@ -495,16 +495,16 @@ it and must be budgeted at the chip level.
    * - figure (revision A, TT, workload of the testbench)
      - value
    * - power
-     - 113.1 mW
+     - 113.2 mW
    * - of it, the eight SRAMs (Liberty 50.0 mW and 4 mW added to each)
      - 82.0 mW
    * - static IR drop, worst rail
-     - 1.29% (9.1 mV)
+     - 1.25% (8.7 mV)
    * - power, revision B
-     - 113.4 mW
+     - 113.6 mW
 
 Power and drop are estimates because of the SRAM view, as Specification of xbs_slice, Power grid
-explains. The figures come from sign-off in the release 1.0 run.
+explains. The figures come from sign-off in the release 1.1 run.
 
 Hand-off views
 --------------
@@ -620,7 +620,7 @@ flip-flops returns its data inverted.
      - inverted
 
 The lengths and polarities are those of the routed revision A, read by the own scan shift check of the
-release 1.0 run, which shifts a pattern through all 16 chains of the routed netlist. Revision B has the
+release 1.1 run, which shifts a pattern through all 16 chains of the routed netlist. Revision B has the
 same chains, because its ECO moves no flip-flop. The routed netlist is the reference for the order of the
 flip-flops in each chain.
 

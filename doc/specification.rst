@@ -597,8 +597,9 @@ instance, cell, place and region of every spare, is a hand-off view.
 
 Spare flip-flops take the core clock and stand on the clock tree like any other sink. They are timed and
 constrained like every register, and a change can use one without touching the tree, whose leaf nets
-could not be given more load in metal alone without moving its skew. The cost is 108 sinks out of about
-12,300 on ``clk``. Because the tree builder cannot reconnect a ``dont_touch`` sink, the flip-flops are
+could not be given more load in metal alone without moving its skew. The cost is 108 sinks out of 12,195
+on ``clk`` and 0.14 mW of clock power at the workload (release 1.1 run), and the spare and tie cells draw
+nothing else. Because the tree builder cannot reconnect a ``dont_touch`` sink, the flip-flops are
 left free of ``dont_touch``, and the fixed placement keeps them. Spare flip-flops stay out of the scan
 chains (see Scan and test).
 
@@ -692,7 +693,7 @@ rest on the SRAM view.
      - value
      - share
    * - total power
-     - 113.1 mW
+     - 113.2 mW
      -
    * - SRAMs, Liberty internal, leakage and output nets
      - 50.0 mW
@@ -701,13 +702,13 @@ rest on the SRAM view.
      - 32.0 mW
      - 28%
    * - standard cells (internal 18.4, switching 12.7, leakage 0.02)
-     - 31.1 mW
+     - 31.2 mW
      - 28%
    * - static IR drop, worst rail
-     - 1.29% (9.1 mV)
+     - 1.25% (8.7 mV)
      -
 
-The figures come from the power and IR checks of sign-off on revision A in the release 1.0 run, and
+The figures come from the power and IR checks of sign-off on revision A in the release 1.1 run, and
 ``power/instances.tsv`` of that run gives each instance. The first route record gives 112.9 mW for an
 earlier layout, with the SRAMs counted in the same way.
 
