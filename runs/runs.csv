@@ -19,3 +19,8 @@ record_1_0,7b03163,signoff,51.9,0.0,4.6,0,0,45301,7702,SIGNOFF PASS at both leve
 release_1_0,7b03163,signoff,51.9,0.0,4.6,0,0,45301,7702,SIGNOFF PASS xbs_slice with --release (29 checks) from a clean clone in 5165 s; own checks 8 of 8
 release_1_0_revb,7b03163,signoff,51.1,0.0,5.7,0,0,45301,7702,SIGNOFF PASS xbs_slice_revb with --release (30 checks); 272 moved of 45301 (0.60%)
 spare_trial,3571ad2,eco,57.5,0.0,5.9,0,0,109457,,trial metal-only change on a scratch copy of routed revision A: one spare cluster wired into a toggle bit; frozen (base_layers) passed, 6 nets rerouted, no cell changed
+pre_release_1_1,3571ad2,signoff,56.2,0.0,5.6,0,0,45799,7767,SIGNOFF PASS xbs_slice (29 checks) with spare cells from a clean clone in 4783 s; own checks 9 of 9
+pre_release_1_1_revb,3571ad2,signoff,54.2,0.0,6.7,0,0,45799,7767,SIGNOFF PASS xbs_slice_revb (30 checks) in the same run; 272 moved of 45799 (0.59%)
+record_1_1,b7ce9db,signoff,56.2,0.0,5.6,0,0,45799,7767,SIGNOFF PASS at both levels (28 and 29 checks) with --record from a clean clone in 6249 s beside the release run; runs/signoff.csv rewritten
+release_1_1,b7ce9db,signoff,56.2,0.0,5.6,0,0,45799,7767,SIGNOFF PASS xbs_slice with --release (29 checks) from a clean clone in 6692 s; own checks 10 of 10
+release_1_1_revb,b7ce9db,signoff,54.2,0.0,6.7,0,0,45799,7767,SIGNOFF PASS xbs_slice_revb with --release (30 checks); 272 moved of 45799 (0.59%)
