@@ -100,21 +100,8 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 utl::report [format "eco: global route setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# fill
-filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
-global_connect
-check_placement -verbose
-
-# detailed route
-detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-set handle [open $reports/eco_route_drc.rpt]
-set violations [regexp -all {violation type} [read $handle]]
-close $handle
-utl::report "eco: $violations violations left by the router"
-if {$violations > 0} {
-  write_db $eco/eco_failed.odb
-  error "eco: $violations violations in $reports/eco_route_drc.rpt"
-}
+# fill and detailed route
+fill_and_route $reports/eco_route_drc.rpt $eco/eco_failed.odb eco
 
 # instances added and moved
 # Taps, fill, decap and the SRAMs are left out, as in the placed cell count of the flow.

@@ -10,25 +10,8 @@ file mkdir $reports
 set bus_names [pass_through_bus_names]
 source_hook pass_through_bus
 
-# fill
-# Fill and decap cells go in ahead of the router, which then keeps its wires clear of their M1. Every
-# threshold voltage needs its own, so that each gap takes the implant of its neighbours.
-filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
-global_connect
-check_placement -verbose
-
-# detailed route
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-set handle [open $reports/route_drc.rpt]
-set violations [regexp -all {violation type} [read $handle]]
-close $handle
-utl::report "route: $violations violations left by the router"
-
-# a route that did not close stops the flow before the final database is written
-if {$violations > 0} {
-  write_db $results/route_failed.odb
-  error "route: $violations violations in $reports/route_drc.rpt"
-}
+# fill and detailed route
+fill_and_route $reports/route_drc.rpt $results/route_failed.odb route
 
 # extracted timing
 # The kit has one set of extraction rules, so both corners read the same parasitics.
@@ -82,19 +65,8 @@ if {$routed_hold < 3.0} {
     }
   }
   global_route -end_incremental -congestion_report_file $reports/route_hold_congestion.rpt
-  filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
-  global_connect
-  check_placement -verbose
-
-  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-  set handle [open $reports/route_drc.rpt]
-  set violations [regexp -all {violation type} [read $handle]]
-  close $handle
-  utl::report "route: [llength $added] hold cells added on the extracted routes, $violations violations left"
-  if {$violations > 0} {
-    write_db $results/route_failed.odb
-    error "route: $violations violations in $reports/route_drc.rpt"
-  }
+  utl::report "route: [llength $added] hold cells added on the extracted routes"
+  fill_and_route $reports/route_drc.rpt $results/route_failed.odb route
   extract_routes
 }
 

@@ -100,6 +100,26 @@ proc pass_through_bus_names {} {
   return $names
 }
 
+# fill and detailed route
+# Fill and decap cells go in ahead of the router, which then keeps its wires clear of their M1. Every
+# threshold voltage needs its own, so that each gap takes the implant of its neighbours. A route that did
+# not close stops the stage before its database is written.
+proc fill_and_route {report failed label} {
+  filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+  global_connect
+  check_placement -verbose
+
+  detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  set handle [open $report]
+  set violations [regexp -all {violation type} [read $handle]]
+  close $handle
+  utl::report "$label: $violations violations left by the router"
+  if {$violations > 0} {
+    write_db $failed
+    error "$label: $violations violations in $report"
+  }
+}
+
 proc save_stage {name} {
   global results tap_master
   write_db $results/$name.odb

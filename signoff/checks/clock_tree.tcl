@@ -10,20 +10,9 @@ if {![file exists $database]} {
 }
 
 # one corner a session, so that every arrival is that corner's
+source flow/corner_views.tcl
+read_corner_views $process
 set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach tag {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeregfile_128x64.lef
-foreach vt {RVT LVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-  foreach group {AO OA SIMPLE} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-}
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_db $database
 
 if {[info exists ::env(CLOCK_TREE_EDIT)] && $::env(CLOCK_TREE_EDIT) ne ""} {
