@@ -256,7 +256,7 @@ reviewed in the same way before that work, and found DR-27 to DR-30. Bench runs 
      - serious
      - The hand-off constraints give the mean insertion delay as the resets' input delay and a one-period
        maximum delay that keeps the clock latency, which flat timing and the model read alike (``rst_n``
-       790.5 and 791.2 ps at SS).
+       793.0 and 788.1 ps at SS on the release 1.1 layout).
      - ``own-model-compare`` (port group resets)
 
 The latency assertion checks in every run that word 0 of each driven lane leaves within eight cycles of
