@@ -331,7 +331,181 @@ if {$placed_cells > 0} {
     return $loads
   }
 
-  # scan chains from scan_in to scan_out through SI and QN
+  # An unused spare flop is known by its name, its master and its D on the net of its own cluster's low tie
+  # cell, so that a functional flop that lost its scan swap, or a used spare, still counts as one to chain.
+  proc spare_flop {inst} {
+    if {![regexp {^spare([0-9]{2,})_dff_[01]$} [$inst getName] -> cluster] || \
+        [[$inst getMaster] getName] ne "DFFHQNx1_ASAP7_75t_R"} {
+      return 0
+    }
+    set net [[$inst findITerm D] getNet]
+    set tie [[ord::get_db_block] findInst "spare${cluster}_tie_0"]
+    if {$net eq "NULL" || $tie eq "NULL" || [[$tie getMaster] getName] ne "TIELOx1_ASAP7_75t_R"} {
+      return 0
+    }
+    return [expr {[[$tie findITerm L] getNet] eq $net}]
+  }
+
+  # shift-mode values 0, 1 and x of the gates that a scan multiplexer built from spares can hold
+  proc gate_kind {master} {
+    if {[regexp {^(INV|BUF|HB[1-4]|NAND2|NOR2|AND2|OR2|XOR2|XNOR2|AOI22|OAI22|AOI21|OAI21)x} $master -> kind]} {
+      return $kind
+    }
+    return ""
+  }
+
+  proc logic_and {args} {
+    if {0 in $args} {
+      return 0
+    }
+    return [expr {"x" in $args ? "x" : 1}]
+  }
+
+  proc logic_or {args} {
+    if {1 in $args} {
+      return 1
+    }
+    return [expr {"x" in $args ? "x" : 0}]
+  }
+
+  proc logic_not {value} {
+    return [expr {$value eq "x" ? "x" : 1 - $value}]
+  }
+
+  proc logic_xor {first second} {
+    return [expr {"x" in [list $first $second] ? "x" : $first ^ $second}]
+  }
+
+  proc gate_value {kind pins} {
+    dict with pins {}
+    switch -glob $kind {
+      INV { return [logic_not $A] }
+      BUF - HB* { return $A }
+      NAND2 { return [logic_not [logic_and $A $B]] }
+      NOR2 { return [logic_not [logic_or $A $B]] }
+      AND2 { return [logic_and $A $B] }
+      OR2 { return [logic_or $A $B] }
+      XOR2 { return [logic_xor $A $B] }
+      XNOR2 { return [logic_not [logic_xor $A $B]] }
+      AOI22 { return [logic_not [logic_or [logic_and $A1 $A2] [logic_and $B1 $B2]]] }
+      OAI22 { return [logic_not [logic_and [logic_or $A1 $A2] [logic_or $B1 $B2]]] }
+      AOI21 { return [logic_not [logic_or [logic_and $A1 $A2] $B]] }
+      OAI21 { return [logic_not [logic_and [logic_or $A1 $A2] $B]] }
+    }
+    return x
+  }
+
+  # back from a D pin through at most four gates that are not buffers or inverters
+  proc scan_cone {net} {
+    global scan_enable_net
+    set gates {}
+    set leaves {}
+    set pending [list [list $net 0 0]]
+    while {[llength $pending] > 0} {
+      lassign [lindex $pending end] current logic buffers
+      set pending [lrange $pending 0 end-1]
+      set driver [$current getFirstOutput]
+      set kind [expr {$driver eq "NULL" ? "" : [gate_kind [[[$driver getInst] getMaster] getName]]}]
+      if {$kind eq "" || [$current getName] eq $scan_enable_net || $logic > 4 || $buffers > 64} {
+        dict set leaves [$current getName] 1
+        continue
+      }
+      set inst [$driver getInst]
+      if {[dict exists $gates [$inst getName]]} {
+        continue
+      }
+      dict set gates [$inst getName] $kind
+      set buffering [expr {$kind in {INV BUF HB1 HB2 HB3 HB4}}]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend pending [list [$iterm getNet] [expr {$logic + !$buffering}] [expr {$buffers + $buffering}]]
+        }
+      }
+    }
+    return [list $gates [dict keys $leaves]]
+  }
+
+  proc shift_value {net fixed} {
+    global cone_gates shift_memo
+    set name [$net getName]
+    if {[dict exists $fixed $name]} {
+      return [dict get $fixed $name]
+    }
+    if {[info exists shift_memo($name)]} {
+      return $shift_memo($name)
+    }
+    set shift_memo($name) x
+    set value x
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $cone_gates [$inst getName]]} {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            set input [$iterm getNet]
+            dict set pins [[$iterm getMTerm] getName] [expr {$input eq "NULL" ? "x" : [shift_value $input $fixed]}]
+          }
+        }
+        set value [gate_value [dict get $cone_gates [$inst getName]] $pins]
+      } elseif {[string match TIELO* $master]} {
+        set value 0
+      } elseif {[string match TIEHI* $master]} {
+        set value 1
+      }
+    }
+    set shift_memo($name) $value
+    return $value
+  }
+
+  # The nets that a D pin follows in shift mode, with scan_en high and every other input unknown. With
+  # scan_en unknown the pin must not follow the net, so that a buffer path without a select is no multiplexer.
+  proc shift_sources {net} {
+    global cone_gates shift_memo scan_enable_net
+    lassign [scan_cone $net] cone_gates leaves
+    set sources {}
+    foreach leaf $leaves {
+      if {$leaf eq $scan_enable_net} {
+        continue
+      }
+      set shift {}
+      set loose {}
+      foreach bit {0 1} {
+        array unset shift_memo
+        lappend shift [shift_value $net [dict create $scan_enable_net 1 $leaf $bit]]
+        array unset shift_memo
+        lappend loose [shift_value $net [dict create $leaf $bit]]
+      }
+      if {"x" ni $shift && [lindex $shift 0] != [lindex $shift 1] && "x" in $loose} {
+        lappend sources $leaf
+      }
+    }
+    return $sources
+  }
+
+  # A used spare flop joins a chain through a multiplexer of spares, and its D follows the chain net in shift
+  # mode. Every flop without a scan input is tried, so that it is found by its logic and not by its name.
+  set scan_enable_net [[[$block findBTerm scan_en] getNet] getName]
+  set muxed {}
+  set muxed_flops {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(ASYNC_)?(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]] || [$inst findITerm SI] ne "NULL" || \
+        [spare_flop $inst]} {
+      continue
+    }
+    set d [$inst findITerm D]
+    if {$d eq "NULL" || [$d getNet] eq "NULL"} {
+      continue
+    }
+    set sources [shift_sources [$d getNet]]
+    if {[llength $sources] == 1} {
+      dict set muxed [lindex $sources 0] $inst
+      dict set muxed_flops [$inst getName] [lindex $sources 0]
+    }
+  }
+
+  # scan chains from scan_in to scan_out through SI and QN, or a scan multiplexer
   set chained {}
   set chain_ok 1
   for {set chain 0} {$chain < 16} {incr chain} {
@@ -343,6 +517,10 @@ if {$placed_cells > 0} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           lappend next [$iterm getInst]
         }
+      }
+      # a scan input on the chain net comes first, so a multiplexer on a fork stays out of the chain
+      if {[llength $next] == 0 && [dict exists $muxed [$net getName]]} {
+        lappend next [dict get $muxed [$net getName]]
       }
       if {[llength $next] != 1} {
         break
@@ -383,24 +561,10 @@ if {$placed_cells > 0} {
     result "chain_end $chain" [expr {!$first_stage}] [$last getName]
   }
 
-  # A spare flop is known by its name, its master and its D on the net of its own cluster's low tie cell, so
-  # that a functional flop that lost its scan swap still counts as outside the chains.
-  proc spare_flop {inst} {
-    if {![regexp {^spare([0-9]{2,})_dff_[01]$} [$inst getName] -> cluster] || \
-        [[$inst getMaster] getName] ne "DFFHQNx1_ASAP7_75t_R"} {
-      return 0
-    }
-    set net [[$inst findITerm D] getNet]
-    set tie [[ord::get_db_block] findInst "spare${cluster}_tie_0"]
-    if {$net eq "NULL" || $tie eq "NULL" || [[$tie getMaster] getName] ne "TIELOx1_ASAP7_75t_R"} {
-      return 0
-    }
-    return [expr {[[$tie findITerm L] getNet] eq $net}]
-  }
-
   # every flop and latch of the kit, the clock gates left out
   set loose {}
   set spares 0
+  set multiplexed 0
   set enable_bad 0
   foreach inst [$block getInsts] {
     if {![regexp {^(ASYNC_)?(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} {
@@ -413,12 +577,17 @@ if {$placed_cells > 0} {
     if {![dict exists $chained [$inst getName]]} {
       lappend loose [$inst getName]
     }
+    # a chained multiplexer is selected on the scan_en tree, or it would not have been found
+    if {[dict exists $muxed_flops [$inst getName]] && [dict exists $chained [$inst getName]]} {
+      incr multiplexed
+      continue
+    }
     set enable [$inst findITerm SE]
     if {$enable eq "NULL" || [$enable getNet] eq "NULL" || [driver_through_buffers [$enable getNet]] ne "scan_en"} {
       incr enable_bad
     }
   }
-  set detail "[llength $loose] flops outside the chains, $spares spare flops left out"
+  set detail "[llength $loose] flops outside the chains, $multiplexed through a multiplexer, $spares unused spare flops left out"
   if {[llength $loose] > 0} {
     append detail " ([join [lrange $loose 0 3]])"
   }

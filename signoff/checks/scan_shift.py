@@ -32,13 +32,14 @@ def prepare(arguments):
         raise sim_files.CannotRun(str(error))
     spares = {name for name in instances if spare_flop(name, instances)}
     flops = {name for name, (master, _) in instances.items() if SEQUENTIAL.match(master) and name not in spares}
+    muxed = multiplexed(flops, instances)
 
     # Every stage drives the next from QN, and repair may leave inverters on a scan net, so a chain returns
-    # the pattern inverted when its flops and inverters add up to an odd count.
+    # the pattern inverted when its flops, inverters and inverting multiplexers add up to an odd count.
     inverting = []
     chained = set()
     for chain in range(CHAINS):
-        traced, inverters, complete = trace(chain, instances, loads)
+        traced, inverters, complete = trace(chain, instances, loads, muxed)
         chained.update(traced)
         if not complete or len(traced) != lengths[chain]:
             print(f"scan_shift: chain {chain} traced through {len(traced)} flops to "
@@ -49,7 +50,17 @@ def prepare(arguments):
     unchained = sorted(flops - chained, key=lambda name: ("SI" in instances[name][1], name))
     for name in unchained[:10]:
         master, nets = instances[name]
-        print(f"scan_shift: {name} ({master}) is in no chain{'' if 'SI' in nets else ' and has no scan input'}")
+        if "SI" in nets:
+            detail = ""
+        elif name in muxed:
+            detail = f", its scan multiplexer takes {muxed[name][0]}, which no chain reaches"
+        else:
+            detail = " and has no scan input"
+        print(f"scan_shift: {name} ({master}) is in no chain{detail}")
+    stitched_spares = sorted(name for name in chained if "SI" not in instances[name][1])
+    for name in stitched_spares:
+        print(f"scan_shift: {name} ({instances[name][0]}) chained through a multiplexer from {muxed[name][0]}"
+              f"{', inverted' if muxed[name][1] else ''}")
     if unchained:
         print(f"scan_shift: {len(unchained)} flops in no chain")
 
@@ -60,18 +71,19 @@ def prepare(arguments):
     package.write_text(f"package scan_chains_pkg;\n  localparam int CHAIN_LENGTH [{CHAINS}] = '{{{values}}};\n"
                        f"  localparam bit CHAIN_INVERTS [{CHAINS}] = '{{{inverts}}};\nendpackage\n")
     record = {"netlist": arguments.netlist, "lengths": lengths, "flops": len(flops), "unchained": len(unchained),
-              "spares": len(spares)}
+              "spares": len(spares), "multiplexed": len(stitched_spares)}
     (folder / "chains.json").write_text(json.dumps(record))
 
     files = sim_files.kit_models(folder / "cells") + [sim_files.MACRO_MODEL, arguments.netlist, str(package),
                                                      "signoff/checks/scan_shift_tb.sv"]
     sim_files.write_list(folder / "files.f", files)
-    print(f"scan_shift: {arguments.netlist}, {len(flops)} flops and {len(spares)} spare flops, chains of "
-          f"{min(lengths.values())} to {max(lengths.values())} flops")
+    print(f"scan_shift: {arguments.netlist}, {len(flops)} flops ({len(stitched_spares)} chained through a "
+          f"multiplexer) and {len(spares)} unused spare flops, chains of {min(lengths.values())} to "
+          f"{max(lengths.values())} flops")
 
 
-# A spare flop is known by its name, its master and its D on the net of its own cluster's low tie cell, so
-# that a functional flop that lost its scan swap still counts as a flop to chain.
+# An unused spare flop is known by its name, its master and its D on the net of its own cluster's low tie
+# cell, so that a functional flop that lost its scan swap, or a used spare, still counts as a flop to chain.
 def spare_flop(name, instances):
     match = SPARE_FLOP.match(name)
     master, nets = instances[name]
@@ -82,8 +94,25 @@ def spare_flop(name, instances):
     return tie_master == "TIELOx1_ASAP7_75t_R" and "D" in nets and nets["D"] == tie_nets.get("L")
 
 
-# from scan_in through each scan input, and over buffers, inverters and the output gate to scan_out
-def trace(chain, instances, loads):
+# Flops without a scan input whose D follows a single net in shift mode, through gates selected by the
+# scan_en tree. A used spare flop joins a chain this way.
+def multiplexed(flops, instances):
+    driving = netlist.drivers(instances)
+    found = {}
+    for name in flops:
+        master, nets = instances[name]
+        if "SI" in nets or not nets.get("D"):
+            continue
+        sources = netlist.shift_sources(nets["D"], instances, driving)
+        if len(sources) == 1:
+            found[name] = sources[0]
+    return found
+
+
+# from scan_in through each scan input or scan multiplexer, and over buffers, inverters and the output gate
+# to scan_out
+def trace(chain, instances, loads, muxed):
+    sources = {source: (name, inverted) for name, (source, inverted) in muxed.items()}
     net = f"scan_in[{chain}]"
     end = f"scan_out[{chain}]"
     flops = []
@@ -105,7 +134,12 @@ def trace(chain, instances, loads):
             if found:
                 break
             frontier = ahead
-        if not found:
+
+        # a scan input on the chain net comes first, so a multiplexer on a fork is left out and fails
+        if not found and net in sources:
+            name, inverted = sources[net]
+            found = (instances[name][1].get("QN"), inverted, name)
+        if not found or found[2] in flops:
             return flops, inverters, False
         flops.append(found[2])
         net = found[0]
@@ -129,7 +163,8 @@ def judge(arguments):
     ok = passing == CHAINS and missing == 0 and chains["unchained"] == 0 and arguments.status == 0
     verdict = "PASS" if ok else "FAIL"
     print(f"scan_shift: {verdict} {passing} of {CHAINS} chains shift, {stitched} of {chains['flops']} flops "
-          f"in the stitching report, {chains['unchained']} in no chain, {chains['spares']} spare flops left out, "
+          f"in the stitching report, {chains['unchained']} in no chain, {chains.get('multiplexed', 0)} through a "
+          f"multiplexer, {chains['spares']} unused spare flops left out, "
           f"simulation status {arguments.status} ({chains['netlist']})")
     return ok
 
