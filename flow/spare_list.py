@@ -2,6 +2,7 @@
 import argparse
 import ast
 import collections
+import csv
 import math
 import os
 import pathlib
@@ -15,7 +16,13 @@ NEIGHBOURHOOD_UM = 10.0
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("-o", "--out", required=True)
+parser.add_argument("--used", help="spares that a change uses, by default spares_used.csv beside the DEF")
 arguments = parser.parse_args()
+
+# A changed layout's folder holds the change's list of used spares, and a released one has none.
+beside = pathlib.Path(arguments.def_file).with_name("spares_used.csv")
+if not arguments.used and beside.is_file():
+    arguments.used = str(beside)
 
 # Units and their name patterns are read from the unit picture's table, so that the regions here and the
 # colours of the floorplan picture never disagree.
@@ -58,6 +65,10 @@ for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", block, re.M | re.S):
                            int(place.group(2)) / scale, place.group(3)))
 
 
+def csv_field(value):
+    return f'"{value}"' if any(character in value for character in ',"') else value
+
+
 def centre(master, x, y, orient):
     width, height = sizes.get(master, (0.0, 0.0))
     if orient in ("E", "W", "FE", "FW"):
@@ -68,6 +79,20 @@ def centre(master, x, y, orient):
 spares = [(name, master, x, y, orient) for name, master, x, y, orient in components if SPARE.match(name)]
 if not spares:
     sys.exit(f"spare_list: no spare cells in {arguments.def_file}")
+
+# used spares
+used = {}
+if arguments.used:
+    try:
+        with open(arguments.used, newline="") as handle:
+            rows = list(csv.DictReader(handle))
+    except OSError as error:
+        sys.exit(f"spare_list: cannot read {arguments.used}: {error}")
+    placed = {name: master for name, master, _, _, _ in spares}
+    for row in rows:
+        if row.get("spare") not in placed or row.get("cell") != placed[row["spare"]] or not row.get("function"):
+            sys.exit(f"spare_list: {arguments.used} has {row}, which is not a placed spare with its cell and function")
+        used[row["spare"]] = row["function"]
 clusters = collections.defaultdict(list)
 for entry in spares:
     clusters[int(SPARE.match(entry[0]).group(1))].append(entry)
@@ -97,10 +122,14 @@ for cluster, cells in sorted(clusters.items()):
                     votes[unit] += 1
     regions[cluster] = votes.most_common(1)[0][0] if votes else "none"
 
-lines = ["instance,cell,x_um,y_um,orient,cluster,region"]
+# A changed revision's list gives each spare's use, so that a later change takes only the free ones.
+lines = ["instance,cell,x_um,y_um,orient,cluster,region" + (",used,function" if arguments.used else "")]
 for cluster, cells in sorted(clusters.items()):
     for name, master, x, y, orient in sorted(cells):
-        lines.append(f"{name},{master},{x:.3f},{y:.3f},{orient},{cluster},{regions[cluster]}")
+        line = f"{name},{master},{x:.3f},{y:.3f},{orient},{cluster},{regions[cluster]}"
+        if arguments.used:
+            line += f",yes,{csv_field(used[name])}" if name in used else ",no,"
+        lines.append(line)
 output = pathlib.Path(arguments.out)
 output.parent.mkdir(parents=True, exist_ok=True)
 output.write_text("\n".join(lines) + "\n")
@@ -113,9 +142,12 @@ for region in order:
         cells = sum(len(clusters[cluster]) for cluster in members)
         print(f"spare_list: region {region}: {len(members)} clusters, {cells} cells")
 print(f"spare_list: {len(clusters)} clusters, {len(spares)} cells ({arguments.def_file})")
+if arguments.used:
+    print(f"spare_list: {len(used)} used ({', '.join(sorted(used))})")
 
 # The spares' outputs are open and their inputs tied, so every stuck-at fault on their pins is untestable.
-spare_faults = 2 * sum(signal_pins[master] for _, master, _, _, _ in spares)
+# A used spare is counted as testable.
+spare_faults = 2 * sum(signal_pins[master] for name, master, _, _, _ in spares if name not in used)
 design_faults = 2 * sum(signal_pins[master] for _, master, _, _, _ in components
                         if master in sizes and not PHYSICAL.match(master))
 share = 100.0 * spare_faults / design_faults

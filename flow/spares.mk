@@ -31,6 +31,15 @@ own-spare-cells:
 		$(call spare_cells,$$def) || failed=1; \
 	done; exit $$failed
 
+# the changed revisions, whose used spares must be connected exactly as the change's list gives them
+.PHONY: own-spare-cells-eco1
+
+own-spare-cells-eco1:
+	@failed=0; for revision in $(OWN_ECO1_REVISIONS); do \
+		$(call spare_cells,$(OWN_ECO1_DIR)/$$revision/6_final.def) --used $(OWN_ECO1_DIR)/$$revision/spares_used.csv \
+			|| failed=1; \
+	done; exit $$failed
+
 # bad cases: a spare taken out, and a spare output on a functional net
 own-case-spare-cells:
 	@mkdir -p $(OWN_DIR)/cases
@@ -40,6 +49,21 @@ own-case-spare-cells:
 	@sed -f tests/cases/spare_output_used.sed $(PNR_DIR)/6_final.def > $(OWN_DIR)/cases/spare_output_used.def
 	@$(call spare_cells,$(OWN_DIR)/cases/spare_output_used.def) > $(OWN_DIR)/cases/spare_output_used.log 2>&1; \
 	$(call caught,spare_output_used,$$?,^spare_cells: spare00_inv_0 Y output on rst_n drives)
+
+# A used list names spare00_nand2_0 on rst_n, and spare00_nor2_0 is put on rst_n as well. Only the second
+# may be found.
+.PHONY: own-case-spare-unlisted
+
+own-case-spare-unlisted:
+	@mkdir -p $(OWN_DIR)/cases
+	@sed -f tests/cases/spare_unlisted.sed $(PNR_DIR)/6_final.def > $(OWN_DIR)/cases/spare_unlisted.def
+	@$(call spare_cells,$(OWN_DIR)/cases/spare_unlisted.def) --used tests/cases/spare_unlisted_used.csv \
+		> $(OWN_DIR)/cases/spare_unlisted.log 2>&1; \
+	status=$$?; \
+	if grep -q "^spare_cells: .*spare00_nand2_0" $(OWN_DIR)/cases/spare_unlisted.log; then \
+		grep "spare00_nand2_0" $(OWN_DIR)/cases/spare_unlisted.log; echo "case spare_unlisted: the listed spare was refused"; exit 1; \
+	fi; \
+	$(call caught,spare_unlisted,$$status,^spare_cells: spare00_nor2_0 A on rst_n. not on the net of spare00_tie_0)
 
 # a functional flop swapped back to DFFHQNx1, off its chain, must fail the scan shift check
 own-case-scan-nonscan:

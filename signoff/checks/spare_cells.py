@@ -65,6 +65,29 @@ def read_plan(path):
         raise CannotRun(f"plan {path}: {error}")
 
 
+# spares that a change uses, each with the connections that the change gives it
+def read_used(path):
+    try:
+        with open(path, newline="") as handle:
+            rows = list(csv.DictReader(handle))
+    except OSError as error:
+        raise CannotRun(f"used list {path}: {error}")
+    used = {}
+    for row in rows:
+        if any(not row.get(field) for field in ("spare", "cell", "function", "pins")):
+            raise CannotRun(f"used list {path} has a row without spare, cell, function or pins: {row}")
+        pins = {}
+        for item in row["pins"].split():
+            pin, equals, net = item.partition("=")
+            if not equals or not pin or not net:
+                raise CannotRun(f"used list {path}: {row['spare']} has {item}, not PIN=NET")
+            pins[pin] = net.replace("\\", "")
+        if row["spare"] in used:
+            raise CannotRun(f"used list {path} names {row['spare']} twice")
+        used[row["spare"]] = (row["cell"], row["function"], pins)
+    return used
+
+
 def read_def(path):
     try:
         text = pathlib.Path(path).read_text()
@@ -114,7 +137,7 @@ def read_def(path):
     return components, nets
 
 
-def check(plan, components, nets, directions):
+def check(plan, components, nets, directions, used):
     findings = []
     pin_net = {}
     for net, record in nets.items():
@@ -152,6 +175,23 @@ def check(plan, components, nets, directions):
         if SPARE.match(instance) and instance not in planned:
             findings.append(f"{instance} is named as a spare but is not in the plan")
 
+    # the used list against the plan and the DEF
+    masters = {instance: master for instance, master, *_ in plan}
+    listed = {}
+    for instance, (cell, function, pins) in sorted(used.items()):
+        if instance not in masters:
+            findings.append(f"used list names {instance}, which is not a spare of the plan")
+            continue
+        if cell != masters[instance]:
+            findings.append(f"used list gives {instance} as {cell}, planned {masters[instance]}")
+        for pin, net in sorted(pins.items()):
+            listed[(instance, pin)] = net
+            if pin not in directions.get(masters[instance], {}):
+                findings.append(f"used list gives {instance} a pin {pin} that {masters[instance]} does not have")
+            elif pin_net.get((instance, pin)) != net:
+                findings.append(f"{instance} {pin} on {pin_net.get((instance, pin)) or 'no net'}, "
+                                f"the used list has {net}")
+
     # ties, inputs and outputs
     # A tie net is the net on its tie cell's output, whatever its name.
     for cluster, roles in sorted(clusters.items()):
@@ -162,7 +202,8 @@ def check(plan, components, nets, directions):
                 tie_nets[tie] = pin_net.get((instance, "L"))
                 if tie_nets[tie] is None:
                     findings.append(f"{instance} L drives no net")
-        expected = {net: {(roles[tie], "L")} for tie, net in tie_nets.items() if net}
+        expected = {net: {(roles[tie], "L")} | {key for key, value in listed.items() if value == net}
+                    for tie, net in tie_nets.items() if net}
         for role, instance in sorted(roles.items()):
             if instance not in components or role.startswith("tie"):
                 continue
@@ -174,7 +215,7 @@ def check(plan, components, nets, directions):
             tie_net = tie_nets.get(tie)
             for pin, direction in sorted(directions[master].items()):
                 net = pin_net.get((instance, pin))
-                if role.startswith("dff") and pin == "CLK":
+                if role.startswith("dff") and pin == "CLK" or (instance, pin) in listed:
                     continue
                 if direction == "INPUT":
                     if tie_net:
@@ -186,8 +227,9 @@ def check(plan, components, nets, directions):
                               if (other, other_pin) != (instance, pin)]
                     if others:
                         findings.append(f"{instance} {pin} output on {net} drives {' '.join(others[:4])}")
+        # a tie cell that the change uses may hold other pins low
         for tie, net in tie_nets.items():
-            if not net:
+            if not net or roles[tie] in used:
                 continue
             extra = [f"{instance} {pin}" for instance, pin in nets[net]["pins"] if (instance, pin) not in expected[net]]
             if extra:
@@ -232,23 +274,27 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--plan", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--used", help="spares that a change uses, with their cells and connections")
     arguments = parser.parse_args()
     try:
         plan = read_plan(arguments.plan)
+        used = read_used(arguments.used) if arguments.used else {}
         directions = pin_directions()
         components, nets = read_def(arguments.def_file)
     except CannotRun as error:
         print(f"spare_cells: FAIL cannot run: {error}")
         return 1
 
-    findings, clusters = check(plan, components, nets, directions)
+    findings, clusters = check(plan, components, nets, directions, used)
     for finding in findings:
         print(f"spare_cells: {finding}")
+    counts = f"{len(clusters)} clusters, {len(plan)} cells"
+    if arguments.used:
+        counts += f", {len(used)} used as {arguments.used} lists them"
     if findings:
-        print(f"spare_cells: FAIL {len(findings)} findings, {len(clusters)} clusters, {len(plan)} cells "
-              f"({arguments.def_file})")
+        print(f"spare_cells: FAIL {len(findings)} findings, {counts} ({arguments.def_file})")
         return 1
-    print(f"spare_cells: PASS {len(clusters)} clusters, {len(plan)} cells ({arguments.def_file})")
+    print(f"spare_cells: PASS {counts} ({arguments.def_file})")
     return 0
 
 
