@@ -13,6 +13,11 @@ OWN_TREE_DB ?= $(PNR_DIR)/$(if $(wildcard $(PNR_DIR)/6_final.odb),6_final,3_cts)
 OWN_CASE_TREE_DB := $(PNR_DIR)/3_cts.odb
 OWN_STITCHING := $(PNR_DIR)/logs/2_1_global.log
 
+# changed revisions of metal-only change 1, and the folder of their checks
+OWN_ECO1_DIR ?= build/eco1
+OWN_ECO1_OUT ?= $(OWN_DIR)/eco1
+OWN_ECO1_REVISIONS := a b
+
 # the specification's figures
 # 43,000 of logic and 756 spare and tie cells
 PLANNED_PLACED_CELLS := 43756
@@ -21,8 +26,8 @@ CLOCK_SKEW_LIMIT_PS := 80
 CLOCK_MATCH_LIMIT_PS := 20
 LATENCY_LIMIT_CYCLES := 8
 
-# $(1) netlist, $(2) work folder
-scan_shift = python3 signoff/checks/scan_shift.py prepare --netlist $(1) --stitching $(OWN_STITCHING) --folder $(2) && \
+# $(1) netlist, $(2) work folder, $(3) stitching report in place of the global placement log
+scan_shift = python3 signoff/checks/scan_shift.py prepare --netlist $(1) --stitching $(or $(3),$(OWN_STITCHING)) --folder $(2) && \
 	{ $(OWN_TIMEOUT) $(call own_sim,$(2)/files.f,scan_shift_tb) > $(2)/sim.log 2>&1; \
 	python3 signoff/checks/scan_shift.py judge --folder $(2) --status $$?; }
 
@@ -30,6 +35,16 @@ scan_shift = python3 signoff/checks/scan_shift.py prepare --netlist $(1) --stitc
 four_state = python3 signoff/checks/four_state.py prepare --folder $(1) $(2) && \
 	{ $(OWN_TIMEOUT) $(call own_sim,$(1)/files.f,four_state_tb) > $(1)/sim.log 2>&1; \
 	python3 signoff/checks/four_state.py judge --folder $(1) --status $$?; }
+
+# $(1) DEF, $(2) log, $(3) name in the verdict
+floorplan_check = CHECK_DEF=$(1) $(OWN_TIMEOUT) $(PNR) flow/check_floorplan.tcl > $(2) 2>&1; \
+	status=$$?; summary=$$(sed -n "s/^check: \([0-9]* passed, [0-9]* failed\)$$/\1/p" $(2)); \
+	grep "^check: FAIL" $(2); \
+	if [ $$status -eq 0 ] && echo "$$summary" | grep -q ", 0 failed$$"; then \
+		echo "floorplan: PASS $$summary ($(3))"; \
+	else \
+		echo "floorplan: FAIL $${summary:-cannot run, status $$status} ($(3))"; failed=1; \
+	fi
 
 # $(1) corner, $(2) case script, $(3) database in place of the newest
 clock_tree = CLOCK_TREE_DB=$(or $(3),$(OWN_TREE_DB)) CLOCK_TREE_CORNER=$(1) CLOCK_TREE_EDIT=$(2) CLOCK_TREE_SPEF=$(OWN_DIR)/clock_tree_$(1).spef \
@@ -73,14 +88,7 @@ own-latency: bench-rtl
 own-floorplan:
 	@mkdir -p $(OWN_DIR)
 	@failed=0; for stage in $(sort 1_floorplan $(OWN_STAGE)); do \
-		CHECK_DEF=$(PNR_DIR)/$$stage.def $(OWN_TIMEOUT) $(PNR) flow/check_floorplan.tcl > $(OWN_DIR)/floorplan_$$stage.log 2>&1; \
-		status=$$?; summary=$$(sed -n "s/^check: \([0-9]* passed, [0-9]* failed\)$$/\1/p" $(OWN_DIR)/floorplan_$$stage.log); \
-		grep "^check: FAIL" $(OWN_DIR)/floorplan_$$stage.log; \
-		if [ $$status -eq 0 ] && echo "$$summary" | grep -q ", 0 failed$$"; then \
-			echo "floorplan: PASS $$summary ($$stage.def)"; \
-		else \
-			echo "floorplan: FAIL $${summary:-cannot run, status $$status} ($$stage.def)"; failed=1; \
-		fi; \
+		$(call floorplan_check,$(PNR_DIR)/$$stage.def,$(OWN_DIR)/floorplan_$$stage.log,$$stage.def); \
 	done; exit $$failed
 
 own-checks:
@@ -90,6 +98,47 @@ own-checks:
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# metal-only change 1
+# Each check runs on both changed revisions. The chain lengths come from the change's own report, since the
+# spare flops that it stitches are not in the global placement log.
+.PHONY: own-checks-eco1 own-scan-shift-eco1 own-floorplan-eco1 own-checks-eco1-trial
+
+OWN_CHECKS_ECO1 := own-scan-shift-eco1 own-floorplan-eco1 own-spare-cells-eco1
+
+own-scan-shift-eco1:
+	@failed=0; for revision in $(OWN_ECO1_REVISIONS); do \
+		$(call scan_shift,$(OWN_ECO1_DIR)/$$revision/6_final.v,$(OWN_ECO1_OUT)/$$revision/scan_shift,$(OWN_ECO1_DIR)/$$revision/scan_chains.txt) \
+			|| failed=1; \
+	done; exit $$failed
+
+own-floorplan-eco1:
+	@failed=0; for revision in $(OWN_ECO1_REVISIONS); do \
+		mkdir -p $(OWN_ECO1_OUT)/$$revision; \
+		$(call floorplan_check,$(OWN_ECO1_DIR)/$$revision/6_final.def,$(OWN_ECO1_OUT)/$$revision/floorplan.log,$(OWN_ECO1_DIR)/$$revision/6_final.def); \
+	done; exit $$failed
+
+own-checks-eco1:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS_ECO1); do \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own checks of change 1: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The same checks on copies of both released revisions with one spare flop stitched ahead of an ingress
+# flop, for use before the change's own layouts exist.
+OWN_TRIAL_FLOP := g_ingress[8].u_ingress_port.data_q[26]$$_DFF_P_
+
+own-checks-eco1-trial:
+	@for revision in $(OWN_ECO1_REVISIONS); do \
+		source=$$( [ $$revision = a ] && echo $(PNR_DIR) || echo $(ECO_DIR) ); \
+		python3 tests/cases/spare_stitch.py --netlist $$source/6_final.v --def $$source/6_final.def \
+			--stitching $(OWN_STITCHING) --cluster spare03 --flop '$(OWN_TRIAL_FLOP)' \
+			--out $(OWN_DIR)/eco1_trial/$$revision || exit 1; \
+	done
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks-eco1 \
+		OWN_ECO1_DIR=$(OWN_DIR)/eco1_trial OWN_ECO1_OUT=$(OWN_DIR)/eco1_trial/checks
 
 # bad cases
 # each case runs a check on a bad input, and counts as caught only where the check fails with its own finding
@@ -105,7 +154,8 @@ caught = status=$(2); grep -E ": (PASS|FAIL)" $(OWN_DIR)/cases/$(1).log; \
 	own-case-clock-skew own-case-clock-match own-case-latency
 
 OWN_CASES := own-case-scan-shift own-case-four-state own-case-slvt own-case-placed-size own-case-clock-skew \
-	own-case-clock-match own-case-latency own-case-spare-cells own-case-scan-nonscan own-case-model-compare
+	own-case-clock-match own-case-latency own-case-spare-cells own-case-scan-nonscan own-case-model-compare \
+	own-case-scan-spare own-case-spare-unlisted
 
 own-case-scan-shift:
 	@mkdir -p $(OWN_DIR)/cases/scan_shift
@@ -114,6 +164,15 @@ own-case-scan-shift:
 	@{ $(call scan_shift,$(OWN_DIR)/cases/scan_shift/netlist.v,$(OWN_DIR)/cases/scan_shift); } \
 		>> $(OWN_DIR)/cases/scan_shift.log 2>&1; \
 	$(call caught,scan_shift,$$?,^scan_shift: FAIL [0-9]* of 16 chains shift)
+
+# a spare flop on the functional next state of an ingress flop, left off the chains
+own-case-scan-spare:
+	@mkdir -p $(OWN_DIR)/cases/scan_spare
+	@python3 tests/cases/spare_stitch.py --netlist $(OWN_NETLIST) --stitching $(OWN_STITCHING) --cluster spare03 \
+		--flop '$(OWN_TRIAL_FLOP)' --unstitched --out $(OWN_DIR)/cases/scan_spare/layout > $(OWN_DIR)/cases/scan_spare.log
+	@{ $(call scan_shift,$(OWN_DIR)/cases/scan_spare/layout/6_final.v,$(OWN_DIR)/cases/scan_spare,$(OWN_DIR)/cases/scan_spare/layout/scan_chains.txt); } \
+		>> $(OWN_DIR)/cases/scan_spare.log 2>&1; \
+	$(call caught,scan_spare,$$?,^scan_shift: spare03_dff_0 (DFFHQNx1_ASAP7_75t_R) is in no chain and has no scan input)
 
 own-case-four-state:
 	@rm -rf $(OWN_DIR)/cases/four_state
