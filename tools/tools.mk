@@ -34,6 +34,36 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
+# synthesis of the patched RTL of change 1, with the script and settings of release 1.1
+ECO1_SRC_DIR ?= build/eco1/src
+ECO1_SYNTH_DIR ?= build/eco1/synth
+ECO1_SYNTH_NETLIST := $(ECO1_SYNTH_DIR)/xbs_slice.v
+ECO1_SYNTH_RTL = $(patsubst rtl/%,$(ECO1_SRC_DIR)/rtl/%,$(SYNTH_RTL))
+ECO1_SYNTH_INPUTS = tools/synth.tcl $(ECO1_SYNTH_RTL) $(SYNTH_SDC) constraints/xbs_slice_common.sdc /opt/signoff/sdc.tcl
+ECO1_SYNTH_CMD = gatesyn tools/synth.tcl $(ECO1_SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_PARAMETERS) $(ECO1_SYNTH_RTL)
+ECO1_FLAGS := u_control_registers/schedule_flags[1] u_control_registers/schedule_flags[2] \
+	u_control_registers/schedule_flags[3]
+
+# the new flags must come out of synthesis as registers of their own RTL names
+eco1_flags_kept = awk -F'\t' -v flags="$(ECO1_FLAGS)" \
+	'BEGIN { count = split(flags, wanted, " ") } $$2 == "kept" { kept[$$1] = 1 } \
+	END { for (i = 1; i <= count; i++) if (!(wanted[i] in kept)) { print "synthesis: " wanted[i] " not kept"; missing++ } \
+	exit missing > 0 }' $(1)/registers.tsv
+
+$(ECO1_SYNTH_DIR)/inputs.sha256: $(ECO1_SYNTH_RTL) tools-always
+	@$(call content_stamp,$(ECO1_SYNTH_INPUTS),$(ECO1_SYNTH_CMD))
+
+$(ECO1_SYNTH_NETLIST): $(ECO1_SYNTH_DIR)/inputs.sha256
+	rm -rf $(ECO1_SYNTH_DIR)/stages
+	$(ECO1_SYNTH_CMD) > $(ECO1_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO1_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	@$(call eco1_flags_kept,$(ECO1_SYNTH_DIR)) || { rm -f $@; exit 1; }
+	cat $(ECO1_SYNTH_DIR)/summary.txt
+	@echo "synthesis: $$(sed -n 's/^standard cells *\([0-9]*\).*/\1/p' $(ECO1_SYNTH_DIR)/summary.txt) cells," \
+		"$$(sed -n 's/^standard cells *\([0-9]*\).*/\1/p' $(SYNTH_DIR)/summary.txt) in release 1.1's synthesis"
+
+.PHONY: synth-eco1
+synth-eco1: $(ECO1_SYNTH_NETLIST)
+
 # equivalence
 # The checker refuses paths through the build link and inputs in its own folder, so each job runs in the
 # real folder and reads copies one level below it.
@@ -41,17 +71,18 @@ EQCHECK_ROOT = $(shell readlink -f build)/eqcheck
 EQCHECK_CLOCKS := [clk, axi_clk]
 EQCHECK_THREADS ?= 4
 
-# $(1) job name, $(2) netlist, $(3) output left out of both designs, $(4) extra job line
+# $(1) job name, $(2) netlist, $(3) output left out of both designs, $(4) extra job line, $(5) synthesis folder
+# and $(6) RTL files, by default those of release 1.1
 # Where the reference holds an x (a read past the end of the DEPTH 6 elastic buffer, for one), the netlist
 # may take any value there, so the job says dont_care. Otherwise it must agree for every value of an x.
 define eqcheck_job
 	rm -rf $(EQCHECK_ROOT)/$(1)
 	mkdir -p $(EQCHECK_ROOT)/$(1)/in
 	$(if $(3),python3 tools/drop_output.py $(2) $(3),cp $(2)) $(EQCHECK_ROOT)/$(1)/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_ROOT)/$(1)/in/stages
-	gatesyn ref --top xbs_slice $(foreach lib,$(shell cat $(SYNTH_DIR)/libraries.txt),--lib $(lib)) \
+	cp -r $(or $(5),$(SYNTH_DIR))/stages $(EQCHECK_ROOT)/$(1)/in/stages
+	gatesyn ref --top xbs_slice $(foreach lib,$(shell cat $(or $(5),$(SYNTH_DIR))/libraries.txt),--lib $(lib)) \
 		$(if $(3),--remove-port $(3)) --findings $(EQCHECK_ROOT)/$(1)/in/reference.findings \
-		-o $(EQCHECK_ROOT)/$(1)/in/reference.v $(SYNTH_RTL) > $(EQCHECK_ROOT)/$(1)/reference.log 2>&1
+		-o $(EQCHECK_ROOT)/$(1)/in/reference.v $(or $(6),$(SYNTH_RTL)) > $(EQCHECK_ROOT)/$(1)/reference.log 2>&1
 	golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_ROOT)/$(1)/in/reference.findings; then \
 		golden_x=dont_care; \
@@ -61,7 +92,7 @@ define eqcheck_job
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
 	  echo "verilog_design1_top: 'xbs_slice'"; \
 	  echo "verilog_design2_top: 'xbs_slice'"; \
-	  echo "liberty_files: [$$(sed "s/.*/'&'/" $(SYNTH_DIR)/libraries.txt | paste -sd, -)]"; \
+	  echo "liberty_files: [$$(sed "s/.*/'&'/" $(or $(5),$(SYNTH_DIR))/libraries.txt | paste -sd, -)]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: $$golden_x"; \
 	  echo "coarse_cells: true"; \
@@ -116,6 +147,27 @@ build/eqcheck/route.pass: build/eqcheck/route.sha256 $(SYNTH_NETLIST)
 	$(call eqcheck_job,route,$(EQCHECK_ROUTE_NETLIST),scan_out,$(EQCHECK_FUNCTIONAL))
 	touch $@
 
+# the changed routed netlists of both revisions against the patched RTL, as the routed revision A netlist is
+# compared, with the stages of the patched RTL's synthesis as hints
+EQCHECK_ECO1_A_NETLIST ?= build/eco1/a/6_final.v
+EQCHECK_ECO1_B_NETLIST ?= build/eco1/b/6_final.v
+
+# $(1) revision, $(2) netlist
+define eqcheck_eco1_revision
+build/eqcheck/eco1_$(1).sha256: $(2) tools-always
+	@$$(call content_stamp,$(2) $$(ECO1_SYNTH_RTL) tools/tools.mk tools/drop_output.py,eco1_$(1))
+
+build/eqcheck/eco1_$(1).pass: build/eqcheck/eco1_$(1).sha256 $$(ECO1_SYNTH_NETLIST)
+	$$(call eqcheck_job,eco1_$(1),$(2),scan_out,$$(EQCHECK_FUNCTIONAL),$$(ECO1_SYNTH_DIR),$$(ECO1_SYNTH_RTL))
+	touch $$@
+endef
+
+$(eval $(call eqcheck_eco1_revision,a,$(EQCHECK_ECO1_A_NETLIST)))
+$(eval $(call eqcheck_eco1_revision,b,$(EQCHECK_ECO1_B_NETLIST)))
+
+.PHONY: eqcheck-eco1
+eqcheck-eco1: build/eqcheck/eco1_a.pass build/eqcheck/eco1_b.pass
+
 .PHONY: eqcheck eqcheck-place eqcheck-revb eqcheck-route
 eqcheck: build/eqcheck/synth.pass
 eqcheck-place: build/eqcheck/place.pass
@@ -123,8 +175,9 @@ eqcheck-revb: build/eqcheck/revb.pass
 eqcheck-route: build/eqcheck/route.pass
 
 # tool-neutral names for the rest of the project
-.PHONY: equivalence equivalence-place equivalence-revb equivalence-route
+.PHONY: equivalence equivalence-place equivalence-revb equivalence-route equivalence-eco1
 equivalence: eqcheck
+equivalence-eco1: eqcheck-eco1
 equivalence-place: eqcheck-place
 equivalence-revb: eqcheck-revb
 equivalence-route: eqcheck-route
