@@ -66,6 +66,9 @@ orphans = [cell.name for cell in layout.top_cells() if cell.cell_index() != top.
 for name in orphans:
     layout.delete_cell(layout.cell(name).cell_index())
 
-layout.write(args.output)
+# zero dates in the library and cell headers, so that the same DEF always gives the same bytes
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(args.output, save_options)
 print(f"gds: {args.output}, {sum(1 for _ in layout.each_cell())} cells, "
       f"{sum(1 for _ in top.each_inst())} instances in {args.top}, {len(orphans)} unused library cells dropped")
