@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# compare the pin orders and abstracts of revisions A and B against the revision B pin request
+# compare the pin orders and abstracts of revisions A and B against the revision B pin request, or of a changed
+# layout against the released one of the same revision
 
 import argparse
 import csv
@@ -50,13 +51,59 @@ def read_tracks(def_path, layer):
     return units, int(found.group(1)), int(found.group(2))
 
 
+def compare_identical(pins, lefs):
+    faults, lines = [], []
+
+    pins_old, pins_new = (read_pins(path) for path in pins)
+    if list(pins_old) != list(pins_new):
+        faults.append("pin order: the pins are not listed in the same order")
+    same = 0
+    for name in sorted(set(pins_old) | set(pins_new)):
+        if name not in pins_old or name not in pins_new:
+            faults.append(f"pin order: {name} is in one file only")
+        elif pins_old[name] != pins_new[name]:
+            faults.append(f"pin order: {name} differs: {pins_old[name]} -> {pins_new[name]}")
+        else:
+            same += 1
+    lines.append(f"pin order: {len(pins_old)} and {len(pins_new)} pins; {same} identical in layer, coordinates and edge")
+
+    (header_old, lef_old, obstruction_old), (header_new, lef_new, obstruction_new) = (read_lef(path) for path in lefs)
+    if header_old != header_new:
+        faults.append(f"abstract: macro header differs: {header_old} -> {header_new}")
+    same = supplies = 0
+    for name in sorted(set(lef_old) | set(lef_new)):
+        if name not in lef_old or name not in lef_new:
+            faults.append(f"abstract: {name} is in one abstract only")
+        elif lef_old[name] != lef_new[name]:
+            faults.append(f"abstract: {name} differs in direction, use or shapes")
+        else:
+            same += 1
+            attributes = lef_old[name][0]
+            if ("USE", "POWER") in attributes or ("USE", "GROUND") in attributes:
+                supplies += 1
+    if obstruction_old != obstruction_new:
+        faults.append("abstract: obstructions differ")
+    lines.append(f"abstract: size {header_old['SIZE']} and {header_new['SIZE']}; {len(lef_old)} and {len(lef_new)} pins; "
+                 f"{same} identical ({supplies} supply); obstructions "
+                 f"{'identical' if obstruction_old == obstruction_new else 'different'}")
+    return lines, faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pins", nargs=2, required=True, metavar=("A", "B"))
     parser.add_argument("--lef", nargs=2, required=True, metavar=("A", "B"))
-    parser.add_argument("--def", dest="def_path", required=True, help="revision A's routed DEF, for the tracks")
+    parser.add_argument("--def", dest="def_path", help="revision A's routed DEF, for the tracks")
+    parser.add_argument("--identical", action="store_true",
+                        help="the second pin order and abstract must equal the first, pin for pin")
     parser.add_argument("-o", "--out", required=True)
     arguments = parser.parse_args()
+
+    if arguments.identical:
+        lines, faults = compare_identical(arguments.pins, arguments.lef)
+        finish(lines, faults, arguments.out)
+    if not arguments.def_path:
+        parser.error("--def is needed unless --identical is given")
 
     faults = []
     lines = []
@@ -125,9 +172,13 @@ def main():
     lines.append(f"abstract: size {header_a['SIZE']} in both; {len(lef_a)} pins; {identical} identical "
                  f"({supplies} supply); {shifted} pt_out shapes moved {SHIFT_UM} um east; obstructions {obstruction_note}")
 
-    lines.extend(f"FAULT {fault}" for fault in faults)
+    finish(lines, faults, arguments.out)
+
+
+def finish(lines, faults, out):
+    lines = lines + [f"FAULT {fault}" for fault in faults]
     lines.append(f"compare: {'PASS' if not faults else 'FAIL'} ({len(faults)} faults)")
-    Path(arguments.out).write_text("\n".join(lines) + "\n")
+    Path(out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines[:2] + lines[-1:]))
     sys.exit(1 if faults else 0)
 

@@ -4,6 +4,7 @@ import argparse
 import csv
 import fnmatch
 import json
+import os
 import re
 import tomllib
 from pathlib import Path
@@ -190,7 +191,10 @@ def main():
     parser.add_argument("--sdc", required=True, help="the signed-off functional constraints, for the pin allowance")
     parser.add_argument("--revision", required=True)
     parser.add_argument("--insertion", nargs="+", required=True, help="MODE:CORNER=FILE.json")
-    parser.add_argument("--margins", default=Path(__file__).resolve().parent / "model_compare_margins.csv",
+    # A changed layout's views take their own table through HANDOFF_MARGINS, because the views rule is shared
+    # with the released revisions.
+    default_margins = os.environ.get("HANDOFF_MARGINS") or Path(__file__).resolve().parent / "model_compare_margins.csv"
+    parser.add_argument("--margins", default=default_margins,
                         help="model against flat margins per revision, mode, corner and port group")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()

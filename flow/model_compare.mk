@@ -12,6 +12,7 @@ MODEL_COMPARE_HANDOFF_B ?= $(MODEL_COMPARE_VIEWS_B)/handoff
 MODEL_COMPARE_SIGNOFF_A ?= build/signoff/xbs_slice
 MODEL_COMPARE_SIGNOFF_B ?= build/signoff/xbs_slice_revb
 MODEL_COMPARE_MARGINS ?= flow/model_compare_margins.csv
+MODEL_COMPARE_REVISIONS ?= a b
 MODEL_COMPARE_MODES := func shift
 MODEL_COMPARE_CORNERS := ss tt ff
 
@@ -28,7 +29,7 @@ MODEL_COMPARE_FLAT_TIMER := openroad -no_init -no_splash -threads 1 -exit
 model_compare_upper = $(subst a,A,$(subst b,B,$(subst s,S,$(subst t,T,$(subst f,F,$(1))))))
 model_compare_lib = xbs_slice_$(if $(filter func,$(1)),,$(1)_)$(2).lib
 
-MODEL_COMPARE_RUNS := $(foreach revision,a b,$(foreach mode,$(MODEL_COMPARE_MODES),$(foreach corner,$(MODEL_COMPARE_CORNERS),\
+MODEL_COMPARE_RUNS := $(foreach revision,$(MODEL_COMPARE_REVISIONS),$(foreach mode,$(MODEL_COMPARE_MODES),$(foreach corner,$(MODEL_COMPARE_CORNERS),\
 	$(revision)_$(mode)_$(corner))))
 
 model_compare_field = $(word $(1),$(subst _, ,$(2)))
@@ -79,7 +80,7 @@ own-model-compare:
 	@mkdir -p $(MODEL_COMPARE_DIR)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(MODEL_COMPARE_JOBS) model-compare-runs || \
 		{ echo "model_compare: FAIL cannot run"; exit 1; }
-	@$(call model_compare_judge,$(MODEL_COMPARE_DIR),a b,$(MODEL_COMPARE_MODES),$(MODEL_COMPARE_CORNERS),\
+	@$(call model_compare_judge,$(MODEL_COMPARE_DIR),$(MODEL_COMPARE_REVISIONS),$(MODEL_COMPARE_MODES),$(MODEL_COMPARE_CORNERS),\
 		--table $(MODEL_COMPARE_DIR)/ports.tsv --margins-out $(MODEL_COMPARE_DIR)/margins.csv)
 
 # bad case: revision A's functional model at SS with the setup arc of one ingress bit edited to pass
