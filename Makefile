@@ -261,15 +261,34 @@ gds: $(PNR_DIR)/$(DESIGN).gds
 views: $(VIEWS_DIR)/views.txt
 picture-route: $(PNR_DIR)/$(DESIGN)_route.png
 
-# sign-off of the whole design, then the project's own checks; one run at a time, since it takes up to 36 GB
+# sign-off of all four levels and the project's own checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which is then committed
-SIGNOFF_JOBS := 8
+# Two levels run side by side on 4 cores each. A level alone spends its last 10 minutes or so on two
+# single-threaded timing audits with most cores idle, and the other level's checks fill them. The release
+# and record runs of release 1.1 went side by side on 7 cores each and stayed within the machine's 47 GB.
+SIGNOFF_JOBS := 4
 SIGNOFF_ARGS ?=
 
-# revision B is signed off after revision A, on its own configuration
-signoff: all eco views-revb
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS); status=$$?; \
-	signoff run signoff/$(DESIGN)_revb.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_revb $(SIGNOFF_ARGS) || status=1; \
+# $(1) and $(2) levels; each console is printed once both runs are done
+signoff_pair = mkdir -p build/signoff; \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(1) $(SIGNOFF_ARGS) \
+		> build/signoff/$(1).console 2>&1 & first=$$!; \
+	signoff run signoff/$(2).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(2) $(SIGNOFF_ARGS) \
+		> build/signoff/$(2).console 2>&1 & second=$$!; \
+	pair_status=0; wait $$first || pair_status=1; wait $$second || pair_status=1; \
+	cat build/signoff/$(1).console build/signoff/$(2).console; \
+	[ $$pair_status -eq 0 ]
+
+# The released levels (signoff-1-1) and the changed ones (signoff-eco1) can also run as two sessions of
+# about 80 minutes each.
+.PHONY: signoff-1-1
+signoff:
+	$(MAKE) --no-print-directory signoff-1-1; status=$$?; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-1-1: all eco views-revb
+	$(call signoff_pair,$(DESIGN),$(DESIGN)_revb); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory release-paths release-hold-cells || status=1; \
 	exit $$status
