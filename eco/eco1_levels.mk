@@ -46,4 +46,5 @@ signoff-eco1: eco1-levels
 	$(call signoff_pair,$(DESIGN)_eco1,$(DESIGN)_revb_eco1) || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1-pair || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
+	$(MAKE) --no-print-directory own-eco1-model-compare || status=1; \
 	exit $$status
