@@ -7,8 +7,8 @@ with the case that fails. The faults were fixed in the plan. A second review of 
 requirements, after the RTL freeze, found DR-20 to DR-25. Each was run on the design as it stood, and the
 design was changed only where the case failed. DR-26 was found by reading the logic that two surviving
 mutants change. The plan for spare cells and for checking the hand-off timing model at every port was
-reviewed in the same way before that work, and found DR-27 to DR-30. Bench runs are named by their
-``test`` argument.
+reviewed in the same way before that work, and found DR-27 to DR-30. The plan of the metal-only register
+change of release 1.2 was reviewed in the same way. Bench runs are named by their ``test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -258,6 +258,32 @@ reviewed in the same way before that work, and found DR-27 to DR-30. Bench runs 
        maximum delay that keeps the clock latency, which flat timing and the model read alike (``rst_n``
        793.0 and 788.1 ps at SS on the release 1.1 layout).
      - ``own-model-compare`` (port group resets)
+   * - DR-31 sticky flags out of step with the counter
+     - ``SCH_ERRORS`` adds ``error_increment``, a registered sum of the causes, one edge after the entry is
+       judged, and in that sum the causes can no longer be told apart. A flag set from its cause therefore
+       changes one edge before the count. A read at that edge shows the flag with the old count, and a
+       clear acting at that edge meets the set. The plan stated neither.
+     - minor
+     - The flag leads the count by one ``clk`` edge, because registering each cause again beside the sum
+       would take three more flip-flops from the spares. The interface gives the edge of each flag (c + 2
+       for an arriving or malformed entry, the boundary edge for a stale one), the lead, the edge at which
+       an access acts, and that a set in the same cycle as a clear wins.
+     - ``test=registers``: reads of ``SCH_STATUS`` at the edge before and at a flag's edge, reads of
+       ``SCH_ERRORS`` at and after it, for malformed, out-of-window and stale entries, and clears of all
+       flags acting from two edges before to two edges after a malformed entry's flag and from one edge
+       before to one edge after the others. Every read of ``SCH_STATUS`` in every run is held to the
+       model's flags at its handshake edge.
+   * - DR-34 a clear of all flags losing causes
+     - A write that clears every flag, or that clears a flag in the cycle in which its cause sets it, loses
+       the cause. With ``dropped`` set, a write of 1 to ``dropped`` that acts at the edge where a malformed
+       entry sets ``malformed`` would leave ``malformed`` at 0, and ``SCH_ERRORS`` would count an error
+       whose cause software never sees.
+     - serious
+     - A write with ``wstrb[0]`` clears only the flags written as 1, and a cause in the same cycle sets its
+       flag again.
+     - ``test=registers``: a clear of ``dropped`` at the edge where a malformed entry sets its flag, of
+       ``stale`` at the edge where an out-of-window entry sets ``dropped``, of ``dropped`` at the edge where
+       a stale entry is dropped, and of all flags at a cause's edge
 
 The latency assertion checks in every run that word 0 of each driven lane leaves within eight cycles of
 its boundary.

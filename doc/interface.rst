@@ -130,8 +130,9 @@ Constants
      - ``4'hA``
      - bits 31:28 of schedule word 0
    * - identification
-     - ``32'h5842_5301``
-     - the ``ID`` register
+     - ``32'h5842_5302``
+     - the ``ID`` register of parts with the register change of release 1.2 (``32'h5842_5301`` in
+       release 1.1)
    * - cell time
      - 8 cycles
      - one lane per port, one schedule entry
@@ -338,8 +339,12 @@ or ``rready``. Every ``s_axi`` output comes from an ``axi_clk`` register.
 
 Responses are ``OKAY`` (``2'b00``) for every address in the map and ``SLVERR`` (``2'b10``) for an address
 outside it, with read data 0. Writes to read-only registers are ignored with ``OKAY``. ``WSTRB`` selects
-the bytes written in ``CONTROL`` and ``PORT_ENABLE``. A write to a counter clears it whatever its data,
-if any strobe bit is set.
+the bytes written in ``CONTROL``, ``PORT_ENABLE`` and ``SCH_STATUS``. A write to a counter clears it
+whatever its data, if any strobe bit is set.
+
+An access acts in the ``clk`` cycle that follows its handshake edge. A write takes effect at the ``clk``
+edge that ends this cycle, and a read returns the registers as they stand during it, that is as loaded at
+the handshake edge.
 
 Registers
 ---------
@@ -358,8 +363,8 @@ Addresses are byte addresses, bits 1:0 are ignored.
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0x58425301``
-     - identification
+     - ``0x58425302``
+     - identification (``0x58425301`` in release 1.1)
    * - ``0x004``
      - ``CONTROL``
      - RW
@@ -377,9 +382,10 @@ Addresses are byte addresses, bits 1:0 are ignored.
      - bits 15:0 ``lock`` (checker p in lock); bits 31:16 ``hold`` (port p held out)
    * - ``0x010``
      - ``SCH_STATUS``
-     - RO
+     - RO, W1C
      - 0
-     - bit 0 ``aligned``
+     - bit 0 ``aligned`` (RO); bits 3:1 ``dropped``, ``malformed``, ``stale`` (W1C, see Schedule status
+       flags); other bits read 0
    * - ``0x014``
      - ``SCH_ERRORS``
      - RC
@@ -414,7 +420,46 @@ Addresses are byte addresses, bits 1:0 are ignored.
 ``lead`` is stored as 1 to 8: a written 0 reads and acts as 1, and 9 to 15 read and act as 8. A new
 ``lead`` acts from the next alignment or realignment, and ``lane`` acts at once. Counters are
 16 bits in bits 15:0, saturate at ``0xFFFF`` and read 0 in bits 31:16. RC marks a counter that a write
-clears.
+clears, and W1C a bit that a write of 1 clears.
+
+Schedule status flags
+~~~~~~~~~~~~~~~~~~~~~
+
+Bits 3:1 of ``SCH_STATUS`` tell apart the causes that ``SCH_ERRORS`` counts. Every event that
+``SCH_ERRORS`` counts sets exactly one of them, and nothing else sets them. The fourth arrival of a
+realignment, which is not counted, sets none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 50 28
+
+   * - bit
+     - name
+     - set by
+     - set at edge
+   * - 1
+     - ``dropped``
+     - an arriving entry dropped because its stamp was not 1 to 8 ahead or the queue was full
+     - c + 2
+   * - 2
+     - ``malformed``
+     - a malformed entry
+     - c + 2
+   * - 3
+     - ``stale``
+     - an entry dropped at a boundary as older than the counter
+     - the boundary edge
+
+For an arriving or malformed entry, c is the edge that receives its last valid word. Each bit is set in
+the cycle that judges its cause, and ``SCH_ERRORS`` adds the count one edge later, so a bit leads the count
+of its cause by one ``clk`` edge. Software that reads ``SCH_ERRORS`` before ``SCH_STATUS`` therefore finds
+the bit of every cause that the count holds.
+
+The bits are sticky. A write to ``SCH_STATUS`` with ``wstrb[0]`` set clears each of bits 3:1 that is
+written as 1, and leaves the bits written as 0. Without ``wstrb[0]`` the write changes nothing, and bit 0
+is never written. A cause in the cycle in which the clear acts sets its bit again, so the bit reads 1 and
+no cause is lost. The core reset clears the bits. An AXI reset alone and a cleared ``CONTROL.enable``
+leave them as they are, while ``aligned`` falls with the enable.
 
 Where requests meet:
 
@@ -422,7 +467,7 @@ Where requests meet:
   so no event is lost.
 * A read and a write of one register: the slave orders them as above; the read after the write returns
   the written value.
-* A read of a status bit or counter returns its value at the ``clk`` edge where the access acts.
+* A read of a status bit or counter returns its value in the ``clk`` cycle in which the access acts.
 * An SRAM entry read and written at one edge returns the old data; the deskew window above keeps a
   switched lane out of that case.
 * A full schedule queue drops the arriving entry as an error; a full elastic buffer drops as described

@@ -236,6 +236,13 @@ cycles, long enough for the slave to sample it at its next edge. All ``s_axi`` o
 ``axi_clk`` registers, because a path from a ``clk`` register would have 888.9 ps against the 890 ps
 output budget. The register map is given in Interface of xbs_slice, Registers.
 
+``SCH_STATUS`` holds a sticky flag for each of the three causes that ``SCH_ERRORS`` counts: an entry
+dropped on arrival, a malformed entry and a stale entry dropped at a boundary. Release 1.2 added them in
+metal on the spare cells, with a new ``ID`` value. Each flag is set from its cause in the cycle that judges
+it, while ``SCH_ERRORS`` adds the registered sum of the causes one edge later. Registering each cause again
+beside the sum would take three more spare flip-flops, so the flags lead the count by one edge, as the
+interface states.
+
 Sizing
 ------
 
