@@ -219,7 +219,7 @@ diff -ru a/tb/xbs_slice_tb.sv b/tb/xbs_slice_tb.sv
      burst_start = edge_count + 6;
      burst.delete();
      for (int i = 0; i < 40; i++) begin
-@@ -2620,6 +2637,355 @@
+@@ -2620,6 +2637,354 @@
      recover(lane);
    endtask
  
@@ -227,7 +227,6 @@ diff -ru a/tb/xbs_slice_tb.sv b/tb/xbs_slice_tb.sv
 +  // An arriving or malformed entry sets its flag two edges after its last word is received, and a stale
 +  // entry at the boundary edge that drops it. SCH_ERRORS counts each cause one edge after its flag.
 +  localparam bit [3:1] FLAG_DROPPED = 3'b001;
-+  localparam bit [3:1] FLAG_MALFORMED = 3'b010;
 +  localparam bit [3:1] FLAG_STALE = 3'b100;
 +  localparam int FLAG_LEAD = 8;
 +
@@ -287,9 +286,9 @@ diff -ru a/tb/xbs_slice_tb.sv b/tb/xbs_slice_tb.sv
 +    flag_fault[k] = kind;
 +  endfunction
 +
-+  // An entry every cell time at lead 8 from the trials' cells on, with no port sending, so every output
-+  // idles. Trials are nine cell times apart, and entry k completes at an edge of the given parity plus 8k.
-+  // A stale entry is sent eight cell times before the boundary that drops it.
++  // Entries every cell time at lead 8 with no port sending, so every output idles. Trials are nine cell
++  // times apart, and entry k completes 8k edges after an edge of the given parity. A stale entry is sent
++  // eight cell times before the boundary that drops it.
 +  function automatic xbs_stream plan_flag_stream(bit parity);
 +    xbs_stream stream;
 +    longint first;
@@ -494,7 +493,7 @@ diff -ru a/tb/xbs_slice_tb.sv b/tb/xbs_slice_tb.sv
 +    expect_status_flags(32'h0000_0004, "after the AXI reset");
 +    expect_register(ADDR_SCH_ERRORS, 32'd1);
 +
-+    // each arriving cause sets its own flag, a realignment none; clears of one flag meet a cause (DR-34)
++    // each arriving cause sets its own flag, a realignment none, and clears of one flag meet a cause
 +    axi_write(ADDR_SCH_STATUS, 32'h0000_000E, 4'b0001);
 +    trial = add_flag_trial("full", "none", 0, '0, 32'h0000_0003);
 +    trial.cleared_before = 3'b111;
@@ -517,7 +516,7 @@ diff -ru a/tb/xbs_slice_tb.sv b/tb/xbs_slice_tb.sv
 +    void'(add_flag_trial("malformed", "clear", 0, FLAG_DROPPED, 32'h0000_000D));
 +    void'(add_flag_trial("window_late", "clear", 0, FLAG_STALE, 32'h0000_0007));
 +
-+    // the stale flag leads the count, and a clear at the edge before or after its edge (DR-31)
++    // the stale flag leads the count, and clears at the edges either side of it
 +    trial = add_flag_trial("stale", "status", 0, '0, 32'h0000_0009);
 +    trial.cleared_before = 3'b111;
 +    trial = add_flag_trial("stale", "errors", 0, '0, 32'h0000_0000);
@@ -543,7 +542,7 @@ diff -ru a/tb/xbs_slice_tb.sv b/tb/xbs_slice_tb.sv
 +
 +    // clearing the enable keeps the flags, and so does setting it again
 +    axi_write(ADDR_SCH_STATUS, 32'h0000_000E, 4'b0001);
-+    trial = add_flag_trial("window", "none", 0, '0, 32'h0000_0003);
++    void'(add_flag_trial("window", "none", 0, '0, 32'h0000_0003));
 +    void'(add_flag_trial("malformed", "none", 0, '0, 32'h0000_0007));
 +    run_flag_stream(1'b1);
 +    disable_slice();
@@ -553,7 +552,7 @@ diff -ru a/tb/xbs_slice_tb.sv b/tb/xbs_slice_tb.sv
 +    expect_status_flags(32'h0000_0006, "enable set again");
 +
 +    // the stale flag on the other parity: before its edge, the count after it, a clear at its edge, and a
-+    // clear of another flag at its edge (DR-34)
++    // clear of another flag at its edge
 +    trial = add_flag_trial("stale", "status", -1, '0, 32'h0000_0001);
 +    trial.cleared_before = 3'b111;
 +    trial = add_flag_trial("stale", "errors", 1, '0, 32'h0000_0001);
@@ -575,7 +574,7 @@ diff -ru a/tb/xbs_slice_tb.sv b/tb/xbs_slice_tb.sv
    initial begin
      string text;
      $timeformat(-9, 3, " ns", 0);
-@@ -2715,7 +3081,11 @@
+@@ -2715,7 +3080,11 @@
          restart_core();
          test_held_ports();
        end
