@@ -338,3 +338,9 @@ $(TRIAL_DIR)/6_final.odb: $(PNR_DIR)/6_final.odb eco/spare_trial.tcl flow/setup.
 .PHONY: spare-trial
 spare-trial: $(TRIAL_DIR)/6_final.odb
 	signoff run signoff/xbs_slice_spare_trial.toml --only frozen --out build/signoff/spare_trial
+
+# metal-only change 1 on the released layouts of both revisions
+include eco/eco1_src.mk
+include eco/eco1.mk
+include eco/eco1_levels.mk
+include eco/eco1_views.mk
