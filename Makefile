@@ -247,9 +247,9 @@ ci-flow: $(PNR_DIR)/check_1_floorplan.txt $(PNR_DIR)/check_2_1_global.txt check-
 early: $(PNR_DIR)/2_1_global.odb
 	signoff run signoff/$(DESIGN).toml --early $(PNR_DIR)/2_1_global.def
 
-# the testbench on the RTL: the project's test command
+# the testbench on the frozen RTL and on the patched copy of change 1: the project's test command
 .PHONY: test
-test: bench-rtl
+test: bench-rtl bench-eco1
 
 # from placement to GDS and the hand-off views
 .PHONY: all cts global_route route gds views picture-route signoff
