@@ -273,6 +273,29 @@ change of release 1.2 was reviewed in the same way. Bench runs are named by thei
        flags acting from two edges before to two edges after a malformed entry's flag and from one edge
        before to one edge after the others. Every read of ``SCH_STATUS`` in every run is held to the
        model's flags at its handshake edge.
+   * - DR-32 used spare flip-flops against full scan
+     - A spare flip-flop that a change uses leaves its tie net and holds function, but it has no scan input.
+       The floorplan check and the scan shift check followed chains only through the scan inputs of SDFH
+       cells, so a correctly stitched spare failed both, and nothing said how a used spare joins a chain.
+     - serious
+     - Each flag flip-flop joins the chain of the nearest chain flip-flop on its own clock leaf through a
+       multiplexer built from its cluster's AOI22 and inverter, selected by that flip-flop's ``scan_en``
+       net. Both checks find such a flip-flop by its logic (with ``scan_en`` high its D follows exactly one
+       chain net, and stops following it when ``scan_en`` is unknown), count it in its chain, and count
+       the multiplexer's inversion in the chain's polarity.
+     - ``own-checks-eco1`` on both changed revisions (three flip-flops chained, 16 of 16 chains shift),
+       ``own-case-scan-spare`` and ``tests/cases/scan_spare_unstitched.def`` in ``check-cases`` (a used
+       spare left off the chains)
+   * - DR-33 frozen check against a rebuild rather than the released base
+     - The changed levels are frozen against ``build/pnr`` and ``build/eco/revb``, which make rebuilds in
+       every clean checkout. A rebuild that came out different would become the start, the frozen check
+       would pass against it, and the metal would not fit the base layers made from release 1.1.
+     - serious
+     - The SHA-256 of each revision's released routed DEF and GDS is committed, and the GDS merge writes
+       zero header dates so that the same DEF always gives the same bytes. The change's stage and the
+       changed levels' sign-off compare their starts with the sums first and stop on any difference.
+     - ``eco1-base`` (4 of 4 files match) before each change stage and sign-off, and ``eco1-base-case``
+       (a start with one cell moved by a site is refused)
    * - DR-34 a clear of all flags losing causes
      - A write that clears every flag, or that clears a flag in the cycle in which its cause sets it, loses
        the cause. With ``dropped`` set, a write of 1 to ``dropped`` that acts at the edge where a malformed
