@@ -607,8 +607,8 @@ constrained like every register, and a change can use one without touching the t
 could not be given more load in metal alone without moving its skew. The cost is 108 sinks out of 12,195
 on ``clk`` and 0.14 mW of clock power at the workload (release 1.1 run), and the spare and tie cells draw
 nothing else. Because the tree builder cannot reconnect a ``dont_touch`` sink, the flip-flops are
-left free of ``dont_touch``, and the fixed placement keeps them. Spare flip-flops stay out of the scan
-chains (see Scan and test).
+left free of ``dont_touch``, and the fixed placement keeps them. Unused spare flip-flops stay out of the
+scan chains, and a change that uses one stitches it into a chain (see Scan and test).
 
 Clusters stand on a grid of 21.6 um squares laid over the core from its lower left corner, six columns
 and eight rows, with the last row and column cut at the core edge. A square gets a cluster at its centre
@@ -663,6 +663,17 @@ A change is made by the ECO flow of the trial in ``eco/spare_trial.tcl``: the ce
 their ``dont_touch``, their inputs leave the tie nets, the new connections are made, the wires of every
 net whose pins changed are removed, and the router completes them without adding, moving or resizing a
 cell. Sign-off's frozen check then holds every base layer to the start.
+
+Release 1.2 made the first such change, the ``SCH_STATUS`` flags and the new ``ID`` (``make eco1``). The
+plan in ``eco/eco1_plan.py`` names each spare that it takes and the function that the spare takes, 47
+cells of clusters 16 and 23 to 28 in all (three flip-flops, 13 inverters, 13 NOR2, 8 NAND2, 7 OAI22, of
+which three serve as NOR2, and 3 AOI22). Every existing net that the change reads is found by
+its function of the registers and proved on its whole support before it is used. The last two gates of
+each read data bit sit in the cluster next to its register, because the old next state of ``link_rdata``
+arrives late. The hold repair delay cell ahead of ``link_rdata[0]`` is taken off its register, its input
+left in place, so that the two new gates delay that path instead. The same plan is applied to the
+released database of each revision, whose DEF and GDS must match the committed checksums first, and only
+the 92 nets whose pins changed are rerouted.
 
 Power grid
 ----------
@@ -754,13 +765,20 @@ then.
      - the AXI4-Lite slave and the ``axi_clk`` reset synchronizer
 
 No chain crosses clocks. At the estimate of 9,000 flip-flops a ``clk`` chain holds about 600.
-Spare flip-flops (see Spare cells) are plain ``DFFHQNx1`` cells and stay out of the chains, because
-their inputs are tied and their outputs open, so a chain through them would test nothing that a metal
-change does not rewire. The stitcher takes only scan cells. The floorplan check and the scan shift check
-count every flip-flop of the kit as one that must be chained and leave a flip-flop out only where its
-name, cell and tie net mark it as a spare, so a functional flip-flop that lost its scan cell still fails
-them. The spares and their tie cells hold 4,212 of the 385,304 stuck-at fault sites on standard-cell pins
-(1.09%), which no pattern can detect, so stuck-at coverage is at most 98.9%. The test
+Spare flip-flops (see Spare cells) are plain ``DFFHQNx1`` cells and stay out of the chains while they
+are unused, because their inputs are tied and their outputs open, so a chain through them would test
+nothing that a metal change does not rewire. The stitcher takes only scan cells. A spare flip-flop that a
+change uses joins the chain of the nearest chain flip-flop on its own clock leaf: the net that fed that
+flip-flop's scan input drives a multiplexer of spare gates (an AOI22 and an inverter of the same
+cluster) whose select is that flip-flop's ``scan_en`` net, and the spare's output drives the scan input
+in its place. Such a stage does not invert, where every SDFH stage does. The floorplan check and the scan
+shift check count every flip-flop of the kit as one that must be chained. They leave a flip-flop out only
+where its name, cell and tie net mark it as an unused spare, and they chain a flip-flop without a scan
+input only where, with ``scan_en`` high, its D follows exactly one chain net through spare logic. A
+functional flip-flop that lost its scan cell, and a used spare left off the chains, still fail them. In
+release 1.2 the three flag flip-flops lengthen chain 7 to 805 flip-flops and chain 8 to 807. The spares and their tie cells hold 4,212 of the 385,304 stuck-at fault sites on standard-cell pins
+(1.09%), which no pattern can detect, so stuck-at coverage is at most 98.9% (release 1.1 count; the 47
+cells that release 1.2 uses carry logic and leave that share slightly lower). The test
 enable of the clock gates is driven by ``scan_en`` or ``test_mode``. Each ``scan_out`` is gated by
 ``test_mode`` and is constant in ``func``. No chain ends on the first stage of a reset synchronizer,
 because that flip-flop samples an asynchronous pin and must drive only the second stage.
