@@ -10,7 +10,7 @@ ECO1_BENCH_ORIGINALS = $(sort $(wildcard tb/* model/*))
 ECO1_RTL = $(patsubst %,$(ECO1_SRC_DIR)/%,$(ECO1_RTL_ORIGINALS))
 ECO1_BENCH_SOURCES = $(patsubst %,$(ECO1_SRC_DIR)/%,$(ECO1_BENCH_ORIGINALS))
 
-# patch must apply exactly, without fuzz or offset backups
+# A patch that no longer applies exactly stops the build, so a changed original is never patched by guess.
 ECO1_PATCH = patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d
 
 # $(1) folders copied, $(2) patch
