@@ -143,6 +143,9 @@ if {$process eq "SS"} {
   worst_path "input to register setup" max -from [all_inputs] -to $register_data
   worst_path "register to output setup" max -from $register_clocks -to [all_outputs]
   worst_path "SRAM read setup" max -from $sram_read_clocks -to $register_data
+  # The constraints already add the 50 ps allowed between the clock pins to the uncertainty of these paths.
+  worst_path "clk to axi_clk setup" max -from [get_clocks clk] -to [get_clocks axi_clk]
+  worst_path "axi_clk to clk setup" max -from [get_clocks axi_clk] -to [get_clocks clk]
 } else {
   if {$signoff_dir ne ""} {
     if {![file readable $signoff_dir/hold.rpt]} {
@@ -155,4 +158,6 @@ if {$process eq "SS"} {
   worst_path "input to register hold" min -from [all_inputs] -to $register_data
   worst_path "register to output hold" min -from $register_clocks -to [all_outputs]
   worst_path "SRAM input hold" min -to $sram_inputs
+  worst_path "clk to axi_clk hold" min -from [get_clocks clk] -to [get_clocks axi_clk]
+  worst_path "axi_clk to clk hold" min -from [get_clocks axi_clk] -to [get_clocks clk]
 }
