@@ -47,4 +47,5 @@ signoff-eco1: eco1-levels
 	$(MAKE) --no-print-directory signoff-eco1-pair || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
 	$(MAKE) --no-print-directory own-eco1-model-compare || status=1; \
+	$(MAKE) --no-print-directory release-paths-eco1 release-hold-cells-eco1 || status=1; \
 	exit $$status
