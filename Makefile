@@ -344,3 +344,4 @@ include eco/eco1_src.mk
 include eco/eco1.mk
 include eco/eco1_levels.mk
 include eco/eco1_views.mk
+include eco/eco1_drc.mk

@@ -104,7 +104,7 @@ own-checks:
 # spare flops that it stitches are not in the global placement log.
 .PHONY: own-checks-eco1 own-scan-shift-eco1 own-floorplan-eco1 own-checks-eco1-trial
 
-OWN_CHECKS_ECO1 := own-scan-shift-eco1 own-floorplan-eco1 own-spare-cells-eco1
+OWN_CHECKS_ECO1 := own-scan-shift-eco1 own-floorplan-eco1 own-spare-cells-eco1 own-eco1-drc
 
 own-scan-shift-eco1:
 	@failed=0; for revision in $(OWN_ECO1_REVISIONS); do \
