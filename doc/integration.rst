@@ -7,6 +7,11 @@ the position of the pass-through exit on the south edge and in tighter schedule 
 is derived from the routed revision A by an ECO. The design is described in Specification of xbs_slice,
 and the behaviour at the ports and the registers in Interface of xbs_slice.
 
+Release 1.2 changes both revisions in metal only, on the spare cells of the release 1.1 layouts, and
+delivers them as the levels ``xbs_slice_eco1`` (revision A) and ``xbs_slice_revb_eco1`` (revision B). The
+change adds flags to one register, as given in Schedule error flags. The outline, the pins, the base
+layers and the port budgets are those of release 1.1.
+
 Pins
 ----
 
@@ -363,6 +368,12 @@ can move them, as the spare cells of release 1.1 moved them by up to 8.5 ps, and
 until they are measured again. Each run of the comparison writes the margins that would cover it into its
 output folder, from which the table is renewed.
 
+The hand-off files of the changed levels read their own margin table, ``eco/eco1_model_margins.csv``, so
+that margins measured on the changed layouts never move the released levels' files. It holds release 1.1's
+margins until the comparison has run on the changed layouts (``make own-eco1-model-compare``) and the table
+is renewed from its output, as the run record Timing models against signed-off flat timing, section
+Release 1.2 layouts, describes. The changed levels must not be handed off before that.
+
 Read alone on the models of the release 1.1 layout, the hand-off files with the margins give the following
 worst slacks, close to the signed-off +56.2 ps setup at SS and +5.6 ps hold at FF of revision A and +54.2
 ps and +6.7 ps of revision B:
@@ -467,6 +478,57 @@ the same boundary everywhere (see Interface of xbs_slice, Schedule).
 so that, at every ingress port of every slice, each lane arrives inside the deskew window given in
 Interface of xbs_slice, Ingress. A lane outside the window is not switched.
 
+Schedule error flags
+--------------------
+
+``SCH_ERRORS`` counts four causes alike: an arriving entry out of window, an arriving entry into a full
+queue, a malformed entry and an entry older than the counter at a boundary. In release 1.2 three sticky
+flags in ``SCH_STATUS`` tell software which causes it counted, and ``ID`` tells a part that carries them.
+Every other register behaves as in release 1.1, and ``SCH_ERRORS`` counts as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 20 48
+
+   * - register
+     - bits
+     - release 1.1
+     - release 1.2
+   * - ``ID``
+     - 31:0
+     - ``0x58425301``
+     - ``0x58425302``
+   * - ``SCH_STATUS``
+     - 0
+     - ``aligned``
+     - ``aligned``, unchanged
+   * - ``SCH_STATUS``
+     - 1
+     - reads 0
+     - ``dropped``: an arriving entry was dropped because its stamp was not 1 to 8 ahead or the queue was
+       full
+   * - ``SCH_STATUS``
+     - 2
+     - reads 0
+     - ``malformed``: a malformed entry was counted
+   * - ``SCH_STATUS``
+     - 3
+     - reads 0
+     - ``stale``: an entry was dropped at a boundary as older than the counter
+
+A flag is set in the ``clk`` cycle that judges its cause. ``SCH_ERRORS`` adds the causes of that cycle one
+edge later, so a flag leads the count by one ``clk`` edge, and a read between the two edges can return a
+flag whose cause the count does not hold yet. The fourth arrival of a realignment is not counted and sets
+no flag.
+
+A write to ``SCH_STATUS`` with ``WSTRB[0]`` set clears each of bits 3:1 that is written as 1 and leaves the
+others. A cause in the cycle of the clear sets its flag again, so no cause is lost between a read and the
+clear that follows it. A write without ``WSTRB[0]`` changes nothing. The core reset clears the flags.
+Clearing ``enable`` and ``axi_rst_n`` alone leave them as they are.
+
+Software reads ``SCH_STATUS`` and writes the flags it found back to it, for example ``0xE`` for all
+three. A part whose ``ID`` reads ``0x58425301`` has no flags and reads 0 in bits 3:1.
+
 Egress stall envelope
 ---------------------
 
@@ -560,15 +622,36 @@ follow from them. The outline, the supply straps and every other pin are identic
 The functional models have no arcs to ``scan_out``, which is held at 0 in ``func``. A timer reports those
 outputs as unconstrained in that mode.
 
+Views of the changed levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-eco1`` writes the same views of the changed levels with the same steps, into
+``build/eco1/a/views`` for ``xbs_slice_eco1`` and ``build/eco1/b/views`` for ``xbs_slice_revb_eco1``, each
+from its changed database and GDS. Their spare lists add two columns, ``used`` and ``function``, which mark
+each spare that the change wired and the function it took. Their hand-off constraints carry the margins
+measured on the changed layouts, as Timing models against sign-off gives.
+
+A metal-only change must leave the block's outside as it was. ``make compare-views-eco1`` therefore holds
+the pin order and the LEF abstract of each changed level to those of release 1.1 of the same revision, pin
+for pin, with the macro header and the obstructions, and stops on any difference. A copy of the changed pin
+order and a copy of the changed abstract, each with one ingress pin moved, fail the same comparison.
+
+On the layouts of the change recorded in the run record Timing models against signed-off flat timing,
+section Release 1.2 layouts, both levels kept all 1,799 pins of the pin order and all 1,801 pins of the
+abstract, the two supply pins among them, with the same size and obstructions. Their spare lists mark the
+47 cells of the change's list, and the hand-off files read with the models alone without a warning.
+
 Spare cells
 -----------
 
 Both revisions carry the same 54 clusters of spare cells, 648 spares and 108 tie cells at the same
-places (the specification, Spare cells). They have no function, so the timing models, the netlist's
-behaviour at the pins and the scan chains do not see them, while the GDS, the LEF obstructions and the
-SPEF include them. A metal-only change to the block is made on the block's routed database by the
+places (the specification, Spare cells). An unused spare has no function, so the timing models, the
+netlist's behaviour at the pins and the scan chains do not see it, while the GDS, the LEF obstructions and
+the SPEF include it. The spares that release 1.2 uses are part of the logic of the changed levels, and
+their flip-flops are in the scan chains (see Scan). A metal-only change to the block is made on the block's routed database by the
 project's ECO flow and delivered as a new set of views. The spare list tells the chip which spare is
-where, and a change that uses spares removes them from the list of its revision.
+where. In the views of a changed level it also marks each spare that the change uses, which a later change
+must leave alone.
 
 Scan
 ----
@@ -623,6 +706,46 @@ The lengths and polarities are those of the routed revision A, read by the own s
 release 1.1 run, which shifts a pattern through all 16 chains of the routed netlist. Revision B has the
 same chains, because its ECO moves no flip-flop. The routed netlist is the reference for the order of the
 flip-flops in each chain.
+
+In the changed levels the three flag flip-flops of ``SCH_STATUS`` are spare flip-flops, and each joins the
+chain of a neighbouring flip-flop on its clock leaf through a scan multiplexer built from spares. Chain 7
+gains one flip-flop and chain 8 two, and the other chains keep their lengths. Each multiplexer inverts, so
+every chain returns its data as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - chains of ``xbs_slice_eco1`` and ``xbs_slice_revb_eco1``
+     - clock
+     - flip-flops
+     - returns data
+   * - 0, 3, 11
+     - ``clk``
+     - 804 each
+     - as shifted in
+   * - 7
+     - ``clk``
+     - 805
+     - as shifted in
+   * - 1, 2, 4, 5, 6, 9, 10, 12, 13, 14
+     - ``clk``
+     - 805 each
+     - inverted
+   * - 8
+     - ``clk``
+     - 807
+     - inverted
+   * - 15
+     - ``axi_clk``
+     - 79
+     - inverted
+
+The lengths are those that the change wrote into ``scan_chains.txt`` of each revision, on the layouts
+recorded in the run record Timing models against signed-off flat timing, section Release 1.2 layouts,
+12,153 flip-flops in all against 12,150. The own scan shift check (``make own-scan-shift-eco1``) shifted a pattern through all
+16 chains of both changed routed netlists with these lengths and polarities and passed, with the 105
+unused spare flip-flops left out. Both revisions have the same chains.
 
 Figures resting on the SRAM view
 --------------------------------

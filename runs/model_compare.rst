@@ -468,3 +468,88 @@ bound and the derate settings were timed on revision A at SS alone, and the shar
 insertion difference was measured in the router's timer, not in sign-off's. The comparison and its bad
 case wrote into a work folder (``MODEL_COMPARE_DIR`` and ``MODEL_COMPARE_CASE_DIR``) and not into
 ``build/own_checks``.
+
+Release 1.2 layouts
+-------------------
+
+The changed levels ``xbs_slice_eco1`` and ``xbs_slice_revb_eco1`` carry three sticky flags wired on spare
+cells of the release 1.1 layouts. Their hand-off constraints read a margin table of their own,
+``eco/eco1_model_margins.csv``, so that renewing it on the changed layouts leaves the released levels and
+``flow/model_compare_margins.csv`` as they are. ``make own-eco1-model-compare`` runs the comparison with the
+changed layouts, their views, their sign-off folders and that table, and ``make
+own-eco1-case-model-compare`` runs the bad case on the changed revision A. The table starts as a copy of
+release 1.1's.
+
+Released levels
+~~~~~~~~~~~~~~~
+
+The comparison of the released levels was run again with the make file that now takes the revisions as a
+variable, on the release 1.1 views and two sign-off runs of the release 1.1 layouts with ``--only
+slack,clocks`` (revision B's took 38.7 min at four cores)::
+
+   make own-model-compare MODEL_COMPARE_SIGNOFF_A=build/signoff/lead_slack \
+       MODEL_COMPARE_SIGNOFF_B=build/signoff/mc_rel11_b MODEL_COMPARE_DIR=build/eco1_views_dev/rel11_model_compare
+
+It passed as in the release 1.1 record, with the same summary lines, and wrote back the committed table
+entry for entry::
+
+   model_compare: A func SS: 1753 ports, model against flat setup +0.0 ps (s_axi_wstrb[2]) to -68.2 ps (axi_rst_n), hold +0.0 ps (sch_valid) to -20.5 ps (s_axi_awaddr[9]), 0 outside 2 ps
+   model_compare: B func SS: 1753 ports, model against flat setup +0.0 ps (sch_data[13]) to -67.0 ps (axi_rst_n), hold +0.0 ps (pt_in[223]) to -21.1 ps (pt_out[102]), 0 outside 2 ps
+   model_compare: PASS 12 of 12 within 2 ps
+
+The run took 566 s at four sessions of one thread.
+
+Plumbing on copies of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the changed layouts existed, the routed database, DEF, netlist and GDS of both released revisions
+were copied into a scratch folder and given to the change's targets in their place (``ECO1_A_DIR``,
+``ECO1_B_DIR``). The views came out byte for byte as the released ones, the hand-off files included. The
+comparison of revision A with the changed levels' table and the release 1.1 sign-off run passed 6 of 6
+with the release 1.1 summary lines, and its bad case failed with the one finding, as in release 1.1::
+
+   A func SS setup ing_data[5]: model 542.1 ps, flat 210.4 ps, model optimistic by 331.7 ps
+   case model_compare: caught
+
+A copy of the table with one setup margin changed to 99.9 ps moved that group's maximum input delay in
+the changed levels' hand-off file by the difference and left the released files alone.
+
+Changed layouts
+~~~~~~~~~~~~~~~
+
+The first measurement on the changed layouts did not count. Sign-off (``--only slack,clocks``) read the
+first version of the change, and the change was built again while it ran, so the flat sessions read the
+second version's DEF with the first version's parasitics. The flat run reported nets of the change that it
+could not find in the parasitics, and the comparison refused it::
+
+   [WARNING STA-1650] build/signoff/eco1_model_a/parasitics/SS.spef line 212631, net eco1_rdata_n_3 not found.
+   A func SS: flat worst setup 49.67 ps is not sign-off's 1.68 ps
+   B func SS: flat worst setup 47.64 ps is not sign-off's 1.01 ps
+
+Its other figures are not used. The views of the second version were written again (``make views-eco1``,
+187 s), from the routed DEFs with these SHA-256 sums::
+
+   f8a061c698b21a2e75f3e9451ad17c64ed19e675dde16e7cb49a246d7b559e61  build/eco1/a/6_final.def
+   35ca652f80236b4a9ce708115167b0266887806dda623879e606f7c7e825b10c  build/eco1/b/6_final.def
+
+On them ``make compare-views-eco1`` passed for both revisions, and both bad cases failed::
+
+   pin order: 1799 and 1799 pins; 1799 identical in layer, coordinates and edge
+   abstract: size 132.192 BY 158.49 and 132.192 BY 158.49; 1801 and 1801 pins; 1801 identical (2 supply); obstructions identical
+   compare: PASS (0 faults)
+   FAULT pin order: ing_data[0] differs: ... 'y_um': '146.844' ... -> ... 'y_um': '146.9844' ...
+   FAULT abstract: ing_data[0] differs in direction, use or shapes
+
+The own scan shift check (``make own-scan-shift-eco1``) passed on both, with 12,153 flip-flops in 16
+chains and the three flag flip-flops chained through multiplexers.
+
+Not run
+~~~~~~~
+
+The comparison on the changed layouts of the current version, the renewal of
+``eco/eco1_model_margins.csv`` from it and the comparison with the renewed table were not run, because the
+sign-off timing of the changed levels takes about an hour (62.5 min for each level under load) and had
+to start again. The steps are: a sign-off of both changed levels, ``make own-eco1-model-compare``,
+``build/own_checks/eco1/model_compare/margins.csv`` copied over ``eco/eco1_model_margins.csv``, ``make
+views-eco1`` (which writes the hand-off files again), ``make own-eco1-model-compare`` once more and ``make
+own-eco1-case-model-compare``. The changed levels' hand-off files hold release 1.1's margins until then.
