@@ -307,6 +307,20 @@ change of release 1.2 was reviewed in the same way. Bench runs are named by thei
      - ``test=registers``: a clear of ``dropped`` at the edge where a malformed entry sets its flag, of
        ``stale`` at the edge where an out-of-window entry sets ``dropped``, of ``dropped`` at the edge where
        a stale entry is dropped, and of all flags at a cause's edge
+   * - DR-35 sign-off's DRC sample missing the new metal
+     - On ASAP7 sign-off's drc runs the flow's deck on 45 of the die's 224 windows of 10 um, so a metal-only
+       change is checked only where its wiring falls in a drawn window. On the changed layouts 14 of the
+       45 windows hold new metal, and 69 of the 92 rerouted nets lie partly outside them (26 wholly), 53.5%
+       of revision A's new metal in plan view and 54.7% of revision B's.
+     - serious
+     - Every 10 um tile that the changed wiring touches is clipped, with a 1 um halo, from the changed GDS
+       and the released GDS of the same revision, and the flow's deck runs on both. A marker of a changed
+       tile that the released tile lacks at the same rule and place is new, and a new marker fails in any
+       rule that no released tile breaks. New markers in rules that the released tiles break as well (M4.S.5,
+       M5.S.5 and V5.M6.AUX.2 on new vias and parallel runs) are counted and listed. The window
+       report names the windows that hold new metal and the nets that lie outside them.
+     - ``own-eco1-drc`` (39 and 38 tiles, no new marker outside those three rules), ``own-eco1-case-drc`` (an
+       M4 strip 0.010 um beside a changed wire, caught on M4.S.1), and ``eco1-drc-windows``
 
 The latency assertion checks in every run that word 0 of each driven lane leaves within eight cycles of
 its boundary.

@@ -369,10 +369,10 @@ until they are measured again. Each run of the comparison writes the margins tha
 output folder, from which the table is renewed.
 
 The hand-off files of the changed levels read their own margin table, ``eco/eco1_model_margins.csv``, so
-that margins measured on the changed layouts never move the released levels' files. It holds release 1.1's
-margins until the comparison has run on the changed layouts (``make own-eco1-model-compare``) and the table
-is renewed from its output, as the run record Timing models against signed-off flat timing, section
-Release 1.2 layouts, describes. The changed levels must not be handed off before that.
+that margins measured on the changed layouts never move the released levels' files. It was renewed from
+the comparison on the changed layouts (``make own-eco1-model-compare``), which moved no entry by more than
+1.4 ps against release 1.1's table, and the comparison then passed 12 of 12 with no port outside 2 ps
+(run record Timing models against signed-off flat timing, section Release 1.2 layouts).
 
 Read alone on the models of the release 1.1 layout, the hand-off files with the margins give the following
 worst slacks, close to the signed-off +56.2 ps setup at SS and +5.6 ps hold at FF of revision A and +54.2

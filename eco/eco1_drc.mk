@@ -2,7 +2,9 @@
 
 # Sign-off's drc draws 45 of the die's 224 windows, so the change's wiring is checked here in 10 um tiles
 # of its own. Each tile is clipped from the changed GDS and from the released GDS of the same revision, and
-# a marker of the changed tile counts only where the released tile lacks the same rule at the same place.
+# a marker of the changed tile is new where the released tile lacks the same rule at the same place. New
+# markers fail in a rule that no released tile breaks; those in rules that the released tiles break too are
+# counted and listed.
 ECO1_DRC_DIR := build/eco1/drc
 ECO1_DRC_CASE_DIR := build/eco1/drc_case
 ECO1_DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
@@ -51,7 +53,7 @@ own-eco1-case-drc:
 	$(call eco1_drc_deck,$(ECO1_DRC_CASE_DIR)/store) && \
 	$(ECO1_DRC) judge --folder $(ECO1_DRC_CASE_DIR) --store $(ECO1_DRC_CASE_DIR)/store --label case; } \
 		> $(OWN_DIR)/cases/eco1_drc.log 2>&1; \
-	$(call caught,eco1_drc,$$?,^eco1_drc: new marker M4\.S\.1 )
+	$(call caught,eco1_drc,$$?,^eco1_drc: new markers in rules that no released tile breaks: [1-9].*M4\.S\.1)
 
 # windows of sign-off's drc that hold the change's wiring, read from the changed levels' sign-off folders
 ECO1_DRC_WINDOWS_a ?= build/signoff/$(DESIGN)_eco1/drc

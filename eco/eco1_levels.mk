@@ -40,12 +40,18 @@ signoff-eco1-pair: $(foreach revision,a b,build/eco1/$(revision)/6_final.def)
 
 # the changed levels side by side, as the released ones in the Makefile's sign-off, then the changed pair
 # and the own checks of the change
+# The DRC of the new metal takes about as long as a level's sign-off on four processors of its own, so it
+# runs beside the two levels.
 .PHONY: signoff-eco1
 signoff-eco1: eco1-levels
 	$(ECO1_CHECK_BASE) $(ECO1_BASE_FILES); status=$$?; \
+	mkdir -p build/eco1; \
+	$(MAKE) --no-print-directory own-eco1-drc > build/eco1/drc.console 2>&1 & drc=$$!; \
 	$(call signoff_pair,$(DESIGN)_eco1,$(DESIGN)_revb_eco1) || status=1; \
+	wait $$drc || status=1; cat build/eco1/drc.console; \
+	$(MAKE) --no-print-directory eco1-drc-windows || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1-pair || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco1 OWN_CHECKS_ECO1="$(filter-out own-eco1-drc,$(OWN_CHECKS_ECO1))" || status=1; \
 	$(MAKE) --no-print-directory own-eco1-model-compare || status=1; \
 	$(MAKE) --no-print-directory release-paths-eco1 release-hold-cells-eco1 || status=1; \
 	exit $$status

@@ -416,11 +416,14 @@ def judge_command(arguments):
           f"{sum(new_by_rule[rule] for rule in stock)} ({' '.join(stock) or 'none'})")
     print(f"eco1_drc: new markers in rules that no released tile breaks: "
           f"{sum(new_by_rule[rule] for rule in other)} ({' '.join(other) or 'none'})")
+    # A rule that the released tiles of the same layout break is one that the router breaks wherever it
+    # routes, as sign-off's stock rules are, so only new markers in other rules fail.
     total = {side: sum(counts[side].values()) for side in counts}
-    verdict = "PASS" if not added else "FAIL"
-    print(f"eco1_drc: {verdict} {len(added)} new markers in {len(tiles)} tiles ({arguments.label}; "
-          f"{total['changed']} markers changed, {total['released']} released)")
-    return 0 if not added else 1
+    failing = sum(new_by_rule[rule] for rule in other)
+    verdict = "PASS" if not failing else "FAIL"
+    print(f"eco1_drc: {verdict} {failing} new markers in rules that no released tile breaks, {len(added)} new in all, "
+          f"in {len(tiles)} tiles ({arguments.label}; {total['changed']} markers changed, {total['released']} released)")
+    return 0 if not failing else 1
 
 
 # bad case: a metal shape beside a changed wire

@@ -543,13 +543,19 @@ On them ``make compare-views-eco1`` passed for both revisions, and both bad case
 The own scan shift check (``make own-scan-shift-eco1``) passed on both, with 12,153 flip-flops in 16
 chains and the three flag flip-flops chained through multiplexers.
 
-Not run
-~~~~~~~
+Renewed margins
+~~~~~~~~~~~~~~~
 
-The comparison on the changed layouts of the current version, the renewal of
-``eco/eco1_model_margins.csv`` from it and the comparison with the renewed table were not run, because the
-sign-off timing of the changed levels takes about an hour (62.5 min for each level under load) and had
-to start again. The steps are: a sign-off of both changed levels, ``make own-eco1-model-compare``,
-``build/own_checks/eco1/model_compare/margins.csv`` copied over ``eco/eco1_model_margins.csv``, ``make
-views-eco1`` (which writes the hand-off files again), ``make own-eco1-model-compare`` once more and ``make
-own-eco1-case-model-compare``. The changed levels' hand-off files hold release 1.1's margins until then.
+The changed levels were then signed off in full (``--record`` runs of ``xbs_slice_eco1`` and
+``xbs_slice_revb_eco1``, SIGNOFF PASS), and the comparison ran on their sign-off folders with release 1.1's
+table in the changed levels' hand-off files. It passed, 12 of 12, with no port outside 2 ps. The table
+that it wrote was copied over ``eco/eco1_model_margins.csv``: 102 of its 132 entries moved, none by more
+than 1.4 ps (revision B, ingress, SS). ``make views-eco1`` wrote the hand-off files again with it, and the
+comparison ran once more::
+
+   model_compare: A func SS: 1753 ports, model against flat setup +0.0 ps (scan_in[1]) to -68.2 ps (axi_rst_n), hold +0.0 ps (ing_data[12]) to -20.6 ps (s_axi_awaddr[9]), 0 outside 2 ps
+   model_compare: B func SS: 1753 ports, model against flat setup +0.0 ps (scan_in[1]) to -67.1 ps (axi_rst_n), hold +0.0 ps (ing_data[12]) to -21.1 ps (pt_out[102]), 0 outside 2 ps
+   model_compare: PASS 12 of 12 within 2 ps
+
+The largest excess of the model over flat timing is 0.0 ps in every case, as in release 1.1. Each run
+took about 7.5 minutes.

@@ -14,6 +14,21 @@ xbs_slice,setup_slack_ns,0.056151
 xbs_slice,synth_cells,35884
 xbs_slice,timed_endpoints,51882
 xbs_slice,wire_length_um,363355
+xbs_slice_eco1,bench_throughput_gbps,576
+xbs_slice_eco1,cell_area_um2,7767.07
+xbs_slice_eco1,core_area_um2,19714
+xbs_slice_eco1,die_area_um2,20951.1
+xbs_slice_eco1,excepted_endpoints,8
+xbs_slice_eco1,exceptions,6
+xbs_slice_eco1,hold_slack_ns,0.005539
+xbs_slice_eco1,max_delays_ns,0.888889
+xbs_slice_eco1,outline_aspect,1.19894
+xbs_slice_eco1,period_ns,0.888889
+xbs_slice_eco1,power_mw,113.24
+xbs_slice_eco1,setup_slack_ns,0.034981
+xbs_slice_eco1,synth_cells,35214
+xbs_slice_eco1,timed_endpoints,51888
+xbs_slice_eco1,wire_length_um,364251
 xbs_slice_revb,bench_throughput_gbps,576
 xbs_slice_revb,cell_area_um2,7767.07
 xbs_slice_revb,core_area_um2,19714
@@ -30,3 +45,19 @@ xbs_slice_revb,setup_slack_ns,0.054225
 xbs_slice_revb,synth_cells,35884
 xbs_slice_revb,timed_endpoints,51882
 xbs_slice_revb,wire_length_um,376358
+xbs_slice_revb_eco1,bench_throughput_gbps,576
+xbs_slice_revb_eco1,cell_area_um2,7767.07
+xbs_slice_revb_eco1,core_area_um2,19714
+xbs_slice_revb_eco1,die_area_um2,20951.1
+xbs_slice_revb_eco1,eco_changed_share,0
+xbs_slice_revb_eco1,excepted_endpoints,8
+xbs_slice_revb_eco1,exceptions,6
+xbs_slice_revb_eco1,hold_slack_ns,0.006735
+xbs_slice_revb_eco1,max_delays_ns,0.888889
+xbs_slice_revb_eco1,outline_aspect,1.19894
+xbs_slice_revb_eco1,period_ns,0.888889
+xbs_slice_revb_eco1,power_mw,113.554
+xbs_slice_revb_eco1,setup_slack_ns,0.035877
+xbs_slice_revb_eco1,synth_cells,35214
+xbs_slice_revb_eco1,timed_endpoints,51888
+xbs_slice_revb_eco1,wire_length_um,377255

@@ -155,7 +155,7 @@ caught = status=$(2); grep -E ": (PASS|FAIL)" $(OWN_DIR)/cases/$(1).log; \
 
 OWN_CASES := own-case-scan-shift own-case-four-state own-case-slvt own-case-placed-size own-case-clock-skew \
 	own-case-clock-match own-case-latency own-case-spare-cells own-case-scan-nonscan own-case-model-compare \
-	own-case-scan-spare own-case-spare-unlisted
+	own-case-scan-spare own-case-spare-unlisted own-eco1-case-drc eco1-base-case own-eco1-case-model-compare
 
 own-case-scan-shift:
 	@mkdir -p $(OWN_DIR)/cases/scan_shift
