@@ -92,6 +92,10 @@ $(PNR_DIR)/6_final.odb: private FLOW_THREADS = 8
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.sha256
 	$(call run_stage,6_final,flow/route.tcl)
 
+# written beside each stage's database, so that a parallel make waits for them
+$(PNR_DIR)/2_2_place.def: $(PNR_DIR)/2_2_place.odb ;
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb ;
+
 # GDS, with the register files as empty cells
 PYTHON_EXE ?= python3
 
