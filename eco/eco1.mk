@@ -36,3 +36,17 @@ $(eval $(call eco1_revision,b,$(ECO_DIR)))
 
 .PHONY: eco1
 eco1: $(ECO1_DIR)/a/$(DESIGN).gds $(ECO1_DIR)/b/$(DESIGN).gds
+
+# new paths of the change on sign-off's parasitics: setup at SS, hold at FF
+.PHONY: eco1-new-paths
+eco1-new-paths:
+	@for revision in a b; do \
+		level=$$( [ $$revision = a ] && echo $(DESIGN)_eco1 || echo $(DESIGN)_revb_eco1 ); \
+		for corner in SS FF; do \
+			NEW_PATHS_CORNER=$$corner NEW_PATHS_NETLIST=$(ECO1_DIR)/$$revision/6_final.v \
+			NEW_PATHS_SPEF=build/signoff/$$level/parasitics/$$corner.spef NEW_PATHS_PLAN=$(ECO1_DIR)/$$revision/eco1_plan.txt \
+			FLOW_THREADS=4 $(PNR) eco/eco1_new_paths.tcl > $(ECO1_DIR)/$$revision/reports/new_paths_$$corner.rpt 2>&1 || \
+				{ tail -5 $(ECO1_DIR)/$$revision/reports/new_paths_$$corner.rpt; exit 1; }; \
+			echo "$$level $$corner: $$(grep -m1 -E '\((MET|VIOLATED)\)' $(ECO1_DIR)/$$revision/reports/new_paths_$$corner.rpt)"; \
+		done; \
+	done
