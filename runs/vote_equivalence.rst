@@ -110,14 +110,14 @@ these miters.
 Release 1.2
 -----------
 
-The changed levels of release 1.2 compare their routed netlists, which keep release 1.1's vote, with a
-new synthesis of the patched RTL. Built with the release 1.1 script alone, that synthesis rebuilt the
-vote as 320 cells where release 1.1 has 308, and sign-off's equiv left all 81 vote points undecided, which
-fails it. The patched RTL is therefore built so that its operators follow the choices of release 1.1's
-synthesis (a rerun of which, checked byte for byte, writes them), as tools/README.rst describes. The vote
-then comes out at 309 cells, and equiv proves every point of both changed levels (``--record`` run of the
-changed levels, equiv 6 of 6 items). The rtl check still leaves the same 81 points of the vote to random
-cycles, with the same note, because it compares with the RTL itself.
+The changed levels of release 1.2 compare their routed netlists, which keep release 1.1's vote, with a new
+synthesis of the patched RTL. Built with the release 1.1 script alone, that synthesis rebuilt the vote as
+320 cells where release 1.1 has 308, and sign-off's equiv left all 81 vote points undecided, which fails
+it. The patched RTL is therefore built so that its operators follow the choices of release 1.1's synthesis
+(a rerun of which, checked byte for byte, writes them), as the notes on the tools describe (Tools,
+Synthesis). The vote then comes out at 309 cells, and equiv proves every point of both changed levels
+(``--record`` run of the changed levels, equiv 6 of 6 items). The rtl check still leaves the same 81
+points of the vote to random cycles, with the same note, because it compares with the RTL itself.
 
 Later change
 ------------
