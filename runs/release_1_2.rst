@@ -38,7 +38,7 @@ release-paths release-hold-cells``). The record clone's run of ``xbs_slice_eco1`
 checks, all passed, to make room for that. The committed figures of the changed levels therefore come
 from the ``--record`` run of the same layouts before the release (commit eea9923 holds them; the changed
 routed DEFs of the release clone, the record clone and that run are the same, byte for byte), and the
-release run's record check held both changed levels to them (17 of 17 figures within 2%). The verdicts
+release run's record check held both changed levels to them (17 of 17 and 18 of 18 figures within 2%). The verdicts
 were::
 
    SIGNOFF PASS xbs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
