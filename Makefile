@@ -251,9 +251,9 @@ ci-flow: $(PNR_DIR)/check_1_floorplan.txt $(PNR_DIR)/check_2_1_global.txt check-
 early: $(PNR_DIR)/2_1_global.odb
 	signoff run signoff/$(DESIGN).toml --early $(PNR_DIR)/2_1_global.def
 
-# the testbench on the frozen RTL and on the patched copy of change 1: the project's test command
+# the testbench on the frozen RTL: the project's test command
 .PHONY: test
-test: bench-rtl bench-eco1
+test: bench-rtl
 
 # from placement to GDS and the hand-off views
 .PHONY: all cts global_route route gds views picture-route signoff
@@ -265,11 +265,12 @@ gds: $(PNR_DIR)/$(DESIGN).gds
 views: $(VIEWS_DIR)/views.txt
 picture-route: $(PNR_DIR)/$(DESIGN)_route.png
 
-# sign-off of all four levels and the project's own checks
+# sign-off of both levels and the project's own checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which is then committed
-# Two levels run side by side on 4 cores each. A level alone spends its last 10 minutes or so on two
-# single-threaded timing audits with most cores idle, and the other level's checks fill them. The release
-# and record runs of release 1.1 went side by side on 7 cores each and stayed within the machine's 47 GB.
+# The two levels run side by side. A level alone spends its last 10 minutes or so on two single-threaded
+# timing audits with most cores idle, and the other level's checks fill them. Nothing else may run on the
+# machine beside them: each level's run takes up to about 7 GB at a time, and a third heavy job beside
+# them has run the machine out of memory.
 SIGNOFF_JOBS := 4
 SIGNOFF_ARGS ?=
 
@@ -283,15 +284,7 @@ signoff_pair = mkdir -p build/signoff; \
 	cat build/signoff/$(1).console build/signoff/$(2).console; \
 	[ $$pair_status -eq 0 ]
 
-# The released levels (signoff-1-1) and the changed ones (signoff-eco1) can also run as two sessions of
-# about 80 minutes each.
-.PHONY: signoff-1-1
-signoff:
-	$(MAKE) --no-print-directory signoff-1-1; status=$$?; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	exit $$status
-
-signoff-1-1: all eco views-revb
+signoff: all eco views-revb
 	$(call signoff_pair,$(DESIGN),$(DESIGN)_revb); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory release-paths release-hold-cells || status=1; \
@@ -342,10 +335,3 @@ $(TRIAL_DIR)/6_final.odb: $(PNR_DIR)/6_final.odb eco/spare_trial.tcl flow/setup.
 .PHONY: spare-trial
 spare-trial: $(TRIAL_DIR)/6_final.odb
 	signoff run signoff/xbs_slice_spare_trial.toml --only frozen --out build/signoff/spare_trial
-
-# metal-only change 1 on the released layouts of both revisions
-include eco/eco1_src.mk
-include eco/eco1.mk
-include eco/eco1_levels.mk
-include eco/eco1_views.mk
-include eco/eco1_drc.mk

@@ -4,7 +4,6 @@ ECO_DIR ?= build/eco/revb
 REPORTS_DIR ?= build/release_reports
 REPORTS_PNR_DIR ?= $(PNR_DIR)
 REPORTS_ECO_DIR ?= $(ECO_DIR)
-REPORTS_ECO1_DIR ?= build/eco1
 REPORTS_SIGNOFF_DIR ?= build/signoff
 REPORTS_SDC ?= constraints/xbs_slice_func.sdc
 REPORTS_PLACED_DEF ?= $(REPORTS_PNR_DIR)/2_2_place.def
@@ -58,14 +57,3 @@ $(eval $(call revision_hold_cells,b,$(REPORTS_ECO_DIR)/6_final.v,$(REPORTS_SIGNO
 .PHONY: release-paths release-hold-cells
 release-paths: $(REPORTS_DIR)/paths_a.txt $(REPORTS_DIR)/paths_b.txt
 release-hold-cells: $(REPORTS_DIR)/hold_cells_a.txt $(REPORTS_DIR)/hold_cells_b.txt
-
-# levels of change 1
-# The change adds no cell, so the placed DEF of release 1.1 still tells the hold repair cells apart.
-$(eval $(call revision_paths,eco1_a,$(REPORTS_ECO1_DIR)/a/6_final.v,$(REPORTS_SIGNOFF_DIR)/xbs_slice_eco1))
-$(eval $(call revision_paths,eco1_b,$(REPORTS_ECO1_DIR)/b/6_final.v,$(REPORTS_SIGNOFF_DIR)/xbs_slice_revb_eco1))
-$(eval $(call revision_hold_cells,eco1_a,$(REPORTS_ECO1_DIR)/a/6_final.v,$(REPORTS_SIGNOFF_DIR)/xbs_slice_eco1))
-$(eval $(call revision_hold_cells,eco1_b,$(REPORTS_ECO1_DIR)/b/6_final.v,$(REPORTS_SIGNOFF_DIR)/xbs_slice_revb_eco1))
-
-.PHONY: release-paths-eco1 release-hold-cells-eco1
-release-paths-eco1: $(REPORTS_DIR)/paths_eco1_a.txt $(REPORTS_DIR)/paths_eco1_b.txt
-release-hold-cells-eco1: $(REPORTS_DIR)/hold_cells_eco1_a.txt $(REPORTS_DIR)/hold_cells_eco1_b.txt

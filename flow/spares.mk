@@ -31,15 +31,6 @@ own-spare-cells:
 		$(call spare_cells,$$def) || failed=1; \
 	done; exit $$failed
 
-# the changed revisions, whose used spares must be connected exactly as the change's list gives them
-.PHONY: own-spare-cells-eco1
-
-own-spare-cells-eco1:
-	@failed=0; for revision in $(OWN_ECO1_REVISIONS); do \
-		$(call spare_cells,$(OWN_ECO1_DIR)/$$revision/6_final.def) --used $(OWN_ECO1_DIR)/$$revision/spares_used.csv \
-			|| failed=1; \
-	done; exit $$failed
-
 # bad cases: a spare taken out, and a spare output on a functional net
 own-case-spare-cells:
 	@mkdir -p $(OWN_DIR)/cases

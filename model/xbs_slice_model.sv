@@ -9,7 +9,7 @@ package xbs_model_pkg;
   localparam int STAMP_LAPSE_GAP = 116;
   localparam bit [15:0] SYNC_PATTERN = 16'hA5C3;
   localparam bit [3:0] START_CODE = 4'hA;
-  localparam bit [31:0] ID_VALUE = 32'h5842_5301;
+  localparam bit [31:0] ID_VALUE = 32'h5842_5302;
   localparam bit [31:0] CONTROL_RESET = 32'h0000_0400;
   localparam bit [15:0] PORT_ENABLE_RESET = 16'hFFFF;
 
@@ -308,6 +308,7 @@ package xbs_model_pkg;
     longint candidate_edge;
 
     int errors;
+    bit [3:1] causes;
     int resyncs;
     bit realigned;
     bit boundary;
@@ -334,6 +335,7 @@ package xbs_model_pkg;
       candidate_stamp = '0;
       candidate_edge = NEVER;
       errors = 0;
+      causes = '0;
       resyncs = 0;
       realigned = 1'b0;
       boundary = 1'b0;
@@ -392,6 +394,7 @@ package xbs_model_pkg;
           queue.push_back(entry);
         end else begin
           errors++;
+          causes[1] = 1'b1;
         end
         return;
       end
@@ -438,6 +441,7 @@ package xbs_model_pkg;
         arrive(decode(word2_edge), lead);
       end else begin
         errors++;
+        causes[2] = 1'b1;
       end
       burst = 0;
     endfunction
@@ -453,6 +457,7 @@ package xbs_model_pkg;
         if (behind >= 1 && behind <= 2048) begin
           void'(queue.pop_front());
           errors++;
+          causes[3] = 1'b1;
         end else begin
           break;
         end
@@ -464,6 +469,7 @@ package xbs_model_pkg;
 
     function void step(bit valid, bit [31:0] data, longint edge_index, bit [3:0] lead);
       errors = 0;
+      causes = '0;
       resyncs = 0;
       realigned = 1'b0;
       boundary = 1'b0;
@@ -580,6 +586,8 @@ package xbs_model_pkg;
     bit [15:0] ing_resyncs[PORTS];
     bit [15:0] egr_drops[PORTS];
     bit [15:0] sch_errors;
+    bit [3:1] sch_flags;
+    bit [3:1] sch_flags_next;
     bit [15:0] sch_resyncs;
     bit [15:0] vote_falls;
     bit [15:0] held;
@@ -650,6 +658,8 @@ package xbs_model_pkg;
       lead = CONTROL_RESET[11:8];
       port_enable = PORT_ENABLE_RESET;
       sch_errors = '0;
+      sch_flags = '0;
+      sch_flags_next = '0;
       sch_resyncs = '0;
       vote_falls = '0;
       held = '0;
@@ -685,7 +695,7 @@ package xbs_model_pkg;
           end
           return {held, lock};
         end
-        4: return {31'd0, schedule.aligned};
+        4: return {28'd0, sch_flags, schedule.aligned};
         5: return {16'd0, sch_errors};
         6: return {16'd0, sch_resyncs};
         7: return {16'd0, vote_falls};
@@ -818,6 +828,11 @@ package xbs_model_pkg;
               close_lane(p, edge_index);
               port_checker[p].hunt();
             end
+          end
+        end
+        4: begin
+          if (request.strobe[0]) begin
+            sch_flags &= ~request.data[3:1];
           end
         end
         5: sch_errors = '0;
@@ -1033,8 +1048,14 @@ package xbs_model_pkg;
       end
 
       // schedule receiver, queue and counter
+      // The model judges an arriving or malformed entry one edge before the slice does, so those flags are
+      // set one edge late. A stale drop is judged at the boundary edge in both.
+      sch_flags |= sch_flags_next;
+      sch_flags_next = '0;
       if (enable) begin
         schedule.step(sch_valid, sch_data, edge_index, lead);
+        sch_flags |= {schedule.causes[3], 2'b00};
+        sch_flags_next = schedule.causes[2:1];
         sch_errors = saturating_add(sch_errors, schedule.errors);
         sch_resyncs = saturating_add(sch_resyncs, schedule.resyncs);
         if (schedule.boundary) begin

@@ -28,11 +28,12 @@ module control_registers (
   input  logic [15:0] ingress_resync_event,
   input  logic [15:0] egress_drop_event,
   input  logic [3:0]  schedule_error_increment,
+  input  logic [3:1]  schedule_error_causes,
   input  logic        schedule_resync_event,
   input  logic        vote_fall_event
 );
 
-  localparam logic [31:0] IDENTIFICATION = 32'h5842_5301;
+  localparam logic [31:0] IDENTIFICATION = 32'h5842_5302;
 
   localparam logic [9:0] WORD_ID = 10'd0;
   localparam logic [9:0] WORD_CONTROL = 10'd1;
@@ -76,6 +77,8 @@ module control_registers (
   logic [31:0] read_value;
 
   logic [15:0] schedule_errors;
+  logic [3:1]  schedule_flags;
+  logic [3:1]  schedule_flags_clear;
   logic [15:0] schedule_resyncs;
   logic [15:0] vote_falls;
   logic [15:0] ingress_errors [16];
@@ -116,7 +119,7 @@ module control_registers (
         WORD_CONTROL: read_value = {20'd0, lead, lane_number, 3'd0, enable};
         WORD_PORT_ENABLE: read_value = {16'd0, port_enable};
         WORD_STATUS: read_value = {port_hold, port_lock};
-        WORD_SCH_STATUS: read_value = {31'd0, schedule_aligned};
+        WORD_SCH_STATUS: read_value = {28'd0, schedule_flags, schedule_aligned};
         WORD_SCH_ERRORS: read_value = {16'd0, schedule_errors};
         WORD_SCH_RESYNCS: read_value = {16'd0, schedule_resyncs};
         WORD_VOTE_FALLS: read_value = {16'd0, vote_falls};
@@ -173,6 +176,19 @@ module control_registers (
       schedule_errors <= counter_update(schedule_errors, schedule_error_increment, clear_access && word == WORD_SCH_ERRORS);
       schedule_resyncs <= counter_update(schedule_resyncs, {3'd0, schedule_resync_event}, clear_access && word == WORD_SCH_RESYNCS);
       vote_falls <= counter_update(vote_falls, {3'd0, vote_fall_event}, clear_access && word == WORD_VOTE_FALLS);
+    end
+  end
+
+  // sticky cause flags of SCH_STATUS
+  // Each is set in the cycle that judges its cause, one edge before SCH_ERRORS counts it. A write with the
+  // strobe of byte 0 clears each flag written as 1; a cause in the same cycle sets it again.
+  assign schedule_flags_clear = (write_access && word == WORD_SCH_STATUS && link_wstrb[0]) ? link_wdata[3:1] : 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      schedule_flags <= '0;
+    end else begin
+      schedule_flags <= schedule_error_causes | (schedule_flags & ~schedule_flags_clear);
     end
   end
 

@@ -13,6 +13,7 @@ module schedule_queue (
   output logic [63:0] cell_select,
   output logic        aligned,
   output logic [3:0]  error_increment,
+  output logic [3:1]  error_causes,
   output logic        resync_event
 );
 
@@ -391,5 +392,9 @@ module schedule_queue (
       resync_event <= realign;
     end
   end
+
+  // the causes that error_increment adds up, in the cycle that judges them:
+  // 3 stale entries dropped at a boundary, 2 a malformed entry, 1 an arriving entry dropped out of order
+  assign error_causes = {boundary && plan_drops != 4'd0, entry_malformed, dropped && !realign};
 
 endmodule

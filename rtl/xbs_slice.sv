@@ -73,6 +73,7 @@ module xbs_slice #(
   logic [63:0] cell_select;
   logic        schedule_aligned;
   logic [3:0]  schedule_error_increment;
+  logic [3:1]  schedule_error_causes;
   logic        schedule_resync_event;
 
   logic [15:0][63:0] pair_data;
@@ -185,6 +186,7 @@ module xbs_slice #(
     .ingress_resync_event     (ingress_resync_event),
     .egress_drop_event        (egress_drop_event),
     .schedule_error_increment (schedule_error_increment),
+    .schedule_error_causes    (schedule_error_causes),
     .schedule_resync_event    (schedule_resync_event),
     .vote_fall_event          (vote_fall_event)
   );
@@ -205,6 +207,7 @@ module xbs_slice #(
     .cell_select     (cell_select),
     .aligned         (schedule_aligned),
     .error_increment (schedule_error_increment),
+    .error_causes    (schedule_error_causes),
     .resync_event    (schedule_resync_event)
   );
 

@@ -52,3 +52,18 @@ starts at 46.4%.
    * - placed cells, routed database
      - 44,449
      - 45,301
+
+Third freeze
+------------
+
+Change 1 (``SCH_STATUS`` bits 3:1, sticky flags of the causes that ``SCH_ERRORS`` counts, and ``ID``
+``0x58425302``; interface, Schedule status flags) shipped in release 1.2 as metal on the spare cells of
+release 1.1's layouts, with the RTL, testbench and model changes kept as patches. For the next base
+layers, the commit that follows release 1.2's records folds both patches into ``rtl/``, ``tb/`` and
+``model/`` exactly as release 1.2's build applied them, and nothing else, so ``tb/`` equals the locked
+testbench. That RTL is the frozen RTL from then on. The changed levels of release 1.2, their patches and
+the scripts that built them left the main build in the same commit, since they start from release 1.1's
+layout; release 1.2 is rebuilt from its own commit (eea9923), as the README says.
+
+The outline of the first freeze is kept. The figures of the new RTL's synthesis and layout are in the run
+record Release 1.3.

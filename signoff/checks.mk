@@ -13,11 +13,6 @@ OWN_TREE_DB ?= $(PNR_DIR)/$(if $(wildcard $(PNR_DIR)/6_final.odb),6_final,3_cts)
 OWN_CASE_TREE_DB := $(PNR_DIR)/3_cts.odb
 OWN_STITCHING := $(PNR_DIR)/logs/2_1_global.log
 
-# changed revisions of metal-only change 1, and the folder of their checks
-OWN_ECO1_DIR ?= build/eco1
-OWN_ECO1_OUT ?= $(OWN_DIR)/eco1
-OWN_ECO1_REVISIONS := a b
-
 # the specification's figures
 # 43,000 of logic and 756 spare and tie cells
 PLANNED_PLACED_CELLS := 43756
@@ -99,46 +94,8 @@ own-checks:
 	echo "own checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# metal-only change 1
-# Each check runs on both changed revisions. The chain lengths come from the change's own report, since the
-# spare flops that it stitches are not in the global placement log.
-.PHONY: own-checks-eco1 own-scan-shift-eco1 own-floorplan-eco1 own-checks-eco1-trial
-
-OWN_CHECKS_ECO1 := own-scan-shift-eco1 own-floorplan-eco1 own-spare-cells-eco1 own-eco1-drc
-
-own-scan-shift-eco1:
-	@failed=0; for revision in $(OWN_ECO1_REVISIONS); do \
-		$(call scan_shift,$(OWN_ECO1_DIR)/$$revision/6_final.v,$(OWN_ECO1_OUT)/$$revision/scan_shift,$(OWN_ECO1_DIR)/$$revision/scan_chains.txt) \
-			|| failed=1; \
-	done; exit $$failed
-
-own-floorplan-eco1:
-	@failed=0; for revision in $(OWN_ECO1_REVISIONS); do \
-		mkdir -p $(OWN_ECO1_OUT)/$$revision; \
-		$(call floorplan_check,$(OWN_ECO1_DIR)/$$revision/6_final.def,$(OWN_ECO1_OUT)/$$revision/floorplan.log,$(OWN_ECO1_DIR)/$$revision/6_final.def); \
-	done; exit $$failed
-
-own-checks-eco1:
-	@passed=0; failed=0; \
-	for check in $(OWN_CHECKS_ECO1); do \
-		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	done; \
-	echo "own checks of change 1: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
-
-# The same checks on copies of both released revisions with one spare flop stitched ahead of an ingress
-# flop, for use before the change's own layouts exist.
+# a functional flop of an ingress port, which the spare case puts a spare flop ahead of
 OWN_TRIAL_FLOP := g_ingress[8].u_ingress_port.data_q[26]$$_DFF_P_
-
-own-checks-eco1-trial:
-	@for revision in $(OWN_ECO1_REVISIONS); do \
-		source=$$( [ $$revision = a ] && echo $(PNR_DIR) || echo $(ECO_DIR) ); \
-		python3 tests/cases/spare_stitch.py --netlist $$source/6_final.v --def $$source/6_final.def \
-			--stitching $(OWN_STITCHING) --cluster spare03 --flop '$(OWN_TRIAL_FLOP)' \
-			--out $(OWN_DIR)/eco1_trial/$$revision || exit 1; \
-	done
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks-eco1 \
-		OWN_ECO1_DIR=$(OWN_DIR)/eco1_trial OWN_ECO1_OUT=$(OWN_DIR)/eco1_trial/checks
 
 # bad cases
 # each case runs a check on a bad input, and counts as caught only where the check fails with its own finding
@@ -155,7 +112,7 @@ caught = status=$(2); grep -E ": (PASS|FAIL)" $(OWN_DIR)/cases/$(1).log; \
 
 OWN_CASES := own-case-scan-shift own-case-four-state own-case-slvt own-case-placed-size own-case-clock-skew \
 	own-case-clock-match own-case-latency own-case-spare-cells own-case-scan-nonscan own-case-model-compare \
-	own-case-scan-spare own-case-spare-unlisted own-eco1-case-drc eco1-base-case own-eco1-case-model-compare
+	own-case-scan-spare own-case-spare-unlisted
 
 own-case-scan-shift:
 	@mkdir -p $(OWN_DIR)/cases/scan_shift

@@ -175,6 +175,13 @@ package xbs_tb_pkg;
       end
     endfunction
 
+    // a schedule burst too short to be an entry, whose last word is received at edge last_edge
+    function void put_malformed(longint last_edge, int words);
+      for (int i = 0; i < words; i++) begin
+        put_schedule_word(last_edge - longint'(words - 1 - i), random.word());
+      end
+    endfunction
+
     function void put_burst(longint first_edge, bit [31:0] words[$]);
       foreach (words[i]) begin
         put_schedule_word(first_edge + i, words[i]);
@@ -414,6 +421,32 @@ package xbs_tb_pkg;
           checks.delete(i);
         end
       end
+    endfunction
+  endclass
+
+  // a cause in a schedule stream, an access timed against the edge where the cause sets its flag, and
+  // what the registers must read
+  class xbs_flag_trial;
+    string kind;
+    string access;
+    int offset;
+    bit [3:1] written;
+    bit [31:0] expected;
+    int expected_errors;
+    bit [3:1] cleared_before;
+    bit errors_cleared_before;
+    int cell_index;
+
+    function new(string kind, string access, int offset, bit [3:1] written, bit [31:0] expected);
+      this.kind = kind;
+      this.access = access;
+      this.offset = offset;
+      this.written = written;
+      this.expected = expected;
+      expected_errors = -1;
+      cleared_before = '0;
+      errors_cleared_before = 1'b0;
+      cell_index = 0;
     endfunction
   endclass
 
