@@ -34,63 +34,6 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-# synthesis of the patched RTL of change 1
-# Release 1.1's synthesis is run again on the frozen RTL to write its choices and borders, and must give
-# release 1.1's netlist byte for byte. The patched RTL is then built with the same settings and those choices,
-# so that the vote comes out as the layout has it and the equivalence check can pair its inner nets.
-ECO1_SRC_DIR ?= build/eco1/src
-ECO1_BASE_DIR ?= build/eco1/synth_base
-ECO1_SYNTH_DIR ?= build/eco1/synth
-ECO1_SYNTH_NETLIST := $(ECO1_SYNTH_DIR)/xbs_slice.v
-ECO1_SYNTH_RTL = $(patsubst rtl/%,$(ECO1_SRC_DIR)/rtl/%,$(SYNTH_RTL))
-ECO1_BASE_INPUTS = tools/synth_eco1.tcl $(SYNTH_INPUTS) $(SYNTH_NETLIST)
-ECO1_BASE_CMD = gatesyn tools/synth_eco1.tcl base $(SYNTH_NETLIST) $(ECO1_BASE_DIR) $(SYNTH_SDC) \
-	$(SYNTH_PARAMETERS) $(SYNTH_RTL)
-ECO1_SYNTH_INPUTS = tools/synth_eco1.tcl tools/synth.tcl $(ECO1_SYNTH_RTL) $(SYNTH_SDC) \
-	constraints/xbs_slice_common.sdc /opt/signoff/sdc.tcl $(ECO1_BASE_DIR)/choices.txt $(ECO1_BASE_DIR)/borders.txt
-ECO1_SYNTH_CMD = gatesyn tools/synth_eco1.tcl like $(ECO1_BASE_DIR) $(ECO1_SYNTH_DIR) $(SYNTH_SDC) \
-	$(SYNTH_PARAMETERS) $(ECO1_SYNTH_RTL)
-ECO1_FLAGS := u_control_registers/schedule_flags[1] u_control_registers/schedule_flags[2] \
-	u_control_registers/schedule_flags[3]
-
-# the new flags must come out of synthesis as registers of their own RTL names
-eco1_flags_kept = awk -F'\t' -v flags="$(ECO1_FLAGS)" \
-	'BEGIN { count = split(flags, wanted, " ") } $$2 == "kept" { kept[$$1] = 1 } \
-	END { for (i = 1; i <= count; i++) if (!(wanted[i] in kept)) { print "synthesis: " wanted[i] " not kept"; missing++ } \
-	exit missing > 0 }' $(1)/registers.tsv
-
-# cells of a unit, or of the whole block, in a synthesis summary
-summary_cells = sed -n 's/^$(1)  *\([0-9]*\).*/\1/p' $(2)/summary.txt
-
-# The release netlist is made only where it is missing. Otherwise it is hashed and compared, so that this
-# target never rewrites build/synth.
-$(ECO1_BASE_DIR)/inputs.sha256: $(if $(wildcard $(SYNTH_NETLIST)),,$(SYNTH_NETLIST)) tools-always
-	@$(call content_stamp,$(ECO1_BASE_INPUTS),$(ECO1_BASE_CMD))
-
-$(ECO1_BASE_DIR)/choices.txt: $(ECO1_BASE_DIR)/inputs.sha256
-	rm -rf $(ECO1_BASE_DIR)/stages
-	$(ECO1_BASE_CMD) > $(ECO1_BASE_DIR)/synth.log 2>&1 || { tail -20 $(ECO1_BASE_DIR)/synth.log; rm -f $@; exit 1; }
-	@grep '^synthesis: ' $(ECO1_BASE_DIR)/synth.log
-
-$(ECO1_BASE_DIR)/borders.txt: $(ECO1_BASE_DIR)/choices.txt
-
-$(ECO1_SYNTH_DIR)/inputs.sha256: $(ECO1_SYNTH_RTL) $(ECO1_BASE_DIR)/choices.txt tools-always
-	@$(call content_stamp,$(ECO1_SYNTH_INPUTS),$(ECO1_SYNTH_CMD))
-
-$(ECO1_SYNTH_NETLIST): $(ECO1_SYNTH_DIR)/inputs.sha256
-	rm -rf $(ECO1_SYNTH_DIR)/stages
-	$(ECO1_SYNTH_CMD) > $(ECO1_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO1_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
-	@$(call eco1_flags_kept,$(ECO1_SYNTH_DIR)) || { rm -f $@; exit 1; }
-	@grep -E '^Note: \[FLOW-(063|113)\]' $(ECO1_SYNTH_DIR)/synth.log || true
-	cat $(ECO1_SYNTH_DIR)/summary.txt
-	@echo "synthesis: $$($(call summary_cells,standard cells,$(ECO1_SYNTH_DIR))) cells," \
-		"$$($(call summary_cells,standard cells,$(SYNTH_DIR))) in release 1.1's synthesis;" \
-		"u_vote $$($(call summary_cells,u_vote,$(ECO1_SYNTH_DIR))) cells, $$($(call summary_cells,u_vote,$(SYNTH_DIR)))" \
-		"in release 1.1's"
-
-.PHONY: synth-eco1
-synth-eco1: $(ECO1_SYNTH_NETLIST)
-
 # equivalence
 # The checker refuses paths through the build link and inputs in its own folder, so each job runs in the
 # real folder and reads copies one level below it.
@@ -174,27 +117,6 @@ build/eqcheck/route.pass: build/eqcheck/route.sha256 $(SYNTH_NETLIST)
 	$(call eqcheck_job,route,$(EQCHECK_ROUTE_NETLIST),scan_out,$(EQCHECK_FUNCTIONAL))
 	touch $@
 
-# the changed routed netlists of both revisions against the patched RTL, as the routed revision A netlist is
-# compared, with the stages of the patched RTL's synthesis as hints
-EQCHECK_ECO1_A_NETLIST ?= build/eco1/a/6_final.v
-EQCHECK_ECO1_B_NETLIST ?= build/eco1/b/6_final.v
-
-# $(1) revision, $(2) netlist
-define eqcheck_eco1_revision
-build/eqcheck/eco1_$(1).sha256: $(2) tools-always
-	@$$(call content_stamp,$(2) $$(ECO1_SYNTH_RTL) tools/tools.mk tools/drop_output.py,eco1_$(1))
-
-build/eqcheck/eco1_$(1).pass: build/eqcheck/eco1_$(1).sha256 $$(ECO1_SYNTH_NETLIST)
-	$$(call eqcheck_job,eco1_$(1),$(2),scan_out,$$(EQCHECK_FUNCTIONAL),$$(ECO1_SYNTH_DIR),$$(ECO1_SYNTH_RTL))
-	touch $$@
-endef
-
-$(eval $(call eqcheck_eco1_revision,a,$(EQCHECK_ECO1_A_NETLIST)))
-$(eval $(call eqcheck_eco1_revision,b,$(EQCHECK_ECO1_B_NETLIST)))
-
-.PHONY: eqcheck-eco1
-eqcheck-eco1: build/eqcheck/eco1_a.pass build/eqcheck/eco1_b.pass
-
 .PHONY: eqcheck eqcheck-place eqcheck-revb eqcheck-route
 eqcheck: build/eqcheck/synth.pass
 eqcheck-place: build/eqcheck/place.pass
@@ -202,9 +124,8 @@ eqcheck-revb: build/eqcheck/revb.pass
 eqcheck-route: build/eqcheck/route.pass
 
 # tool-neutral names for the rest of the project
-.PHONY: equivalence equivalence-place equivalence-revb equivalence-route equivalence-eco1
+.PHONY: equivalence equivalence-place equivalence-revb equivalence-route
 equivalence: eqcheck
-equivalence-eco1: eqcheck-eco1
 equivalence-place: eqcheck-place
 equivalence-revb: eqcheck-revb
 equivalence-route: eqcheck-route
