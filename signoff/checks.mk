@@ -50,7 +50,7 @@ clock_tree = CLOCK_TREE_DB=$(or $(3),$(OWN_TREE_DB)) CLOCK_TREE_CORNER=$(1) CLOC
 	own-latency own-floorplan
 
 OWN_CHECKS := own-scan-shift own-four-state own-four-state-netlist own-slvt own-placed-size own-clock-tree \
-	own-latency own-floorplan own-spare-cells own-model-compare
+	own-latency own-floorplan own-spare-cells own-model-compare own-flag-faults
 
 own-scan-shift:
 	@$(call scan_shift,$(OWN_NETLIST),$(OWN_DIR)/scan_shift)
@@ -112,7 +112,7 @@ caught = status=$(2); grep -E ": (PASS|FAIL)" $(OWN_DIR)/cases/$(1).log; \
 
 OWN_CASES := own-case-scan-shift own-case-four-state own-case-slvt own-case-placed-size own-case-clock-skew \
 	own-case-clock-match own-case-latency own-case-spare-cells own-case-scan-nonscan own-case-model-compare \
-	own-case-scan-spare own-case-spare-unlisted
+	own-case-scan-spare own-case-spare-unlisted own-case-flag-faults
 
 own-case-scan-shift:
 	@mkdir -p $(OWN_DIR)/cases/scan_shift
@@ -176,3 +176,5 @@ own-checks-cases:
 	done; \
 	echo "bad cases: $$passed caught, $$failed missed"; \
 	[ $$failed -eq 0 ]
+
+include signoff/flag_faults.mk
