@@ -63,7 +63,7 @@ $(PNR_DIR)/2_2_place.odb: $(PNR_DIR)/2_2_place.sha256
 	$(call run_stage,2_2_place,flow/place.tcl)
 
 # clock trees and repair on placement
-CTS_INPUTS = $(PNR_DIR)/2_2_place.sha256 flow/setup.tcl flow/clock.tcl flow/cts.tcl $(FLOW_HOOK_FILES)
+CTS_INPUTS = $(PNR_DIR)/2_2_place.sha256 flow/setup.tcl flow/clock.tcl flow/scan.tcl flow/cts.tcl $(FLOW_HOOK_FILES)
 
 $(PNR_DIR)/3_cts.sha256: $(PNR_DIR)/2_2_place.odb always
 	@$(call stamp,$(CTS_INPUTS))
@@ -169,8 +169,24 @@ $(2)/handoff/stamp: $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES
 	echo "bad copy refused: $$$$(grep -m1 'pt_inn' $(5)/handoff_bad.log)"
 	touch $$@
 
+# mean insertion delays within 10 ps of release 1.2's; a copy with clk 10.5 ps later than release 1.2's at SS
+# must fail
+$(2)/insertion.txt: $(foreach corner,$(VIEW_CORNERS),$(2)/$(DESIGN)_func_$(corner).insertion.json) \
+		flow/insertion_check.py flow/insertion_release_1_2.csv
+	python3 flow/insertion_check.py --reference flow/insertion_release_1_2.csv --revision $(3) \
+		$(foreach corner,$(VIEW_CORNERS),--insertion $(corner)=$(2)/$(DESIGN)_func_$(corner).insertion.json) -o $$@.new
+	python3 -c 'import csv, json; d = json.load(open("$(2)/$(DESIGN)_func_ss.insertion.json")); \
+		d["clk"] = 10.5 + [float(r["insertion_ps"]) for r in csv.DictReader(open("flow/insertion_release_1_2.csv")) \
+		if (r["clock"], r["revision"], r["corner"]) == ("clk", "$(3)", "ss")][0]; json.dump(d, open("$(5)/insertion_bad_ss.json", "w"))'
+	if python3 flow/insertion_check.py --reference flow/insertion_release_1_2.csv --revision $(3) \
+		--insertion ss=$(5)/insertion_bad_ss.json --insertion tt=$(2)/$(DESIGN)_func_tt.insertion.json \
+		--insertion ff=$(2)/$(DESIGN)_func_ff.insertion.json -o $(5)/insertion_bad.txt > /dev/null; then \
+		echo "a clk insertion 10.5 ps late passed the insertion check"; exit 1; fi
+	tail -1 $(5)/insertion_bad.txt
+	mv $$@.new $$@
+
 # every view is there and holds something
-$(2)/views.txt: $(2)/handoff/stamp $(2)/$(DESIGN).gds $(2)/$(DESIGN).lef $(2)/$(DESIGN).v $(2)/$(DESIGN)_rev_$(3).pins.csv \
+$(2)/views.txt: $(2)/insertion.txt $(2)/handoff/stamp $(2)/$(DESIGN).gds $(2)/$(DESIGN).lef $(2)/$(DESIGN).v $(2)/$(DESIGN)_rev_$(3).pins.csv \
 		$(foreach corner,$(VIEW_CORNERS),$(2)/$(DESIGN)_$(corner).lib $(2)/$(DESIGN)_shift_$(corner).lib \
 		$(2)/$(DESIGN)_$(corner).spef) flow/views_list.py
 	python3 flow/views_list.py --dir $(2) --revision $(3) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) -o $$@
@@ -206,6 +222,9 @@ compare-views: build/views_compare.txt
 
 # pictures
 include flow/picture.mk
+
+# views against release 1.2's
+include flow/release_views.mk
 
 # routed picture
 $(PNR_DIR)/$(DESIGN)_route.png: $(PNR_DIR)/6_final.odb flow/picture.tcl

@@ -1,5 +1,8 @@
 set corners {slow fast}
 
+# setup slack that hold repair keeps in every stage, in ps
+set hold_setup_margin_ps 65
+
 # midway between the early and late arrival of the rising clock edge, in ps
 proc clock_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]

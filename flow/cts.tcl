@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/clock.tcl
+source flow/scan.tcl
 
 load_design 2_2_place
 set block [ord::get_db_block]
@@ -173,6 +174,15 @@ utl::report [format "cts: %d buffers ahead of the axi_clk tree, offsets %.1f ps 
   $axi_buffers {*}$offsets]
 detailed_placement
 
+# scan chains along the built tree
+estimate_parasitics -placement
+set scan_arrival {}
+foreach inst [scan_flops] {
+  dict set scan_arrival [$inst getName] [clock_arrival [get_pins [get_full_name [sta::db_inst_to_sta $inst]]/CLK] fast]
+}
+reorder_scan_chains $scan_arrival
+detailed_placement
+
 # timing repair
 # Port budgets count from the mean register arrival, so the constraints are read again on the built tree.
 read_constraints
@@ -186,8 +196,13 @@ repair_timing -setup -setup_margin 10
 
 # The platform bars the HB delay cells with the other fractional sizes. Hold repair gets them back,
 # since one of them does the work of two or three BUFx2 at FF on the port inputs.
+# Hold repair keeps setup slack above hold_setup_margin_ps (flow/clock.tcl), so that delay for a hold miss
+# goes on the branch to that end rather than on a segment that a setup-critical path shares, such as those
+# of the clock crossings, which carry 50 ps more hold uncertainty.
+set hold_repair_options {}
+source_hook hold_repair
 unset_dont_use {HB*}
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -setup_margin $hold_setup_margin_ps {*}$hold_repair_options
 set_dont_use {HB*}
 detailed_placement
 optimize_mirroring

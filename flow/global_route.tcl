@@ -25,8 +25,10 @@ report_tns -digits 1
 # repair on global routes
 repair_design
 repair_timing -setup -setup_margin 5
+set hold_repair_options {}
+source_hook hold_repair
 unset_dont_use {HB*}
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -setup_margin $hold_setup_margin_ps {*}$hold_repair_options
 set_dont_use {HB*}
 
 global_route -start_incremental

@@ -26,20 +26,23 @@ proc extract_routes {} {
 extract_routes
 
 # hold on the extracted routes
-# Detailed routing can leave a port input path a few ps below the hold that global routing promised. Hold
-# is then repaired once more on the extracted parasitics. Every cell that was there stays locked, and only
-# the new delay cells and the nets they split are placed and routed again.
+# Hold is brought to its margin once more on the extracted parasitics. Sign-off's extraction has read hold
+# about 1.2 ps lower than this one, so the margin here is 7 ps. Every cell that was there stays locked, and only the new delay cells and the nets they split are
+# placed and routed again.
+set routed_hold_margin 7.0
 set routed_hold [sta::worst_slack -min]
 utl::report [format "route: hold %.1f ps on the extracted routes" $routed_hold]
-if {$routed_hold < 3.0} {
+if {$routed_hold < $routed_hold_margin} {
   set placed {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] 1
   }
   remove_fillers
   global_route -start_incremental
+  set hold_repair_options {}
+  source_hook hold_repair
   unset_dont_use {HB*}
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $hold_setup_margin_ps {*}$hold_repair_options
   set_dont_use {HB*}
 
   set added {}

@@ -11,7 +11,8 @@ OWN_NETLIST = $(PNR_DIR)/$(OWN_STAGE).v
 OWN_TREE_DB ?= $(PNR_DIR)/$(if $(wildcard $(PNR_DIR)/6_final.odb),6_final,3_cts).odb
 # The clock cases add buffers that a routed database has no wires for, so they edit the clock tree stage.
 OWN_CASE_TREE_DB := $(PNR_DIR)/3_cts.odb
-OWN_STITCHING := $(PNR_DIR)/logs/2_1_global.log
+# the chains as the clock tree stage stitched them again along the trees
+OWN_STITCHING := $(PNR_DIR)/logs/3_cts.log
 
 # the specification's figures
 # 43,000 of logic and 756 spare and tie cells
