@@ -6,6 +6,8 @@ FLAG_FAULT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open(
 
 # one copy of rtl/ with its patch, its own bench and the registers run
 # The bench is built apart from build/bench so that a fault never reaches the bench of sign-off and make test.
+# Its objects are removed after the run, because the twelve copies would leave 2.4 GB of them in the build
+# folder, which sign-off copies for its own faults.
 $(FLAG_FAULT_DIR)/%/verdict:
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
@@ -17,6 +19,7 @@ $(FLAG_FAULT_DIR)/%/verdict:
 	$(OWN_TIMEOUT) $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-rtl BENCH_DIR=$(@D)/bench \
 		BENCH_RUNS=registers BENCH_RTL="$(addprefix $(@D)/,$(FLAG_FAULT_RTL))" > $(@D)/bench.log 2>&1; \
 	status=$$?; \
+	rm -rf $(@D)/bench/obj; \
 	if [ ! -x $(@D)/bench/bench ]; then \
 		echo "the bench did not build" > $@; \
 	elif [ $$status -eq 0 ] && grep -q "^pass registers " $(@D)/bench.log; then \
