@@ -238,10 +238,11 @@ output budget. The register map is given in Interface of xbs_slice, Registers.
 
 ``SCH_STATUS`` holds a sticky flag for each of the three causes that ``SCH_ERRORS`` counts: an entry
 dropped on arrival, a malformed entry and a stale entry dropped at a boundary. Release 1.2 added them in
-metal on the spare cells, with a new ``ID`` value. Each flag is set from its cause in the cycle that judges
-it, while ``SCH_ERRORS`` adds the registered sum of the causes one edge later. Registering each cause again
-beside the sum would take three more spare flip-flops, so the flags lead the count by one edge, as the
-interface states.
+metal on the spare cells, with a new ``ID`` value, and from release 1.3 on they are part of the RTL. Each
+flag is set from its cause in the cycle that judges it, while ``SCH_ERRORS`` adds the registered sum of the
+causes one edge later. Registering each cause again beside the sum would have taken three more spare
+flip-flops in release 1.2, so the flags lead the count by one edge, as the interface states. The RTL keeps
+that behaviour.
 
 Sizing
 ------
@@ -664,16 +665,17 @@ their ``dont_touch``, their inputs leave the tie nets, the new connections are m
 net whose pins changed are removed, and the router completes them without adding, moving or resizing a
 cell. Sign-off's frozen check then holds every base layer to the start.
 
-Release 1.2 made the first such change, the ``SCH_STATUS`` flags and the new ``ID`` (``make eco1``). The
-plan in ``eco/eco1_plan.py`` names each spare that it takes and the function that the spare takes, 47
+Release 1.2 made the first such change, the ``SCH_STATUS`` flags and the new ``ID`` (``make eco1`` at
+commit eea9923). Release 1.3 carries the change in the RTL, and its 54 clusters are all unused again. The
+plan of release 1.2 named each spare that it took and the function that the spare took, 47
 cells of clusters 16 and 23 to 28 in all (three flip-flops, 13 inverters, 13 NOR2, 8 NAND2, 7 OAI22, of
-which three serve as NOR2, and 3 AOI22). Every existing net that the change reads is found by
-its function of the registers and proved on its whole support before it is used. The last two gates of
-each read data bit sit in the cluster next to its register, because the old next state of ``link_rdata``
-arrives late. The hold repair delay cell ahead of ``link_rdata[0]`` is taken off its register, its input
-left in place, so that the two new gates delay that path instead. The same plan is applied to the
-released database of each revision, whose DEF and GDS must match the committed checksums first, and only
-the 92 nets whose pins changed are rerouted.
+which three serve as NOR2, and 3 AOI22). Every existing net that the change read was found by
+its function of the registers and proved on its whole support before it was used. The last two gates of
+each read data bit sat in the cluster next to its register, because the old next state of ``link_rdata``
+arrives late. The hold repair delay cell ahead of ``link_rdata[0]`` was taken off its register, its input
+left in place, so that the two new gates delayed that path instead. The same plan was applied to the
+released database of each revision, whose DEF and GDS had to match the committed checksums first, and only
+the 92 nets whose pins changed were rerouted.
 
 Power grid
 ----------
@@ -744,12 +746,27 @@ the rest of the hold.
 registers on either side of a crossing, because those paths are timed as single-period paths with 8 ps of
 hold uncertainty. Clock gates are ICG cells behind the ``clock_gate`` wrapper.
 
+The mean insertion delay of each clock at every corner stays within 10 ps of release 1.2's, because the
+chip balances its tree to the hand-off views and every port budget counts from that mean. The views step
+checks it. No register is clocked apart from its tree on purpose: every register stays on the tree that
+the tree builder made, the SRAM clock pins aside, so the constraints carry no intended offset.
+
+Hold is repaired on the placed tree, on global routes and on the extracted routes. Each repair leaves
+ends that already meet the hold margin unpadded and keeps 65 ps of setup slack, so that a delay cell goes
+on the branch of the end that needs it and never onto a segment that a setup-critical path shares. The
+last repair, on the extracted routes, brings every end to 7 ps, which leaves about 5 ps at sign-off.
+
 Scan and test
 -------------
 
 All flip-flops are scan flip-flops (ASAP7 SDFH, which has only an inverting output). The chains are
-stitched by location after placement. The scan ports stand in the RTL with their outputs tied low until
-then.
+stitched by location after global placement and stitched again in the clock tree stage, once the trees
+stand. Each tree is then walked from its root, with the flip-flops of one leaf taken in a row by location
+and, at every branch point, the branch of later mean arrival first. The walk is cut into the chains'
+lengths, and each part goes to the chain whose pins lie nearest. A scan hop then stays on one leaf, where
+the shared clock path returns the derates, or passes to a nearby branch that is clocked no later, so the
+chains need neither lockup latches nor more than a few hold delay cells. The scan ports stand in the RTL
+with their outputs tied low until stitching.
 
 .. list-table::
    :header-rows: 1
@@ -764,7 +781,8 @@ then.
      - ``axi_clk``
      - the AXI4-Lite slave and the ``axi_clk`` reset synchronizer
 
-No chain crosses clocks. At the estimate of 9,000 flip-flops a ``clk`` chain holds about 600.
+No chain crosses clocks. Chain 0 holds 804 flip-flops, chains 1 to 14 hold 805 each and chain 15 holds
+79, 12,153 in all.
 Spare flip-flops (see Spare cells) are plain ``DFFHQNx1`` cells and stay out of the chains while they
 are unused, because their inputs are tied and their outputs open, so a chain through them would test
 nothing that a metal change does not rewire. The stitcher takes only scan cells. A spare flip-flop that a
@@ -775,10 +793,11 @@ in its place. Such a stage does not invert, where every SDFH stage does. The flo
 shift check count every flip-flop of the kit as one that must be chained. They leave a flip-flop out only
 where its name, cell and tie net mark it as an unused spare, and they chain a flip-flop without a scan
 input only where, with ``scan_en`` high, its D follows exactly one chain net through spare logic. A
-functional flip-flop that lost its scan cell, and a used spare left off the chains, still fail them. In
-release 1.2 the three flag flip-flops lengthen chain 7 to 805 flip-flops and chain 8 to 807. The spares and their tie cells hold 4,212 of the 385,304 stuck-at fault sites on standard-cell pins
-(1.09%), which no pattern can detect, so stuck-at coverage is at most 98.9% (release 1.1 count; the 47
-cells that release 1.2 uses carry logic and leave that share slightly lower). The test
+functional flip-flop that lost its scan cell, and a used spare left off the chains, still fail them.
+Release 1.2 added the three flag flip-flops of change 1 as spares, which lengthened chains 7 and 8. From
+release 1.3 on they are ordinary flip-flops of the RTL and every spare is unused again. The spares and
+their tie cells hold 4,212 of the 385,304 stuck-at fault sites on standard-cell pins (1.09%), which no
+pattern can detect, so stuck-at coverage is at most 98.9% (release 1.1 count). The test
 enable of the clock gates is driven by ``scan_en`` or ``test_mode``. Each ``scan_out`` is gated by
 ``test_mode`` and is constant in ``func``. No chain ends on the first stage of a reset synchronizer,
 because that flip-flop samples an asynchronous pin and must drive only the second stage.

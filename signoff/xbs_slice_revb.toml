@@ -31,7 +31,7 @@ reason = "both resets are asynchronous at the pins and enter two-flop synchroniz
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops and the chains are put in after the floorplan and stitched after global placement"
+reason = "scan flip-flops are put in after the floorplan, and the chains are stitched after global placement and again along the built clock trees"
 
 [[allow]]
 what = "unread_input"
