@@ -72,6 +72,19 @@ proc worst_path {title delay args} {
   set end [get_property $worst endpoint]
   note [format "== %s: slack %.1f ps" $title [get_property $worst slack]]
   report_checks -path_delay $delay -from $start -to $end -fields {fanout cap slew} -digits 1 >> $::output
+  return $worst
+}
+
+# hold repair cells (hold<n>) that a path passes through
+proc hold_cells_on {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    if {[regexp {^(hold[0-9]+)/} $name -> cell]} {
+      lappend cells $cell
+    }
+  }
+  return [lsort -unique $cells]
 }
 
 # The sign-off report lists the five worst paths of each group, and the one with the least slack is
@@ -138,7 +151,8 @@ if {$process eq "SS"} {
     }
     excerpt_signoff $signoff_dir/setup.rpt "worst setup path at SS, sign-off report"
   }
-  worst_path "worst setup path at SS, this session" max
+  set cells [hold_cells_on [worst_path "worst setup path at SS, this session" max]]
+  note "== hold repair cells on the worst setup path at SS: [llength $cells] [join $cells {, }]"
   worst_path "register to register setup" max -from $register_clocks -to $register_data
   worst_path "input to register setup" max -from [all_inputs] -to $register_data
   worst_path "register to output setup" max -from $register_clocks -to [all_outputs]
