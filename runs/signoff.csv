@@ -1,19 +1,19 @@
 name,figure,value
 xbs_slice,bench_throughput_gbps,576
-xbs_slice,cell_area_um2,7767.07
+xbs_slice,cell_area_um2,7679.2
 xbs_slice,core_area_um2,19714
 xbs_slice,die_area_um2,20951.1
 xbs_slice,excepted_endpoints,8
 xbs_slice,exceptions,6
-xbs_slice,hold_slack_ns,0.005591
+xbs_slice,hold_slack_ns,0.005141
 xbs_slice,max_delays_ns,0.888889
 xbs_slice,outline_aspect,1.19894
 xbs_slice,period_ns,0.888889
-xbs_slice,power_mw,113.237
-xbs_slice,setup_slack_ns,0.056151
-xbs_slice,synth_cells,35884
-xbs_slice,timed_endpoints,51882
-xbs_slice,wire_length_um,363355
+xbs_slice,power_mw,113.459
+xbs_slice,setup_slack_ns,0.055299
+xbs_slice,synth_cells,35255
+xbs_slice,timed_endpoints,51894
+xbs_slice,wire_length_um,372993
 xbs_slice_eco1,bench_throughput_gbps,576
 xbs_slice_eco1,cell_area_um2,7767.07
 xbs_slice_eco1,core_area_um2,19714
@@ -30,21 +30,21 @@ xbs_slice_eco1,synth_cells,35214
 xbs_slice_eco1,timed_endpoints,51888
 xbs_slice_eco1,wire_length_um,364251
 xbs_slice_revb,bench_throughput_gbps,576
-xbs_slice_revb,cell_area_um2,7767.07
+xbs_slice_revb,cell_area_um2,7679.2
 xbs_slice_revb,core_area_um2,19714
 xbs_slice_revb,die_area_um2,20951.1
-xbs_slice_revb,eco_changed_share,0.00593899
+xbs_slice_revb,eco_changed_share,0.00629411
 xbs_slice_revb,excepted_endpoints,8
 xbs_slice_revb,exceptions,6
-xbs_slice_revb,hold_slack_ns,0.006735
+xbs_slice_revb,hold_slack_ns,0.005141
 xbs_slice_revb,max_delays_ns,0.888889
 xbs_slice_revb,outline_aspect,1.19894
 xbs_slice_revb,period_ns,0.888889
-xbs_slice_revb,power_mw,113.551
-xbs_slice_revb,setup_slack_ns,0.054225
-xbs_slice_revb,synth_cells,35884
-xbs_slice_revb,timed_endpoints,51882
-xbs_slice_revb,wire_length_um,376358
+xbs_slice_revb,power_mw,113.776
+xbs_slice_revb,setup_slack_ns,0.055453
+xbs_slice_revb,synth_cells,35255
+xbs_slice_revb,timed_endpoints,51894
+xbs_slice_revb,wire_length_um,385886
 xbs_slice_revb_eco1,bench_throughput_gbps,576
 xbs_slice_revb_eco1,cell_area_um2,7767.07
 xbs_slice_revb_eco1,core_area_um2,19714
