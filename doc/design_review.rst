@@ -8,7 +8,8 @@ requirements, after the RTL freeze, found DR-20 to DR-25. Each was run on the de
 design was changed only where the case failed. DR-26 was found by reading the logic that two surviving
 mutants change. The plan for spare cells and for checking the hand-off timing model at every port was
 reviewed in the same way before that work, and found DR-27 to DR-30. The plan of the metal-only register
-change of release 1.2 was reviewed in the same way. Bench runs are named by their ``test`` argument.
+change of release 1.2 was reviewed in the same way, and so was the plan of release 1.3 for the hold repair
+cells of the next base layers, which found DR-36 to DR-39. Bench runs are named by their ``test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -321,6 +322,60 @@ change of release 1.2 was reviewed in the same way. Bench runs are named by thei
        report names the windows that hold new metal and the nets that lie outside them.
      - ``own-eco1-drc`` (39 and 38 tiles, no new marker outside those three rules), ``own-eco1-case-drc`` (an
        M4 strip 0.010 um beside a changed wire, caught on M4.S.1), and ``eco1-drc-windows``
+   * - DR-36 scan reorder rule pointing the wrong way
+     - A scan hop misses hold where the receiving flip-flop is clocked later than the one that feeds it. The
+       plan fed each scan input from a register clocked no later than the receiver, which allows exactly
+       those hops, and put lockup latches on hops that are safe already. The chains of release 1.1 were
+       stitched by location alone, and on the new RTL with that stitching 1,973 hold repair cells ended on
+       a scan input (the FF path through each cell).
+     - serious
+     - Each chain is fed from a flip-flop on the same leaf or clocked no earlier. The clock tree stage
+       walks each built tree from its root, takes a leaf's flip-flops in a row and the later branch first
+       at every branch point, and cuts the walk into the chains' lengths, before the stage's hold repair.
+       A hop then shares the clock path up to its leaf, or up to a near branch point, and goes toward the
+       earlier branch, so the derates of the shared part are given back as well. The walk leaves 1 or 2
+       hops a chain to a flip-flop clocked over 4 ps later, and none needed a lockup latch.
+     - the register to scan input row of the hold repair table (run record Release 1.3, Hold repair cells),
+       ``own-scan-shift`` through all 16 chains of the routed netlist, and sign-off's shift-mode hold at FF
+   * - DR-37 early ingress registers moving the cells instead of removing them
+     - An ingress input register clocked early takes that much hold from the staging paths that it drives
+       and from their SRAM inputs behind them. Pulling the staging stage early too would put the SRAMs far
+       ahead of the mean and break the 80 ps skew target.
+     - serious
+     - The ingress was counted as one chain before any layout change was kept. On the release 1.3 layout
+       the 1,871 hold paths from the 512 input registers have 15 ps or more of slack at FF. A trial layout
+       with the input registers and the 272 first-stage pass-through registers on 53 early leaves of their
+       own (16 to 38 ps ahead of the mean at SS, 8 to 21 ps at FF) took the ``ing_*`` cells from 862 to
+       755, but the register to register cells rose from 94 to 525 and the ``pt_in`` cells from 280 to
+       316, 2,328 cells in all against 1,934, with 70.9 ps of skew at SS. The first pass-through stage
+       alone on 13 early leaves (26 to 29 ps at SS, 9 to 11 ps at FF) left one delay cell on each
+       ``pt_in`` pin, because a pin needs about 22 ps more at FF and the 44.4 ps port-register bar at SS
+       allows no more than about 16 ps there. That trial raised the skew at SS from 40 to 52 ps and ended
+       with 3.4 ps of hold at FF. The input registers and the pass-through stage therefore stay on the tree
+       as in release 1.1, and the ``ing_*`` and ``pt_in`` cells stay at their pins, one or two to a pin.
+     - the hold repair table by cause, the skew figures at SS and FF over every ``clk`` sink
+       (``own-clock-tree``), and sign-off's port-register check
+   * - DR-38 crossing registers clocked early
+     - The AXI4-Lite input registers also launch the ``axi_clk`` to ``clk`` crossing paths. An offset on
+       them takes about 26 ps at FF from a crossing hold of +28.2 ps and breaks the 20 ps match of the two
+       trees.
+     - serious
+     - No register is clocked apart from its tree, the crossing registers included. Hold repair keeps
+       65 ps of setup slack, so that the delay of a crossing hold miss goes on the branch of its end and not
+       onto the shared enable logic of the crossing, where it had cost the worst setup path 135 ps at SS on
+       a trial layout.
+     - the crossing paths retaken on the release 1.3 layouts (``make release-paths``, setup and hold both
+       ways with the 50 ps added uncertainty) and the clock tree check's match (``own-clock-tree``)
+   * - DR-39 insertion delay moving under the chip
+     - Every port budget counts from the block's mean clock arrival, and the chip balances its tree to the
+       insertion delays of the hand-off views. A rebuilt tree moved the mean by 33.5 ps at SS once before.
+     - serious
+     - The views step holds the mean insertion delay of ``clk`` and ``axi_clk`` at SS, TT and FF within
+       10 ps of release 1.2's (integration notes, Hand-off constraints) and stops the build otherwise. The
+       rebuilt tree kept both without a trim at the root (``clk`` -2.7 ps, ``axi_clk`` -6.2 ps at SS in
+       revision A).
+     - ``insertion.txt`` of the views step in each revision, with a copy 10.5 ps late that must fail, and
+       ``own-model-compare`` on the release 1.3 layouts
 
 The latency assertion checks in every run that word 0 of each driven lane leaves within eight cycles of
 its boundary.

@@ -7,10 +7,14 @@ the position of the pass-through exit on the south edge and in tighter schedule 
 is derived from the routed revision A by an ECO. The design is described in Specification of xbs_slice,
 and the behaviour at the ports and the registers in Interface of xbs_slice.
 
-Release 1.2 changes both revisions in metal only, on the spare cells of the release 1.1 layouts, and
-delivers them as the levels ``xbs_slice_eco1`` (revision A) and ``xbs_slice_revb_eco1`` (revision B). The
-change adds flags to one register, as given in Schedule error flags. The outline, the pins, the base
-layers and the port budgets are those of release 1.1.
+Release 1.3 builds both revisions again from the RTL, which now carries the ``SCH_STATUS`` flags and the
+``ID`` of change 1 (Schedule error flags). Release 1.2 had delivered that change in metal on the spare
+cells of the release 1.1 layouts, as the levels ``xbs_slice_eco1`` and ``xbs_slice_revb_eco1``. The
+level names of release 1.3 are again ``xbs_slice`` and ``xbs_slice_revb``. Their pins, pin order,
+abstract and port budgets are those of release 1.2, and the mean insertion delays of both clocks lie
+within 10 ps of release 1.2's at every corner (Hand-off constraints), so a chip built around release 1.2
+takes release 1.3 without a change to its floorplan, its clock tree or its budgets. The layout inside is
+new: the clock tree, the scan chain order, the hold delay cells and the placement differ.
 
 Pins
 ----
@@ -181,9 +185,12 @@ carry the block's clock tree and their arcs count from the clock pins only then.
 driving cell, which names a library that the chip need not load, and the on-chip variation, which the
 models already hold.
 
-The insertion delays below were measured by the views step on each revision of the release 1.1 layout
-(commit 3571ad2), in the session that writes the model. That session reads the constraints without the
-driving cell, so its clock pins switch with an ideal edge. The sign-off run of that commit drives them with
+The insertion delays below were measured by the views step on each revision of the release 1.3 layout,
+in the session that writes the model. The chip balances its tree to these figures, so the views step
+also holds each of them within 10 ps of release 1.2's (``insertion.txt`` in each views folder) and stops
+the build otherwise. The explanation that follows of how the figures relate to sign-off's clock arrival
+was worked out on the release 1.1 layout (commit 3571ad2), whose figures release 1.2 kept. The views
+step's session reads the constraints without the driving cell, so its clock pins switch with an ideal edge. The sign-off run of that commit drives them with
 ``BUFx2_ASAP7_75t_R`` and reports 296.0 ps for ``clk`` at SS in revision A, 21.0 ps more than the views
 step. On the same routed database the driver adds 16.7 ps. The root of the clock tree is a
 ``BUFx12f_ASAP7_75t_R`` with 2.2 fF at its input, which the assumed driver reaches with a 24.9 ps edge.
@@ -191,33 +198,38 @@ Sign-off's parasitics in place of the views step's add another 4.1 ps, because i
 upper levels of the tree more capacitance. The hand-off constraints use the views step's figure, because
 the chip's own driver sets the edge at the clock pins and the model follows that edge through its tables.
 The 21.0 ps of the assumed driver and the extraction, and the 25.6 ps between the mean and the late or
-early arrival that sign-off counts from, are part of the margins. The insertion delays differ between the
-revisions by at most 2.0 ps (``axi_clk`` at SS).
+early arrival that sign-off counts from, are part of the margins. In release 1.3 the insertion delays
+differ between the revisions by at most 2.8 ps (``axi_clk`` at SS).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - mean insertion delay
+   * - mean insertion delay, release 1.3 (release 1.2)
      - SS
      - TT
      - FF
    * - ``clk``, revision A
-     - 275.0 ps
-     - 197.2 ps
-     - 153.4 ps
+     - 272.3 ps (275.0)
+     - 195.2 ps (197.2)
+     - 151.9 ps (153.4)
    * - ``axi_clk``, revision A
-     - 293.3 ps
-     - 215.8 ps
-     - 172.1 ps
+     - 287.1 ps (293.3)
+     - 210.2 ps (215.8)
+     - 166.7 ps (172.1)
    * - ``clk``, revision B
-     - 275.4 ps
-     - 197.5 ps
-     - 153.6 ps
+     - 272.8 ps (275.4)
+     - 195.6 ps (197.5)
+     - 152.2 ps (153.6)
    * - ``axi_clk``, revision B
-     - 295.3 ps
-     - 217.1 ps
-     - 173.1 ps
+     - 289.9 ps (295.3)
+     - 212.1 ps (217.1)
+     - 168.0 ps (173.1)
+
+No register is clocked apart from its tree on purpose, so no port group carries an intended offset, and
+the budgets of every port count from these means as before. The ``axi_clk`` tree arrives 5 to 6 ps earlier
+than in release 1.2, because the delay chain at its root ends where it best matches the core registers
+that it exchanges data with, and that match moved with the new tree.
 
 The signed-off constraints bound each reset from its pin to the first synchronizer stage by one core
 period with ``-ignore_clock_latency``, which counts the wires and buffers alone. The model's arcs at
@@ -482,9 +494,10 @@ Schedule error flags
 --------------------
 
 ``SCH_ERRORS`` counts four causes alike: an arriving entry out of window, an arriving entry into a full
-queue, a malformed entry and an entry older than the counter at a boundary. In release 1.2 three sticky
-flags in ``SCH_STATUS`` tell software which causes it counted, and ``ID`` tells a part that carries them.
-Every other register behaves as in release 1.1, and ``SCH_ERRORS`` counts as before.
+queue, a malformed entry and an entry older than the counter at a boundary. From release 1.2 on three
+sticky flags in ``SCH_STATUS`` tell software which causes it counted, and ``ID`` tells a part that carries
+them. Release 1.3 keeps the flags and the ``ID`` of release 1.2 exactly, now built from the RTL. Every
+other register behaves as in release 1.1, and ``SCH_ERRORS`` counts as before.
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +506,7 @@ Every other register behaves as in release 1.1, and ``SCH_ERRORS`` counts as bef
    * - register
      - bits
      - release 1.1
-     - release 1.2
+     - release 1.2 and 1.3
    * - ``ID``
      - 31:0
      - ``0x58425301``
@@ -622,24 +635,16 @@ follow from them. The outline, the supply straps and every other pin are identic
 The functional models have no arcs to ``scan_out``, which is held at 0 in ``func``. A timer reports those
 outputs as unconstrained in that mode.
 
-Views of the changed levels
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Views against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views-eco1`` writes the same views of the changed levels with the same steps, into
-``build/eco1/a/views`` for ``xbs_slice_eco1`` and ``build/eco1/b/views`` for ``xbs_slice_revb_eco1``, each
-from its changed database and GDS. Their spare lists add two columns, ``used`` and ``function``, which mark
-each spare that the change wired and the function it took. Their hand-off constraints carry the margins
-measured on the changed layouts, as Timing models against sign-off gives.
-
-A metal-only change must leave the block's outside as it was. ``make compare-views-eco1`` therefore holds
-the pin order and the LEF abstract of each changed level to those of release 1.1 of the same revision, pin
-for pin, with the macro header and the obstructions, and stops on any difference. A copy of the changed pin
-order and a copy of the changed abstract, each with one ingress pin moved, fail the same comparison.
-
-On the layouts of the change recorded in the run record Timing models against signed-off flat timing,
-section Release 1.2 layouts, both levels kept all 1,799 pins of the pin order and all 1,801 pins of the
-abstract, the two supply pins among them, with the same size and obstructions. Their spare lists mark the
-47 cells of the change's list, and the hand-off files read with the models alone without a warning.
+``make compare-views-1-2`` holds the pin order and the LEF abstract of each revision to those of
+release 1.2 of the same revision, pin for pin, with the macro header and the obstructions, and stops on
+any difference. Release 1.2's views are not committed, so the comparison reads them from a build of
+commit eea9923 (README, Release 1.2). A copy of the pin order and a copy of the abstract, each with one
+ingress pin moved, fail the same comparison. On the release 1.3 layouts both revisions kept all 1,799
+pins of the pin order and all 1,801 pins of the abstract, the two supply pins among them, with the same
+size and obstructions.
 
 Spare cells
 -----------
@@ -647,11 +652,10 @@ Spare cells
 Both revisions carry the same 54 clusters of spare cells, 648 spares and 108 tie cells at the same
 places (the specification, Spare cells). An unused spare has no function, so the timing models, the
 netlist's behaviour at the pins and the scan chains do not see it, while the GDS, the LEF obstructions and
-the SPEF include it. The spares that release 1.2 uses are part of the logic of the changed levels, and
-their flip-flops are in the scan chains (see Scan). A metal-only change to the block is made on the block's routed database by the
-project's ECO flow and delivered as a new set of views. The spare list tells the chip which spare is
-where. In the views of a changed level it also marks each spare that the change uses, which a later change
-must leave alone.
+the SPEF include it. Release 1.2 used 47 of them for change 1. In release 1.3 that change is part of the
+RTL, and every spare is unused again. A metal-only change to the block is made on the block's routed
+database by the project's ECO flow and delivered as a new set of views. The spare list tells the chip
+which spare is where.
 
 Scan
 ----
@@ -689,11 +693,11 @@ flip-flops returns its data inverted.
      - clock
      - flip-flops
      - returns data
-   * - 0, 3, 7, 11
+   * - 0
      - ``clk``
-     - 804 each
+     - 804
      - as shifted in
-   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
+   * - 1 to 14
      - ``clk``
      - 805 each
      - inverted
@@ -702,50 +706,13 @@ flip-flops returns its data inverted.
      - 79
      - inverted
 
-The lengths and polarities are those of the routed revision A, read by the own scan shift check of the
-release 1.1 run, which shifts a pattern through all 16 chains of the routed netlist. Revision B has the
-same chains, because its ECO moves no flip-flop. The routed netlist is the reference for the order of the
-flip-flops in each chain.
-
-In the changed levels the three flag flip-flops of ``SCH_STATUS`` are spare flip-flops, and each joins the
-chain of a neighbouring flip-flop on its clock leaf through a scan multiplexer built from spares. Chain 7
-gains one flip-flop and chain 8 two, and the other chains keep their lengths. Each multiplexer inverts, so
-every chain returns its data as in release 1.1.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 25 25
-
-   * - chains of ``xbs_slice_eco1`` and ``xbs_slice_revb_eco1``
-     - clock
-     - flip-flops
-     - returns data
-   * - 0, 3, 11
-     - ``clk``
-     - 804 each
-     - as shifted in
-   * - 7
-     - ``clk``
-     - 805
-     - as shifted in
-   * - 1, 2, 4, 5, 6, 9, 10, 12, 13, 14
-     - ``clk``
-     - 805 each
-     - inverted
-   * - 8
-     - ``clk``
-     - 807
-     - inverted
-   * - 15
-     - ``axi_clk``
-     - 79
-     - inverted
-
-The lengths are those that the change wrote into ``scan_chains.txt`` of each revision, on the layouts
-recorded in the run record Timing models against signed-off flat timing, section Release 1.2 layouts,
-12,153 flip-flops in all against 12,150. The own scan shift check (``make own-scan-shift-eco1``) shifted a pattern through all
-16 chains of both changed routed netlists with these lengths and polarities and passed, with the 105
-unused spare flip-flops left out. Both revisions have the same chains.
+The chains hold 12,153 flip-flops, the three flag flip-flops of ``SCH_STATUS`` among them, and no spare.
+The clock tree stage stitches them along the built trees, so the order of the flip-flops in each chain
+follows the clock leaves rather than the floorplan, and the lengths above are kept. The routed netlist is
+the reference for that order. The own scan shift check shifts a pattern through all 16 chains of the
+routed netlist with these lengths and polarities (run record Release 1.3). Revision B has the same
+chains, because its ECO moves no flip-flop. The chains of the changed levels of release 1.2 were longer
+by one (chain 7) and two (chain 8).
 
 Figures resting on the SRAM view
 --------------------------------

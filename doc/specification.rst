@@ -548,12 +548,12 @@ room for the port buffers that the ECO moves there.
 
    Routed revision A, with each unit in its own colour, the spare cells in black and the pin bands of
    revisions A and B outside the die edge. Fill, tap and decap cells are left out, and buffers and
-   top-level gates are grey. The picture
-   is drawn by ``make picture-units`` from the routed DEF files of both revisions.
+   top-level gates are grey. The picture is drawn by ``make picture-units`` from the routed DEF files of
+   both revisions of release 1.3.
 
 The crossbar is placed in the upper middle of the core, between the deskew banks on its west side and the
-elastic buffers on its east side, above the schedule queue. Measured from the lower left corner of the
-die, the middle 90% of its 6,769 cells lie between x = 64.3 and 100.0 um and y = 67.6 and 108.4 um, while
+elastic buffers on its east side, above the schedule queue. In the routed layout of release 1.1, measured
+from the lower left corner of the die, the middle 90% of its 6,769 cells lie between x = 64.3 and 100.0 um and y = 67.6 and 108.4 um, while
 those of the deskew banks end at x = 61.4 um and those of the elastic buffers begin at x = 99.9 um. The
 two SRAM columns stand at the west edge among the ingress ports. The pass-through stages are placed only
 at the two ends of their band (x = 60.156 to 86.172 um), stage 1 in the top rows under ``pt_in`` and
