@@ -9,7 +9,9 @@ design was changed only where the case failed. DR-26 was found by reading the lo
 mutants change. The plan for spare cells and for checking the hand-off timing model at every port was
 reviewed in the same way before that work, and found DR-27 to DR-30. The plan of the metal-only register
 change of release 1.2 was reviewed in the same way, and so was the plan of release 1.3 for the hold repair
-cells of the next base layers, which found DR-36 to DR-39. Bench runs are named by their ``test`` argument.
+cells of the next base layers, which found DR-36 to DR-39. The checks named for DR-31 to DR-35 belong to the
+changed levels of release 1.2 and run from its commit (eea9923), since those levels left the main build
+with release 1.3. Bench runs are named by their ``test`` argument.
 
 .. list-table::
    :header-rows: 1

@@ -380,11 +380,12 @@ can move them, as the spare cells of release 1.1 moved them by up to 8.5 ps, and
 until they are measured again. Each run of the comparison writes the margins that would cover it into its
 output folder, from which the table is renewed.
 
-The hand-off files of the changed levels read their own margin table, ``eco/eco1_model_margins.csv``, so
-that margins measured on the changed layouts never move the released levels' files. It was renewed from
-the comparison on the changed layouts (``make own-eco1-model-compare``), which moved no entry by more than
-1.4 ps against release 1.1's table, and the comparison then passed 12 of 12 with no port outside 2 ps
-(run record Timing models against signed-off flat timing, section Release 1.2 layouts).
+The tables here describe the release 1.1 layout. The hand-off files of release 1.3 carry the table
+measured on the release 1.3 layouts (``flow/model_compare_margins.csv``), which moved every entry against
+release 1.1's, by up to 10.6 ps setup and 6.2 ps hold, with a largest margin of 58.3 ps setup and 34.5 ps
+hold. With it the comparison on the release 1.3 layouts passed 12 of 12 with no port outside 2 ps (run
+record Release 1.3, Record). The changed levels of release 1.2 had used a table of their own, measured on
+their layouts.
 
 Read alone on the models of the release 1.1 layout, the hand-off files with the margins give the following
 worst slacks, close to the signed-off +56.2 ps setup at SS and +5.6 ps hold at FF of revision A and +54.2

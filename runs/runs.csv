@@ -24,3 +24,12 @@ pre_release_1_1_revb,3571ad2,signoff,54.2,0.0,6.7,0,0,45799,7767,SIGNOFF PASS xb
 record_1_1,b7ce9db,signoff,56.2,0.0,5.6,0,0,45799,7767,SIGNOFF PASS at both levels (28 and 29 checks) with --record from a clean clone in 6249 s beside the release run; runs/signoff.csv rewritten
 release_1_1,b7ce9db,signoff,56.2,0.0,5.6,0,0,45799,7767,SIGNOFF PASS xbs_slice with --release (29 checks) from a clean clone in 6692 s; own checks 10 of 10
 release_1_1_revb,b7ce9db,signoff,54.2,0.0,6.7,0,0,45799,7767,SIGNOFF PASS xbs_slice_revb with --release (30 checks); 272 moved of 45799 (0.59%)
+flow_1_1_on_rtl_1_3,4f280ae,route,44.5,0.0,,0,0,,,release 1.1 flow on the RTL with change 1; 4523 hold repair cells (1973 on scan inputs) by the FF path through each on the flow's extraction
+chains_along_trees,f51d897,route,46.3,0.0,,0,0,,,chains stitched again along the trees; 2905 hold repair cells (4 on scan inputs) of which 1038 padding from global routes; trial with the first pass-through stage on early leaves
+no_padding_setup_margin_40,f51d897,route,49.4,0.0,7.2,0,0,,,hold repair without padding and with 40 ps setup margin; 1946 cells; worst setup path (link_phase to port_enable[14]) through 4 hold cells
+release_1_3_layout,f51d897,route,52.6,0.0,7.1,0,0,,,hold repair keeps 65 ps of setup slack; 1934 cells; worst setup path without hold cell; layout of release 1.3
+early_pass_through,f51d897,route,64.4,0.0,3.4,0,0,,,runs/early_leaves_trial.patch with the pass-through stage alone on 13 early leaves (26 to 29 ps at SS); 1772 cells; skew 52 ps at SS
+early_ingress_and_pass_through,f51d897,route,70.7,0.0,7.1,0,0,,,runs/early_leaves_trial.patch on 53 leaves (16 to 38 ps at SS); 2328 cells (register to register 525); skew 71 ps at SS
+chain_bands_west_to_east,84bff43,route,51.7,0.0,7.5,0,0,,,chain walk in 4 ps bands of arrival from west to east; scan hops 33.4 mm against 34.7; sign-off power 113.30 mW
+chain_bands_power_recovery,84bff43,route,55.8,0.0,7.2,0,0,,,the same with repair_timing -recover_power above 45 ps of setup slack; sign-off power 113.26 mW
+record_1_3,21b667f,signoff,55.3,0.0,5.1,0,0,43215,7679,SIGNOFF PASS at both levels (28 and 29 checks) with --record on the working copy in 3845 s; power 113.46 and 113.78 mW; runs/signoff.csv rewritten
