@@ -38,6 +38,10 @@ and the path reports and hold repair cells of both revisions were written from s
 figures are those given below for the record run, to the 0.1 ps and the cell. The views step of the
 release build held the insertion delays within 10 ps of release 1.2's in both revisions.
 
+After the release run, ``.ci/run`` on a clean clone of commit 59d4170 with an empty ``HOME`` passed its
+five steps (testbench, sign-off of function, flow through global placement with its checks, equivalence
+of the placed netlist, early sign-off) in 743 s.
+
 Record
 ------
 
@@ -346,6 +350,17 @@ Other results
 * The flag faults of ``tests/faults/`` were caught 11 of 11 by the registers run (run record Flag
   faults).
 
+Bad cases
+---------
+
+``make own-checks-cases`` ran in the working copy on the release 1.3 layouts after the release run and
+caught all 14: each own check failed with its own finding on its bad input (scan shift, four states,
+SLVT share, placed size, clock skew, clock match, latency, the two spare cases, a flip-flop without its
+scan cell, the model comparison, an unstitched spare, an unlisted spare and a harmless flag fault), and
+the floorplan check failed on each of its four bad DEFs (18, 11, 4 and 4 faults found). The views step's
+own bad copies (a hand-off file with an unknown port, an insertion delay 10.5 ps late) and those of the
+view comparisons failed in both builds.
+
 Not run
 -------
 
@@ -357,5 +372,4 @@ Not run
   whole sign-off run, and were not taken into the release.
 * The trials of early leaves were judged on the flow's own extraction and the hold cell count, not signed
   off.
-* The bad cases of the own checks (``make own-checks-cases``) ran in the working copy on the same
-  layouts, not in the release clone (Bad cases below).
+* The bad cases of the own checks ran in the working copy on the same layouts, not in the release clone.
