@@ -8,6 +8,9 @@ include tools/tools.mk
 include tb/bench.mk
 include signoff/checks.mk
 
+# the flow closes at the faster speed grade, whose constraints also hold the slower one's paths
+export SPEED_GRADE_MHZ := 1250
+
 # flow settings
 export FLOW_RESULTS := $(PNR_DIR)
 export FLOW_NETLIST := $(SYNTH_NETLIST)
@@ -15,7 +18,7 @@ export FLOW_SDC := constraints/xbs_slice_func.sdc
 export FLOW_THREADS := 4
 export FLOW_HOOKS := tools/hooks
 FLOW_HOOK_FILES = $(wildcard $(FLOW_HOOKS)/*.tcl)
-FLOW_SDC_FILES := $(FLOW_SDC) constraints/xbs_slice_common.sdc
+FLOW_SDC_FILES := $(FLOW_SDC) constraints/xbs_slice_common.sdc constraints/xbs_slice_grade.sdc
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage
 # reruns on new content and never on a newer date alone.
@@ -111,7 +114,7 @@ VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 MODEL_SDC_DIR := build/views_sdc
 
-$(MODEL_SDC_DIR)/$(DESIGN)_%_model.sdc: constraints/$(DESIGN)_%.sdc constraints/xbs_slice_common.sdc
+$(MODEL_SDC_DIR)/$(DESIGN)_%_model.sdc: constraints/$(DESIGN)_%.sdc constraints/xbs_slice_common.sdc constraints/xbs_slice_grade.sdc
 	mkdir -p $(@D)
 	sed '/^set_driving_cell/d' constraints/xbs_slice_common.sdc > $(@D)/$(DESIGN)_common_model.sdc
 	sed 's|constraints/xbs_slice_common.sdc|$(@D)/$(DESIGN)_common_model.sdc|' $< > $@
@@ -147,10 +150,10 @@ $(2)/$(DESIGN).gds: $(1)/$(DESIGN).gds
 # nothing must fail the same check
 $(2)/handoff/stamp: $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(2)/$(DESIGN)_$(mode)_$(corner).insertion.json) \
 		$(2)/$(DESIGN)_$(corner).lib $(2)/$(DESIGN)_shift_$(corner).lib) \
-		$(2)/$(DESIGN).v $(4) $(FLOW_SDC) flow/handoff_sdc.py flow/handoff_wrapper.py flow/handoff_check.tcl \
+		$(2)/$(DESIGN).v $(4) $(FLOW_SDC) constraints/xbs_slice_grade.sdc flow/handoff_sdc.py flow/handoff_wrapper.py flow/handoff_check.tcl \
 		flow/model_compare_margins.csv
 	rm -rf $(2)/handoff
-	python3 flow/handoff_sdc.py --limits $(4) --sdc $(FLOW_SDC) --revision $(3) --out $(2)/handoff \
+	python3 flow/handoff_sdc.py --limits $(4) --sdc $(FLOW_SDC) --revision $(3) --grade 1125 --out $(2)/handoff \
 		--insertion $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode):$(corner)=$(2)/$(DESIGN)_$(mode)_$(corner).insertion.json))
 	python3 flow/handoff_wrapper.py $(2)/$(DESIGN).v -o $(2)/handoff/$(DESIGN)_chip.v
 	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \

@@ -50,7 +50,7 @@
   "platform": "asap7",
   "flow": {
     "config": "Makefile",
-    "sdc": ["constraints/xbs_slice_func.sdc", "constraints/xbs_slice_common.sdc"]
+    "sdc": ["constraints/xbs_slice_grade.sdc", "constraints/xbs_slice_func.sdc", "constraints/xbs_slice_common.sdc"]
   },
   "goal": {"figure": "bench_throughput_gbps", "claimed": 576.0},
   "lineage": {"kind": "own", "documents": ["doc/specification.rst", "doc/interface.rst"]}

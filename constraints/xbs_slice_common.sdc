@@ -17,7 +17,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
 # Both resets are asynchronous at the pins and reach only the first stage of their two-flop synchronizers.
-# The bound of one core period keeps that stage near its pin, so the reset acts on the second edge as specified.
-set_max_delay 888.889 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+# The bound of one core period of the speed grade, in every mode, keeps that stage near its pin, so the reset
+# acts on the second edge as specified.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 # No hold relation exists between an asynchronous pin and the synchronizer clock.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -1,19 +1,18 @@
-# clocks
+# clocks of the speed grade
 # axi_clk is divided from the core clock at the chip, so its rising edges fall on every second clk edge
 # and both clocks are timed together.
-set clk_period 888.889
-set axi_period 1777.778
+source constraints/xbs_slice_grade.sdc
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
-set_clock_uncertainty -setup 26.7 [get_clocks clk]
-set_clock_uncertainty -setup 53.4 [get_clocks axi_clk]
+set_clock_uncertainty -setup $clk_setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -setup $axi_setup_uncertainty [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 
 # The two clock pins may see coinciding edges up to 50 ps apart, in either order, so every path between
 # the clocks carries that on top of the capture clock's own uncertainty.
 set pin_offset 50
-set_clock_uncertainty -setup [expr {53.4 + $pin_offset}] -from [get_clocks clk] -to [get_clocks axi_clk]
-set_clock_uncertainty -setup [expr {26.7 + $pin_offset}] -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -setup [expr {$axi_setup_uncertainty + $pin_offset}] -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup [expr {$clk_setup_uncertainty + $pin_offset}] -from [get_clocks axi_clk] -to [get_clocks clk]
 set_clock_uncertainty -hold [expr {8 + $pin_offset}] -from [get_clocks clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold [expr {8 + $pin_offset}] -from [get_clocks axi_clk] -to [get_clocks clk]
 

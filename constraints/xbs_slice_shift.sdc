@@ -1,5 +1,7 @@
 # clocks
-# The tester drives both clock ports at 200 MHz in phase.
+# The tester drives both clock ports at 200 MHz in phase, at either speed grade. The grade still sets the
+# reset bound in the common constraints.
+source constraints/xbs_slice_grade.sdc
 set shift_period 5000
 create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name axi_clk -period $shift_period [get_ports axi_clk]

@@ -55,16 +55,26 @@ def clock_limits(limits, clock, mode):
     return period, setup, hold
 
 
-def signed_periods(sdc_folder):
+def signed_periods(sdc_folder, grade):
     def value(path, name):
-        found = re.search(rf"^set {name} (\d+(?:\.\d+)?)", Path(path).read_text(), re.MULTILINE)
+        found = re.search(rf"^\s*set {name} (\d+(?:\.\d+)?)", Path(path).read_text(), re.MULTILINE)
         if not found:
             raise SystemExit(f"{path}: no {name}")
         return float(found.group(1))
 
-    func = Path(sdc_folder) / "xbs_slice_func.sdc"
+    # the grade's own branch of the grade file
+    text = (Path(sdc_folder) / "xbs_slice_grade.sdc").read_text()
+    branch = re.search(rf"\$speed_grade == {grade}\}} \{{(.*?)\}}", text, re.DOTALL)
+    if not branch:
+        raise SystemExit(f"xbs_slice_grade.sdc: no speed grade {grade}")
+    clocks = {}
+    for name in ("clk_period", "axi_period"):
+        found = re.search(rf"^\s*set {name} (\d+(?:\.\d+)?)", branch.group(1), re.MULTILINE)
+        if not found:
+            raise SystemExit(f"xbs_slice_grade.sdc: no {name} at speed grade {grade}")
+        clocks[name] = float(found.group(1))
     shift = Path(sdc_folder) / "xbs_slice_shift.sdc"
-    SIGNED_PERIODS["func"] = {"clk": value(func, "clk_period"), "axi_clk": value(func, "axi_period")}
+    SIGNED_PERIODS["func"] = {"clk": clocks["clk_period"], "axi_clk": clocks["axi_period"]}
     SIGNED_PERIODS["shift"] = {"clk": value(shift, "shift_period"), "axi_clk": value(shift, "shift_period")}
 
 
@@ -190,6 +200,7 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--sdc", required=True, help="the signed-off functional constraints, for the pin allowance")
     parser.add_argument("--revision", required=True)
+    parser.add_argument("--grade", required=True, choices=["1125", "1250"], help="speed grade in MHz")
     parser.add_argument("--insertion", nargs="+", required=True, help="MODE:CORNER=FILE.json")
     # A changed layout's views take their own table through HANDOFF_MARGINS, because the views rule is shared
     # with the released revisions.
@@ -201,7 +212,7 @@ def main():
 
     limits = load_limits(arguments.limits)
     offset = pin_offset(arguments.sdc)
-    signed_periods(Path(arguments.sdc).parent)
+    signed_periods(Path(arguments.sdc).parent, arguments.grade)
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     for item in arguments.insertion:

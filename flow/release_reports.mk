@@ -15,7 +15,7 @@ REPORTS_THREADS ?= 4
 # give the two worst paths.
 define revision_paths
 $(REPORTS_DIR)/paths_$(1).txt: $(2) $(3)/parasitics/SS.spef $(3)/parasitics/FF.spef $(REPORTS_SDC) \
-		constraints/xbs_slice_common.sdc flow/path_report.tcl flow/corner_views.tcl
+		constraints/xbs_slice_common.sdc constraints/xbs_slice_grade.sdc flow/path_report.tcl flow/corner_views.tcl
 	mkdir -p $(REPORTS_DIR)/logs
 	for corner in SS FF; do \
 		timing=$(3)/timing/func/$$$$corner; \
@@ -36,7 +36,7 @@ endef
 # sign-off's workload activity, or the default activity where sign-off has none.
 define revision_hold_cells
 $(REPORTS_DIR)/hold_cells_$(1).txt: $(2) $(3)/parasitics/FF.spef $(3)/parasitics/TT.spef $(REPORTS_PLACED_DEF) \
-		$(REPORTS_SDC) constraints/xbs_slice_common.sdc flow/hold_cells.tcl flow/corner_views.tcl
+		$(REPORTS_SDC) constraints/xbs_slice_common.sdc constraints/xbs_slice_grade.sdc flow/hold_cells.tcl flow/corner_views.tcl
 	mkdir -p $(REPORTS_DIR)/logs
 	for corner in FF TT; do \
 		HOLD_CORNER=$$$$corner HOLD_NETLIST=$(2) HOLD_SPEF=$(3)/parasitics/$$$$corner.spef \

@@ -16,10 +16,12 @@ model = ["model/fakeregfile_128x64.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/xbs_slice_func.sdc"]
+vars = { SPEED_GRADE_MHZ = "1125" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/xbs_slice_shift.sdc"]
+vars = { SPEED_GRADE_MHZ = "1125" }
 
 [[crossing]]
 scheme = "reset"
