@@ -42,7 +42,10 @@ module elastic_buffer #(
   logic [COUNT_WIDTH-1:0]   count_held;
   logic                     dropping_held;
 
-  logic                     push;
+  logic [DEPTH-1:0]         write_entry;
+  logic [DEPTH-1:0]         load_emptied;
+  logic [DEPTH-1:0]         load_held;
+  logic [DEPTH-1:0]         load;
   logic [POINTER_WIDTH-1:0] write_pointer_next;
   logic [POINTER_WIDTH-1:0] read_pointer_next;
 
@@ -68,9 +71,17 @@ module elastic_buffer #(
   assign count_held = count + COUNT_WIDTH'(push_held);
   assign dropping_held = in_valid ? (in_first ? lost_held : dropping | lost_held) : dropping;
 
-  // egr_ready only selects between the two, so its pin sees one gate and a mux before each register
+  // entry load enables of both cases, decoded from registers alone
+  for (genvar i = 0; i < DEPTH; i++) begin : g_write_entry
+    assign write_entry[i] = write_pointer == POINTER_WIDTH'(i);
+  end
+  assign load_emptied = {DEPTH{push_emptied}} & write_entry;
+  assign load_held = {DEPTH{push_held}} & write_entry;
+
+  // egr_ready only selects between the two, so its pin sees one gate and a mux before each register and
+  // each entry's clock gate
   assign emptied = ~egr_valid | egr_ready;
-  assign push = emptied ? push_emptied : push_held;
+  assign load = emptied ? load_emptied : load_held;
 
   // entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -78,7 +89,7 @@ module elastic_buffer #(
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (push & (write_pointer == POINTER_WIDTH'(i))),
+      .enable      (load[i]),
       .test_enable (test_enable),
       .gated_clk   (entry_clock[i])
     );
