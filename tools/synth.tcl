@@ -57,6 +57,11 @@ set_keep_hierarchy -all -across
 read_rtl -top xbs_slice {*}$parameters {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# a constraint file that stops early leaves only warnings, so the clocks are counted
+if {[llength [all_clocks]] != 2} {
+    error "synthesis: [llength [all_clocks]] clocks from $sdc_file instead of clk and axi_clk"
+}
+
 # An always-enabled clock gate is dropped unless it is held.
 set clock_gates {}
 foreach cell [delete_from_list [get_cells -hierarchical *] [all_registers -cells]] {

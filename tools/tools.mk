@@ -19,9 +19,10 @@ tools-always:
 SYNTH_DIR := build/synth
 SYNTH_RTL = $(sort $(wildcard rtl/*.sv))
 SYNTH_SDC := constraints/xbs_slice_func.sdc
-SYNTH_INPUTS = tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC) constraints/xbs_slice_common.sdc /opt/signoff/sdc.tcl
+SYNTH_INPUTS = tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC) constraints/xbs_slice_common.sdc constraints/xbs_slice_grade.sdc \
+	/opt/signoff/sdc.tcl
 SYNTH_PARAMETERS ?=
-SYNTH_CMD = gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_PARAMETERS) $(SYNTH_RTL)
+SYNTH_CMD = SPEED_GRADE_MHZ=$(SPEED_GRADE_MHZ) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_PARAMETERS) $(SYNTH_RTL)
 
 $(SYNTH_DIR)/inputs.sha256: tools-always
 	@$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_CMD))
@@ -117,14 +118,77 @@ build/eqcheck/route.pass: build/eqcheck/route.sha256 $(SYNTH_NETLIST)
 	$(call eqcheck_job,route,$(EQCHECK_ROUTE_NETLIST),scan_out,$(EQCHECK_FUNCTIONAL))
 	touch $@
 
-.PHONY: eqcheck eqcheck-place eqcheck-revb eqcheck-route
+# RTL against the frozen RTL of release 1.3
+# The checker reads a candidate of library cells only, so the proof is chained: the frozen RTL against the
+# netlist of the new RTL, and that netlist against the new RTL (synth.pass). Registers are free in the proof,
+# since the frozen RTL reads past the end of a buffer, so the two RTLs' registers are then paired by name and
+# width, and a copy with one renamed register must fail that. The frozen RTL is rebuilt from the RTL and a reverse patch, and must hash to release 1.3's files.
+RTL_FREEZE_DIR := tests/rtl_release_1_3
+RTL_FREEZE_INPUTS = $(SYNTH_NETLIST) $(SYNTH_RTL) $(RTL_FREEZE_DIR)/to_release_1_3.patch $(RTL_FREEZE_DIR)/rtl.sha256 \
+	tools/tools.mk flow/compare_registers.py
+
+build/eqcheck/rtl_freeze.sha256: $(SYNTH_NETLIST) tools-always
+	@$(call content_stamp,$(RTL_FREEZE_INPUTS),rtl_freeze)
+
+build/eqcheck/rtl_freeze.pass: build/eqcheck/rtl_freeze.sha256 build/eqcheck/synth.pass
+	rm -rf $(EQCHECK_ROOT)/rtl_freeze
+	mkdir -p $(EQCHECK_ROOT)/rtl_freeze/in $(EQCHECK_ROOT)/rtl_freeze/frozen
+	cp -r rtl $(EQCHECK_ROOT)/rtl_freeze/frozen/
+	patch -s -p1 -d $(EQCHECK_ROOT)/rtl_freeze/frozen < $(RTL_FREEZE_DIR)/to_release_1_3.patch
+	cd $(EQCHECK_ROOT)/rtl_freeze/frozen && sha256sum --quiet -c $(CURDIR)/$(RTL_FREEZE_DIR)/rtl.sha256
+	[ $$(ls $(EQCHECK_ROOT)/rtl_freeze/frozen/rtl/*.sv | wc -l) -eq $$(wc -l < $(RTL_FREEZE_DIR)/rtl.sha256) ]
+	cp $(SYNTH_NETLIST) $(EQCHECK_ROOT)/rtl_freeze/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_ROOT)/rtl_freeze/in/stages
+	gatesyn ref --top xbs_slice $(foreach lib,$(shell cat $(SYNTH_DIR)/libraries.txt),--lib $(lib)) \
+		--findings $(EQCHECK_ROOT)/rtl_freeze/in/frozen.findings -o $(EQCHECK_ROOT)/rtl_freeze/in/frozen.v \
+		$(EQCHECK_ROOT)/rtl_freeze/frozen/rtl/*.sv > $(EQCHECK_ROOT)/rtl_freeze/frozen.log 2>&1
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_ROOT)/rtl_freeze/in/frozen.findings; then \
+		golden_x=dont_care; \
+	fi; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/frozen.v', 'in/frozen.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/frozen.v.boxes']"; \
+	  echo "verilog_design1_top: 'xbs_slice'"; \
+	  echo "verilog_design2_top: 'xbs_slice'"; \
+	  echo "liberty_files: [$$(sed "s/.*/'&'/" $(SYNTH_DIR)/libraries.txt | paste -sd, -)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$golden_x"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: $(EQCHECK_CLOCKS)"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(EQCHECK_THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQCHECK_ROOT)/rtl_freeze/job.yaml
+	cd $(EQCHECK_ROOT)/rtl_freeze && eqcheck --config job.yaml > verdict.txt 2>&1; \
+		status=$$?; tail -1 verdict.txt; exit $$status
+	gatesyn ref --top xbs_slice $(foreach lib,$(shell cat $(SYNTH_DIR)/libraries.txt),--lib $(lib)) \
+		-o $(EQCHECK_ROOT)/rtl_freeze/rtl.v $(SYNTH_RTL) > $(EQCHECK_ROOT)/rtl_freeze/rtl.log 2>&1
+	python3 flow/compare_registers.py $(EQCHECK_ROOT)/rtl_freeze/in/frozen.v $(EQCHECK_ROOT)/rtl_freeze/rtl.v
+	sed 's/\.Q(\\u_core_reset\.first_stage )/.Q(\\u_core_reset.first_stagx )/' $(EQCHECK_ROOT)/rtl_freeze/rtl.v \
+		> $(EQCHECK_ROOT)/rtl_freeze/rtl_bad.v
+	if python3 flow/compare_registers.py $(EQCHECK_ROOT)/rtl_freeze/in/frozen.v $(EQCHECK_ROOT)/rtl_freeze/rtl_bad.v \
+		> $(EQCHECK_ROOT)/rtl_freeze/rtl_bad.txt; then echo "a renamed register passed the pairing"; exit 1; fi
+	grep -m1 FAIL $(EQCHECK_ROOT)/rtl_freeze/rtl_bad.txt
+	touch $@
+
+# the reverse patch after an RTL change; run by hand, and committed with the change
+.PHONY: rtl-freeze-patch
+rtl-freeze-patch:
+	git diff -R 5c6c6fe -- rtl/ > $(RTL_FREEZE_DIR)/to_release_1_3.patch
+
+.PHONY: eqcheck eqcheck-place eqcheck-revb eqcheck-route eqcheck-rtl-freeze
+eqcheck-rtl-freeze: build/eqcheck/rtl_freeze.pass
 eqcheck: build/eqcheck/synth.pass
 eqcheck-place: build/eqcheck/place.pass
 eqcheck-revb: build/eqcheck/revb.pass
 eqcheck-route: build/eqcheck/route.pass
 
 # tool-neutral names for the rest of the project
-.PHONY: equivalence equivalence-place equivalence-revb equivalence-route
+.PHONY: equivalence equivalence-place equivalence-revb equivalence-route equivalence-rtl-freeze
+equivalence-rtl-freeze: eqcheck-rtl-freeze
 equivalence: eqcheck
 equivalence-place: eqcheck-place
 equivalence-revb: eqcheck-revb
