@@ -130,6 +130,14 @@ foreach sram $srams {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
+
+  # The tree builder sizes a buffer for the loads it was given. A weak one above an SRAM buffer would
+  # delay its own registers (a BUFx2 there made 150 registers 40 ps late), so it is made a BUFx12f.
+  set driver [[$source getFirstOutput] getInst]
+  if {[regexp {^BUFx(\d+)} [[$driver getMaster] getName] -> drive] && $drive < 10} {
+    utl::report "cts: [$driver getName] ([[$driver getMaster] getName]) above [$buffer getName] becomes a BUFx12f"
+    $driver swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  }
   foreach pin {rclk wclk} {
     [$sram findITerm $pin] connect $net
   }
