@@ -315,6 +315,9 @@ signoff: all eco views-revb
 # path excerpts and hold repair cells of both revisions, from sign-off's parasitics and reports
 include flow/release_reports.mk
 
+# timing by path group at one speed grade (make group-timing GROUP_TIMING_GRADE=1125 or 1250)
+include flow/group_timing.mk
+
 # revision B
 # The ECO reads the routed database of revision A and writes a folder of its own, which the GDS and the
 # views then read in place of build/pnr.
