@@ -73,6 +73,24 @@ if {$routed_hold < $routed_hold_margin} {
   extract_routes
 }
 
+# hold ends that the setup margin held back
+# Hold repair leaves an end under its margin where a delay cell would take its setup slack below
+# hold_setup_margin_ps. Such ends are counted here, so that each can get a delay cell on its own branch.
+set blocked 0
+set short [find_timing_paths -path_delay min -slack_max $routed_hold_margin -group_path_count 100000 \
+  -endpoint_path_count 1]
+foreach end $short {
+  set pin [get_property $end endpoint]
+  set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+  if {$setup < $hold_setup_margin_ps} {
+    incr blocked
+    utl::report [format "route: hold end %s at %.1f ps with %.1f ps of setup slack" [get_full_name $pin] \
+      [get_property $end slack] $setup]
+  }
+}
+utl::report [format "route: %d hold ends under %.1f ps, %d of them held back by the setup margin" \
+  [llength $short] $routed_hold_margin $blocked]
+
 save_stage 6_final
 
 # the final netlist leaves out fill and decap as well as taps, so equivalence and simulation read logic alone
