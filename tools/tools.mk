@@ -122,7 +122,8 @@ build/eqcheck/route.pass: build/eqcheck/route.sha256 $(SYNTH_NETLIST)
 # The checker reads a candidate of library cells only, so the proof is chained: the frozen RTL against the
 # netlist of the new RTL, and that netlist against the new RTL (synth.pass). Registers are free in the proof,
 # since the frozen RTL reads past the end of a buffer, so the two RTLs' registers are then paired by name and
-# width, and a copy with one renamed register must fail that. The frozen RTL is rebuilt from the RTL and a reverse patch, and must hash to release 1.3's files.
+# width, and a copy with one renamed register must fail that. The frozen RTL is rebuilt from the RTL and a
+# reverse patch, and must hash to release 1.3's files.
 RTL_FREEZE_DIR := tests/rtl_release_1_3
 RTL_FREEZE_INPUTS = $(SYNTH_NETLIST) $(SYNTH_RTL) $(RTL_FREEZE_DIR)/to_release_1_3.patch $(RTL_FREEZE_DIR)/rtl.sha256 \
 	tools/tools.mk flow/compare_registers.py
@@ -131,45 +132,19 @@ build/eqcheck/rtl_freeze.sha256: $(SYNTH_NETLIST) tools-always
 	@$(call content_stamp,$(RTL_FREEZE_INPUTS),rtl_freeze)
 
 build/eqcheck/rtl_freeze.pass: build/eqcheck/rtl_freeze.sha256 build/eqcheck/synth.pass
-	rm -rf $(EQCHECK_ROOT)/rtl_freeze
-	mkdir -p $(EQCHECK_ROOT)/rtl_freeze/in $(EQCHECK_ROOT)/rtl_freeze/frozen
-	cp -r rtl $(EQCHECK_ROOT)/rtl_freeze/frozen/
-	patch -s -p1 -d $(EQCHECK_ROOT)/rtl_freeze/frozen < $(RTL_FREEZE_DIR)/to_release_1_3.patch
-	cd $(EQCHECK_ROOT)/rtl_freeze/frozen && sha256sum --quiet -c $(CURDIR)/$(RTL_FREEZE_DIR)/rtl.sha256
-	[ $$(ls $(EQCHECK_ROOT)/rtl_freeze/frozen/rtl/*.sv | wc -l) -eq $$(wc -l < $(RTL_FREEZE_DIR)/rtl.sha256) ]
-	cp $(SYNTH_NETLIST) $(EQCHECK_ROOT)/rtl_freeze/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_ROOT)/rtl_freeze/in/stages
-	gatesyn ref --top xbs_slice $(foreach lib,$(shell cat $(SYNTH_DIR)/libraries.txt),--lib $(lib)) \
-		--findings $(EQCHECK_ROOT)/rtl_freeze/in/frozen.findings -o $(EQCHECK_ROOT)/rtl_freeze/in/frozen.v \
-		$(EQCHECK_ROOT)/rtl_freeze/frozen/rtl/*.sv > $(EQCHECK_ROOT)/rtl_freeze/frozen.log 2>&1
-	golden_x=free; \
-	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_ROOT)/rtl_freeze/in/frozen.findings; then \
-		golden_x=dont_care; \
-	fi; \
-	{ echo "input_paths:"; \
-	  echo "  - ['in/frozen.v', 'in/frozen.v.boxes']"; \
-	  echo "  - ['in/netlist.v', 'in/frozen.v.boxes']"; \
-	  echo "verilog_design1_top: 'xbs_slice'"; \
-	  echo "verilog_design2_top: 'xbs_slice'"; \
-	  echo "liberty_files: [$$(sed "s/.*/'&'/" $(SYNTH_DIR)/libraries.txt | paste -sd, -)]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: $$golden_x"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: $(EQCHECK_CLOCKS)"; \
-	  echo "control_rule: off"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(EQCHECK_THREADS)"; \
-	  echo "budget_wall_s: 3600"; \
-	  echo "report_json: report.json"; \
-	  echo "log_file: eqcheck.log"; } > $(EQCHECK_ROOT)/rtl_freeze/job.yaml
-	cd $(EQCHECK_ROOT)/rtl_freeze && eqcheck --config job.yaml > verdict.txt 2>&1; \
-		status=$$?; tail -1 verdict.txt; exit $$status
+	rm -rf $(EQCHECK_ROOT)/rtl_freeze_source
+	mkdir -p $(EQCHECK_ROOT)/rtl_freeze_source
+	cp -r rtl $(EQCHECK_ROOT)/rtl_freeze_source/
+	patch -s -p1 -d $(EQCHECK_ROOT)/rtl_freeze_source < $(RTL_FREEZE_DIR)/to_release_1_3.patch
+	cd $(EQCHECK_ROOT)/rtl_freeze_source && sha256sum --quiet -c $(CURDIR)/$(RTL_FREEZE_DIR)/rtl.sha256
+	[ $$(ls $(EQCHECK_ROOT)/rtl_freeze_source/rtl/*.sv | wc -l) -eq $$(wc -l < $(RTL_FREEZE_DIR)/rtl.sha256) ]
+	$(call eqcheck_job,rtl_freeze,$(SYNTH_NETLIST),,,,$(EQCHECK_ROOT)/rtl_freeze_source/rtl/*.sv)
 	gatesyn ref --top xbs_slice $(foreach lib,$(shell cat $(SYNTH_DIR)/libraries.txt),--lib $(lib)) \
 		-o $(EQCHECK_ROOT)/rtl_freeze/rtl.v $(SYNTH_RTL) > $(EQCHECK_ROOT)/rtl_freeze/rtl.log 2>&1
-	python3 flow/compare_registers.py $(EQCHECK_ROOT)/rtl_freeze/in/frozen.v $(EQCHECK_ROOT)/rtl_freeze/rtl.v
+	python3 flow/compare_registers.py $(EQCHECK_ROOT)/rtl_freeze/in/reference.v $(EQCHECK_ROOT)/rtl_freeze/rtl.v
 	sed 's/\.Q(\\u_core_reset\.first_stage )/.Q(\\u_core_reset.first_stagx )/' $(EQCHECK_ROOT)/rtl_freeze/rtl.v \
 		> $(EQCHECK_ROOT)/rtl_freeze/rtl_bad.v
-	if python3 flow/compare_registers.py $(EQCHECK_ROOT)/rtl_freeze/in/frozen.v $(EQCHECK_ROOT)/rtl_freeze/rtl_bad.v \
+	if python3 flow/compare_registers.py $(EQCHECK_ROOT)/rtl_freeze/in/reference.v $(EQCHECK_ROOT)/rtl_freeze/rtl_bad.v \
 		> $(EQCHECK_ROOT)/rtl_freeze/rtl_bad.txt; then echo "a renamed register passed the pairing"; exit 1; fi
 	grep -m1 FAIL $(EQCHECK_ROOT)/rtl_freeze/rtl_bad.txt
 	touch $@
