@@ -52,7 +52,7 @@ names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[1
 reason = "no register field lies above bit 15, so the upper half of the write data is never stored"
 
 [power]
-workload = "test=workload +period_ns=0.8"
+workload = "test=workload,period_ns=0.8"
 
 # outline frozen with the RTL at commit 60f1fb6, and held by the ECO; the limits give its area and aspect, and these goals hold its width and height
 [[goal]]
