@@ -287,29 +287,33 @@ gds: $(PNR_DIR)/$(DESIGN).gds
 views: $(VIEWS_DIR)/views.txt
 picture-route: $(PNR_DIR)/$(DESIGN)_route.png
 
-# sign-off of both levels and the project's own checks
+# sign-off of the four levels and the project's own checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which is then committed
-# The two levels run side by side. A level alone spends its last 10 minutes or so on two single-threaded
-# timing audits with most cores idle, and the other level's checks fill them. Nothing else may run on the
-# machine beside them: each level's run takes up to about 7 GB at a time, and a third heavy job beside
-# them has run the machine out of memory.
+# The levels of both revisions at both speed grades run side by side. A level alone spends its last
+# minutes on single-threaded timing audits with most cores idle, and the other levels' checks fill them.
+# Nothing else may run on the machine beside them: each level's run takes up to about 7 GB at a time.
 SIGNOFF_JOBS := 4
 SIGNOFF_ARGS ?=
+SIGNOFF_LEVELS := $(DESIGN) $(DESIGN)_revb $(DESIGN)_g125 $(DESIGN)_revb_g125
 
-# $(1) and $(2) levels; each console is printed once both runs are done
-signoff_pair = mkdir -p build/signoff; \
-	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(1) $(SIGNOFF_ARGS) \
-		> build/signoff/$(1).console 2>&1 & first=$$!; \
-	signoff run signoff/$(2).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(2) $(SIGNOFF_ARGS) \
-		> build/signoff/$(2).console 2>&1 & second=$$!; \
-	pair_status=0; wait $$first || pair_status=1; wait $$second || pair_status=1; \
-	cat build/signoff/$(1).console build/signoff/$(2).console; \
-	[ $$pair_status -eq 0 ]
+# each console is printed once all runs are done
+signoff_levels = mkdir -p build/signoff; pids=""; \
+	for level in $(1); do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level $(SIGNOFF_ARGS) \
+			> build/signoff/$$level.console 2>&1 & pids="$$pids $$!"; \
+	done; \
+	levels_status=0; for pid in $$pids; do wait $$pid || levels_status=1; done; \
+	for level in $(1); do cat build/signoff/$$level.console; done; \
+	[ $$levels_status -eq 0 ]
 
 signoff: all eco views-revb
-	$(call signoff_pair,$(DESIGN),$(DESIGN)_revb); status=$$?; \
+	$(call signoff_levels,$(SIGNOFF_LEVELS)); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory release-paths release-hold-cells || status=1; \
+	for grade in 1125 1250; do \
+		$(MAKE) --no-print-directory group-timing GROUP_TIMING_GRADE=$$grade GROUP_TIMING_DIR=$(REPORTS_DIR)/group_timing \
+			|| status=1; \
+	done; \
 	exit $$status
 
 # path excerpts and hold repair cells of both revisions, from sign-off's parasitics and reports

@@ -49,8 +49,10 @@ $(REPORTS_DIR)/hold_cells_$(1).txt: $(2) $(3)/parasitics/FF.spef $(3)/parasitics
 	cat $$@
 endef
 
-$(eval $(call revision_paths,a,$(REPORTS_PNR_DIR)/6_final.v,$(REPORTS_SIGNOFF_DIR)/xbs_slice))
-$(eval $(call revision_paths,b,$(REPORTS_ECO_DIR)/6_final.v,$(REPORTS_SIGNOFF_DIR)/xbs_slice_revb))
+# The paths are timed at the flow's grade (SPEED_GRADE_MHZ) beside that grade's sign-off reports, and the hold
+# cells, which no period moves, with the 1.125 GHz workload as in release 1.3.
+$(eval $(call revision_paths,a,$(REPORTS_PNR_DIR)/6_final.v,$(REPORTS_SIGNOFF_DIR)/xbs_slice$(if $(filter 1250,$(SPEED_GRADE_MHZ)),_g125)))
+$(eval $(call revision_paths,b,$(REPORTS_ECO_DIR)/6_final.v,$(REPORTS_SIGNOFF_DIR)/xbs_slice_revb$(if $(filter 1250,$(SPEED_GRADE_MHZ)),_g125)))
 $(eval $(call revision_hold_cells,a,$(REPORTS_PNR_DIR)/6_final.v,$(REPORTS_SIGNOFF_DIR)/xbs_slice))
 $(eval $(call revision_hold_cells,b,$(REPORTS_ECO_DIR)/6_final.v,$(REPORTS_SIGNOFF_DIR)/xbs_slice_revb))
 
