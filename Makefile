@@ -2,6 +2,10 @@ DESIGN := xbs_slice
 PNR_DIR := build/pnr
 LOG_DIR := $(PNR_DIR)/logs
 
+# speed grades in MHz, whose sign-off levels and hand-off constraints at 1.25 GHz carry _g125 in their names
+SPEED_GRADES := 1125 1250
+grade_suffix = $(if $(filter 1250,$(1)),_g125)
+
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -119,7 +123,24 @@ $(MODEL_SDC_DIR)/$(DESIGN)_%_model.sdc: constraints/$(DESIGN)_%.sdc constraints/
 	sed '/^set_driving_cell/d' constraints/xbs_slice_common.sdc > $(@D)/$(DESIGN)_common_model.sdc
 	sed 's|constraints/xbs_slice_common.sdc|$(@D)/$(DESIGN)_common_model.sdc|' $< > $@
 
-# $(1) results folder, $(2) views folder, $(3) revision (a or b), $(4) limits, $(5) log folder
+# Each grade's hand-off files are written with the limits of its own sign-off level and checked in every mode
+# and corner. $(1) views folder, $(2) revision, $(3) sign-off level, $(4) grade, $(5) log folder
+define handoff_grade
+python3 flow/handoff_sdc.py --limits signoff/$(3).limits.toml --sdc $(FLOW_SDC) --revision $(2) --grade $(4) \
+	--name $(DESIGN)$(call grade_suffix,$(4)) --out $(1)/handoff \
+	--insertion $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode):$(corner)=$(1)/$(DESIGN)_$(mode)_$(corner).insertion.json))
+@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	name=$(DESIGN)$(call grade_suffix,$(4))_$${mode}_$$corner; \
+	log=$(5)/handoff$(call grade_suffix,$(4))_$${mode}_$$corner.log; \
+	VIEWS_DIR=$(1) VIEW_CORNER=$$corner VIEW_MODE=$$mode HANDOFF_SDC=$(1)/handoff/$$name.sdc \
+		$(PNR) flow/handoff_check.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	if sed -n '/^handoff: reading/,/^handoff: read/p' $$log | grep -n "WARNING\|ERROR\|Warning\|Error"; then exit 1; fi; \
+	grep -q "^handoff: read" $$log || exit 1; \
+	echo "$(4) MHz $$mode $$corner: $$(grep '^worst slack' $$log | tr '\n' ' ')"; \
+done; done
+endef
+
+# $(1) results folder, $(2) views folder, $(3) revision (a or b), $(4) sign-off level at 1.125 GHz, $(5) log folder
 define revision_views
 $(2)/$(DESIGN)_%.lib $(2)/$(DESIGN)_%.spef $(2)/$(DESIGN)_func_%.insertion.json &: $(1)/6_final.odb \
 		$(MODEL_SDC_DIR)/$(DESIGN)_func_model.sdc flow/views.tcl flow/corner_views.tcl
@@ -146,24 +167,18 @@ $(2)/$(DESIGN).gds: $(1)/$(DESIGN).gds
 	mkdir -p $(2)
 	cp $$< $$@
 
-# hand-off constraints, which read with the timing model alone; a copy with a port name that matches
-# nothing must fail the same check
+# hand-off constraints of every speed grade, which read with the timing model alone; a copy with a port name
+# that matches nothing must fail the same check
 $(2)/handoff/stamp: $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(2)/$(DESIGN)_$(mode)_$(corner).insertion.json) \
 		$(2)/$(DESIGN)_$(corner).lib $(2)/$(DESIGN)_shift_$(corner).lib) \
-		$(2)/$(DESIGN).v $(4) $(FLOW_SDC) constraints/xbs_slice_grade.sdc flow/handoff_sdc.py flow/handoff_wrapper.py flow/handoff_check.tcl \
+		$(2)/$(DESIGN).v $(foreach grade,$(SPEED_GRADES),signoff/$(4)$(call grade_suffix,$(grade)).limits.toml) \
+		$(FLOW_SDC) constraints/xbs_slice_grade.sdc flow/handoff_sdc.py flow/handoff_wrapper.py flow/handoff_check.tcl \
 		flow/model_compare_margins.csv
 	rm -rf $(2)/handoff
-	python3 flow/handoff_sdc.py --limits $(4) --sdc $(FLOW_SDC) --revision $(3) --grade 1125 --out $(2)/handoff \
-		--insertion $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode):$(corner)=$(2)/$(DESIGN)_$(mode)_$(corner).insertion.json))
+	mkdir -p $(2)/handoff
 	python3 flow/handoff_wrapper.py $(2)/$(DESIGN).v -o $(2)/handoff/$(DESIGN)_chip.v
-	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-		log=$(5)/handoff_$$$${mode}_$$$$corner.log; \
-		VIEWS_DIR=$(2) VIEW_CORNER=$$$$corner VIEW_MODE=$$$$mode HANDOFF_SDC=$(2)/handoff/$(DESIGN)_$$$${mode}_$$$$corner.sdc \
-			$$(PNR) flow/handoff_check.tcl > $$$$log 2>&1 || { tail -5 $$$$log; exit 1; }; \
-		if sed -n '/^handoff: reading/,/^handoff: read/p' $$$$log | grep -n "WARNING\|ERROR\|Warning\|Error"; then exit 1; fi; \
-		grep -q "^handoff: read" $$$$log || exit 1; \
-		echo "$$$$mode $$$$corner: $$$$(grep '^worst slack' $$$$log | tr '\n' ' ')"; \
-	done; done
+	$$(call handoff_grade,$(2),$(3),$(4),1125,$(5))
+	$$(call handoff_grade,$(2),$(3),$(4)_g125,1250,$(5))
 	sed 's/get_ports {pt_in\[\*\]}/get_ports {pt_inn[*]}/' $(2)/handoff/$(DESIGN)_func_ss.sdc > $(5)/handoff_bad.sdc
 	if VIEWS_DIR=$(2) VIEW_CORNER=ss VIEW_MODE=func HANDOFF_SDC=$(5)/handoff_bad.sdc \
 		$$(PNR) flow/handoff_check.tcl > $(5)/handoff_bad.log 2>&1 && \
@@ -192,15 +207,16 @@ $(2)/insertion.txt: $(foreach corner,$(VIEW_CORNERS),$(2)/$(DESIGN)_func_$(corne
 $(2)/views.txt: $(2)/insertion.txt $(2)/handoff/stamp $(2)/$(DESIGN).gds $(2)/$(DESIGN).lef $(2)/$(DESIGN).v $(2)/$(DESIGN)_rev_$(3).pins.csv \
 		$(foreach corner,$(VIEW_CORNERS),$(2)/$(DESIGN)_$(corner).lib $(2)/$(DESIGN)_shift_$(corner).lib \
 		$(2)/$(DESIGN)_$(corner).spef) flow/views_list.py
-	python3 flow/views_list.py --dir $(2) --revision $(3) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) -o $$@
+	python3 flow/views_list.py --dir $(2) --revision $(3) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
+		--constraints $(foreach grade,$(SPEED_GRADES),$(DESIGN)$(call grade_suffix,$(grade))) -o $$@
 endef
 
 VIEWS_DIR := $(PNR_DIR)/views
 ECO_DIR := build/eco/revb
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 
-$(eval $(call revision_views,$(PNR_DIR),$(VIEWS_DIR),a,signoff/xbs_slice.limits.toml,$(LOG_DIR)))
-$(eval $(call revision_views,$(ECO_DIR),$(ECO_VIEWS_DIR),b,signoff/xbs_slice_revb.limits.toml,$(ECO_DIR)/logs))
+$(eval $(call revision_views,$(PNR_DIR),$(VIEWS_DIR),a,xbs_slice,$(LOG_DIR)))
+$(eval $(call revision_views,$(ECO_DIR),$(ECO_VIEWS_DIR),b,xbs_slice_revb,$(ECO_DIR)/logs))
 
 # spare lists and the spare check
 include flow/spares.mk

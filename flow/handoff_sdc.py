@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 
 import argparse
-import csv
 import fnmatch
 import json
 import os
@@ -31,6 +30,8 @@ GROUPS = [
 
 
 def load_limits(path):
+    if not Path(path).is_file():
+        raise SystemExit(f"{path}: no limits file")
     with open(path, "rb") as handle:
         return tomllib.load(handle)
 
@@ -49,8 +50,12 @@ SIGNED_PERIODS = {}
 def clock_limits(limits, clock, mode):
     entry = first_match(limits["timing"]["clock"], clock, mode)
     period = SIGNED_PERIODS[mode][clock]
-    if period > entry["period_ns"] * 1000.0:
+    limit = entry["period_ns"] * 1000.0
+    if period > limit:
         raise SystemExit(f"{clock} in {mode}: {period} ps is longer than the limit")
+    # The uncertainties come from the limits, so limits of the other speed grade must not pass.
+    if limit - period >= 0.1:
+        raise SystemExit(f"{clock} in {mode}: the limit of {limit:.1f} ps is not the speed grade's {period} ps")
     hold, setup = (value * 1000.0 for value in entry["uncertainty_ns"])
     return period, setup, hold
 
@@ -94,18 +99,40 @@ def pin_offset(sdc):
     return float(found.group(1))
 
 
-# A missing table is a fault, because without it the model would be handed off optimistic.
-def load_margins(path, revision, mode, corner):
+MARGIN_COLUMNS = ["grade", "revision", "mode", "corner", "group", "setup_ps", "hold_ps"]
+
+
+# every row of the margin table, keyed by grade, revision, mode, corner and port group
+def read_margin_table(path):
     if not Path(path).is_file():
         raise SystemExit(f"{path}: no margin table")
     names = {group[0] for group in GROUPS} | {"resets"}
-    margins = {}
-    rows = [line for line in Path(path).read_text().splitlines() if line and not line.startswith("#")]
-    for row in csv.DictReader(rows):
+    lines = [(number, line) for number, line in enumerate(Path(path).read_text().splitlines(), 1)
+             if line and not line.startswith("#")]
+    if not lines or lines[0][1].split(",") != MARGIN_COLUMNS:
+        raise SystemExit(f"{path}: the columns are not {','.join(MARGIN_COLUMNS)}")
+    table = {}
+    for number, line in lines[1:]:
+        fields = line.split(",")
+        if len(fields) != len(MARGIN_COLUMNS):
+            raise SystemExit(f"{path}:{number}: {len(fields)} fields in {line}")
+        row = dict(zip(MARGIN_COLUMNS, fields))
         if row["group"] not in names:
-            raise SystemExit(f"{path}: unknown port group {row['group']}")
-        if (row["revision"], row["mode"], row["corner"]) == (revision, mode, corner):
-            margins[row["group"]] = {"setup": float(row["setup_ps"]), "hold": float(row["hold_ps"])}
+            raise SystemExit(f"{path}:{number}: unknown port group {row['group']}")
+        try:
+            setup, hold = float(row["setup_ps"]), float(row["hold_ps"])
+        except ValueError:
+            raise SystemExit(f"{path}:{number}: a margin is not a number: {line}") from None
+        table[(row["grade"], row["revision"], row["mode"], row["corner"], row["group"])] = {"setup": setup, "hold": hold}
+    return table
+
+
+# A missing table or case is a fault, because without its margins the model would be handed off optimistic.
+def load_margins(path, grade, revision, mode, corner):
+    case = (grade, revision, mode, corner)
+    margins = {key[4]: value for key, value in read_margin_table(path).items() if key[:4] == case}
+    if not margins:
+        raise SystemExit(f"{path}: no margins of revision {revision.upper()} {mode} {corner.upper()} at {grade} MHz")
     return margins
 
 
@@ -206,7 +233,8 @@ def main():
     # with the released revisions.
     default_margins = os.environ.get("HANDOFF_MARGINS") or Path(__file__).resolve().parent / "model_compare_margins.csv"
     parser.add_argument("--margins", default=default_margins,
-                        help="model against flat margins per revision, mode, corner and port group")
+                        help="model against flat margins per speed grade, revision, mode, corner and port group")
+    parser.add_argument("--name", default="xbs_slice", help="name of the files, ahead of mode and corner")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -219,8 +247,9 @@ def main():
         key, path = item.split("=", 1)
         mode, corner = key.split(":")
         insertion = json.loads(Path(path).read_text())
-        margins = load_margins(arguments.margins, arguments.revision, mode, corner)
-        write_mode(limits, mode, corner, insertion, offset, arguments.revision, margins, out / f"xbs_slice_{mode}_{corner}.sdc")
+        margins = load_margins(arguments.margins, arguments.grade, arguments.revision, mode, corner)
+        write_mode(limits, mode, corner, insertion, offset, arguments.revision, margins,
+                   out / f"{arguments.name}_{mode}_{corner}.sdc")
 
 
 if __name__ == "__main__":

@@ -10,6 +10,7 @@ parser.add_argument("--dir", required=True)
 parser.add_argument("--revision", required=True)
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--modes", nargs="+", required=True)
+parser.add_argument("--constraints", nargs="+", required=True, help="name of each speed grade's hand-off constraints")
 parser.add_argument("-o", "--out", required=True)
 arguments = parser.parse_args()
 
@@ -27,9 +28,12 @@ for corner in arguments.corners:
     views.append((f"timing model shift {corner.upper()}", f"{design}_shift_{corner}.lib"))
 for corner in arguments.corners:
     views.append((f"parasitics {corner.upper()}", f"{design}_{corner}.spef"))
-for mode in arguments.modes:
-    for corner in arguments.corners:
-        views.append((f"constraints {mode} {corner.upper()}", f"handoff/{design}_{mode}_{corner}.sdc"))
+for name in arguments.constraints:
+    grade = name.removeprefix(design).strip("_")
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            kind = " ".join(filter(None, ["constraints", grade, mode, corner.upper()]))
+            views.append((kind, f"handoff/{name}_{mode}_{corner}.sdc"))
 
 folder = Path(arguments.dir)
 missing = []
