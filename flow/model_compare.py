@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 
 import argparse
-import csv
 import fnmatch
 import json
 import math
@@ -16,21 +15,29 @@ CHECKS = ("setup", "hold")
 RESETS = ("rst_n", "axi_rst_n")
 
 
+def number(text, where):
+    try:
+        return float(text)
+    except ValueError:
+        raise SystemExit(f"model_compare: FAIL cannot run, {where}: {text!r} is not a number") from None
+
+
 def read_timing(path):
     ports, worst, arrival = {}, {}, {}
     if not Path(path).is_file():
         raise SystemExit(f"model_compare: FAIL cannot run, {path} is missing")
-    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+    for line_number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split("\t")
+        where = f"{path}:{line_number}"
         if fields[0] == "port" and len(fields) == 5:
-            setup, hold = (None if value == "-" else float(value) for value in fields[3:5])
+            setup, hold = (None if value == "-" else number(value, where) for value in fields[3:5])
             ports[fields[1]] = {"direction": fields[2], "setup": setup, "hold": hold}
         elif fields[0] == "worst" and len(fields) == 3:
-            worst[fields[1]] = float(fields[2])
+            worst[fields[1]] = number(fields[2], where)
         elif fields[0] == "arrival" and len(fields) == 3:
-            arrival[fields[1]] = float(fields[2])
+            arrival[fields[1]] = number(fields[2], where)
         else:
-            raise SystemExit(f"model_compare: FAIL cannot run, {path}:{number} is not understood: {line}")
+            raise SystemExit(f"model_compare: FAIL cannot run, {where} is not understood: {line}")
     if not ports or set(worst) != {"max", "min"}:
         raise SystemExit(f"model_compare: FAIL cannot run, {path} is incomplete")
     return ports, worst, arrival
@@ -44,7 +51,7 @@ def read_port_delays(path):
     for line in Path(path).read_text().splitlines():
         if not line.startswith(("set_input_delay", "set_output_delay")):
             continue
-        value = float(line.split()[1])
+        value = number(line.split()[1], path)
         port = re.search(r"\[get_ports (?:\{([^}]+)\}|([^\s\]]+))\]\s*$", line)
         if not port:
             raise SystemExit(f"model_compare: FAIL cannot run, {path}: no port in {line}")
@@ -78,15 +85,14 @@ def revision_budgets(limits, mode, ports):
     return {name: budgets.get(group_of(name, port["direction"])) for name, port in ports.items()}
 
 
-def read_margins(path):
-    margins = {}
-    if not path:
-        return margins
-    if not Path(path).is_file():
-        raise SystemExit(f"model_compare: FAIL cannot run, {path} is missing")
-    for row in csv.DictReader(line for line in Path(path).read_text().splitlines() if not line.startswith("#")):
-        key = (row["revision"], row["mode"], row["corner"], row["group"])
-        margins[key] = {"setup": float(row["setup_ps"]), "hold": float(row["hold_ps"])}
+# The margins that the hand-off files were written with, which every compared case must have, since a renewed
+# table adds this run's excess to them.
+def read_margins(path, cases):
+    margins = handoff_sdc.read_margin_table(path)
+    for grade, revision, mode, corner in cases:
+        if not any(key[:4] == (grade, revision, mode, corner) for key in margins):
+            raise SystemExit(f"model_compare: FAIL cannot run, {path} has no margins of revision {revision.upper()} "
+                             f"{mode} {corner.upper()} at {grade} MHz")
     return margins
 
 
@@ -124,35 +130,30 @@ def compare(label, flat, model, flat_delays, budgets, tolerance):
     return rows, findings
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--folder", required=True)
-    parser.add_argument("--revisions", nargs="+", required=True, help="NAME:LIMITS:REPORT")
-    parser.add_argument("--modes", nargs="+", required=True)
-    parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--sdc", required=True, help="the signed-off functional constraints")
-    parser.add_argument("--tolerance-ps", type=float, required=True)
-    parser.add_argument("--signoff-tolerance-ps", type=float, default=0.1)
-    parser.add_argument("--margins", help="the margin table that the hand-off constraints were written with")
-    parser.add_argument("--margins-out", help="a margin table that covers every optimistic port group of this run")
-    parser.add_argument("--table", help="every compared port as a tab-separated file")
-    arguments = parser.parse_args()
-
-    handoff_sdc.signed_periods(Path(arguments.sdc).parent)
+def judge(arguments):
     folder = Path(arguments.folder)
-    margins = read_margins(arguments.margins)
-    failed, all_rows, worst_groups = [], [], {}
+    levels = [item.split(":") for item in arguments.levels]
+    if any(len(level) != 4 for level in levels):
+        raise SystemExit("model_compare: FAIL cannot run, a level is not GRADE:REVISION:LIMITS:REPORT")
+    cases = [(grade, revision, mode, corner) for grade, revision, _, _ in levels
+             for mode in arguments.modes for corner in arguments.corners]
+    margins = read_margins(arguments.margins, cases)
+    grades = list(dict.fromkeys(level[0] for level in levels))
+    failed, all_rows, worst_groups = {grade: [] for grade in grades}, [], {}
 
-    for item in arguments.revisions:
-        revision, limits_path, report_path = item.split(":")
+    for grade, revision, limits_path, report_path in levels:
+        handoff_sdc.signed_periods(Path(arguments.sdc).parent, grade)
         limits = handoff_sdc.load_limits(limits_path)
         if not Path(report_path).is_file():
             raise SystemExit(f"model_compare: FAIL cannot run, {report_path} is missing")
-        figures = json.loads(Path(report_path).read_text())["figures"]
+        try:
+            figures = json.loads(Path(report_path).read_text())["figures"]
+        except (ValueError, KeyError):
+            raise SystemExit(f"model_compare: FAIL cannot run, {report_path} holds no figures") from None
         for mode in arguments.modes:
             for corner in arguments.corners:
-                label = f"{revision.upper()} {mode} {corner.upper()}"
-                stem = folder / f"{revision}_{mode}_{corner}"
+                label = f"{grade} MHz {revision.upper()} {mode} {corner.upper()}"
+                stem = folder / grade / f"{revision}_{mode}_{corner}"
                 flat, flat_worst, arrival = read_timing(f"{stem}.flat.tsv")
                 model, model_worst, _ = read_timing(f"{stem}.model.tsv")
                 flat_delays = read_port_delays(f"{stem}.flat.sdc")
@@ -164,22 +165,26 @@ def main():
                     signed = figures.get(f"{check}_slack_{mode}_{corner.upper()}_ns")
                     if signed is None:
                         findings.append(f"{label}: sign-off has no {check} figure")
-                    elif abs(signed * 1000.0 - flat_worst[side]) > arguments.signoff_tolerance_ps:
+                        continue
+                    signed = number(signed, report_path)
+                    if abs(signed * 1000.0 - flat_worst[side]) > arguments.signoff_tolerance_ps:
                         findings.append(f"{label}: flat worst {check} {flat_worst[side]:.2f} ps is not sign-off's "
                                         f"{signed * 1000.0:.2f} ps")
                 for clock in ("clk", "axi_clk"):
                     signed = figures.get(f"clock_arrival_{clock}_{mode}_{corner.upper()}_ns")
                     if signed is None or clock not in arrival:
                         findings.append(f"{label}: no clock arrival of {clock}")
-                    elif abs(signed * 1000.0 - arrival[clock]) > arguments.signoff_tolerance_ps:
+                        continue
+                    signed = number(signed, report_path)
+                    if abs(signed * 1000.0 - arrival[clock]) > arguments.signoff_tolerance_ps:
                         findings.append(f"{label}: flat mean arrival of {clock} {arrival[clock]:.2f} ps is not sign-off's "
                                         f"{signed * 1000.0:.2f} ps")
 
                 rows, compared = compare(label, flat, model, flat_delays, budgets, arguments.tolerance_ps)
                 findings += compared
                 for row in rows:
-                    all_rows.append((revision, mode, corner) + row)
-                    key = (revision, mode, corner, row[2], row[3])
+                    all_rows.append((grade, revision, mode, corner) + row)
+                    key = (grade, revision, mode, corner, row[2], row[3])
                     worst_groups[key] = max(worst_groups.get(key, -math.inf), row[6])
 
                 summary = []
@@ -197,37 +202,70 @@ def main():
                 for finding in findings:
                     print(f"  {finding}")
                 if findings:
-                    failed.append(label)
+                    failed[grade].append(label)
 
     if arguments.table:
         with open(arguments.table, "w") as handle:
-            handle.write("revision\tmode\tcorner\tport\tdirection\tgroup\tcheck\tmodel_ps\tflat_ps\tdifference_ps\n")
+            handle.write("grade\trevision\tmode\tcorner\tport\tdirection\tgroup\tcheck\tmodel_ps\tflat_ps\tdifference_ps\n")
             for row in all_rows:
                 handle.write("\t".join(str(value) if not isinstance(value, float) else f"{value:.2f}" for value in row) + "\n")
 
     if arguments.margins_out:
         table = {}
-        for (revision, mode, corner, group, check), worst in worst_groups.items():
-            old = margins.get((revision, mode, corner, group), {}).get(check, 0.0)
-            table.setdefault((revision, mode, corner, group), {})[check] = max(0.0, math.ceil((old + worst) * 10) / 10)
+        for (grade, revision, mode, corner, group, check), worst in worst_groups.items():
+            old = margins.get((grade, revision, mode, corner, group), {}).get(check, 0.0)
+            table.setdefault((grade, revision, mode, corner, group), {})[check] = max(0.0, math.ceil((old + worst) * 10) / 10)
 
         # A case left out of this run keeps its old margins, so that a partial run can't drop them.
-        compared = {key[:3] for key in worst_groups}
+        compared = {key[:4] for key in worst_groups}
         for key, value in margins.items():
-            if key[:3] not in compared:
+            if key[:4] not in compared:
                 table[key] = dict(value)
         with open(arguments.margins_out, "w") as handle:
-            handle.write("revision,mode,corner,group,setup_ps,hold_ps\n")
+            handle.write(",".join(handoff_sdc.MARGIN_COLUMNS) + "\n")
             for key in sorted(table):
                 value = table[key]
                 if value.get("setup", 0.0) or value.get("hold", 0.0):
                     handle.write(f"{','.join(key)},{value.get('setup', 0.0):.1f},{value.get('hold', 0.0):.1f}\n")
 
-    total = len(arguments.revisions) * len(arguments.modes) * len(arguments.corners)
-    if failed:
-        print(f"model_compare: FAIL {len(failed)} of {total} outside {arguments.tolerance_ps:g} ps: {', '.join(failed)}")
+    # each grade is judged alone, then all together
+    per_grade = len(arguments.modes) * len(arguments.corners)
+    for grade in grades:
+        total = per_grade * sum(1 for level in levels if level[0] == grade)
+        if failed[grade]:
+            print(f"model_compare: {grade} MHz: FAIL {len(failed[grade])} of {total} outside {arguments.tolerance_ps:g} ps: "
+                  f"{', '.join(failed[grade])}")
+        else:
+            print(f"model_compare: {grade} MHz: PASS {total} of {total} within {arguments.tolerance_ps:g} ps")
+    total = per_grade * len(levels)
+    outside = sum(len(labels) for labels in failed.values())
+    if outside:
+        print(f"model_compare: FAIL {outside} of {total} outside {arguments.tolerance_ps:g} ps")
         raise SystemExit(1)
     print(f"model_compare: PASS {total} of {total} within {arguments.tolerance_ps:g} ps")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--folder", required=True, help="the runs, in one folder per speed grade")
+    parser.add_argument("--levels", nargs="+", required=True, help="GRADE:REVISION:LIMITS:REPORT")
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--sdc", required=True, help="the signed-off functional constraints")
+    parser.add_argument("--tolerance-ps", type=float, required=True)
+    parser.add_argument("--signoff-tolerance-ps", type=float, default=0.1)
+    parser.add_argument("--margins", required=True, help="the margin table that the hand-off constraints were written with")
+    parser.add_argument("--margins-out", help="a margin table that covers every optimistic port group of this run")
+    parser.add_argument("--table", help="every compared port as a tab-separated file")
+    arguments = parser.parse_args()
+
+    # The shared readers stop with a bare message, which is reported here as a check that can't run.
+    try:
+        judge(arguments)
+    except SystemExit as stop:
+        if isinstance(stop.code, str) and not stop.code.startswith("model_compare:"):
+            raise SystemExit(f"model_compare: FAIL cannot run, {stop.code}") from None
+        raise
 
 
 if __name__ == "__main__":
