@@ -1,19 +1,19 @@
 name,figure,value
 xbs_slice,bench_throughput_gbps,576
-xbs_slice,cell_area_um2,7679.2
+xbs_slice,cell_area_um2,7662.88
 xbs_slice,core_area_um2,19714
 xbs_slice,die_area_um2,20951.1
 xbs_slice,excepted_endpoints,8
 xbs_slice,exceptions,6
-xbs_slice,hold_slack_ns,0.005141
+xbs_slice,hold_slack_ns,0.005782
 xbs_slice,max_delays_ns,0.888889
 xbs_slice,outline_aspect,1.19894
 xbs_slice,period_ns,0.888889
-xbs_slice,power_mw,113.459
-xbs_slice,setup_slack_ns,0.055299
-xbs_slice,synth_cells,35255
+xbs_slice,power_mw,113.267
+xbs_slice,setup_slack_ns,0.108752
+xbs_slice,synth_cells,35855
 xbs_slice,timed_endpoints,51894
-xbs_slice,wire_length_um,372993
+xbs_slice,wire_length_um,376221
 xbs_slice_eco1,bench_throughput_gbps,576
 xbs_slice_eco1,cell_area_um2,7767.07
 xbs_slice_eco1,core_area_um2,19714
@@ -29,22 +29,37 @@ xbs_slice_eco1,setup_slack_ns,0.034981
 xbs_slice_eco1,synth_cells,35214
 xbs_slice_eco1,timed_endpoints,51888
 xbs_slice_eco1,wire_length_um,364251
+xbs_slice_g125,bench_throughput_gbps,576
+xbs_slice_g125,cell_area_um2,7662.88
+xbs_slice_g125,core_area_um2,19714
+xbs_slice_g125,die_area_um2,20951.1
+xbs_slice_g125,excepted_endpoints,8
+xbs_slice_g125,exceptions,6
+xbs_slice_g125,hold_slack_ns,0.005782
+xbs_slice_g125,max_delays_ns,0.8
+xbs_slice_g125,outline_aspect,1.19894
+xbs_slice_g125,period_ns,0.8
+xbs_slice_g125,power_mw,126.091
+xbs_slice_g125,setup_slack_ns,0.022563
+xbs_slice_g125,synth_cells,35855
+xbs_slice_g125,timed_endpoints,51894
+xbs_slice_g125,wire_length_um,376221
 xbs_slice_revb,bench_throughput_gbps,576
-xbs_slice_revb,cell_area_um2,7679.2
+xbs_slice_revb,cell_area_um2,7662.88
 xbs_slice_revb,core_area_um2,19714
 xbs_slice_revb,die_area_um2,20951.1
-xbs_slice_revb,eco_changed_share,0.00629411
+xbs_slice_revb,eco_changed_share,0.00621871
 xbs_slice_revb,excepted_endpoints,8
 xbs_slice_revb,exceptions,6
-xbs_slice_revb,hold_slack_ns,0.005141
+xbs_slice_revb,hold_slack_ns,0.005216
 xbs_slice_revb,max_delays_ns,0.888889
 xbs_slice_revb,outline_aspect,1.19894
 xbs_slice_revb,period_ns,0.888889
-xbs_slice_revb,power_mw,113.776
-xbs_slice_revb,setup_slack_ns,0.055453
-xbs_slice_revb,synth_cells,35255
+xbs_slice_revb,power_mw,113.592
+xbs_slice_revb,setup_slack_ns,0.108752
+xbs_slice_revb,synth_cells,35855
 xbs_slice_revb,timed_endpoints,51894
-xbs_slice_revb,wire_length_um,385886
+xbs_slice_revb,wire_length_um,389327
 xbs_slice_revb_eco1,bench_throughput_gbps,576
 xbs_slice_revb_eco1,cell_area_um2,7767.07
 xbs_slice_revb_eco1,core_area_um2,19714
@@ -61,3 +76,19 @@ xbs_slice_revb_eco1,setup_slack_ns,0.035877
 xbs_slice_revb_eco1,synth_cells,35214
 xbs_slice_revb_eco1,timed_endpoints,51888
 xbs_slice_revb_eco1,wire_length_um,377255
+xbs_slice_revb_g125,bench_throughput_gbps,576
+xbs_slice_revb_g125,cell_area_um2,7662.88
+xbs_slice_revb_g125,core_area_um2,19714
+xbs_slice_revb_g125,die_area_um2,20951.1
+xbs_slice_revb_g125,eco_changed_share,0.00621871
+xbs_slice_revb_g125,excepted_endpoints,8
+xbs_slice_revb_g125,exceptions,6
+xbs_slice_revb_g125,hold_slack_ns,0.005216
+xbs_slice_revb_g125,max_delays_ns,0.8
+xbs_slice_revb_g125,outline_aspect,1.19894
+xbs_slice_revb_g125,period_ns,0.8
+xbs_slice_revb_g125,power_mw,126.451
+xbs_slice_revb_g125,setup_slack_ns,0.022563
+xbs_slice_revb_g125,synth_cells,35855
+xbs_slice_revb_g125,timed_endpoints,51894
+xbs_slice_revb_g125,wire_length_um,389327
