@@ -1,17 +1,17 @@
 Design review of xbs_slice
 ==========================
 
-The plan of ``xbs_slice`` was reviewed against the requirements by reviewers who had no part in the
-design. They worked concrete cases through it and recomputed its budgets, and they reported each fault
-with the case that fails. The faults were fixed in the plan. A second review of the plan against the
-requirements, after the RTL freeze, found DR-20 to DR-25. Each was run on the design as it stood, and the
-design was changed only where the case failed. DR-26 was found by reading the logic that two surviving
-mutants change. The plan for spare cells and for checking the hand-off timing model at every port was
-reviewed in the same way before that work, and found DR-27 to DR-30. The plan of the metal-only register
-change of release 1.2 was reviewed in the same way, and so was the plan of release 1.3 for the hold repair
-cells of the next base layers, which found DR-36 to DR-39. The checks named for DR-31 to DR-35 belong to the
-changed levels of release 1.2 and run from its commit (eea9923), since those levels left the main build
-with release 1.3. Bench runs are named by their ``test`` argument.
+The plan of ``xbs_slice`` was reviewed against the requirements. Concrete cases were worked through it and its
+budgets recomputed, and each fault is given with the case that fails. The faults were fixed in the plan. A
+second review of the plan against the requirements, after the RTL freeze, found DR-20 to DR-25. Each was run
+on the design as it stood, and the design was changed only where the case failed. DR-26 was found by reading
+the logic that two surviving mutants change. The plan for spare cells and for checking the hand-off timing
+model at every port was reviewed in the same way before that work, and found DR-27 to DR-30. The plan of the
+metal-only register change of release 1.2 was reviewed in the same way, and so was the plan of release 1.3 for
+the hold repair cells of the next base layers, which found DR-36 to DR-39. The checks named for DR-31 to DR-35
+belong to the changed levels of release 1.2 and run from its commit (eea9923), since those levels left the
+main build with release 1.3. The plan of release 1.4 for the 1.25 GHz grade was reviewed in the same way and
+found DR-40 to DR-44. Bench runs are named by their ``test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -378,6 +378,52 @@ with release 1.3. Bench runs are named by their ``test`` argument.
        revision A).
      - ``insertion.txt`` of the views step in each revision, with a copy 10.5 ps late that must fail, and
        ``own-model-compare`` on the release 1.3 layouts
+   * - DR-40 the egress ready fix already mostly in place
+     - At 800 ps release 1.3's worst path runs from ``egr_ready`` to an entry's clock gate enable. In the
+       elastic buffer ``egr_ready`` already only selects between next states computed from registers, except
+       the clock gate enables, which decode the write pointer after the select. Terms computed a cycle
+       ahead would need about 96 new flip-flops, which release 1.3's RTL has no partner for.
+     - serious
+     - The RTL decodes each entry's load enable for both cases from registers and lets ``egr_ready`` select
+       between them, with no new register. The buffer tree, cell order and Vt close in the netlist and
+       layout, judged on the placed and routed path reports.
+     - the ``egr_ready`` groups before (release 1.3 at 800 ps, run record First timing of the 1.25 GHz grade
+       by path group) and after (run record Release 1.4, Timing by group), ``make eqcheck-rtl-freeze`` with
+       the registers paired by name, and the locked testbench
+   * - DR-41 revision B's deficit larger than revision A's
+     - Revision B's logic, placement and tree are frozen outside ``pt_out`` and ``sch_valid``, so its ECO
+       cannot mend a path. On release 1.3 at 800 ps the crossing from ``axi_clk`` to ``clk`` was -1.9 ps in
+       revision A and -4.3 ps in revision B, and a group closed in A by less than the ECO's cost opens in B.
+     - serious
+     - Both release 1.3 layouts are timed by group at the grade first, with the ECO's cost on each group,
+       and revision A closes each group with at least that margin.
+     - the first timing of both layouts by group with the column B - A, and the sign-off of
+       ``xbs_slice_revb_g125``
+   * - DR-42 uncertainty below the locked figure
+     - 3% of a period variable gives 26.667 and 53.333 ps at 1.125 GHz, below the locked 26.7 and 53.4 ps,
+       which fails sign-off's sdc check of ``xbs_slice``.
+     - lesser
+     - Each grade's uncertainties are typed values rounded up to 0.1 ps, in the grade file of the
+       constraints.
+     - sign-off's sdc check at all four levels
+   * - DR-43 hold repair margin lowered for the whole design
+     - A setup margin of hold repair lowered everywhere for 800 ps lets hold delay back onto the
+       ``egr_ready`` segments, while the 65 ps margin binds only on setup-critical ends, whose hold is high.
+     - lesser
+     - The margin stays at 65 ps. The route stage counts the hold ends left under its 7 ps margin and those
+       of them that the setup margin held back, for a delay cell on the end's own branch. On the release
+       1.4 layout none is left under the margin (184 under 12 ps, none with less than 65 ps of setup slack).
+     - the hold repair table by cause (run record Release 1.4, Hold repair cells), the count in the route
+       log, and the hold cells on the worst setup path in ``make release-paths``
+   * - DR-44 reset bound left at the slower grade
+     - The reset bound was the number 888.889 in the common constraints, read by both modes, so at 1.25 GHz
+       it would grant the reset 88.9 ps more than a core period, and the hand-off constraints would disagree
+       with the block's.
+     - lesser
+     - The bound is ``$clk_period`` of the grade in both modes, and the hand-off constraints take it from
+       the same grade file.
+     - sign-off timing of the grade's levels (reset bound +735.7 ps at 800 ps on sign-off's parasitics) and
+       the reset pins of ``own-model-compare`` at each grade
 
 The latency assertion checks in every run that word 0 of each driven lane leaves within eight cycles of
 its boundary.

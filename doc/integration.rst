@@ -16,6 +16,14 @@ within 10 ps of release 1.2's at every corner (Hand-off constraints), so a chip 
 takes release 1.3 without a change to its floorplan, its clock tree or its budgets. The layout inside is
 new: the clock tree, the scan chain order, the hold delay cells and the placement differ.
 
+Release 1.4 builds one layout of each revision that closes at 1.25 GHz, signed off at both speed grades
+as ``xbs_slice`` and ``xbs_slice_g125`` (revision A) and ``xbs_slice_revb`` and ``xbs_slice_revb_g125``
+(revision B). The chip sorts its parts into the two grades at test, so the same views serve both, with a
+hand-off constraint file for each grade (Hand-off constraints). Pins, pin order, abstract and port budgets
+in ps are those of release 1.3, and the mean insertion delays stay within 10 ps of release 1.2's, so a
+chip built around release 1.3 takes release 1.4 without a change to its floorplan, its clock tree or its
+budgets.
+
 Pins
 ----
 
@@ -173,19 +181,49 @@ therefore meets its own budgets with that margin to spare.
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
-The signed-off constraints find the mean clock arrival from the routed clock tree, which a timer that
-holds only the block's timing model cannot see. The hand-off constraints therefore count every budget
-from the clock pins. For each mode, corner and revision one file gives the clocks, their uncertainties,
-the 50 ps between the clock pins, the case analysis of the mode, the load, the reset bound and the port
-delays. Each input delay is the budget plus the mean insertion delay of its clock at that corner, and
-each output delay is the budget less it. Minimum delays move in the same way. Where the model was found
-optimistic against the signed-off timing, the delays of the port group are tightened further by the
-margin given in Timing models against sign-off. The files propagate the clocks, because the timing models
-carry the block's clock tree and their arcs count from the clock pins only then. They leave out the
-driving cell, which names a library that the chip need not load, and the on-chip variation, which the
-models already hold.
+The signed-off constraints find the mean clock arrival from the routed clock tree, which a timer that holds
+only the block's timing model cannot see. The hand-off constraints therefore count every budget from the clock
+pins. For each speed grade, mode, corner and revision one file gives the clocks, their uncertainties, the 50
+ps between the clock pins, the case analysis of the mode, the load, the reset bound and the port delays. Each
+input delay is the budget plus the mean insertion delay of its clock at that corner, and each output delay is
+the budget less it. Minimum delays move in the same way. Where the model was found optimistic against the
+signed-off timing, the delays of the port group are tightened further by the margin given in Timing models
+against sign-off. The files propagate the clocks, because the timing models carry the block's clock tree and
+their arcs count from the clock pins only then. They leave out the driving cell, which names a library that
+the chip need not load, and the on-chip variation, which the models already hold.
 
-The insertion delays below were measured by the views step on each revision of the release 1.3 layout,
+Each grade's files are written with the limits of that grade's sign-off level and sit beside each other
+in the ``handoff`` folder of each revision's views. The 1.125 GHz files keep the names that earlier
+releases used, and the 1.25 GHz files carry ``_g125`` like the grade's sign-off levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 28 30
+
+   * - grade
+     - ``clk``, ``axi_clk``
+     - sign-off levels
+     - hand-off files
+   * - 1.125 GHz
+     - 888.889 ps, 1,777.778 ps
+     - ``xbs_slice``, ``xbs_slice_revb``
+     - ``xbs_slice_MODE_CORNER.sdc``
+   * - 1.25 GHz
+     - 800.0 ps, 1,600.0 ps
+     - ``xbs_slice_g125``, ``xbs_slice_revb_g125``
+     - ``xbs_slice_g125_MODE_CORNER.sdc``
+
+The port budgets are the same number of ps at both grades, except the scan ports of ``func``, whose 40%
+follows the period. The two grades' files therefore differ in the clocks and their setup uncertainties,
+the reset bound and the scan port delays of ``func``. The ``shift`` files differ in the reset bound alone.
+
+One set of timing models serves both grades, because the models do not depend on the clock period. Only
+their minimum period arcs take off the setup uncertainty of the constraints that the views step reads,
+which are those of the 1.25 GHz grade. On revision A of the release 1.3 layout at SS they gave 829.7 ps for
+``clk`` and 753.0 ps for ``axi_clk``, 2.7 ps and 5.4 ps less than the same models written at 1.125 GHz.
+Every other arc is identical.
+
+The insertion delays below were measured by the views step on each revision of the release 1.4 layout,
 in the session that writes the model. The chip balances its tree to these figures, so the views step
 also holds each of them within 10 ps of release 1.2's (``insertion.txt`` in each views folder) and stops
 the build otherwise. The explanation that follows of how the figures relate to sign-off's clock arrival
@@ -198,49 +236,51 @@ Sign-off's parasitics in place of the views step's add another 4.1 ps, because i
 upper levels of the tree more capacitance. The hand-off constraints use the views step's figure, because
 the chip's own driver sets the edge at the clock pins and the model follows that edge through its tables.
 The 21.0 ps of the assumed driver and the extraction, and the 25.6 ps between the mean and the late or
-early arrival that sign-off counts from, are part of the margins. In release 1.3 the insertion delays
-differ between the revisions by at most 2.8 ps (``axi_clk`` at SS).
+early arrival that sign-off counts from, are part of the margins. In release 1.4 the insertion delays
+differ between the revisions by at most 2.4 ps (``axi_clk`` at SS).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - mean insertion delay, release 1.3 (release 1.2)
+   * - mean insertion delay, release 1.4 (release 1.2)
      - SS
      - TT
      - FF
    * - ``clk``, revision A
-     - 272.3 ps (275.0)
-     - 195.2 ps (197.2)
-     - 151.9 ps (153.4)
+     - 277.9 ps (275.0)
+     - 199.2 ps (197.2)
+     - 155.0 ps (153.4)
    * - ``axi_clk``, revision A
-     - 287.1 ps (293.3)
-     - 210.2 ps (215.8)
-     - 166.7 ps (172.1)
+     - 289.0 ps (293.3)
+     - 213.7 ps (215.8)
+     - 171.1 ps (172.1)
    * - ``clk``, revision B
-     - 272.8 ps (275.4)
-     - 195.6 ps (197.5)
-     - 152.2 ps (153.6)
+     - 278.4 ps (275.4)
+     - 199.5 ps (197.5)
+     - 155.2 ps (153.6)
    * - ``axi_clk``, revision B
-     - 289.9 ps (295.3)
-     - 212.1 ps (217.1)
-     - 168.0 ps (173.1)
+     - 291.4 ps (295.3)
+     - 215.2 ps (217.1)
+     - 172.2 ps (173.1)
 
 No register is clocked apart from its tree on purpose, so no port group carries an intended offset, and
-the budgets of every port count from these means as before. The ``axi_clk`` tree arrives 5 to 6 ps earlier
-than in release 1.2, because the delay chain at its root ends where it best matches the core registers
-that it exchanges data with, and that match moved with the new tree.
+the budgets of every port count from these means as before. The ``axi_clk`` tree arrives 1 to 4 ps earlier
+than in release 1.2 and ``clk`` 2 to 3 ps later, because the delay chain at the ``axi_clk`` root ends where
+it best matches the core registers that it exchanges data with, and that match moved with the new tree.
 
-The signed-off constraints bound each reset from its pin to the first synchronizer stage by one core
-period with ``-ignore_clock_latency``, which counts the wires and buffers alone. The model's arcs at
-``rst_n`` and ``axi_rst_n`` already take off the synchronizer's clock arrival, so the same exception on the
-model would allow the insertion delay more (on the release 1.0 layout, 1,133.9 ps of slack on ``rst_n`` at
-SS against 829.1 ps signed off). The hand-off constraints therefore give each reset an input delay of the
-mean insertion delay of its clock and a ``set_max_delay`` of 888.889 ps that keeps the clock latency and
-uncertainty. Flat timing and the model read this bound alike. On revision A of the release 1.1 layout at
-SS they give 793.0 and 788.1 ps of slack on ``rst_n`` and 756.3 and 755.9 ps on ``axi_rst_n``, where the
-signed-off bound gives 827.5 and 824.1 ps. The new bound is tighter than the signed-off one by the clock
-uncertainty and the synchronizer's distance from the mean arrival.
+The signed-off constraints bound each reset from its pin to the first synchronizer stage by one core period of
+the grade, in both modes, with ``-ignore_clock_latency``, which counts the wires and buffers alone. The
+model's arcs at ``rst_n`` and ``axi_rst_n`` already take off the synchronizer's clock arrival, so the same
+exception on the model would allow the insertion delay more (on the release 1.0 layout, 1,133.9 ps of slack on
+``rst_n`` at SS against 829.1 ps signed off). The hand-off constraints therefore give each reset an input
+delay of the mean insertion delay of its clock and a ``set_max_delay`` that keeps the clock latency and
+uncertainty. The bound is one ``clk`` period of the grade less the reset margin of the margin table, which is
+0 at both grades because the model is pessimistic at both resets. The files give 888.889 ps at 1.125 GHz and
+800.000 ps at 1.25 GHz, in ``func`` and ``shift``. Flat timing and the model read this bound alike. On
+revision A of the release 1.1 layout at SS they give 793.0 and 788.1 ps of slack on ``rst_n`` and 756.3 and
+755.9 ps on ``axi_rst_n``, where the signed-off bound gives 827.5 and 824.1 ps. The new bound is tighter than
+the signed-off one by the clock uncertainty and the synchronizer's distance from the mean arrival.
 
 ``make views`` reads each hand-off file with the block's timing model of its mode and corner and nothing
 else, under a top that only instantiates the block. A warning or error while the constraints are read
@@ -255,14 +295,16 @@ sets the derates to 1, and at -17.4 ps at 20%. Derates in the chip's constraints
 the block's own. The model's clock tree path attributes carry no derate. A model written by OpenSTA's own
 writer would hold no derate, because that writer sets them aside while it builds the arcs.
 
-``make own-model-compare`` times every port bit of both revisions in both modes at SS, TT and FF twice:
-flat, with the routed netlist, sign-off's parasitics and libraries, the signed-off constraints, derates,
-driver and load, and on the model under its hand-off constraints with the same driver. The flat run must
-reproduce sign-off's worst setup and hold to 0.1 ps before it counts. Where a revision's budgets differ
+``make own-model-compare`` times every port bit of both revisions in both modes at SS, TT and FF, at each
+speed grade, twice: flat, with the routed netlist, the parasitics and libraries of the grade's sign-off
+level, the signed-off constraints of the grade, derates, driver and load, and on the model under the
+grade's hand-off constraints with the same driver. The flat run must reproduce that level's worst setup
+and hold to 0.1 ps before it counts. Where a revision's budgets differ
 from the signed-off constraints, the flat slack is moved by the difference. A model is accepted where no
 port's setup or hold slack on the model exceeds the flat slack by more than 2 ps. The check prints every
-port outside that and fails, and a copy of the model with one setup arc edited fails it
-(``make own-case-model-compare``).
+port outside that and fails, and a copy of the model with one setup arc edited fails it at both grades
+(``make own-case-model-compare``). Each grade's twelve cases are judged on their own and then together.
+``make own-model-compare-1125`` and ``make own-model-compare-1250`` run one grade alone.
 
 The figures below come from this comparison on the release 1.1 layout (commit 3571ad2) and the sign-off
 run of that commit, as recorded in Timing models against signed-off flat timing. The comparison ran with
@@ -380,12 +422,11 @@ can move them, as the spare cells of release 1.1 moved them by up to 8.5 ps, and
 until they are measured again. Each run of the comparison writes the margins that would cover it into its
 output folder, from which the table is renewed.
 
-The tables here describe the release 1.1 layout. The hand-off files of release 1.3 carry the table
-measured on the release 1.3 layouts (``flow/model_compare_margins.csv``), which moved every entry against
-release 1.1's, by up to 10.6 ps setup and 6.2 ps hold, with a largest margin of 58.3 ps setup and 34.5 ps
-hold. With it the comparison on the release 1.3 layouts passed 12 of 12 with no port outside 2 ps (run
-record Release 1.3, Record). The changed levels of release 1.2 had used a table of their own, measured on
-their layouts.
+The tables here describe the release 1.1 layout. The hand-off files of release 1.4 carry the table measured on
+the release 1.4 layouts at each grade (``flow/model_compare_margins.csv``), which moved every entry against
+release 1.3's, by up to 11.0 ps setup and 7.2 ps hold. With it the comparison on the release 1.4 layouts
+passed 12 of 12 at each grade with no port outside 2 ps (run record Release 1.4, Record). The changed levels
+of release 1.2 had used a table of their own, measured on their layouts.
 
 Read alone on the models of the release 1.1 layout, the hand-off files with the margins give the following
 worst slacks, close to the signed-off +56.2 ps setup at SS and +5.6 ps hold at FF of revision A and +54.2
@@ -616,8 +657,8 @@ and checksum. None of the built views is committed.
      - ``xbs_slice_ss.spef``, ``_tt``, ``_ff``
      - extracted parasitics. The kit has one set of extraction rules, so the three differ only in name
    * - SDC
-     - ``handoff/xbs_slice_func_ss.sdc`` and the others
-     - hand-off constraints for each mode and corner
+     - ``handoff/xbs_slice_func_ss.sdc`` and the others, ``handoff/xbs_slice_g125_func_ss.sdc`` and the others
+     - hand-off constraints for each mode and corner, at 1.125 GHz and at 1.25 GHz
    * - pin order
      - ``xbs_slice_rev_a.pins.csv`` or ``_rev_b``
      - every pin with its layer, coordinates and edge
@@ -639,13 +680,14 @@ outputs as unconstrained in that mode.
 Views against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make compare-views-1-2`` holds the pin order and the LEF abstract of each revision to those of
-release 1.2 of the same revision, pin for pin, with the macro header and the obstructions, and stops on
-any difference. Release 1.2's views are not committed, so the comparison reads them from a build of
-commit eea9923 (README, Release 1.2). A copy of the pin order and a copy of the abstract, each with one
-ingress pin moved, fail the same comparison. On the release 1.3 layouts both revisions kept all 1,799
-pins of the pin order and all 1,801 pins of the abstract, the two supply pins among them, with the same
-size and obstructions.
+``make compare-views-1-3`` holds the pin order and the LEF abstract of each revision to those of
+release 1.3 of the same revision, pin for pin, with the macro header and the obstructions, and stops on
+any difference (``make compare-views-1-2`` does the same against release 1.2). The earlier views are not
+committed, so the comparison reads them from a build of the release's own commit, 5c6c6fe for release 1.3
+(README, Status). A copy of the pin order and a copy of the abstract, each with one ingress pin moved,
+fail the same comparison. On the release 1.4 layouts both revisions kept all 1,799 pins of the pin order
+and all 1,801 pins of the abstract of release 1.3, the two supply pins among them, with the same size and
+obstructions.
 
 Spare cells
 -----------

@@ -39,6 +39,46 @@ asynchronous clocks. Because the two clocks reach the block on separate pins, th
 coinciding edges up to 50 ps apart in either order. Every path between the clocks carries these 50 ps as
 added setup and hold uncertainty, which inside the block has its insertion delays matched.
 
+Speed grades
+~~~~~~~~~~~~
+
+One set of masks is sold in two speed grades, sorted at test. The 1.125 GHz grade is the one above, and a
+1.25 GHz grade runs the same layout faster. Function, latency in cycles, port budgets in ps, scan shift and
+hold uncertainty are the same in both. Each grade's periods and setup uncertainties stand in one constraint
+file and are typed values, 3% of the period rounded up to 0.1 ps. The reset bound is one ``clk`` period of
+the grade in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+   * - sign-off levels (revision A, revision B)
+     - ``xbs_slice``, ``xbs_slice_revb``
+     - ``xbs_slice_g125``, ``xbs_slice_revb_g125``
+   * - ``clk`` period, setup uncertainty
+     - 888.889 ps, 26.7 ps
+     - 800.0 ps, 24.0 ps
+   * - ``axi_clk`` period, setup uncertainty
+     - 1777.778 ps, 53.4 ps
+     - 1600.0 ps, 48.0 ps
+   * - reset bound
+     - 888.889 ps
+     - 800.0 ps
+   * - SRAM power for the drop analysis
+     - 4.0 mW each
+     - 4.5 mW each
+   * - throughput at full load
+     - 576 Gb/s
+     - 640 Gb/s
+
+The testbench converts words per cycle to Gb/s at 1.125 GHz, so its figure of 576 Gb/s means one word per
+port and cycle at either grade, which is 640 Gb/s at 1.25 GHz. The layout is closed with the 1.25 GHz
+constraints. Since the budgets are the same in ps, the 1.125 GHz timing follows from it with 88.9 ps more
+in every ``clk`` stage.
+
 Each domain has an active-low reset, ``rst_n`` for ``clk`` and ``axi_rst_n`` for ``axi_clk``. A reset is
 asynchronous at the pin and passes through a two-stage synchronizer (``reset_sync``) built of plain
 flip-flops. Because the kit's scan flip-flops have no asynchronous reset, the synchronizer samples the pin
@@ -338,8 +378,8 @@ instead. Figures that rest on that view are estimates.
      - 8 ps
    * - ``axi_clk`` period
      - 1777.8 ps
-   * - ``axi_clk`` setup uncertainty, 3% of its period
-     - 53.3 ps
+   * - ``axi_clk`` setup uncertainty, 3% of its period rounded up
+     - 53.4 ps
 
 The clock-to-output delay of the SRAM is 218 ps in its typical view and about 240 ps with the derate. That
 leaves about 620 ps of the read stage for the wire from the macro, the stamp compare and the capture
@@ -354,7 +394,8 @@ Ports
 
 Port budgets are the external delays, counted from the mean clock arrival at the port registers. Minimum
 delays are 0. The inputs are driven by ``BUFx2_ASAP7_75t_R`` and the outputs drive 10 fF. The time left
-inside the block is the period less the budget and the setup uncertainty.
+inside the block is the period less the budget and the setup uncertainty, as given here for the 1.125 GHz
+grade. The 1.25 GHz grade keeps the budgets in ps and leaves 86.2 ps less for a ``clk`` port.
 
 .. list-table::
    :header-rows: 1
@@ -549,7 +590,7 @@ room for the port buffers that the ECO moves there.
    Routed revision A, with each unit in its own colour, the spare cells in black and the pin bands of
    revisions A and B outside the die edge. Fill, tap and decap cells are left out, and buffers and
    top-level gates are grey. The picture is drawn by ``make picture-units`` from the routed DEF files of
-   both revisions of release 1.3.
+   both revisions of release 1.4.
 
 The crossbar is placed in the upper middle of the core, between the deskew banks on its west side and the
 elastic buffers on its east side, above the schedule queue. In the routed layout of release 1.1, measured

@@ -67,3 +67,36 @@ layout; release 1.2 is rebuilt from its own commit (eea9923), as the README says
 
 The outline of the first freeze is kept. The figures of the new RTL's synthesis and layout are in the run
 record Release 1.3.
+
+Fourth freeze
+-------------
+
+The 1.25 GHz grade of release 1.4 changed one file, ``rtl/elastic_buffer.sv``, at commit aaa31d1. Timed at
+800 ps, release 1.3's worst path ran from ``egr_ready[14]`` to an entry's clock gate enable (-29.2 ps in
+revision A, run record First timing of the 1.25 GHz grade by path group), and its group held 15 of the 48
+failing ends. Every other next state of the elastic buffer was already computed from registers for both
+the emptied and the held case, with ``egr_ready`` selecting between them, but each entry's clock gate
+enable decoded the write pointer after that select. The change decodes the write pointer into per-entry
+load enables of both cases and lets ``egr_ready`` select between the two, so the pin sees one gate and a
+select ahead of every endpoint, the clock gates included. No register is added, removed or widened.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - locked testbench on the new RTL
+     - 12 passed, 0 failed (``make test``)
+   * - the new RTL against the synthesized netlist
+     - EQUIVALENT (``make eqcheck``)
+   * - release 1.3's frozen RTL against that netlist
+     - EQUIVALENT, 2,481 compare points, 857 outputs and 1,168 SRAM pins (``make eqcheck-rtl-freeze``)
+   * - registers of both RTLs paired by name and width
+     - 769 register cells (12,171 bits) in each, none unpaired; a copy with one register renamed fails
+   * - synthesis at 800 ps
+     - 35,855 cells (release 1.3: 35,255 at 888.9 ps), 6,016.2 um2, worst setup -18.1 ps on the estimate
+
+The release 1.3 RTL is rebuilt for the proof from ``rtl/`` and the reverse patch
+``tests/rtl_release_1_3/to_release_1_3.patch``, and must hash to the files of commit 5c6c6fe listed
+beside it. From this commit on, the RTL of release 1.4 is the frozen RTL. The outline of the first freeze
+is kept.

@@ -33,3 +33,10 @@ early_ingress_and_pass_through,f51d897,route,70.7,0.0,7.1,0,0,,,runs/early_leave
 chain_bands_west_to_east,84bff43,route,51.7,0.0,7.5,0,0,,,chain walk in 4 ps bands of arrival from west to east; scan hops 33.4 mm against 34.7; sign-off power 113.30 mW
 chain_bands_power_recovery,84bff43,route,55.8,0.0,7.2,0,0,,,the same with repair_timing -recover_power above 45 ps of setup slack; sign-off power 113.26 mW
 record_1_3,21b667f,signoff,55.3,0.0,5.1,0,0,43215,7679,SIGNOFF PASS at both levels (28 and 29 checks) with --record on the working copy in 3845 s; power 113.46 and 113.78 mW; runs/signoff.csv rewritten
+grade_first_timing_1_3,c3e7a1b,route,-29.2,-386.9,5.2,0,0,43215,7679,release 1.3 layouts timed by group at 800 ps in the router's timer; 48 failing ends in A and 46 in B; runs/grade_first_timing.rst
+grade_800_first,aaa31d1,cts,22.0,0.0,4.6,,,,,flow at 800 ps with the entry decode RTL; skew 66.1 ps at SS from a BUFx2 above two SRAM clock buffers
+grade_800_first,aaa31d1,global_route,19.3,0.0,5.2,1,,,,1 track of overflow as in release 1.3
+grade_800_tree_fix,bb1aff5,cts,23.9,0.0,4.6,,,,,weak tree buffer above an SRAM clock buffer made BUFx12f; skew 42.8 ps at SS after the tree
+grade_800_tree_fix,bb1aff5,route,17.5,0.0,7.2,0,0,43747,,sign-off at 800 ps setup +22.3 ps hold +5.8 ps (B +5.3); electrical failed on 5 slew pins up to 0.3334 ns
+grade_800_slew_margin,7b922be,route,17.8,0.0,7.2,0,0,43739,,slew repaired 10% under the limits on global routes; sign-off electrical passes
+record_1_4,7b922be,signoff,22.6,0.0,5.8,0,0,43739,7663,four levels with --record in parts; 1.125 GHz setup +108.8 ps; power 113.27 and 113.59 mW at 1.125 GHz and 126.09 and 126.45 mW at 1.25 GHz; hold B +5.2 ps
