@@ -11,7 +11,8 @@ own commit.
 Run
 ---
 
-RELEASE_RUN
+The release run, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of the release commit with an
+empty ``build/``, is given here once it has run.
 
 Record
 ------
@@ -314,4 +315,4 @@ and the copies with one ingress pin moved 0.9 um fail the comparison.
 Not run
 -------
 
-NOT_RUN
+Listed once the release run has run.
