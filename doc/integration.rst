@@ -218,7 +218,7 @@ follows the period. The two grades' files therefore differ in the clocks and the
 the reset bound and the scan port delays of ``func``. The ``shift`` files differ in the reset bound alone.
 
 One set of timing models serves both grades, because the models do not depend on the clock period. Only
-their minimum period arcs take off the setup uncertainty of the constraints that the views step reads,
+their minimum period arcs include the setup uncertainty of the constraints that the views step reads,
 which are those of the 1.25 GHz grade. On revision A of the release 1.3 layout at SS they gave 829.7 ps for
 ``clk`` and 753.0 ps for ``axi_clk``, 2.7 ps and 5.4 ps less than the same models written at 1.125 GHz.
 Every other arc is identical.
