@@ -559,3 +559,171 @@ comparison ran once more::
 
 The largest excess of the model over flat timing is 0.0 ps in every case, as in release 1.1. Each run
 took about 7.5 minutes.
+
+Speed grades
+------------
+
+The hand-off views carry constraints for both speed grades, and the comparison runs at both (commits
+d1252f1 and a40f134). The layouts of release 1.4 did not exist yet, so the work was done on release 1.3's
+layouts (the routed databases, views and
+GDS of a build of 5c6c6fe) with release 1.3's sign-off folders of ``xbs_slice`` and ``xbs_slice_revb`` for
+1.125 GHz. The 1.25 GHz levels were given sign-off's timing group alone on the same layouts::
+
+   signoff run signoff/xbs_slice_g125.toml --only timing -j 2 --out build/signoff/xbs_slice_g125
+
+and the same for ``xbs_slice_revb_g125``. Both reproduce the parasitics and library copies of the
+1.125 GHz folders byte for byte (SPEF compared without the date line). These layouts were closed at
+1.125 GHz, so both levels miss setup at 1.25 GHz, which the comparison does not judge::
+
+   fail setup/func/SS: -0.03089 ns (at least 0), egr_ready[14] to g_egress[14].u_elastic_buffer.g_entry[3].u_gate.u_cell/ENA; 49 of 25098 endpoints miss, by 0.2629 ns in all
+   figures: period_ns=0.8 setup_slack_ns=-0.03089 hold_slack_ns=0.005141 timed_endpoints=51894 exceptions=6 excepted_endpoints=8 max_delays_ns=0.8
+
+Revision B gave -30.7 ps and +5.1 ps. Beside four full sign-off runs of other work, the two groups took
+3,838 s and 3,667 s. The first run of revision B was stopped from outside after 53 minutes and was run
+again.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make views views-revb``, with ``-o`` for the routed databases and the layout GDS files and the release
+views touched, rewrote the two ``handoff`` folders and the views lists and nothing else, in 14 s. The
+1.125 GHz files are byte for byte those of release 1.3. The checks of the step print, for revision A:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 20 18
+
+   * - mode, corner
+     - 1.125 GHz setup
+     - 1.125 GHz hold
+     - 1.25 GHz setup
+     - 1.25 GHz hold
+   * - ``func`` SS
+     - 45.4 ps
+     - 26.3 ps
+     - -40.8 ps
+     - 26.3 ps
+   * - ``func`` TT
+     - 176.2 ps
+     - 11.9 ps
+     - 90.0 ps
+     - 11.9 ps
+   * - ``func`` FF
+     - 245.9 ps
+     - 6.1 ps
+     - 159.8 ps
+     - 6.2 ps
+   * - ``shift`` SS
+     - 661.9 ps
+     - 26.3 ps
+     - 573.0 ps
+     - 26.3 ps
+
+Revision B lies within 2.5 ps of these. The ``shift`` setup moves by the 88.9 ps of the reset bound, which
+is the worst path of that mode. The reset bound of every file is::
+
+   set_max_delay 888.889 -from [get_ports {rst_n axi_rst_n}]    1.125 GHz, 12 files
+   set_max_delay 800.000 -from [get_ports {rst_n axi_rst_n}]    1.25 GHz, 12 files
+
+The timing models stay as they were. Revision A's ``func`` SS model written again at each grade from the
+same database differs only in the two ``minimum_period`` arcs (``clk`` 832.40 and 829.70 ps, ``axi_clk``
+758.36 and 752.96 ps), by the difference of the setup uncertainties. Written at 1.125 GHz it is byte for
+byte the release model.
+
+Comparison
+~~~~~~~~~~
+
+With the 1.25 GHz rows of the margin table a copy of the 1.125 GHz rows, the comparison passed at both
+grades::
+
+   model_compare: 1250 MHz A func SS: 1753 ports, model against flat setup +0.0 ps (scan_in[7]) to -61.6 ps (axi_rst_n), hold +0.0 ps (pt_in[224]) to -18.2 ps (s_axi_awaddr[5]), 0 outside 2 ps
+   model_compare: 1250 MHz B func SS: 1753 ports, model against flat setup +0.0 ps (scan_in[7]) to -60.4 ps (axi_rst_n), hold +0.0 ps (egr_ready[1]) to -22.7 ps (pt_out[242]), 0 outside 2 ps
+   model_compare: 1125 MHz: PASS 12 of 12 within 2 ps
+   model_compare: 1250 MHz: PASS 12 of 12 within 2 ps
+   model_compare: PASS 24 of 24 within 2 ps
+
+The largest excess of the model over flat timing is +0.05 ps at both grades (``scan_in[15]`` hold,
+revision A, ``func`` FF). The resets stay pessimistic on the model by 25.9 ps or more at 1.25 GHz and
+28.6 ps or more at 1.125 GHz, so neither grade has a reset margin. The renewed table moved 16 of the 132
+rows of 1.25 GHz by 0.1 ps, and 9 rows of 1.125 GHz by 0.1 ps, which is the rounding of the renewal.
+This first table served these layouts only. Release 1.4 measured both grades again on its own layouts
+(run record Release 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - sessions
+     - time
+   * - ``make own-model-compare-1125``
+     - 2
+     - 981 s
+   * - the 24 runs (``make model-compare-runs``)
+     - 2
+     - 1,720 s
+   * - ``make own-model-compare`` with the renewed 1.25 GHz rows
+     - 4
+     - 978 s
+   * - ``make own-case-model-compare``
+     - 2
+     - 206 s
+
+The last full run, with the renewed 1.25 GHz rows in the hand-off files, passed 12 of 12 at each grade and 24 of
+24 together. Its largest excess is +0.07 ps at 1.25 GHz (``scan_in[7]`` setup, revision A, ``func`` FF)
+and +0.05 ps at 1.125 GHz. The table that it writes moves 7 rows of 1.25 GHz by 0.1 ps, each back to its value
+before the renewal, so those rows swing by the rounding of the renewal.
+
+Bad cases
+~~~~~~~~~
+
+The edited setup arc is found at both grades::
+
+   model_compare: FAIL 2 of 2 outside 2 ps
+     1125 MHz A func SS setup ing_data[5]: model 544.2 ps, flat 223.3 ps, model optimistic by 320.9 ps
+     1250 MHz A func SS setup ing_data[5]: model 458.0 ps, flat 137.1 ps, model optimistic by 320.9 ps
+   case model_compare: caught
+
+The copy of a hand-off file with an unknown port is still refused at both revisions. Each new way of
+failing was shown once on a bad input, and none of them passes or skips:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - input
+     - message
+   * - margin table without the 1.25 GHz rows, views step
+     - ``no margins of revision A func SS at 1250 MHz``
+   * - margin table without the grade column
+     - ``the columns are not grade,revision,mode,corner,group,setup_ps,hold_ps``
+   * - a margin of ``4x.8``
+     - ``bad_number.csv:153: a margin is not a number``
+   * - 1.125 GHz limits given to the 1.25 GHz files
+     - ``clk in func: the limit of 888.9 ps is not the speed grade's 800.0 ps``
+   * - missing limits file
+     - ``signoff/xbs_slice_g125.limit.toml: no limits file``
+   * - comparison without the grade's sign-off folder
+     - ``model_compare: FAIL cannot run, build/signoff/xbs_slice_revb_g125/parasitics/SS.spef is missing``
+   * - comparison without the grade's hand-off file
+     - ``model_compare: FAIL cannot run, .../xbs_slice_g125_func_ss.sdc is missing``
+   * - comparison without the grade's rows
+     - ``model_compare: FAIL cannot run, no_1125.csv has no margins of revision A func SS at 1125 MHz``
+   * - a slack of ``1O2.5`` in a run's table
+     - ``model_compare: FAIL cannot run, .../b_func_tt.model.tsv:1356: '1O2.5' is not a number``
+   * - comparison without the grade's report
+     - ``model_compare: FAIL cannot run, build/signoff/xbs_slice_revb_g125/report.json is missing``
+   * - 1.25 GHz limits judged at 1.125 GHz
+     - ``model_compare: FAIL cannot run, clk in func: 888.889 ps is longer than the limit``
+
+Reading the 1.125 GHz sign-off folder for the 1.25 GHz runs, which share its parasitics, is refused as
+well, by the figures that the flat run must reproduce::
+
+   1250 MHz A func SS: flat worst setup -30.89 ps is not sign-off's 55.30 ps
+
+Not run
+~~~~~~~
+
+The layouts, synthesis and the timing models were not built again, and the views step ran with the
+release models touched. The 1.25 GHz levels were given the timing group alone, so nothing else of their
+sign-off was run.
