@@ -305,12 +305,14 @@ picture-route: $(PNR_DIR)/$(DESIGN)_route.png
 
 # sign-off of the four levels and the project's own checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which is then committed
-# The levels of both revisions at both speed grades run side by side. A level alone spends its last
-# minutes on single-threaded timing audits with most cores idle, and the other levels' checks fill them.
-# Nothing else may run on the machine beside them: each level's run takes up to about 7 GB at a time.
+# The levels run two at a time, both revisions of one grade side by side. A level alone spends its last
+# minutes on single-threaded timing audits with most cores idle, and the other level's checks fill them.
+# Four side by side ran the machine out of memory in a release run (one level's run was killed at about
+# 5.6 GB, with the others near 8 GB each), so nothing else may run beside a pair either.
 SIGNOFF_JOBS := 4
 SIGNOFF_ARGS ?=
-SIGNOFF_LEVELS := $(DESIGN) $(DESIGN)_revb $(DESIGN)_g125 $(DESIGN)_revb_g125
+SIGNOFF_LEVELS := $(DESIGN) $(DESIGN)_revb
+SIGNOFF_GRADE_LEVELS := $(DESIGN)_g125 $(DESIGN)_revb_g125
 
 # each console is printed once all runs are done
 signoff_levels = mkdir -p build/signoff; pids=""; \
@@ -324,6 +326,7 @@ signoff_levels = mkdir -p build/signoff; pids=""; \
 
 signoff: all eco views-revb
 	$(call signoff_levels,$(SIGNOFF_LEVELS)); status=$$?; \
+	$(call signoff_levels,$(SIGNOFF_GRADE_LEVELS)) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory release-paths release-hold-cells || status=1; \
 	for grade in 1125 1250; do \
