@@ -692,7 +692,7 @@ obstructions.
 Spare cells
 -----------
 
-Both revisions carry the same 54 clusters of spare cells, 648 spares and 108 tie cells at the same
+Both revisions carry the same 55 clusters of spare cells, 660 spares and 110 tie cells at the same
 places (the specification, Spare cells). An unused spare has no function, so the timing models, the
 netlist's behaviour at the pins and the scan chains do not see it, while the GDS, the LEF obstructions and
 the SPEF include it. Release 1.2 used 47 of them for change 1. In release 1.3 that change is part of the

@@ -659,12 +659,15 @@ over the SRAMs or in an empty square. Where the crossbar, elastic buffers, sched
 registers and AXI4-Lite slave together cover at least 25% of the square, a second cluster is placed at
 the square's lower-left quarter point. Four more stand beside the pass-through rows, at the west and
 east ends of each stage. A cluster is placed on the nearest two free rows, never on a fixed cell, under
-a placement blockage (the revision B reserve) or in the rows cut off around the SRAMs. The flow places
-54 clusters, 50 of them on the grid.
+a placement blockage (the revision B reserve) or in the rows cut off around the SRAMs. The flow placed
+54 clusters up to release 1.3, 50 of them on the grid. The netlist of release 1.4, synthesized and
+repaired for 1.25 GHz, brings one more square over the 25% share, so its layout carries 55 clusters:
+release 1.3's 54 at the same places and one more at x = 118.3 um, y = 155.0 um.
 
 The pitch is set so that any cell is near a spare. In the routed revision A, every logic cell lies within
 19.7 um of a cluster, 95% within 12.1 um and the vote's cells within 10.8 um. The regions below are those
-of the spare list, where a cluster belongs to the unit that owns most logic cells within 10 um of it.
+of the spare list of release 1.4, where a cluster belongs to the unit that owns most logic cells within
+10 um of it.
 
 .. list-table::
    :header-rows: 1
@@ -673,11 +676,11 @@ of the spare list, where a cluster belongs to the unit that owns most logic cell
      - clusters
      - cells
    * - ingress ports
-     - 11
-     - 154
+     - 12
+     - 168
    * - elastic buffers
-     - 10
-     - 140
+     - 12
+     - 168
    * - control, AXI4-Lite and resets (vote included)
      - 10
      - 140
@@ -685,20 +688,21 @@ of the spare list, where a cluster belongs to the unit that owns most logic cell
      - 8
      - 112
    * - deskew banks
-     - 7
-     - 98
-   * - schedule queue
      - 6
      - 84
+   * - schedule queue
+     - 5
+     - 70
    * - pass-through rows
      - 2
      - 28
    * - all
-     - 54
-     - 756
+     - 55
+     - 770
 
-The 756 cells (648 spares and 108 tie cells) are 1.65% of the 45,799 placed cells of the routed revision
-A, and the spares alone 1.41%. They are added to the planned size (see Sizing). Revision B keeps every
+The 756 cells of release 1.3 (648 spares and 108 tie cells) were 1.65% of the 45,799 placed cells of the
+routed revision A of release 1.1, and the spares alone 1.41%. The 770 of release 1.4 (660 spares and 110
+tie cells) are 1.76% of its 43,739 placed cells. They are added to the planned size (see Sizing). Revision B keeps every
 spare in place, since its ECO starts from the routed revision A database.
 
 A change is made by the ECO flow of the trial in ``eco/spare_trial.tcl``: the cells put to use give up

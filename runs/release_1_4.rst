@@ -11,8 +11,45 @@ own commit.
 Run
 ---
 
-The release run, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of the release commit with an
-empty ``build/``, is given here once it has run.
+A clean clone of commit 17e274a, with ``build/`` a link to an empty folder, ran ``make all`` (451.7 s) and
+then ``make signoff SIGNOFF_ARGS=--release`` (6,446 s), with nothing else on the machine. Its routed DEFs
+and GDS are those of the record run, byte for byte. The four levels ran side by side on 4 jobs each, and
+three passed::
+
+   SIGNOFF PASS xbs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS xbs_slice_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS xbs_slice_g125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The machine ran out of memory about 8 minutes in, and the kernel killed the sign-off process of
+``xbs_slice_revb_g125`` (5.6 GB resident; the others were near 8 GB each). That level left no verdict.
+It was run again alone, with the same command, from the same checkout and build (3,658 s, 8.6 GB at most)::
+
+   SIGNOFF PASS xbs_slice_revb_g125: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make signoff`` now runs the levels two at a time, both revisions of one grade side by side.
+
+The own checks of the release run passed 10 of 11. The model comparison could not run then, since the
+report of ``xbs_slice_revb_g125`` was missing, and it was run again in the same checkout once that level
+had passed (974 s)::
+
+   scan_shift: PASS 16 of 16 chains shift, 12153 of 12153 flops in the stitching report, 0 in no chain
+   four_state: PASS 10 of 10 control outputs known after reset (RTL, and build/pnr/6_final.v)
+   slvt_share: PASS 3.1% SLVT, 1374 of 43739 cells (limit 32%)
+   placed_size: PASS 43739 placed cells, 1.00 of the planned 43756, and 8 macros
+   clock_skew SS: PASS 51.9 ps over 12200 clk sinks (limit 80 ps, extracted)
+   clock_skew FF: PASS 32.1 ps over 12200 clk sinks (limit 80 ps, extracted)
+   clock_match SS: PASS axi_clk +0.3 ps from clk at the crossing registers (limit 20 ps)
+   clock_match FF: PASS axi_clk +10.1 ps from clk at the crossing registers (limit 20 ps)
+   latency: PASS 6 cycles from the boundary to word 0 (limit 8)
+   floorplan: PASS 61 passed, 0 failed (1_floorplan.def), 111 passed, 0 failed (6_final.def)
+   spare_cells: PASS 55 clusters, 770 cells (both revisions)
+   model_compare: PASS 24 of 24 within 2 ps (12 of 12 at each grade; run again after the last level)
+   flag_faults: PASS 11 of 11 faults caught, clean copy passes, 900 s
+
+The path reports, the hold repair cells and the timing by group at both grades were written from the
+release run's parasitics; revision B's paths and the 1.25 GHz group timing were written again after its
+level had passed. Their figures are those given below for the record run, to the 0.1 ps and the cell.
+The views step held the insertion delays within 10 ps of release 1.2's in both revisions.
 
 Record
 ------
@@ -315,4 +352,11 @@ and the copies with one ingress pin moved 0.9 um fail the comparison.
 Not run
 -------
 
-Listed once the release run has run.
+* ``.ci/run`` was not run on a clean clone after the release, for want of time before the session's end.
+  Its two new steps, sign-off's early check at the 1.25 GHz levels, were run by hand on the placed design
+  of the release layout and gave SIGNOFF PARTIAL with no failure.
+* Chains ordered leaf to nearest leaf within a subtree, which the power target of release 1.3 could use,
+  were not tried.
+* The 235 register to register hold cells were not read path by path.
+* TT setup and SS hold were judged by sign-off only; the timing by group covers SS setup and FF hold.
+* DRC ran on sign-off's sample of 45 of the die's 224 windows.

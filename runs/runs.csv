@@ -41,3 +41,4 @@ grade_800_tree_fix,bb1aff5,route,17.5,0.0,7.2,0,0,43747,,sign-off at 800 ps setu
 grade_800_slew_margin,7b922be,route,17.8,0.0,7.2,0,0,43739,,slew repaired 10% under the limits on global routes; sign-off electrical passes
 record_1_4,7b922be,signoff,22.6,0.0,5.8,0,0,43739,7663,four levels with --record in parts; 1.125 GHz setup +108.8 ps; power 113.27 and 113.59 mW at 1.125 GHz and 126.09 and 126.45 mW at 1.25 GHz; hold B +5.2 ps
 grade_1250_on_1_3,5c6c6fe,signoff,-30.9,-262.9,5.1,,,,,timing group alone of xbs_slice_g125 on the release 1.3 layout in 3838 s; 49 of 25098 endpoints miss at SS; xbs_slice_revb_g125 -30.7 ps and +5.1 ps
+release_1_4,17e274a,signoff,22.6,0.0,5.8,0,0,43739,7663,clean clone with --release: SIGNOFF PASS at the four levels (29/30/29/30 checks); revision B at 1.25 GHz run alone after the kernel killed it for memory with four levels side by side; own checks 11 of 11 with the model comparison run again after it
