@@ -51,6 +51,11 @@ release run's parasitics; revision B's paths and the 1.25 GHz group timing were 
 level had passed. Their figures are those given below for the record run, to the 0.1 ps and the cell.
 The views step held the insertion delays within 10 ps of release 1.2's in both revisions.
 
+After the release run, ``.ci/run`` on a clean clone of commit 304bc24 with an empty ``HOME`` passed its
+seven steps (testbench, sign-off of function, flow through global placement with its checks, equivalence
+of the placed netlist, and sign-off's early check at ``xbs_slice``, ``xbs_slice_g125`` and
+``xbs_slice_revb_g125``) in 1,252 s.
+
 Record
 ------
 
@@ -352,9 +357,6 @@ and the copies with one ingress pin moved 0.9 um fail the comparison.
 Not run
 -------
 
-* ``.ci/run`` was not run on a clean clone after the release, for want of time before the session's end.
-  Its two new steps, sign-off's early check at the 1.25 GHz levels, were run by hand on the placed design
-  of the release layout and gave SIGNOFF PARTIAL with no failure.
 * Chains ordered leaf to nearest leaf within a subtree, which the power target of release 1.3 could use,
   were not tried.
 * The 235 register to register hold cells were not read path by path.
