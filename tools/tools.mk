@@ -1,7 +1,9 @@
 # Including this file must not change the default goal of the project's Makefile.
 tools_default_goal := $(.DEFAULT_GOAL)
 
-SYNTH_NETLIST := build/synth/xbs_slice.v
+# the block's build folder, build/ for the base and build/c for the compact derivative
+BUILD_DIR ?= build
+SYNTH_NETLIST := $(BUILD_DIR)/synth/xbs_slice.v
 PNR_THREADS ?= 4
 PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 SIM = poppy
@@ -16,7 +18,7 @@ content_stamp = mkdir -p $(@D) && { echo '$(2)'; sha256sum $(1); } > $@.new && \
 tools-always:
 
 # synthesis
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_RTL = $(sort $(wildcard rtl/*.sv))
 SYNTH_SDC := constraints/xbs_slice_func.sdc
 SYNTH_INPUTS = tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC) constraints/xbs_slice_common.sdc constraints/xbs_slice_grade.sdc \
@@ -38,7 +40,7 @@ synth: $(SYNTH_NETLIST)
 # equivalence
 # The checker refuses paths through the build link and inputs in its own folder, so each job runs in the
 # real folder and reads copies one level below it.
-EQCHECK_ROOT = $(shell readlink -f build)/eqcheck
+EQCHECK_ROOT = $(shell mkdir -p $(BUILD_DIR) && readlink -f $(BUILD_DIR))/eqcheck
 EQCHECK_CLOCKS := [clk, axi_clk]
 EQCHECK_THREADS ?= 4
 
@@ -79,42 +81,42 @@ define eqcheck_job
 		status=$$?; tail -1 verdict.txt; exit $$status
 endef
 
-build/eqcheck/synth.sha256: $(SYNTH_NETLIST) tools-always
+$(BUILD_DIR)/eqcheck/synth.sha256: $(SYNTH_NETLIST) tools-always
 	@$(call content_stamp,$(SYNTH_NETLIST) $(SYNTH_RTL) tools/tools.mk,synth)
 
-build/eqcheck/synth.pass: build/eqcheck/synth.sha256
+$(BUILD_DIR)/eqcheck/synth.pass: $(BUILD_DIR)/eqcheck/synth.sha256
 	$(call eqcheck_job,synth,$(SYNTH_NETLIST))
 	touch $@
 
 # The placed netlist carries stitched scan chains. It is compared in functional mode, and the scan outputs,
 # which the RTL ties low, are left out of both designs.
-EQCHECK_PLACED_NETLIST ?= build/pnr/2_1_global.v
+EQCHECK_PLACED_NETLIST ?= $(BUILD_DIR)/pnr/2_1_global.v
 EQCHECK_FUNCTIONAL := constants: {scan_en: 0, test_mode: 0}
 
-build/eqcheck/place.sha256: $(EQCHECK_PLACED_NETLIST) tools-always
+$(BUILD_DIR)/eqcheck/place.sha256: $(EQCHECK_PLACED_NETLIST) tools-always
 	@$(call content_stamp,$(EQCHECK_PLACED_NETLIST) $(SYNTH_RTL) tools/tools.mk tools/drop_output.py,place)
 
-build/eqcheck/place.pass: build/eqcheck/place.sha256 $(SYNTH_NETLIST)
+$(BUILD_DIR)/eqcheck/place.pass: $(BUILD_DIR)/eqcheck/place.sha256 $(SYNTH_NETLIST)
 	$(call eqcheck_job,place,$(EQCHECK_PLACED_NETLIST),scan_out,$(EQCHECK_FUNCTIONAL))
 	touch $@
 
 # revision B's netlist is compared as the placed one is
 EQCHECK_REVB_NETLIST ?= build/eco/revb/6_final.v
 
-build/eqcheck/revb.sha256: $(EQCHECK_REVB_NETLIST) tools-always
+$(BUILD_DIR)/eqcheck/revb.sha256: $(EQCHECK_REVB_NETLIST) tools-always
 	@$(call content_stamp,$(EQCHECK_REVB_NETLIST) $(SYNTH_RTL) tools/tools.mk tools/drop_output.py,revb)
 
-build/eqcheck/revb.pass: build/eqcheck/revb.sha256 $(SYNTH_NETLIST)
+$(BUILD_DIR)/eqcheck/revb.pass: $(BUILD_DIR)/eqcheck/revb.sha256 $(SYNTH_NETLIST)
 	$(call eqcheck_job,revb,$(EQCHECK_REVB_NETLIST),scan_out,$(EQCHECK_FUNCTIONAL))
 	touch $@
 
 # the routed revision A netlist is compared as the placed one is
-EQCHECK_ROUTE_NETLIST ?= build/pnr/6_final.v
+EQCHECK_ROUTE_NETLIST ?= $(BUILD_DIR)/pnr/6_final.v
 
-build/eqcheck/route.sha256: $(EQCHECK_ROUTE_NETLIST) tools-always
+$(BUILD_DIR)/eqcheck/route.sha256: $(EQCHECK_ROUTE_NETLIST) tools-always
 	@$(call content_stamp,$(EQCHECK_ROUTE_NETLIST) $(SYNTH_RTL) tools/tools.mk tools/drop_output.py,route)
 
-build/eqcheck/route.pass: build/eqcheck/route.sha256 $(SYNTH_NETLIST)
+$(BUILD_DIR)/eqcheck/route.pass: $(BUILD_DIR)/eqcheck/route.sha256 $(SYNTH_NETLIST)
 	$(call eqcheck_job,route,$(EQCHECK_ROUTE_NETLIST),scan_out,$(EQCHECK_FUNCTIONAL))
 	touch $@
 
@@ -128,10 +130,10 @@ RTL_FREEZE_DIR := tests/rtl_release_1_3
 RTL_FREEZE_INPUTS = $(SYNTH_NETLIST) $(SYNTH_RTL) $(RTL_FREEZE_DIR)/to_release_1_3.patch $(RTL_FREEZE_DIR)/rtl.sha256 \
 	tools/tools.mk flow/compare_registers.py
 
-build/eqcheck/rtl_freeze.sha256: $(SYNTH_NETLIST) tools-always
+$(BUILD_DIR)/eqcheck/rtl_freeze.sha256: $(SYNTH_NETLIST) tools-always
 	@$(call content_stamp,$(RTL_FREEZE_INPUTS),rtl_freeze)
 
-build/eqcheck/rtl_freeze.pass: build/eqcheck/rtl_freeze.sha256 build/eqcheck/synth.pass
+$(BUILD_DIR)/eqcheck/rtl_freeze.pass: $(BUILD_DIR)/eqcheck/rtl_freeze.sha256 $(BUILD_DIR)/eqcheck/synth.pass
 	rm -rf $(EQCHECK_ROOT)/rtl_freeze_source
 	mkdir -p $(EQCHECK_ROOT)/rtl_freeze_source
 	cp -r rtl $(EQCHECK_ROOT)/rtl_freeze_source/
@@ -155,11 +157,11 @@ rtl-freeze-patch:
 	git diff -R 5c6c6fe -- rtl/ > $(RTL_FREEZE_DIR)/to_release_1_3.patch
 
 .PHONY: eqcheck eqcheck-place eqcheck-revb eqcheck-route eqcheck-rtl-freeze
-eqcheck-rtl-freeze: build/eqcheck/rtl_freeze.pass
-eqcheck: build/eqcheck/synth.pass
-eqcheck-place: build/eqcheck/place.pass
-eqcheck-revb: build/eqcheck/revb.pass
-eqcheck-route: build/eqcheck/route.pass
+eqcheck-rtl-freeze: $(BUILD_DIR)/eqcheck/rtl_freeze.pass
+eqcheck: $(BUILD_DIR)/eqcheck/synth.pass
+eqcheck-place: $(BUILD_DIR)/eqcheck/place.pass
+eqcheck-revb: $(BUILD_DIR)/eqcheck/revb.pass
+eqcheck-route: $(BUILD_DIR)/eqcheck/route.pass
 
 # tool-neutral names for the rest of the project
 .PHONY: equivalence equivalence-place equivalence-revb equivalence-route equivalence-rtl-freeze
