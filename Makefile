@@ -1,5 +1,17 @@
 DESIGN := xbs_slice
-PNR_DIR := build/pnr
+
+# The block that the flow builds, whose setup, floorplan and clock files stand in flow/BLOCK/: the base
+# xbs_slice (revision A, and revision B by its ECO) or the compact derivative xbs_slice_c, which keeps the
+# module name and builds under build/c. make builds the derivative by calling itself with BLOCK=xbs_slice_c.
+BLOCK ?= xbs_slice
+ifeq ($(filter $(BLOCK),xbs_slice xbs_slice_c),)
+$(error BLOCK must be xbs_slice or xbs_slice_c)
+endif
+export FLOW_BLOCK := $(BLOCK)
+BUILD_DIR := $(if $(filter xbs_slice_c,$(BLOCK)),build/c,build)
+BLOCK_FILES = $(sort $(wildcard flow/$(BLOCK)/*.tcl))
+
+PNR_DIR := $(BUILD_DIR)/pnr
 LOG_DIR := $(PNR_DIR)/logs
 
 # speed grades in MHz, whose sign-off levels and hand-off constraints at 1.25 GHz carry _g125 in their names
@@ -12,8 +24,9 @@ include tools/tools.mk
 include tb/bench.mk
 include signoff/checks.mk
 
-# the flow closes at the faster speed grade, whose constraints also hold the slower one's paths
-export SPEED_GRADE_MHZ := 1250
+# the base closes at the faster speed grade, whose constraints also hold the slower one's paths; the
+# derivative is built for the 1.125 GHz grade alone
+export SPEED_GRADE_MHZ := $(if $(filter xbs_slice_c,$(BLOCK)),1125,1250)
 
 # flow settings
 export FLOW_RESULTS := $(PNR_DIR)
@@ -41,7 +54,7 @@ endef
 always:
 
 # floorplan, pins, power grid and scan flops
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC_FILES) flow/setup.tcl $(BLOCK_FILES) flow/floorplan.tcl flow/pins.tcl \
 	flow/pdn.tcl flow/scan.tcl
 
 $(PNR_DIR)/1_floorplan.sha256: $(SYNTH_NETLIST) always
@@ -51,7 +64,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha256
 	$(call run_stage,1_floorplan,flow/floorplan.tcl)
 
 # global placement and scan chains
-GLOBAL_INPUTS = $(PNR_DIR)/1_floorplan.sha256 flow/setup.tcl flow/global_place.tcl flow/spares.tcl flow/scan.tcl \
+GLOBAL_INPUTS = $(PNR_DIR)/1_floorplan.sha256 flow/setup.tcl $(BLOCK_FILES) flow/global_place.tcl flow/spares.tcl flow/scan.tcl \
 	$(FLOW_HOOK_FILES)
 
 $(PNR_DIR)/2_1_global.sha256: $(PNR_DIR)/1_floorplan.odb always
@@ -61,7 +74,7 @@ $(PNR_DIR)/2_1_global.odb: $(PNR_DIR)/2_1_global.sha256
 	$(call run_stage,2_1_global,flow/global_place.tcl)
 
 # repair and detailed placement
-PLACE_INPUTS = $(PNR_DIR)/2_1_global.sha256 flow/setup.tcl flow/place.tcl $(FLOW_HOOK_FILES)
+PLACE_INPUTS = $(PNR_DIR)/2_1_global.sha256 flow/setup.tcl $(BLOCK_FILES) flow/place.tcl $(FLOW_HOOK_FILES)
 
 $(PNR_DIR)/2_2_place.sha256: $(PNR_DIR)/2_1_global.odb always
 	@$(call stamp,$(PLACE_INPUTS))
@@ -70,7 +83,7 @@ $(PNR_DIR)/2_2_place.odb: $(PNR_DIR)/2_2_place.sha256
 	$(call run_stage,2_2_place,flow/place.tcl)
 
 # clock trees and repair on placement
-CTS_INPUTS = $(PNR_DIR)/2_2_place.sha256 flow/setup.tcl flow/clock.tcl flow/scan.tcl flow/cts.tcl $(FLOW_HOOK_FILES)
+CTS_INPUTS = $(PNR_DIR)/2_2_place.sha256 flow/setup.tcl $(BLOCK_FILES) flow/clock.tcl flow/scan.tcl flow/cts.tcl $(FLOW_HOOK_FILES)
 
 $(PNR_DIR)/3_cts.sha256: $(PNR_DIR)/2_2_place.odb always
 	@$(call stamp,$(CTS_INPUTS))
@@ -79,7 +92,7 @@ $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/3_cts.sha256
 	$(call run_stage,3_cts,flow/cts.tcl)
 
 # global route and repair on its wires
-GLOBAL_ROUTE_INPUTS = $(PNR_DIR)/3_cts.sha256 flow/setup.tcl flow/clock.tcl flow/global_route.tcl $(FLOW_HOOK_FILES)
+GLOBAL_ROUTE_INPUTS = $(PNR_DIR)/3_cts.sha256 flow/setup.tcl $(BLOCK_FILES) flow/clock.tcl flow/global_route.tcl $(FLOW_HOOK_FILES)
 
 $(PNR_DIR)/4_global_route.sha256: $(PNR_DIR)/3_cts.odb always
 	@$(call stamp,$(GLOBAL_ROUTE_INPUTS))
@@ -88,7 +101,7 @@ $(PNR_DIR)/4_global_route.odb: $(PNR_DIR)/4_global_route.sha256
 	$(call run_stage,4_global_route,flow/global_route.tcl)
 
 # fill, detailed route and the final database
-ROUTE_INPUTS = $(PNR_DIR)/4_global_route.sha256 flow/setup.tcl flow/clock.tcl flow/route.tcl $(FLOW_HOOK_FILES)
+ROUTE_INPUTS = $(PNR_DIR)/4_global_route.sha256 flow/setup.tcl $(BLOCK_FILES) flow/clock.tcl flow/route.tcl $(FLOW_HOOK_FILES)
 
 $(PNR_DIR)/6_final.sha256: $(PNR_DIR)/4_global_route.odb always
 	@$(call stamp,$(ROUTE_INPUTS))
@@ -106,7 +119,7 @@ $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb ;
 # GDS, with the register files as empty cells
 PYTHON_EXE ?= python3
 
-$(PNR_DIR)/$(DESIGN).gds: $(PNR_DIR)/6_final.odb flow/gds.py
+$(PNR_DIR)/$(BLOCK).gds: $(PNR_DIR)/6_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(PNR_DIR)/6_final.def --top $(DESIGN) --black-box fakeregfile_128x64 -o $@ \
 		> $(LOG_DIR)/gds.log 2>&1 || { tail -5 $(LOG_DIR)/gds.log; rm -f $@; exit 1; }
 	tail -1 $(LOG_DIR)/gds.log
@@ -246,33 +259,17 @@ include flow/picture.mk
 include flow/release_views.mk
 
 # routed picture
-$(PNR_DIR)/$(DESIGN)_route.png: $(PNR_DIR)/6_final.odb flow/picture.tcl
+$(PNR_DIR)/$(BLOCK)_route.png: $(PNR_DIR)/6_final.odb flow/picture.tcl
 	PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=$(PNR_DIR)/picture_route_full.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture_route.log 2>&1
 	convert $(PNR_DIR)/picture_route_full.png -colors 16 $@ || cp $(PNR_DIR)/picture_route_full.png $@
 
-# floorplan and scan checks
-$(PNR_DIR)/check_%.txt: $(PNR_DIR)/%.odb flow/check_floorplan.tcl
-	CHECK_DEF=$(PNR_DIR)/$*.def $(PNR) flow/check_floorplan.tcl > $(LOG_DIR)/check_$*.log 2>&1 || \
-		{ grep "FAIL\|rror" $(LOG_DIR)/check_$*.log; exit 1; }
-	grep "^check:" $(LOG_DIR)/check_$*.log > $@
-	tail -1 $@
-
-# every bad case must fail the check
-.PHONY: check-cases
-check-cases:
-	mkdir -p $(LOG_DIR)
-	for case in tests/cases/*.def; do \
-		if CHECK_DEF=$$case $(PNR) flow/check_floorplan.tcl > $(LOG_DIR)/case.log 2>&1; then \
-			echo "$$case passed the floorplan check"; exit 1; \
-		fi; \
-		grep -q "^check: FAIL" $(LOG_DIR)/case.log || { tail -5 $(LOG_DIR)/case.log; exit 1; }; \
-		echo "$$case: $$(grep -c '^check: FAIL' $(LOG_DIR)/case.log) faults found"; \
-	done
+# floorplan and scan checks, with their bad cases
+include flow/floorplan_check.mk
 
 # picture
 # a palette of 16 colours keeps the PNG near 80 kB
-$(PNR_DIR)/$(DESIGN)_place.png: $(PNR_DIR)/2_2_place.odb flow/picture.tcl
+$(PNR_DIR)/$(BLOCK)_place.png: $(PNR_DIR)/2_2_place.odb flow/picture.tcl
 	PICTURE_DEF=$(PNR_DIR)/2_2_place.def PICTURE_PNG=$(PNR_DIR)/picture_full.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	convert $(PNR_DIR)/picture_full.png -colors 16 $@ || cp $(PNR_DIR)/picture_full.png $@
@@ -281,27 +278,36 @@ $(PNR_DIR)/$(DESIGN)_place.png: $(PNR_DIR)/2_2_place.odb flow/picture.tcl
 floorplan: $(PNR_DIR)/check_1_floorplan.txt
 global_place: $(PNR_DIR)/2_1_global.odb
 place: $(PNR_DIR)/check_1_floorplan.txt $(PNR_DIR)/check_2_2_place.txt
-picture: $(PNR_DIR)/$(DESIGN)_place.png
+picture: $(PNR_DIR)/$(BLOCK)_place.png
 
 # the CI flow ends at global placement
 ci-flow: $(PNR_DIR)/check_1_floorplan.txt $(PNR_DIR)/check_2_1_global.txt check-cases
 
 early: $(PNR_DIR)/2_1_global.odb
-	signoff run signoff/$(DESIGN).toml --early $(PNR_DIR)/2_1_global.def
+	signoff run signoff/$(BLOCK).toml --early $(PNR_DIR)/2_1_global.def
 
 # the testbench on the frozen RTL: the project's test command
 .PHONY: test
 test: bench-rtl
 
 # from placement to GDS and the hand-off views
-.PHONY: all cts global_route route gds views picture-route signoff
-all: place gds views $(PNR_DIR)/$(DESIGN)_route.png eco views-revb compare-views picture-units
+.PHONY: all cts global_route route gds views picture-route signoff compact compact-%
+ifeq ($(BLOCK),xbs_slice)
+all: place gds views $(PNR_DIR)/$(DESIGN)_route.png eco views-revb compare-views picture-units release-defs compact
+else
+all: place gds picture-route
+endif
+
+# the compact derivative: make compact-TARGET makes TARGET with BLOCK=xbs_slice_c
+compact: compact-all
+compact-%:
+	$(MAKE) --no-print-directory BLOCK=xbs_slice_c $*
 cts: $(PNR_DIR)/3_cts.odb
 global_route: $(PNR_DIR)/4_global_route.odb
 route: $(PNR_DIR)/6_final.odb
-gds: $(PNR_DIR)/$(DESIGN).gds
+gds: $(PNR_DIR)/$(BLOCK).gds
 views: $(VIEWS_DIR)/views.txt
-picture-route: $(PNR_DIR)/$(DESIGN)_route.png
+picture-route: $(PNR_DIR)/$(BLOCK)_route.png
 
 # sign-off of the four levels and the project's own checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which is then committed
@@ -335,6 +341,12 @@ signoff: all eco views-revb
 	done; \
 	exit $$status
 
+# the base block's routed DEFs against release 1.4's
+include flow/release_defs.mk
+
+# SRAM arrangements of the compact derivative, each through global route
+include flow/compact_study.mk
+
 # path excerpts and hold repair cells of both revisions, from sign-off's parasitics and reports
 include flow/release_reports.mk
 
@@ -344,7 +356,7 @@ include flow/group_timing.mk
 # revision B
 # The ECO reads the routed database of revision A and writes a folder of its own, which the GDS and the
 # views then read in place of build/pnr.
-ECO_INPUTS = $(PNR_DIR)/6_final.sha256 eco/revb.tcl flow/setup.tcl flow/clock.tcl $(FLOW_SDC_FILES) $(FLOW_HOOK_FILES)
+ECO_INPUTS = $(PNR_DIR)/6_final.sha256 eco/revb.tcl flow/setup.tcl $(BLOCK_FILES) flow/clock.tcl $(FLOW_SDC_FILES) $(FLOW_HOOK_FILES)
 
 $(ECO_DIR)/6_final.sha256: $(PNR_DIR)/6_final.odb always
 	@$(call stamp,$(ECO_INPUTS))

@@ -41,8 +41,8 @@ proc setting {file pattern} {
 }
 
 # flow settings
-result settings_utilization [expr {[setting flow/floorplan.tcl {^set utilization ([0-9.]+)$}] == 0.46}]
-result settings_aspect [expr {[setting flow/floorplan.tcl {^set aspect ([0-9.]+)$}] == 1.2}]
+result settings_utilization [expr {[setting flow/xbs_slice/floorplan.tcl {^set utilization ([0-9.]+)$}] == 0.46}]
+result settings_aspect [expr {[setting flow/xbs_slice/floorplan.tcl {^set aspect ([0-9.]+)$}] == 1.2}]
 result settings_chains [expr {[setting flow/scan.tcl {^set scan_chain_count ([0-9]+)$}] == 16}]
 set layers [setting flow/setup.tcl {^set signal_layers (M[0-9]-M[0-9])$}]
 result settings_layers [expr {$layers eq "M2-M7"}] $layers

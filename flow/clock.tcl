@@ -91,3 +91,6 @@ proc report_clock_summary {file} {
   utl::report [string trimright [read $handle]]
   close $handle
 }
+
+# tree rules of the block
+source flow/$flow_block/clock.tcl

@@ -99,8 +99,8 @@ while {[llength $queue]} {
 # two levels above the registers next to it. The SRAM is then clocked about 15 ps ahead of them, so the
 # read path gains that time and the input hold needs fewer delay cells, while the skew stays well
 # inside 80 ps.
-set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
-set sram_levels 2
+set buffer_master [[ord::get_db] findMaster $sram_clock_master]
+set sram_levels $sram_clock_levels
 set register_mean [dict get [clock_summary slow] register_mean]
 foreach sram $srams {
   set pin_box [[lindex [[[$sram findITerm rclk] getMTerm] getMPins] 0] getBBox]
@@ -159,8 +159,9 @@ set axi_box [$axi_pin getBBox]
 set axi_x [expr {double([$axi_box xMin] + [$axi_box xMax]) / 2 / $dbu}]
 set axi_y [expr {double([$axi_box yMax]) / $dbu + 1.0}]
 
-# SLVT buffers scale between SS and FF as the core tree does, where an RVT chain left axi_clk 16 ps early at FF.
-set delay_master BUFx2_ASAP7_75t_SL
+# The block's delay master: SLVT buffers scale between SS and FF as the core tree does, where an RVT chain
+# left axi_clk 16 ps early at FF.
+set delay_master $axi_delay_master
 set axi_buffers 0
 set previous ""
 while {$axi_buffers < 30} {

@@ -178,7 +178,7 @@ foreach {stage port_prefix} {1 pt_in 2 pt_out} {
 utl::report "pass-through: $bits bits a stage in $row_count rows"
 
 # global placement
-global_placement -timing_driven -routability_driven -density 0.6
+global_placement -timing_driven -routability_driven -density $placement_density
 
 # spare cells, placed among the logic that global placement has spread
 source flow/spares.tcl

@@ -10,11 +10,10 @@ file mkdir $reports
 set bus_names [pass_through_bus_names]
 source_hook pass_through_bus
 
-# global route
-# A fifth of M2 to M5 is kept back for the detailed router, which converges in a few passes here, and a
-# tenth of M6 and M7, whose straps already take an eighth of their tracks.
-set_global_routing_layer_adjustment M2-M5 0.20
-set_global_routing_layer_adjustment M6-M7 0.10
+# global route, with the share of each layer kept back for the detailed router set by the block
+foreach {layers adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 file delete $reports/grt_congestion.rpt $reports/grt_congestion_repaired.rpt
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -1,11 +1,15 @@
 set design xbs_slice
 
-foreach name {GROUP_NETLIST GROUP_SPEF GROUP_SDC GROUP_CORNER GROUP_MODE GROUP_REVISION GROUP_OUT SPEED_GRADE_MHZ FLOW_THREADS} {
+# A placed or globally routed layout (GROUP_DEF) is timed with wires estimated from placement, as the flow's
+# stages judge it; a routed one with its netlist and extracted parasitics.
+set placed [expr {[info exists ::env(GROUP_DEF)] && $::env(GROUP_DEF) ne ""}]
+set inputs [expr {$placed ? {GROUP_DEF} : {GROUP_NETLIST GROUP_SPEF}}]
+foreach name [concat $inputs {GROUP_SDC GROUP_CORNER GROUP_MODE GROUP_REVISION GROUP_OUT SPEED_GRADE_MHZ FLOW_THREADS}] {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "group timing: $name is not set"
   }
 }
-foreach name {GROUP_NETLIST GROUP_SPEF GROUP_SDC} {
+foreach name [concat $inputs GROUP_SDC] {
   if {![file readable $::env($name)]} {
     error "group timing: $name $::env($name) is not readable"
   }
@@ -26,9 +30,15 @@ set_thread_count $::env(FLOW_THREADS)
 source flow/corner_views.tcl
 read_corner_views $process
 
-read_verilog $::env(GROUP_NETLIST)
-link_design $design
-read_spef $::env(GROUP_SPEF)
+if {$placed} {
+  read_def $::env(GROUP_DEF)
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+} else {
+  read_verilog $::env(GROUP_NETLIST)
+  link_design $design
+  read_spef $::env(GROUP_SPEF)
+}
 
 # As at sign-off, port budgets are measured on the built tree and the clocks are propagated.
 set ::clock_tree_built 1
@@ -36,11 +46,16 @@ read_sdc $::env(GROUP_SDC)
 set_propagated_clock [all_clocks]
 set_cmd_units -time ps
 
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  error "group timing: no count of unannotated drivers"
+if {$placed} {
+  estimate_parasitics -placement
+  set unannotated "estimated"
+} else {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "group timing: no count of unannotated drivers"
+  }
 }
 
 # cells and ports by kind
@@ -278,9 +293,14 @@ set clk_period [get_property [get_clocks clk] period]
 set axi_period [get_property [get_clocks axi_clk] period]
 set paths [open $paths_file w]
 puts $paths "grade $::env(SPEED_GRADE_MHZ), revision $::env(GROUP_REVISION), mode $mode, corner $process, $check"
-puts $paths "netlist $::env(GROUP_NETLIST), parasitics $::env(GROUP_SPEF), constraints $::env(GROUP_SDC)"
-puts $paths [format "clk %.3f ps, axi_clk %.3f ps, %d endpoints, %d drivers without parasitics" \
-  $clk_period $axi_period [dict size $worst_of] $unannotated]
+if {$placed} {
+  puts $paths "layout $::env(GROUP_DEF), wires estimated from placement, constraints $::env(GROUP_SDC)"
+  puts $paths [format "clk %.3f ps, axi_clk %.3f ps, %d endpoints" $clk_period $axi_period [dict size $worst_of]]
+} else {
+  puts $paths "netlist $::env(GROUP_NETLIST), parasitics $::env(GROUP_SPEF), constraints $::env(GROUP_SDC)"
+  puts $paths [format "clk %.3f ps, axi_clk %.3f ps, %d endpoints, %d drivers without parasitics" \
+    $clk_period $axi_period [dict size $worst_of] $unannotated]
+}
 puts $paths ""
 close $paths
 

@@ -54,47 +54,20 @@ for {set port 0} {$port < 16} {incr port} {
   }
 }
 
-# south and north
-# pass-through pins take every second M5 track, and revision B moves them 938 tracks (45.024 um) east
-set pin_pitch 0.096
-set band_shift 45.024
-set pass_bits 272
-set band_start [expr {[lindex $m5_track 0] + floor(($die_width - 72.0 - [lindex $m5_track 0]) / [lindex $m5_track 1]) * [lindex $m5_track 1]}]
-set band_end [expr {$band_start + ($pass_bits - 1) * $pin_pitch}]
-set revb_start [expr {$band_start + $band_shift}]
-set revb_end [expr {$revb_start + ($pass_bits - 1) * $pin_pitch}]
-for {set bit 0} {$bit < $pass_bits} {incr bit} {
-  set x [expr {$band_start + $bit * $pin_pitch}]
-  place_pin -pin_name "pt_out\[$bit\]" -layer M5 -location [list $x $pin_depth] -pin_size {0.024 0.24}
-  place_pin -pin_name "pt_in\[$bit\]" -layer M5 -location [list $x [expr {$die_height - $pin_depth}]] -pin_size {0.024 0.24}
-}
-
-# the other south pins sit centred between the two pass-through bands
-set south [port_names {sch_valid sch_data* s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* clk axi_clk rst_n axi_rst_n scan_en test_mode scan_in* scan_out*}]
-set gap_first [expr {$band_end + $pin_pitch}]
-set gap_last [expr {$revb_start - $pin_pitch}]
-set span [expr {([llength $south] - 1) * $pin_pitch}]
-set x [on_track [expr {($gap_first + $gap_last - $span) / 2.0}] $m5_track]
-foreach name $south {
-  place_pin -pin_name $name -layer M5 -location [list $x $pin_depth] -pin_size {0.024 0.24}
-  set x [expr {$x + $pin_pitch}]
-}
-if {$x - $pin_pitch > $gap_last} {
-  error "pins: south pins run into the revision B band"
-}
-utl::report [format "pins: revision A band %.3f to %.3f, others %d, revision B band %.3f to %.3f" \
-  $band_start $band_end [llength $south] $revb_start $revb_end]
-
-# pin list
-set pin_file [open $results/$design.pins.csv w]
-puts $pin_file "port,layer,x_um,y_um"
-foreach bterm [$block getBTerms] {
-  set pins [$bterm getBPins]
-  if {[llength $pins] == 0} {
-    error "pins: [$bterm getName] has no pin"
+# pin list, written once the block's pin plan has placed every port
+proc write_pin_list {} {
+  global results design dbu
+  set block [ord::get_db_block]
+  set pin_file [open $results/$design.pins.csv w]
+  puts $pin_file "port,layer,x_um,y_um"
+  foreach bterm [$block getBTerms] {
+    set pins [$bterm getBPins]
+    if {[llength $pins] == 0} {
+      error "pins: [$bterm getName] has no pin"
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    puts $pin_file [format "%s,%s,%.3f,%.3f" [$bterm getName] [[$box getTechLayer] getName] \
+      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   }
-  set box [lindex [[lindex $pins 0] getBoxes] 0]
-  puts $pin_file [format "%s,%s,%.3f,%.3f" [$bterm getName] [[$box getTechLayer] getName] \
-    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  close $pin_file
 }
-close $pin_file

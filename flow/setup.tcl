@@ -1,4 +1,10 @@
 set design xbs_slice
+
+# the block whose setup, floorplan and clock files the flow reads (flow/BLOCK/), chosen by make
+if {![info exists ::env(FLOW_BLOCK)] || ![file isdirectory flow/$::env(FLOW_BLOCK)]} {
+  error "setup: FLOW_BLOCK names no block folder under flow"
+}
+set flow_block $::env(FLOW_BLOCK)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set results $::env(FLOW_RESULTS)
 set_thread_count $::env(FLOW_THREADS)
@@ -126,3 +132,6 @@ proc save_stage {name} {
   write_def $results/$name.def
   write_verilog -remove_cells $tap_master $results/$name.v
 }
+
+# settings that may differ between the blocks
+source flow/$flow_block/setup.tcl

@@ -1,0 +1,11 @@
+# settings of the base block (xbs_slice and, by its ECO, xbs_slice_revb), release 1.4's values
+
+# global placement density
+set placement_density 0.6
+
+# A fifth of M2 to M5 is kept back for the detailed router, which converges in a few passes here, and a
+# tenth of M6 and M7, whose straps already take an eighth of their tracks.
+set global_route_adjustments {M2-M5 0.20 M6-M7 0.10}
+
+# pitch of the core grid's straps, in um
+set strap_pitch {M5 5.4 M6 5.4 M7 10.8}
