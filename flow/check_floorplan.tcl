@@ -1,16 +1,3 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach tag {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeregfile_128x64.lef
-read_def $::env(CHECK_DEF)
-
-set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set core [$block getCoreArea]
 set passed 0
 set failed 0
 
@@ -25,11 +12,6 @@ proc result {name ok {detail ""}} {
   }
 }
 
-proc um {value} {
-  global dbu
-  return [expr {double($value) / $dbu}]
-}
-
 proc setting {file pattern} {
   set handle [open $file]
   set text [read $handle]
@@ -40,9 +22,89 @@ proc setting {file pattern} {
   return $value
 }
 
+# targets of the block
+# Every key must be given, with none where a check does not apply to the block. A missing block or
+# targets file stops the check, since the targets of another block would judge the wrong outline.
+set target_keys {settings aspect die_side_max die_area_max utilization macro_orientation macro_channel edge_order
+  band_b_shift band_b_reserve partial_blockages}
+set targets {}
+set target_faults {}
+set flow_block [expr {[info exists ::env(FLOW_BLOCK)] ? $::env(FLOW_BLOCK) : ""}]
+set target_file flow/$flow_block/floorplan_targets
+if {$flow_block eq ""} {
+  lappend target_faults "FLOW_BLOCK is not set"
+} elseif {![file isfile $target_file]} {
+  lappend target_faults "FLOW_BLOCK $flow_block has no $target_file"
+} else {
+  set handle [open $target_file]
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[catch {lrange $line 1 end} value]} {
+      lappend target_faults "unreadable line: $line"
+      continue
+    }
+    set key [lindex $line 0]
+    if {$key ni $target_keys} {
+      lappend target_faults "unknown key $key"
+    } elseif {[dict exists $targets $key]} {
+      lappend target_faults "$key given twice"
+    } else {
+      dict set targets $key $value
+    }
+  }
+  close $handle
+  foreach key $target_keys {
+    if {![dict exists $targets $key]} {
+      lappend target_faults "no $key in $target_file"
+    }
+  }
+  if {[dict exists $targets edge_order] && [dict get $targets edge_order] ni {none revision_a}} {
+    lappend target_faults "edge_order is revision_a or none"
+  }
+  if {[dict exists $targets band_b_reserve] && [dict get $targets band_b_reserve] ne "none" && \
+      [dict exists $targets band_b_shift] && [dict get $targets band_b_shift] eq "none"} {
+    lappend target_faults "band_b_reserve needs band_b_shift"
+  }
+}
+if {[llength $target_faults] > 0} {
+  foreach fault $target_faults {
+    result targets 0 $fault
+  }
+  puts "check: $passed passed, $failed failed"
+  exit 1
+}
+
+proc target {key} {
+  global targets
+  return [dict get $targets $key]
+}
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach tag {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
 # flow settings
-result settings_utilization [expr {[setting flow/xbs_slice/floorplan.tcl {^set utilization ([0-9.]+)$}] == 0.46}]
-result settings_aspect [expr {[setting flow/xbs_slice/floorplan.tcl {^set aspect ([0-9.]+)$}] == 1.2}]
+foreach {name value} [target settings] {
+  result settings_$name [expr {[setting flow/$flow_block/floorplan.tcl "^set $name (\[0-9.\]+)\$"] == $value}]
+}
 result settings_chains [expr {[setting flow/scan.tcl {^set scan_chain_count ([0-9]+)$}] == 16}]
 set layers [setting flow/setup.tcl {^set signal_layers (M[0-9]-M[0-9])$}]
 result settings_layers [expr {$layers eq "M2-M7"}] $layers
@@ -53,7 +115,16 @@ result settings_top_layer [expr {$top_layer eq "M7"}] $top_layer
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set aspect [expr {$die_height / $die_width}]
-result aspect [expr {abs($aspect - 1.2) <= 0.01}] [format "%.3f" $aspect]
+lassign [target aspect] nominal tolerance
+result aspect [expr {abs($aspect - $nominal) <= $tolerance}] [format "%.3f" $aspect]
+if {[target die_side_max] ne "none"} {
+  result die_size [expr {max($die_width, $die_height) <= [target die_side_max]}] \
+    [format "%.3f x %.3f um" $die_width $die_height]
+}
+if {[target die_area_max] ne "none"} {
+  set die_area [expr {$die_width * $die_height}]
+  result die_area [expr {$die_area <= [target die_area_max]}] [format "%.1f um2" $die_area]
+}
 
 set macros {}
 set cell_area 0.0
@@ -77,7 +148,8 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 # utilization is judged before placement adds buffers
 if {$placed_cells == 0} {
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  result utilization [expr {abs($utilization - 46.0) <= 1.0}] [format "%.2f%%" $utilization]
+  lassign [target utilization] nominal tolerance
+  result utilization [expr {abs($utilization - $nominal) <= $tolerance}] [format "%.2f%%" $utilization]
 }
 
 # macros
@@ -98,6 +170,9 @@ foreach inst $macros {
     }
   }
   result "macro_pins_east $name" [expr {$west == 0}] "$west pins off the east edge"
+  if {[target macro_orientation] ne "none"} {
+    result "macro_orient $name" [expr {[$inst getOrient] eq [target macro_orientation]}] [$inst getOrient]
+  }
   foreach other $macros {
     set other_box [$other getBBox]
     if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && \
@@ -118,6 +193,71 @@ foreach inst $macros {
     }
   }
   result "macro_keepout $name" [expr {$crowded == 0}] "$crowded rows inside"
+}
+
+# SRAM columns
+# The banks of each column, west to east, come from the arrangement that the block's floorplan script
+# names, or from COMPACT_ARRANGEMENT as in that script. Each column stands one macro and one channel east
+# of the one before, rounded up to a whole site.
+if {[target macro_channel] ne "none"} {
+  set floorplan_script flow/$flow_block/floorplan.tcl
+  set arrangement [setting $floorplan_script {^set arrangement ([A-Za-z0-9_]+)$}]
+  if {[info exists ::env(COMPACT_ARRANGEMENT)] && $::env(COMPACT_ARRANGEMENT) ne ""} {
+    set arrangement $::env(COMPACT_ARRANGEMENT)
+  }
+  set handle [open $floorplan_script]
+  set arrangements {}
+  regexp {\nset arrangements \{(.*?)\n\}} [read $handle] -> arrangements
+  close $handle
+
+  set columns {}
+  if {![catch {dict exists $arrangements $arrangement} known] && $known} {
+    set columns [dict get $arrangements $arrangement]
+  }
+  set banks [lsort -integer [concat {*}$columns]]
+  set wanted_banks {}
+  for {set bank 0} {$bank < [llength $macros]} {incr bank} {
+    lappend wanted_banks $bank
+  }
+  result macro_arrangement [expr {$banks eq $wanted_banks}] "$arrangement: $columns"
+
+  set macro_step [expr {round([target macro_channel] * $dbu)}]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set column_banks {}
+  foreach inst $macros {
+    set name [$inst getName]
+    if {![regexp {([0-9]+)} $name -> bank]} {
+      result "macro_column $name" 0 "no bank number"
+      continue
+    }
+    set column -1
+    for {set index 0} {$index < [llength $columns]} {incr index} {
+      if {$bank in [lindex $columns $index]} {
+        set column $index
+      }
+    }
+    set x [[$inst getBBox] xMin]
+    if {$column < 0} {
+      result "macro_column $name" 0 "bank $bank in no column at [um $x] um"
+      continue
+    }
+    set offset [expr {$column * ([[$inst getMaster] getWidth] + $macro_step)}]
+    set wanted [expr {[$core xMin] + (($offset + $site - 1) / $site) * $site}]
+    result "macro_column $name" [expr {$x == $wanted}] "bank $bank of column $column at [um $x] um, wanted [um $wanted] um"
+    dict lappend column_banks $column [list $bank [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+  }
+
+  # each column runs from its lowest bank at the north to its highest at the south
+  foreach column [lsort -integer [dict keys $column_banks]] {
+    set stack [lsort -integer -index 0 [dict get $column_banks $column]]
+    set ordered 1
+    for {set index 1} {$index < [llength $stack]} {incr index} {
+      if {[lindex $stack $index 2] > [lindex $stack $index-1 1]} {
+        set ordered 0
+      }
+    }
+    result "macro_order column $column" $ordered "banks [lmap entry $stack {lindex $entry 0}] north to south"
+  }
 }
 
 # pins
@@ -209,17 +349,77 @@ foreach bterm [$block getBTerms] {
 }
 result pins_checked [expr {[dict size $pins] > 0}] [dict size $pins]
 
+# order along each edge, as in the base block's revision A
+if {[target edge_order] eq "revision_a"} {
+  set edge_names {west {} east {} north {} south {}}
+  for {set port 0} {$port < 16} {incr port} {
+    dict lappend edge_names west "ing_valid\[$port\]"
+    dict lappend edge_names east "egr_valid\[$port\]" "egr_ready\[$port\]"
+    for {set bit [expr {32 * $port + 31}]} {$bit >= 32 * $port} {incr bit -1} {
+      dict lappend edge_names west "ing_data\[$bit\]"
+      dict lappend edge_names east "egr_data\[$bit\]"
+    }
+  }
+  for {set bit 0} {$bit < 272} {incr bit} {
+    dict lappend edge_names north "pt_in\[$bit\]"
+    dict lappend edge_names south "pt_out\[$bit\]"
+  }
+  set taken [dict get $edge_names south]
+  foreach pattern {sch_valid sch_data* s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* clk axi_clk rst_n axi_rst_n
+      scan_en test_mode scan_in* scan_out*} {
+    set group {}
+    foreach name [dict keys $pins] {
+      if {[string match $pattern $name] && $name ni $taken} {
+        lappend group $name
+      }
+    }
+    foreach name [lsort -dictionary $group] {
+      dict lappend edge_names south $name
+      lappend taken $name
+    }
+  }
+
+  set edge_pins {west {} east {} north {} south {}}
+  dict for {name place} $pins {
+    lassign $place layer x y
+    if {[string match ing_* $name]} {
+      dict lappend edge_pins west [list $name [expr {-$y}]]
+    } elseif {[string match egr_* $name]} {
+      dict lappend edge_pins east [list $name [expr {-$y}]]
+    } elseif {[string match pt_in* $name]} {
+      dict lappend edge_pins north [list $name $x]
+    } else {
+      dict lappend edge_pins south [list $name $x]
+    }
+  }
+  foreach edge {west east north south} {
+    set found [lmap entry [lsort -integer -index 1 [dict get $edge_pins $edge]] {lindex $entry 0}]
+    set wanted [dict get $edge_names $edge]
+    set detail "[llength $found] pins"
+    for {set index 0} {$index < max([llength $found], [llength $wanted])} {incr index} {
+      if {[lindex $found $index] ne [lindex $wanted $index]} {
+        set detail "[llength $found] pins, [lindex $found $index] at place $index where [lindex $wanted $index] belongs"
+        break
+      }
+    }
+    result "edge_order $edge" [expr {$found eq $wanted}] $detail
+  }
+}
+
 # pass-through bands
 # revision B moves every pt_out pin 938 M5 tracks (45.024 um) east
 set pitch [expr {round(0.096 * $dbu)}]
-set shift [expr {round(45.024 * $dbu)}]
 set band_start [expr {[dict exists $pins "pt_in\[0\]"] ? [lindex [dict get $pins "pt_in\[0\]"] 1] : 0}]
 set exit_start [expr {[dict exists $pins "pt_out\[0\]"] ? [lindex [dict get $pins "pt_out\[0\]"] 1] : 0}]
 
 # the entry band stays above revision A's band, and only the exit moves
-set revision [expr {$exit_start == $band_start + $shift ? "B" : "A"}]
+set revision A
+if {[target band_b_shift] ne "none"} {
+  set shift [expr {round([target band_b_shift] * $dbu)}]
+  set revision [expr {$exit_start == $band_start + $shift ? "B" : "A"}]
+  result revision 1 $revision
+}
 set exit_offset [expr {$revision eq "B" ? $shift : 0}]
-result revision 1 $revision
 set band_faults 0
 for {set bit 0} {$bit < 272} {incr bit} {
   set x [expr {$band_start + $bit * $pitch}]
@@ -231,18 +431,20 @@ for {set bit 0} {$bit < 272} {incr bit} {
 }
 result band_a_pitch [expr {$band_faults == 0}] "$band_faults pins off the band"
 result band_a_start [expr {$band_start <= [$die xMax] - round(72.0 * $dbu)}] [format "%.3f um" [um $band_start]]
-set revb_start [expr {$band_start + $shift}]
-set revb_end [expr {$revb_start + 271 * $pitch}]
-result band_b_inside [expr {$revb_end + round(0.012 * $dbu) <= [$die xMax]}] [format "ends %.3f um" [um $revb_end]]
-result band_b_on_tracks [expr {[on_track M5 $revb_start x] && [on_track M5 $revb_end x]}]
-set intruders {}
-foreach entry $south {
-  lassign $entry name x
-  if {$x > $revb_start - $pitch && $x < $revb_end + $pitch && !($revision eq "B" && [string match "pt_out*" $name])} {
-    lappend intruders $name
+if {[target band_b_shift] ne "none"} {
+  set revb_start [expr {$band_start + $shift}]
+  set revb_end [expr {$revb_start + 271 * $pitch}]
+  result band_b_inside [expr {$revb_end + round(0.012 * $dbu) <= [$die xMax]}] [format "ends %.3f um" [um $revb_end]]
+  result band_b_on_tracks [expr {[on_track M5 $revb_start x] && [on_track M5 $revb_end x]}]
+  set intruders {}
+  foreach entry $south {
+    lassign $entry name x
+    if {$x > $revb_start - $pitch && $x < $revb_end + $pitch && !($revision eq "B" && [string match "pt_out*" $name])} {
+      lappend intruders $name
+    }
   }
+  result band_b_empty [expr {[llength $intruders] == 0}] [lrange $intruders 0 4]
 }
-result band_b_empty [expr {[llength $intruders] == 0}] [lrange $intruders 0 4]
 set south [lsort -integer -index 1 $south]
 set close 0
 for {set index 1} {$index < [llength $south]} {incr index} {
@@ -253,16 +455,30 @@ for {set index 1} {$index < [llength $south]} {incr index} {
 result south_spacing [expr {$close == 0}] "$close pairs closer than 0.096 um"
 
 # revision B reserve
-set reserve 0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$blockage getMaxDensity] > 0 && [$box xMax] > $revb_start && [$box xMin] < $revb_end && \
-      [$box yMin] < [$core yMin] + round(3.0 * $dbu)} {
-    incr reserve [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $dbu}]
+if {[target band_b_reserve] ne "none"} {
+  lassign [target band_b_reserve] reserve_height reserve_share
+  set reserve 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage getMaxDensity] > 0 && [$box xMax] > $revb_start && [$box xMin] < $revb_end && \
+        [$box yMin] < [$core yMin] + round($reserve_height * $dbu)} {
+      incr reserve [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $dbu}]
+    }
   }
+  set wanted [expr {($revb_end - $revb_start) * $reserve_height}]
+  result band_b_reserve [expr {$reserve >= $reserve_share * $wanted}] [format "%.1f of %.1f um2" [um $reserve] [um $wanted]]
 }
-set wanted [expr {($revb_end - $revb_start) * 3.0}]
-result band_b_reserve [expr {$reserve >= 0.8 * $wanted}] [format "%.1f of %.1f um2" [um $reserve] [um $wanted]]
+
+# partial placement blockages
+if {[target partial_blockages] ne "none"} {
+  set partial 0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+      incr partial
+    }
+  }
+  result partial_blockages [expr {$partial <= [target partial_blockages]}] "$partial partial placement blockages"
+}
 
 # supplies
 set unpowered 0
