@@ -22,7 +22,8 @@ $(COMPACT_STUDY_DIR)/$(1)/study.txt: $(SYNTH_NETLIST) flow/congestion_map.tcl fl
 		> $(COMPACT_STUDY_DIR)/$(1)/logs/picture.log 2>&1
 	{ echo "arrangement $(1)"; \
 	  grep -h "^floorplan: bank" $(COMPACT_STUDY_DIR)/$(1)/logs/1_floorplan.log; \
-	  grep -h "GRT-9038" $(COMPACT_STUDY_DIR)/$(1)/logs/4_global_route.log | tail -1; \
+	  grep -h "Overflow of the first routes" $(COMPACT_STUDY_DIR)/$(1)/logs/4_global_route.log; \
+	  grep -h "^Total " $(COMPACT_STUDY_DIR)/$(1)/logs/4_global_route.log | tail -1; \
 	  cat $(COMPACT_STUDY_DIR)/$(1)/reports/grt_wns.rpt $(COMPACT_STUDY_DIR)/$(1)/reports/grt_area.rpt \
 		$(COMPACT_STUDY_DIR)/$(1)/reports/grt_clock.rpt; \
 	  [ ! -e $(COMPACT_STUDY_DIR)/$(1)/reports/grt_congestion_repaired.rpt ] || echo "overflow after repair"; \
