@@ -97,8 +97,8 @@ Worst slack of each functional group at SS (ps), 888.9 ps period, wires from pla
      - +231.5
      - +207.9
 
-No group fails in either. Both register-to-register worst paths run from the schedule queue's head pointer
-to its apply flag, at the same place in both layouts.
+No group fails in either. The register-to-register worst path runs from the schedule queue's head pointer to
+its apply flag in ``columns_332``, and from an ingress port's last stamp to its lock flag in ``corners``.
 
 .. figure:: ../doc/xbs_slice_c_congestion_columns_332.png
 
@@ -109,10 +109,11 @@ to its apply flag, at the same place in both layouts.
 
    ``corners``, the same map.
 
-Both maps show the same hot area east of the centre, where the crossbar's select fanout and the vote meet,
-at up to 90% without an overflow, and the same full gcells along the channel beside each column's west
-edge, where the SRAM pins of the column before it are reached on M4. The corner banks do not relieve the
-middle: the hot area lies east of the third column in both.
+Both maps show the same hot area east of the centre, at up to 90% without an overflow. Of the 5,171 cells
+placed in it (x 72 to 102 um, y 65 to 108 um, routed ``columns_332``), 4,879 belong to the crossbar. Both
+also show full gcells along the channel beside each column's west edge, where the SRAM pins of the column
+before it are reached on M4. The corner banks do not relieve the crossbar, which lies east of the third
+column in both.
 
 Choice
 ------
