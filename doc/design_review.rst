@@ -11,7 +11,8 @@ metal-only register change of release 1.2 was reviewed in the same way, and so w
 the hold repair cells of the next base layers, which found DR-36 to DR-39. The checks named for DR-31 to DR-35
 belong to the changed levels of release 1.2 and run from its commit (eea9923), since those levels left the
 main build with release 1.3. The plan of release 1.4 for the 1.25 GHz grade was reviewed in the same way and
-found DR-40 to DR-44. Bench runs are named by their ``test`` argument.
+found DR-40 to DR-44. The plan of release 1.5 for the compact derivative ``xbs_slice_c`` was reviewed in the
+same way and found DR-45 to DR-48. Bench runs are named by their ``test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -424,6 +425,44 @@ found DR-40 to DR-44. Bench runs are named by their ``test`` argument.
        the same grade file.
      - sign-off timing of the grade's levels (reset bound +735.7 ps at 800 ps on sign-off's parasitics) and
        the reset pins of ``own-model-compare`` at each grade
+   * - DR-45 the base's outline targets in a square slot
+     - The plan gave the derivative the base's limits with a new slot, but the base's goal holds the aspect
+       at 1.19 to 1.21, and 46% starting utilization needs a 19,885 um2 core (a 145.3 um die) for the
+       1.125 GHz netlist of 6,900.1 um2 and 2,247.2 um2 of SRAM. The largest core in the slot gives 54.9%,
+       and the floorplan check would fail on aspect, utilization and the revision B band.
+     - serious
+     - The derivative has its own locked limits (width and height at most 133.5 um, aspect 0.99 to 1.01,
+       die area at most 17,822.3 um2) and its own section of the specification with its starting
+       utilization (55.0%). The floorplan check reads its targets per block, with no revision B band for
+       ``xbs_slice_c``.
+     - sign-off's goals at ``xbs_slice_c``, and the floorplan check on both blocks with bad copies of each
+       caught (``make check-cases``, ``make compact-check-cases``)
+   * - DR-46 a derivative RTL change re-laying out the base
+     - A crossbar change for the narrower middle, made in the shared RTL, would resynthesize the base at
+       800 ps and mean new base-layer masks for both shipping revisions.
+     - serious
+     - The base is always built from release 1.4's RTL. A derivative change would stand as a patch applied to
+       a copy for ``xbs_slice_c`` only, proved against release 1.4's RTL with registers paired by name. None
+       was needed: the derivative is release 1.4's RTL unchanged.
+     - the base DEF comparison (DR-47)
+   * - DR-47 per-block files touching the base's stages
+     - The stage scripts sourced the setup and clock files by fixed path, and the settings a denser square
+       is most likely to need stood in shared files, so the base's byte identity rested on every such edit
+       being a no-op, with no check named.
+     - lesser
+     - Settings that may differ between the blocks go in each block's files under ``flow/BLOCK/``, the
+       base's keeping release 1.4's values, and ``make release-defs`` compares both base DEFs with release
+       1.4's digests and fails on a difference.
+     - ``make release-defs`` in the release run, with a copy of revision A's DEF with one cell moved by one
+       database unit that must fail
+   * - DR-48 the derivative's views targets were the base's
+     - The model comparison's 12 cases are two revisions by two modes by three corners with margins measured
+       on release 1.4's layouts, and the views step stops unless insertion lies within 10 ps of release
+       1.2's, which has no meaning for a new chip.
+     - lesser
+     - Six cases within 2 ps against margins measured on the derivative's own layout, and a views step that
+       reports the derivative's insertion delays instead of comparing them.
+     - the model comparison at ``xbs_slice_c`` with its bad arc caught
 
 The latency assertion checks in every run that word 0 of each driven lane leaves within eight cycles of
 its boundary.

@@ -877,3 +877,110 @@ positions. Moving them would have taken about 1,080 instances with the cells dis
 
 Revision B is signed off as a separate level, ``xbs_slice_revb``, with the limits of revision A, a frozen
 table and the budgets of revision B.
+
+Compact derivative
+------------------
+
+The compact derivative ``xbs_slice_c`` is the block of a cost-reduced derivative chip that tiles its 16
+slices in a square array, with a slot of 133.5 um a side for each. It has the RTL, function, ports, clocks
+and modes of the base block and keeps its module name ``xbs_slice``. It is synthesized and closed at the
+1.125 GHz grade only, with the budgets of revision B, and has no ECO level. Its views carry
+``xbs_slice_c`` in their file names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - base, ``xbs_slice``
+     - derivative, ``xbs_slice_c``
+   * - outline
+     - 132.192 x 158.490 um, 1.2 : 1
+     - 133.380 x 133.380 um, square
+   * - SRAMs
+     - two columns of four
+     - three columns of three, three and two
+   * - speed grades, closed at
+     - 1.125 and 1.25 GHz, closed at 1.25 GHz
+     - 1.125 GHz
+   * - port budgets
+     - revision A, revision B by ECO
+     - revision B's (``sch_*`` 445 ps, ``egr_*`` outputs 485 ps)
+   * - pass-through exit
+     - below the entry (A), 45.024 um east (B)
+     - below the entry
+   * - revision B band and its blockage
+     - kept free
+     - none
+   * - sign-off level
+     - ``xbs_slice``, ``xbs_slice_revb`` and their 1.25 GHz levels
+     - ``xbs_slice_c``
+
+The derivative's limits are its own. Width and height are at most 133.5 um, the aspect (height over width)
+lies between 0.99 and 1.01 and the die area is at most 17,822.3 um2. Clocks, uncertainties, the static drop
+limit, the top layer and throughput are those of the 1.125 GHz grade.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is the largest square of whole sites and rows whose die fits the slot with the base's 2.16 um
+margin. Its utilization follows from the 1.125 GHz netlist and is not a sizing target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - standard cells of the 1.125 GHz netlist, every flip-flop counted as its scan twin
+     - 6,908.0 um2
+   * - SRAMs, 8 x 8.36 x 33.6 um
+     - 2,247.2 um2
+   * - core, 2,390 sites by 478 rows
+     - 129.060 x 129.060 um, 16,656.5 um2
+   * - die
+     - 133.380 x 133.380 um, 17,790.2 um2
+   * - utilization before placement
+     - 55.0%
+
+SRAM arrangement
+~~~~~~~~~~~~~~~~
+
+Four SRAMs stacked need 134.4 um, more than the core height, so the banks stand in three columns at the
+west edge, flush with the core's west side and about 18.4 um apart, with their pins facing east. Bank k is
+in column k modulo 3, each as level with its ports as its column allows. The arrangement was chosen over two
+columns of three with corner banks by the floorplan study (run record Floorplan study of the compact
+derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - column, x of the west edge
+     - banks (lower edge y in um)
+   * - 0, 2.160 um
+     - 0 (97.200), 3 (58.320), 6 (8.640)
+   * - 1, 20.520 um
+     - 1 (90.720), 4 (41.040), 7 (2.160)
+   * - 2, 38.880 um
+     - 2 (73.440), 5 (25.920)
+
+Pins
+~~~~
+
+The pins keep the base's edges, layers and order along each edge. West and east ports each own a band of
+8.07 um (a sixteenth of the core height, against 9.64 um in the base). The pass-through band keeps the
+base's rule, starting no further east than the die width less 72 um, and runs from 61.356 to 87.372 um on
+the south and north edges, ``pt_out[i]`` straight below ``pt_in[i]``. The other 183 south pins follow
+from 88.140 to 105.612 um, where the base places them. There is no revision B band and no partial
+placement blockage.
+
+Power grid, clock tree, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid has the base's pattern and pitch (M5 and M6 straps every 5.4 um, M7 every 10.8 um), and
+is held to the same 3% static drop at 4 mW for each SRAM. The ``clk`` tree starts at the south pin and is
+built for the new floorplan with the base's rules. Skew stays within 80 ps over every ``clk`` sink at every
+corner, SRAM clock pins included, and ``axi_clk`` is matched within 20 ps at the crossing registers with
+no intended offset. The derivative chip balances its tree to the derivative's own insertion delays, which
+its views give. The 16 scan chains are stitched along the built trees, with no chain across clocks. Spare
+clusters follow the base's rule on the new outline, which gives 52 clusters, all unused.
