@@ -309,15 +309,15 @@ gds: $(PNR_DIR)/$(BLOCK).gds
 views: $(VIEWS_DIR)/views.txt
 picture-route: $(PNR_DIR)/$(BLOCK)_route.png
 
-# sign-off of the four levels and the project's own checks
+# sign-off of the five levels and the project's own checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which is then committed
-# The levels run two at a time, both revisions of one grade side by side. A level alone spends its last
-# minutes on single-threaded timing audits with most cores idle, and the other level's checks fill them.
-# Four side by side ran the machine out of memory in a release run (one level's run was killed at about
-# 5.6 GB, with the others near 8 GB each), so nothing else may run beside a pair either.
+# Sign-off takes up to 8.6 GB a level, and four side by side ran the machine out of memory in the release run
+# of release 1.4. The 1.125 GHz levels of both blocks run three side by side, then the two 1.25 GHz levels,
+# and nothing else may run beside them. A level alone spends its last minutes on single-threaded timing
+# audits with most cores idle, which the other levels' checks fill.
 SIGNOFF_JOBS := 4
 SIGNOFF_ARGS ?=
-SIGNOFF_LEVELS := $(DESIGN) $(DESIGN)_revb
+SIGNOFF_LEVELS := $(DESIGN) $(DESIGN)_revb $(DESIGN)_c
 SIGNOFF_GRADE_LEVELS := $(DESIGN)_g125 $(DESIGN)_revb_g125
 
 # each console is printed once all runs are done
@@ -330,22 +330,19 @@ signoff_levels = mkdir -p build/signoff; pids=""; \
 	for level in $(1); do cat build/signoff/$$level.console; done; \
 	[ $$levels_status -eq 0 ]
 
-signoff: all eco views-revb
+signoff: all
 	$(call signoff_levels,$(SIGNOFF_LEVELS)); status=$$?; \
 	$(call signoff_levels,$(SIGNOFF_GRADE_LEVELS)) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory compact-own-checks || status=1; \
 	$(MAKE) --no-print-directory release-paths release-hold-cells || status=1; \
 	for grade in 1125 1250; do \
 		$(MAKE) --no-print-directory group-timing GROUP_TIMING_GRADE=$$grade GROUP_TIMING_DIR=$(REPORTS_DIR)/group_timing \
 			|| status=1; \
 	done; \
+	$(MAKE) --no-print-directory group-timing GROUP_TIMING_GRADE=1125 GROUP_TIMING_REVISIONS=C \
+		GROUP_TIMING_DIR=$(REPORTS_DIR)/group_timing_c || status=1; \
 	exit $$status
-
-# the base block's routed DEFs against release 1.4's
-include flow/release_defs.mk
-
-# SRAM arrangements of the compact derivative, each through global route
-include flow/compact_study.mk
 
 # path excerpts and hold repair cells of both revisions, from sign-off's parasitics and reports
 include flow/release_reports.mk

@@ -8,6 +8,11 @@ GROUP_TIMING_SPEF_A ?= build/signoff/xbs_slice/parasitics
 GROUP_TIMING_SPEF_B ?= build/signoff/xbs_slice_revb/parasitics
 GROUP_TIMING_THREADS ?= 4
 
+# revisions timed, each with its netlist and sign-off's parasitics; the compact derivative is revision C alone
+GROUP_TIMING_REVISIONS ?= A B
+GROUP_TIMING_NETLIST_C ?= build/c/pnr/6_final.v
+GROUP_TIMING_SPEF_C ?= build/signoff/xbs_slice_c/parasitics
+
 # The groups are counted in the router's timer. The timer that sign-off runs crashed in property queries on
 # path ends here, and it takes another register as the reference of the port budgets (1.85 ps later on
 # release 1.3), so sign-off's own slacks stand beside this table.
@@ -31,16 +36,17 @@ $(GROUP_TIMING_GRADE_DIR)/$(1)_$(2)_$(3).tsv: $(GROUP_TIMING_NETLIST_$(1)) $(GRO
 		$(GROUP_TIMING_TIMER) flow/group_timing.tcl > $$(@:.tsv=.log) 2>&1 || { tail -5 $$(@:.tsv=.log); exit 1; }
 endef
 
-GROUP_TIMING_RESULTS := $(foreach revision,A B,$(foreach mode,func shift,$(foreach corner,SS FF,\
+GROUP_TIMING_RESULTS := $(foreach revision,$(GROUP_TIMING_REVISIONS),$(foreach mode,func shift,$(foreach corner,SS FF,\
 	$(GROUP_TIMING_GRADE_DIR)/$(revision)_$(mode)_$(corner).tsv)))
 
-$(foreach revision,A B,$(foreach mode,func shift,$(foreach corner,SS FF,\
+$(foreach revision,$(GROUP_TIMING_REVISIONS),$(foreach mode,func shift,$(foreach corner,SS FF,\
 	$(eval $(call group_timing_run,$(revision),$(mode),$(corner))))))
 
 .PHONY: group-timing
 group-timing: $(GROUP_TIMING_RESULTS)
-	sha256sum $(GROUP_TIMING_NETLIST_A) $(GROUP_TIMING_NETLIST_B) $(GROUP_TIMING_SPEF_A)/SS.spef \
-		$(GROUP_TIMING_SPEF_A)/FF.spef $(GROUP_TIMING_SPEF_B)/SS.spef $(GROUP_TIMING_SPEF_B)/FF.spef \
+	sha256sum $(foreach revision,$(GROUP_TIMING_REVISIONS),$(GROUP_TIMING_NETLIST_$(revision)) \
+		$(GROUP_TIMING_SPEF_$(revision))/SS.spef $(GROUP_TIMING_SPEF_$(revision))/FF.spef) \
 		constraints/xbs_slice_func.sdc constraints/xbs_slice_shift.sdc $(GROUP_TIMING_SCRIPTS) \
 		> $(GROUP_TIMING_GRADE_DIR)/inputs.sha256
-	python3 flow/group_timing_table.py $(GROUP_TIMING_DIR)
+	python3 flow/group_timing_table.py $(GROUP_TIMING_DIR) \
+		$(if $(filter-out A B,$(GROUP_TIMING_REVISIONS)),--revision $(GROUP_TIMING_REVISIONS))

@@ -88,13 +88,13 @@ def read_run(path, grade, revision, mode, corner, check):
     return groups
 
 
-def read_results(folder):
+def read_results(folder, revisions=REVISIONS):
     grades = sorted(path.name.removeprefix("grade_") for path in folder.glob("grade_*") if path.is_dir())
     if not grades:
         raise BadResult(f"{folder}: no grade_* folder")
     results = {}
     for grade in grades:
-        for revision in REVISIONS:
+        for revision in revisions:
             for mode, corner, check in RUNS:
                 path = folder / f"grade_{grade}" / f"{revision}_{mode}_{corner}.tsv"
                 results[grade, revision, mode, check] = read_run(path, grade, revision, mode, corner, check)
@@ -185,16 +185,37 @@ def write_long(path, grades, results):
                     writer.writerow(row)
 
 
+def block_table(grades, results, revision):
+    header = ["group", "mode", "check", "grade (MHz)", "endpoints", "failing", "worst", "TNS", "worst path"]
+    rows = []
+    for grade in grades:
+        for mode, corner, check in RUNS:
+            for group in expected_groups(mode, check):
+                record = results[grade, revision, mode, check][group]
+                label = FUNC_GROUPS.get(group, group) if mode == "func" else group
+                rows.append([f"{record['number']} {label}", mode, f"{check} at {corner}", grade, record["endpoints"],
+                             record["failing"], slack(record["worst_ps"]), f"{record['tns_ps']:.1f}",
+                             f"``{record['worst_start']}`` to ``{record['worst_end']}``"])
+    return list_table(f"revision {revision}, worst slack and TNS in ps", header, rows)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=Path, help="folder holding one grade_<MHz> folder for each speed grade")
+    parser.add_argument("--revision", help="one layout alone, such as the compact derivative's C")
     args = parser.parse_args()
 
     try:
-        grades, results = read_results(args.folder)
+        grades, results = read_results(args.folder, [args.revision] if args.revision else REVISIONS)
     except BadResult as problem:
         print(f"group timing table: FAIL {problem}", file=sys.stderr)
         return 1
+
+    if args.revision:
+        text = block_table(grades, results, args.revision)
+        (args.folder / f"table_{args.revision}.rst").write_text(text)
+        print(text, end="")
+        return 0
 
     write_long(args.folder / "table.tsv", grades, results)
     text = "\n".join(part for part in (func_table(grades, results, "setup"), func_table(grades, results, "hold"),

@@ -26,8 +26,10 @@ spare_cells = python3 signoff/checks/spare_cells.py --plan $(SPARE_PLAN) --def $
 
 .PHONY: own-spare-cells own-case-spare-cells own-case-scan-nonscan
 
+SPARE_CHECK_DEFS := $(PNR_DIR)/6_final.def $(if $(filter xbs_slice,$(BLOCK)),$(ECO_DIR)/6_final.def)
+
 own-spare-cells:
-	@failed=0; for def in $(PNR_DIR)/6_final.def $(ECO_DIR)/6_final.def; do \
+	@failed=0; for def in $(SPARE_CHECK_DEFS); do \
 		$(call spare_cells,$$def) || failed=1; \
 	done; exit $$failed
 

@@ -2,7 +2,7 @@ include tools/own_checks.mk
 include flow/model_compare.mk
 
 PNR_DIR ?= build/pnr
-OWN_DIR := build/own_checks
+OWN_DIR := $(BUILD_DIR)/own_checks
 OWN_TIMEOUT := timeout 900
 
 # the newest layout stage unless one is given
@@ -15,8 +15,8 @@ OWN_CASE_TREE_DB := $(PNR_DIR)/3_cts.odb
 OWN_STITCHING := $(PNR_DIR)/logs/3_cts.log
 
 # the specification's figures
-# 43,000 of logic and 756 spare and tie cells
-PLANNED_PLACED_CELLS := 43756
+# 43,000 of logic and the spare clusters' cells: 54 of 14 in the base and 52 in the compact derivative
+PLANNED_PLACED_CELLS := $(if $(filter xbs_slice_c,$(BLOCK)),43728,43756)
 SLVT_LIMIT_PCT := 32
 CLOCK_SKEW_LIMIT_PS := 80
 CLOCK_MATCH_LIMIT_PS := 20
@@ -50,8 +50,15 @@ clock_tree = CLOCK_TREE_DB=$(or $(3),$(OWN_TREE_DB)) CLOCK_TREE_CORNER=$(1) CLOC
 .PHONY: own-checks own-scan-shift own-four-state own-four-state-netlist own-slvt own-placed-size own-clock-tree \
 	own-latency own-floorplan
 
+# The compact derivative shares the RTL checks (four-state RTL, latency and flag faults) with the base and
+# runs those of its own layout.
+ifeq ($(BLOCK),xbs_slice_c)
+OWN_CHECKS := own-scan-shift own-four-state-netlist own-slvt own-placed-size own-clock-tree own-floorplan \
+	own-spare-cells own-model-compare-c
+else
 OWN_CHECKS := own-scan-shift own-four-state own-four-state-netlist own-slvt own-placed-size own-clock-tree \
 	own-latency own-floorplan own-spare-cells own-model-compare own-flag-faults
+endif
 
 own-scan-shift:
 	@$(call scan_shift,$(OWN_NETLIST),$(OWN_DIR)/scan_shift)
