@@ -57,6 +57,70 @@ proc port_group {port} {
   return $port
 }
 
+# register to register causes
+# Each cell takes the first cause that its worst path fits. A direct hop at FF leaves about 30 ps over the
+# hold time and the 8 ps uncertainty, so a capture clock later than the launch by more than half of that,
+# after the common path credit, is taken as the cause.
+set register_causes {{clock crossing} {late gated branch} {late capture branch} {direct hop} other}
+set late_capture_ps 15.0
+
+proc register_hold_cause {name path_end} {
+  set launch_clock [get_property $path_end startpoint_clock]
+  set capture_clock [get_property $path_end endpoint_clock]
+  if {$launch_clock eq "" || $capture_clock eq ""} {
+    error "hold cells: $name: worst hold path without a launch or capture clock"
+  }
+  if {[get_property $launch_clock name] ne [get_property $capture_clock name]} {
+    return "clock crossing"
+  }
+
+  # The data path's pins run back from the end through the start to the clock source.
+  set start [get_full_name [get_property $path_end startpoint]]
+  set data_pins [[$path_end path] pins]
+  set at [lsearch -exact [lmap pin $data_pins {get_full_name $pin}] $start]
+  set launch_pin [lindex $data_pins [expr {$at + 1}]]
+  if {$at < 0 || $launch_pin eq "" || ![get_property $launch_pin is_register_clock]} {
+    error "hold cells: $name: no register clock pin behind $start"
+  }
+  set capture_path [$path_end target_clk_path]
+  if {[$capture_path edge] ne "^"} {
+    error "hold cells: $name: worst hold path captured on a falling clock edge"
+  }
+
+  # clock branches
+  set launch [get_property $launch_pin arrival_min_rise]
+  set capture [expr {1e12 * [$path_end target_clk_arrival]}]
+  set late [expr {$capture - $launch - 1e12 * abs([$path_end check_crpr])}]
+  set gated 0
+  foreach pin [concat [lrange $data_pins [expr {$at + 1}] end] [$capture_path pins]] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    if {[get_property [get_lib_cells -of_objects [get_property $pin instance]] is_clock_gate]} {
+      set gated 1
+    }
+  }
+  if {$late > $::late_capture_ps} {
+    return [expr {$gated ? "late gated branch" : "late capture branch"}]
+  }
+
+  # logic between the registers
+  set end_instance [get_full_name [get_property [get_property $path_end endpoint] instance]]
+  set start_instance [get_full_name [get_property [get_property $path_end startpoint] instance]]
+  foreach point [get_property $path_end points] {
+    set instance [get_property [get_property $point pin] instance]
+    set instance_name [get_full_name $instance]
+    if {$instance_name in [list $start_instance $end_instance] || [regexp {^hold[0-9]+$} $instance_name]} {
+      continue
+    }
+    set master [get_lib_cells -of_objects $instance]
+    if {![get_property $master is_buffer] && ![get_property $master is_inverter]} {
+      return other
+    }
+  }
+  return "direct hop"
+}
+
 if {$process eq "FF"} {
   set placed_names {}
   set handle [open $::env(HOLD_PLACED_DEF)]
@@ -83,9 +147,11 @@ if {$process eq "FF"} {
   # Each cell goes with the worst hold path through its output: a port start names the port group,
   # otherwise the end sorts it.
   set handle [open $classes w]
+  set cause_counts {}
   foreach cell $hold_cells {
     set output [get_pins -of_objects $cell -filter "direction == output"]
     set ends [find_timing_paths -path_delay min -through $output -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    set cause ""
     if {[llength $ends] == 0} {
       set group "no timed path"
       set slack ""
@@ -105,12 +171,19 @@ if {$process eq "FF"} {
         set group "register to scan input"
       } else {
         set group "register to register"
+        set cause [register_hold_cause [get_full_name $cell] $worst]
+        dict incr cause_counts $cause
       }
       set end_name [get_full_name $end]
     }
-    puts $handle [join [list [get_full_name $cell] $group $slack $end_name] \t]
+    puts $handle [join [list [get_full_name $cell] $group $slack $end_name $cause] \t]
   }
   close $handle
+  foreach cause $register_causes {
+    if {[dict exists $cause_counts $cause]} {
+      puts "hold cells: [dict get $cause_counts $cause] register to register cells, $cause"
+    }
+  }
   exit
 }
 
@@ -153,10 +226,20 @@ if {[info exists ::env(HOLD_ACTIVITY)] && $::env(HOLD_ACTIVITY) ne ""} {
   set activity "the workload activity of $::env(HOLD_ACTIVITY)"
 }
 
+# The FF session gives every register to register cell one of the causes and no other cell a cause, so a
+# line that breaks this stops the table rather than leave a cell out of either count.
 set groups {}
+set causes {}
+set register_ends {}
 set handle [open $classes]
 while {[gets $handle line] >= 0} {
-  lassign [split $line \t] name group
+  lassign [split $line \t] name group slack end_name cause
+  if {$group eq "register to register" && $cause ni $register_causes} {
+    error "hold cells: register to register cell $name has no known cause in $classes: '$cause'"
+  }
+  if {$group ne "register to register" && $cause ne ""} {
+    error "hold cells: cell $name of $group has a cause in $classes: '$cause'"
+  }
   set cell [get_cells $name]
   set area [get_property [get_lib_cells -of_objects $cell] area]
   lassign [sta::instance_power $cell [sta::cmd_scene]] internal switching leakage total
@@ -165,6 +248,20 @@ while {[gets $handle line] >= 0} {
       dict set groups $group $key 0
     }
     dict set groups $group $key [expr {[dict get $groups $group $key] + $value}]
+  }
+
+  if {$cause ne ""} {
+    foreach {key value} [list count 1 area $area power $total leakage $leakage] {
+      if {![dict exists $causes $cause $key]} {
+        dict set causes $cause $key 0
+      }
+      dict set causes $cause $key [expr {[dict get $causes $cause $key] + $value}]
+    }
+    dict set causes $cause ends $end_name 1
+    dict set register_ends $end_name 1
+    if {![dict exists $causes $cause slack] || $slack < [dict get $causes $cause slack]} {
+      dict set causes $cause slack $slack
+    }
   }
 }
 close $handle
@@ -199,4 +296,28 @@ foreach cell $hold_cells {
 foreach master [lsort [dict keys $masters]] {
   puts $output [format "%-22s %6d" $master [dict get $masters $master]]
 }
+
+# register to register by cause
+# Every cause is listed, with no cells too, so that releases compare line by line. The slack is the worst
+# FF hold slack of the cells' paths, with the cells in place.
+puts $output ""
+puts $output "register to register by cause"
+puts $output [format "%-22s %6s %6s %10s %10s %10s %9s" cause cells ends area_um2 power_uW leakage_nW slack_ps]
+set total {count 0 area 0 power 0 leakage 0}
+foreach cause $register_causes {
+  if {![dict exists $causes $cause]} {
+    puts $output [format "%-22s %6d %6d %10.2f %10.2f %10.2f %9s" $cause 0 0 0 0 0 -]
+    continue
+  }
+  set entry [dict get $causes $cause]
+  dict set entry ends [dict size [dict get $entry ends]]
+  puts $output [format "%-22s %6d %6d %10.2f %10.2f %10.2f %9.1f" $cause [dict get $entry count] \
+    [dict get $entry ends] [dict get $entry area] [expr {1e6 * [dict get $entry power]}] \
+    [expr {1e9 * [dict get $entry leakage]}] [dict get $entry slack]]
+  foreach key {count area power leakage} {
+    dict set total $key [expr {[dict get $total $key] + [dict get $entry $key]}]
+  }
+}
+puts $output [format "%-22s %6d %6d %10.2f %10.2f %10.2f" all [dict get $total count] [dict size $register_ends] \
+  [dict get $total area] [expr {1e6 * [dict get $total power]}] [expr {1e9 * [dict get $total leakage]}]]
 close $output
