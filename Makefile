@@ -344,6 +344,12 @@ signoff: all
 		GROUP_TIMING_DIR=$(REPORTS_DIR)/group_timing_c || status=1; \
 	exit $$status
 
+# the base block's routed DEFs against release 1.4's
+include flow/release_defs.mk
+
+# SRAM arrangements of the compact derivative, each through global route
+include flow/compact_study.mk
+
 # path excerpts and hold repair cells of both revisions, from sign-off's parasitics and reports
 include flow/release_reports.mk
 

@@ -200,7 +200,7 @@ report_clock_summary $reports/cts_clock_before_repair.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-repair_design
+repair_drivers
 repair_timing -setup -setup_margin 10
 
 # The platform bars the HB delay cells with the other fractional sizes. Hold repair gets them back,

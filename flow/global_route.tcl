@@ -24,7 +24,7 @@ report_tns -digits 1
 # repair on global routes
 # Slew is repaired to 10% below the limits, since sign-off's extraction put a few long nets, such as
 # test_mode to the scan output gates, up to 13 ps over 320 ps where this estimate had them under.
-repair_design -slew_margin 10
+repair_drivers -slew_margin 10
 repair_timing -setup -setup_margin 5
 set hold_repair_options {}
 source_hook hold_repair

@@ -6,7 +6,7 @@ file mkdir $reports
 
 # repair and legalize
 estimate_parasitics -placement
-repair_design
+repair_drivers
 detailed_placement
 optimize_mirroring
 global_connect

@@ -82,6 +82,20 @@ proc load_design {stage} {
   source $platform/setRC.tcl
 }
 
+# slew, capacitance and fanout repair
+# The functional constraints hold scan_en and test_mode at 0, and the timer then propagates no slew along
+# their nets, which sign-off still checks. Where the block's setup asks for it, the two ports are released
+# for the repair alone, so that their buffer trees are repaired like any other net.
+proc repair_drivers {args} {
+  if {$::repair_test_nets} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  repair_design {*}$args
+  if {$::repair_test_nets} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+  }
+}
+
 # settings of a particular router live with the tool files and are sourced where the flow asks for them
 proc source_hook {name} {
   if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {

@@ -9,3 +9,6 @@ set global_route_adjustments {M2-M5 0.20 M6-M7 0.10}
 
 # pitch of the core grid's straps, in um
 set strap_pitch {M5 5.4 M6 5.4 M7 10.8}
+
+# slew repair leaves scan_en and test_mode to the functional constraints, which hold them constant
+set repair_test_nets 0

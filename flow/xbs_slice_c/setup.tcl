@@ -9,3 +9,9 @@ set global_route_adjustments {M2-M5 0.20 M6-M7 0.10}
 
 # pitch of the core grid's straps, in um
 set strap_pitch {M5 5.4 M6 5.4 M7 10.8}
+
+# Slew repair releases scan_en and test_mode from the functional constraints' constants. With them held, the
+# first sign-off found 18 pins over the 320 ps limit by up to 144 ps: an inverter that global placement's
+# repair had put on scan_en drove four scan enables 95 um apart, and the test_mode net reached the scan output
+# gates with 428 ps.
+set repair_test_nets 1
