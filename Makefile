@@ -234,6 +234,9 @@ $(eval $(call revision_views,$(ECO_DIR),$(ECO_VIEWS_DIR),b,xbs_slice_revb,$(ECO_
 # spare lists and the spare check
 include flow/spares.mk
 
+# hand-off views of the compact derivative, in a folder of its own
+include flow/compact_views.mk
+
 # revision B's pins and abstract against revision A's and the pin request; a copy of revision B's pin order
 # with one ingress pin moved must fail the same comparison
 COMPARE_INPUTS = $(VIEWS_DIR)/$(DESIGN)_rev_a.pins.csv $(ECO_VIEWS_DIR)/$(DESIGN)_rev_b.pins.csv \
@@ -295,7 +298,7 @@ test: bench-rtl
 ifeq ($(BLOCK),xbs_slice)
 all: place gds views $(PNR_DIR)/$(DESIGN)_route.png eco views-revb compare-views picture-units release-defs compact
 else
-all: place gds picture-route
+all: place gds picture-route views
 endif
 
 # the compact derivative: make compact-TARGET makes TARGET with BLOCK=xbs_slice_c
@@ -306,7 +309,11 @@ cts: $(PNR_DIR)/3_cts.odb
 global_route: $(PNR_DIR)/4_global_route.odb
 route: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/$(BLOCK).gds
+ifeq ($(BLOCK),xbs_slice)
 views: $(VIEWS_DIR)/views.txt
+else
+views: views-c
+endif
 picture-route: $(PNR_DIR)/$(BLOCK)_route.png
 
 # sign-off of the five levels and the project's own checks

@@ -1,4 +1,7 @@
-set design xbs_slice
+set view_name xbs_slice
+if {[info exists ::env(VIEW_NAME)]} {
+  set view_name $::env(VIEW_NAME)
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 set results $::env(FLOW_RESULTS)
 set views $::env(VIEWS_DIR)
@@ -13,12 +16,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # every layer that the block uses is closed over the die, pins aside
-write_abstract_lef -bloat_occupied_layers $views/$design.lef
+write_abstract_lef -bloat_occupied_layers $views/$view_name.lef
 
 # netlist without the cells that only the layout needs
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*} $views/$design.v
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*} $views/$view_name.v
 
-# pin order of revision A
+# pin order
 # Pins are listed by edge, south and north from west to east, west and east from north to south.
 set die [$block getDieArea]
 set pins {}
@@ -40,7 +43,13 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set handle [open $views/${design}_rev_a.pins.csv w]
+
+# the file is named after revision A unless the caller gives a name
+set pin_order ${view_name}_rev_a.pins.csv
+if {[info exists ::env(VIEW_PIN_ORDER)]} {
+  set pin_order $::env(VIEW_PIN_ORDER)
+}
+set handle [open $views/$pin_order w]
 puts $handle "pin,layer,x_um,y_um,edge"
 foreach edge {S N W E} {
   foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $edge]] {

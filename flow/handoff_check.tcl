@@ -4,12 +4,16 @@ set mode $::env(VIEW_MODE)
 set sdc $::env(HANDOFF_SDC)
 
 # the block's timing model alone, under a top that only instantiates it
-set model xbs_slice_$corner
+set view_name xbs_slice
+if {[info exists ::env(VIEW_NAME)]} {
+  set view_name $::env(VIEW_NAME)
+}
+set model ${view_name}_$corner
 if {$mode ne "func"} {
-  set model xbs_slice_${mode}_$corner
+  set model ${view_name}_${mode}_$corner
 }
 read_liberty $views/$model.lib
-read_verilog $views/handoff/xbs_slice_chip.v
+read_verilog $views/handoff/${view_name}_chip.v
 link_design xbs_slice_chip
 
 # the make rule reads every warning between these two lines as a fault of the constraints

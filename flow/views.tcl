@@ -1,4 +1,10 @@
 set design xbs_slice
+
+# A derivative's files carry its level name, while the cell in them keeps the module name.
+set view_name $design
+if {[info exists ::env(VIEW_NAME)]} {
+  set view_name $::env(VIEW_NAME)
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 set results $::env(FLOW_RESULTS)
 set views $::env(VIEWS_DIR)
@@ -17,9 +23,9 @@ read_db $results/6_final.odb
 # The timer takes the extracted values only once they are read back from a file. The shift model's
 # session writes a scratch copy, so that two sessions never write one file.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $views/${design}_$corner.spef
+set spef $views/${view_name}_$corner.spef
 if {$mode ne "func"} {
-  set spef $views/${design}_${mode}_$corner.spef.scratch
+  set spef $views/${view_name}_${mode}_$corner.spef.scratch
 }
 write_spef $spef
 read_spef $spef
@@ -30,9 +36,9 @@ if {$mode ne "func"} {
 # timing model
 # The constraints are read without set_driving_cell, which the model would otherwise add to every arc.
 # The functional model is named after the corner alone.
-set model ${design}_$corner
+set model ${view_name}_$corner
 if {$mode ne "func"} {
-  set model ${design}_${mode}_$corner
+  set model ${view_name}_${mode}_$corner
 }
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
@@ -40,6 +46,6 @@ write_timing_model -library_name $model -cell_name $design $views/$model.lib
 report_clock_latency -digits 1
 
 # mean insertion delay of each clock, which the hand-off constraints add to the port budgets
-set handle [open $views/${design}_${mode}_$corner.insertion.json w]
+set handle [open $views/${view_name}_${mode}_$corner.insertion.json w]
 puts $handle [format {{"clk": %.2f, "axi_clk": %.2f}} [mean_clock_arrival clk] [mean_clock_arrival axi_clk]]
 close $handle

@@ -11,15 +11,18 @@ parser.add_argument("--revision", required=True)
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--modes", nargs="+", required=True)
 parser.add_argument("--constraints", nargs="+", required=True, help="name of each speed grade's hand-off constraints")
+parser.add_argument("--name", default="xbs_slice", help="name of the view files")
+parser.add_argument("--pins", help="pin order file, by default named after the revision")
+parser.add_argument("--view", action="append", default=[], metavar="KIND=FILE", help="a further view")
 parser.add_argument("-o", "--out", required=True)
 arguments = parser.parse_args()
 
-design = "xbs_slice"
+design = arguments.name
 views = [
     ("layout", f"{design}.gds"),
     ("abstract", f"{design}.lef"),
     ("netlist", f"{design}.v"),
-    ("pin order", f"{design}_rev_{arguments.revision}.pins.csv"),
+    ("pin order", arguments.pins or f"{design}_rev_{arguments.revision}.pins.csv"),
     ("spare list", f"{design}_spares.csv"),
 ]
 for corner in arguments.corners:
@@ -34,6 +37,9 @@ for name in arguments.constraints:
         for corner in arguments.corners:
             kind = " ".join(filter(None, ["constraints", grade, mode, corner.upper()]))
             views.append((kind, f"handoff/{name}_{mode}_{corner}.sdc"))
+for item in arguments.view:
+    kind, _, name = item.partition("=")
+    views.append((kind, name))
 
 folder = Path(arguments.dir)
 missing = []
