@@ -24,6 +24,10 @@ in ps are those of release 1.3, and the mean insertion delays stay within 10 ps 
 chip built around release 1.3 takes release 1.4 without a change to its floorplan, its clock tree or its
 budgets.
 
+Release 1.5 delivers release 1.4's base block unchanged, its routed databases byte for byte, and adds the
+compact derivative ``xbs_slice_c`` for a chip with a square slot of 133.5 um (Compact derivative
+xbs_slice_c).
+
 Pins
 ----
 
@@ -756,6 +760,165 @@ the reference for that order. The own scan shift check shifts a pattern through 
 routed netlist with these lengths and polarities (run record Release 1.3). Revision B has the same
 chains, because its ECO moves no flip-flop. The chains of the changed levels of release 1.2 were longer
 by one (chain 7) and two (chain 8).
+
+Compact derivative xbs_slice_c
+------------------------------
+
+Release 1.5 adds the compact derivative ``xbs_slice_c`` for the cost-reduced chip that tiles its 16 slices
+in a square array, with a slot of 133.5 um a side for each (the specification, Compact derivative). It has
+the RTL, function, ports, clocks and modes of release 1.4 and keeps the module name ``xbs_slice``, so a
+chip netlist instantiates it exactly as it does the base. It is signed off at the 1.125 GHz grade only, as
+the level ``xbs_slice_c``, with revision B's port budgets, and it has one revision. The base block of
+release 1.4 is delivered unchanged beside it: ``make release-defs`` holds both of its routed DEFs to release
+1.4's byte for byte.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 133.380 x 133.380 um (17,790.2 um2), with the supply pins on M7 as in the base. The eight SRAMs
+stand in three columns at the west edge. The derivative has the base's 1,799 signal pins, on the same
+edges and layers and in the same order along each edge (455 south, 272 north, 528 west and 544 east), but
+at its own coordinates, since the outline is new:
+
+* West and east ports each own a band of 8.07 um, against 9.64 um in the base. The west pins keep the
+  base's x, the east pins lie on the new east edge.
+* The pass-through band runs from 61.356 to 87.372 um on the south and north edges, 1.2 um east of the
+  base's, with ``pt_out[i]`` straight below ``pt_in[i]`` (revision A's rule). There is no revision B
+  position of ``pt_out`` and no band kept free for it.
+* The other 183 south pins follow from 88.140 to 105.612 um.
+
+The pin order file ``xbs_slice_c.pins.csv`` gives every pin with its layer, coordinates and edge, and is
+the reference for the chip's slot. No pin of the derivative has the base's coordinates except the y of the
+south pins and the x of the west pins, so a chip floorplan of the base does not take the derivative.
+
+Views
+~~~~~
+
+``make`` (or ``make compact-views``) writes the derivative's views into ``build/c/views``. Every file carries
+the level name ``xbs_slice_c``, while the cell inside each of them keeps the module name ``xbs_slice``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - view
+     - file
+     - as the base's
+   * - GDS
+     - ``xbs_slice_c.gds``
+     - SRAMs as the empty cell ``fakeregfile_128x64``
+   * - LEF
+     - ``xbs_slice_c.lef``
+     - macro ``xbs_slice``, 133.38 by 133.38 um, 1,801 pins with the supply pins
+   * - Liberty
+     - ``xbs_slice_c_ss.lib``, ``_tt``, ``_ff`` and ``xbs_slice_c_shift_ss.lib``, ``_tt``, ``_ff``
+     - one session a corner, from constraints without the driving cell
+   * - netlist, SPEF
+     - ``xbs_slice_c.v``, ``xbs_slice_c_ss.spef``, ``_tt``, ``_ff``
+     - routed netlist without tap, fill and decap cells
+   * - SDC
+     - ``handoff/xbs_slice_c_func_ss.sdc`` and the other five
+     - 1.125 GHz only, written with the derivative's own limits
+   * - pin order, spare list
+     - ``xbs_slice_c.pins.csv``, ``xbs_slice_c_spares.csv``
+     - 52 clusters, 624 spares and 104 tie cells, all unused
+   * - chip wrapper, insertion delays
+     - ``handoff/xbs_slice_c_chip.v``, ``insertion.txt``
+     - the top that the hand-off check reads the model under
+
+``views.txt`` lists the 22 views with their sizes and checksums, and a missing or empty one stops the
+build. Each hand-off file is read with the model of its mode and corner alone, and a copy with a port name
+that matches nothing is refused by the same step.
+
+Insertion delays
+~~~~~~~~~~~~~~~~
+
+The derivative is the block of a new chip, so its insertion delays are held to no earlier release. The
+views step reports them in ``insertion.txt``, and the hand-off constraints count every budget from the
+clock pins with them, as in the base (Hand-off constraints). The derivative chip balances its tree to these
+figures. From the layout of commit 50f8ce3, rebuilt byte for byte by the release run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - mean insertion delay
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 277.8 ps
+     - 199.4 ps
+     - 155.3 ps
+   * - ``axi_clk``
+     - 296.9 ps
+     - 218.3 ps
+     - 173.7 ps
+
+``axi_clk`` arrives 19 ps later than ``clk`` on the mean, as in the base, because its delay chain at the root
+matches the core registers that it exchanges data with (+7.3 ps at SS and +9.7 ps at FF at the crossing
+registers, own check ``own-clock-tree``). No register is clocked apart from its tree on purpose.
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+The chains have the base's lengths and polarities (Scan): 804 and 14 times 805 flip-flops on ``clk`` and 79
+on ``axi_clk``, stitched along the derivative's own trees, so their order differs from the base's. The
+routed netlist is the reference for that order.
+
+Timing models against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compact-own-model-compare-c`` compares the derivative's models with flat timing as in the base
+(Timing models against sign-off), in six cases (``func`` and ``shift`` at SS, TT and FF) against the sign-off
+level ``xbs_slice_c``. Its margins are measured on the derivative's own layout, not taken from the base's:
+the first run, on the layout of commit 50f8ce3 with no margin in the hand-off files, found the model
+optimistic in every case, by up to 49.0 ps of setup (core scan inputs at SS) and 21.2 ps of hold (scan
+outputs in ``shift`` at SS). Those figures, rounded up to 0.1 ps for each port group, are revision C's rows
+of the margin table, with which the comparison passed 6 of 6 within 2 ps. The largest margins at SS and FF
+in ``func`` are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - group, setup and hold
+     - SS
+     - FF
+   * - ingress
+     - 45.3, 15.2 ps
+     - 23.4, 9.1 ps
+   * - egress
+     - 0, 20.5 ps
+     - 0, 8.6 ps
+   * - egress ready
+     - 40.2, 10.6 ps
+     - 20.9, 7.2 ps
+   * - schedule link
+     - 43.5, 12.1 ps
+     - 22.2, 8.0 ps
+   * - pass-through in
+     - 41.7, 15.9 ps
+     - 21.4, 9.9 ps
+   * - pass-through out
+     - 0, 21.1 ps
+     - 0, 8.9 ps
+   * - AXI4-Lite in
+     - 28.6, 16.9 ps
+     - 14.5, 9.7 ps
+   * - AXI4-Lite out
+     - 0, 13.1 ps
+     - 0, 6.3 ps
+   * - core scan in
+     - 49.0, 17.1 ps
+     - 24.9, 10.4 ps
+   * - AXI scan in
+     - 27.6, 15.3 ps
+     - 14.6, 9.1 ps
+
+A copy of the SS model with one setup arc edited fails the comparison at that port
+(``make compact-own-case-model-compare-c``). Read alone on the models, the hand-off files with these margins
+give +61.6 ps setup at SS and +6.2 ps hold at FF in ``func``, against the signed-off +72.0 ps and +5.1 ps.
 
 Figures resting on the SRAM view
 --------------------------------
