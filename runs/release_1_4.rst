@@ -279,7 +279,9 @@ not depend on the grade. Both revisions hold the same 1,834 cells.
 
 Register to register rose from 94 to 235. The repairs for 800 ps resized 9,330 cells after the tree, 6,799 of
 them to another threshold voltage, which shortens short paths too; that is the likely cause, but those 235
-paths were not read one by one. The 65 ps setup margin of hold repair stayed (DR-43). The route stage counts
+paths were not read one by one. (Read later, path by path, in run record Register to register hold cells by
+cause: they are 155 cells on the deskew banks' late gated capture branches and 80 on crossings between the
+clocks, so the likely cause named here does not hold.) The 65 ps setup margin of hold repair stayed (DR-43). The route stage counts
 the ends left under its 7 ps margin on the extracted routes and those of them that the setup margin held back:
 none was left under the margin (``route: 0 hold ends under 7.0 ps, 0 of them held back by the setup margin``);
 184 ends lie under 12 ps, none of them with less than 65 ps of setup slack, so no end needed a delay cell of

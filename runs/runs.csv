@@ -42,3 +42,8 @@ grade_800_slew_margin,7b922be,route,17.8,0.0,7.2,0,0,43739,,slew repaired 10% un
 record_1_4,7b922be,signoff,22.6,0.0,5.8,0,0,43739,7663,four levels with --record in parts; 1.125 GHz setup +108.8 ps; power 113.27 and 113.59 mW at 1.125 GHz and 126.09 and 126.45 mW at 1.25 GHz; hold B +5.2 ps
 grade_1250_on_1_3,5c6c6fe,signoff,-30.9,-262.9,5.1,,,,,timing group alone of xbs_slice_g125 on the release 1.3 layout in 3838 s; 49 of 25098 endpoints miss at SS; xbs_slice_revb_g125 -30.7 ps and +5.1 ps
 release_1_4,17e274a,signoff,22.6,0.0,5.8,0,0,43739,7663,clean clone with --release: SIGNOFF PASS at the four levels (29/30/29/30 checks); revision B at 1.25 GHz run alone after the kernel killed it for memory with four levels side by side; own checks 11 of 11 with the model comparison run again after it
+compact_study_columns_332,074fad0,global_route,27.7,0.0,5.2,0,,,7735,derivative floorplan study: three SRAM columns (3 3 2); gcells at 80/90/100% 2099/302/97; chosen
+compact_study_corners,074fad0,global_route,31.0,0.0,5.1,0,,,7685,derivative floorplan study: two columns of three and banks at the west corners; gcells at 80/90/100% 2292/370/49
+compact_first_route,b46a1ca,route,31.2,0.0,7.0,0,0,,,derivative columns_332 routed; router timer; 65 hold cells at route; sign-off electrical failed on 18 slew pins up to 463.6 ps (scan_en and test_mode nets); verdict lost with the machine
+compact_slew_trial,1b3fdaa,route,74.3,0.0,7.1,0,0,,,derivative trial with scan_en and test_mode released during slew repair; no slew or capacitance violation; router timer
+record_1_5_c,50f8ce3,signoff,72.0,0.0,5.1,0,0,43828,7695,xbs_slice_c with --record: SIGNOFF PASS 28 checks; power 113.33 mW; IR 1.77%; 2119 hold cells; skew 62.8/37.0 ps; model comparison 6 of 6 after margins measured
