@@ -55,6 +55,16 @@ for {set port 0} {$port < 16} {incr port} {
 }
 
 # pin list, written once the block's pin plan has placed every port
+# pass-through pins on M5 from band_start east at the pin pitch, pt_out[i] on the south edge straight
+# below pt_in[i] on the north edge
+proc place_pass_through {band_start pass_bits pin_pitch pin_depth die_height} {
+  for {set bit 0} {$bit < $pass_bits} {incr bit} {
+    set x [expr {$band_start + $bit * $pin_pitch}]
+    place_pin -pin_name "pt_out\[$bit\]" -layer M5 -location [list $x $pin_depth] -pin_size {0.024 0.24}
+    place_pin -pin_name "pt_in\[$bit\]" -layer M5 -location [list $x [expr {$die_height - $pin_depth}]] -pin_size {0.024 0.24}
+  }
+}
+
 proc write_pin_list {} {
   global results design dbu
   set block [ord::get_db_block]

@@ -29,15 +29,7 @@ set die_height [expr {$core_height + 2 * $core_space}]
 utl::report [format "floorplan: frozen core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
   $core_width $core_height $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_space $core_space [expr {$die_width - $core_space}] [expr {$die_height - $core_space}]]
-source $platform/openRoad/make_tracks.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
-
-set core_left $core_space
-set core_bottom $core_space
-set core_top [expr {$die_height - $core_space}]
+init_outline $die_width $die_height $core_space
 
 # macros
 # two columns of four fit only above about 143 um of core; bank k goes to column k modulo the count

@@ -20,15 +20,7 @@ utl::report [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3
   $cell_area $macro_area $core_width $core_height $die_width $die_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_space $core_space [expr {$die_width - $core_space}] [expr {$die_height - $core_space}]]
-source $platform/openRoad/make_tracks.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
-
-set core_left $core_space
-set core_bottom $core_space
-set core_top [expr {$die_height - $core_space}]
+init_outline $die_width $die_height $core_space
 
 # macros
 # Four SRAMs stacked (134.4 um) do not fit the core, so the eight stand in three columns. The arrangements

@@ -7,11 +7,7 @@ set pin_pitch 0.096
 set pass_bits 272
 set band_start [expr {[lindex $m5_track 0] + floor(($die_width - 72.0 - [lindex $m5_track 0]) / [lindex $m5_track 1]) * [lindex $m5_track 1]}]
 set band_end [expr {$band_start + ($pass_bits - 1) * $pin_pitch}]
-for {set bit 0} {$bit < $pass_bits} {incr bit} {
-  set x [expr {$band_start + $bit * $pin_pitch}]
-  place_pin -pin_name "pt_out\[$bit\]" -layer M5 -location [list $x $pin_depth] -pin_size {0.024 0.24}
-  place_pin -pin_name "pt_in\[$bit\]" -layer M5 -location [list $x [expr {$die_height - $pin_depth}]] -pin_size {0.024 0.24}
-}
+place_pass_through $band_start $pass_bits $pin_pitch $pin_depth $die_height
 
 set south [port_names {sch_valid sch_data* s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* clk axi_clk rst_n axi_rst_n scan_en test_mode scan_in* scan_out*}]
 set gap_first [expr {$band_end + $pin_pitch}]
