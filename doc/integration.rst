@@ -781,7 +781,7 @@ Outline and pins
 The picture is the derivative's routed layout, drawn by ``make compact-picture-route`` (``flow/picture.tcl``)
 from the layout of commit 50f8ce3. The die is 133.380 x 133.380 um (17,790.2 um2), with the supply pins on
 M7 as in the base. The eight SRAMs stand in three columns at the west edge, and the pass-through bus runs
-north to south a little west of the middle. The derivative has the base's 1,799 signal pins, on the same
+north to south a little east of the middle. The derivative has the base's 1,799 signal pins, on the same
 edges and layers and in the same order along each edge (455 south, 272 north, 528 west and 544 east), but
 at its own coordinates, since the outline is new:
 
