@@ -252,7 +252,12 @@ The bad case edits one setup arc of the SS model (``ing_data[5]``), and the comp
 Continuous integration
 ----------------------
 
-``.ci/run`` on a clean clone of commit 50f8ce3 with an empty ``HOME`` has no recorded result yet.
+``.ci/run`` on a clean clone of commit 50f8ce3 with an empty ``HOME`` passed its nine steps in 1,842 s,
+the derivative's flow through global placement with its floorplan cases (87 s) and its early sign-off at
+``xbs_slice_c`` (255 s) among them; the release run's build ran beside its last ten minutes. The later
+commits change the floorplan library without changing a routed DEF (commit d55495a: ``make release-defs``
+SAME, SAME, the derivative's DEF ``7ac5f6dff640b686`` as before, and ``make check-cases
+compact-check-cases`` catching every bad copy again), documents and records.
 
 Not run
 -------
