@@ -265,7 +265,7 @@ include flow/release_views.mk
 $(PNR_DIR)/$(BLOCK)_route.png: $(PNR_DIR)/6_final.odb flow/picture.tcl
 	PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=$(PNR_DIR)/picture_route_full.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture_route.log 2>&1
-	convert $(PNR_DIR)/picture_route_full.png -colors 16 $@ || cp $(PNR_DIR)/picture_route_full.png $@
+	convert $(PNR_DIR)/picture_route_full.png -colors 16 -define png:exclude-chunks=date,time $@ || cp $(PNR_DIR)/picture_route_full.png $@
 
 # floorplan and scan checks, with their bad cases
 include flow/floorplan_check.mk
@@ -275,7 +275,7 @@ include flow/floorplan_check.mk
 $(PNR_DIR)/$(BLOCK)_place.png: $(PNR_DIR)/2_2_place.odb flow/picture.tcl
 	PICTURE_DEF=$(PNR_DIR)/2_2_place.def PICTURE_PNG=$(PNR_DIR)/picture_full.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
-	convert $(PNR_DIR)/picture_full.png -colors 16 $@ || cp $(PNR_DIR)/picture_full.png $@
+	convert $(PNR_DIR)/picture_full.png -colors 16 -define png:exclude-chunks=date,time $@ || cp $(PNR_DIR)/picture_full.png $@
 
 .PHONY: floorplan global_place place picture ci-flow early
 floorplan: $(PNR_DIR)/check_1_floorplan.txt
