@@ -10,7 +10,37 @@ derivative).
 Run
 ---
 
-The release run of commit adc2e11 has no recorded result yet.
+A clean clone of commit adc2e11, with ``build/`` a link to an empty folder, ran ``make all`` (834.6 s: both
+blocks from the RTL, revision B by its ECO, every view, the DEF comparison and the pictures) and then
+``make signoff SIGNOFF_ARGS=--release`` (12,885.7 s). Its routed DEFs are those of the record runs:
+the base's ``61088977b372ba6e`` and ``b6f88ad0efbe2570`` (``make release-defs`` SAME, SAME) and the
+derivative's ``7ac5f6dff640b686``, with the GDS ``ce4256008043a29d``. The three 1.125 GHz levels ran side by
+side on 4 jobs each (12:53 to 14:07, 29 GB in use at the most read), then the two 1.25 GHz levels (to
+15:27), with a CI check on another clone beside the second half::
+
+   SIGNOFF PASS xbs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS xbs_slice_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS xbs_slice_c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS xbs_slice_g125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS xbs_slice_revb_g125: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+At ``xbs_slice_c`` the record check passed 17 of 17 figures against the record run, and its figures are
+that run's: setup +72.0 ps, hold +5.1 ps, 113.33 mW, 1.77%, 7,695.4 um2. The base levels gave release
+1.4's figures (setup +108.8 ps at 1.125 GHz, hold +5.8 and +5.2 ps, 113.27 and 113.59 mW).
+
+The own checks of the release run passed 11 of 11 for the base, with the model comparison 24 of 24 within 2
+ps and the flag faults 11 of 11 caught (1,270 s), and 8 of 8 for the derivative::
+
+   scan_shift: PASS 16 of 16 chains shift, 12153 of 12153 flops in the stitching report (each layout)
+   slvt_share: PASS 3.1% SLVT, 1374 of 43739 cells (base); 3.8%, 1644 of 43828 cells (derivative)
+   clock_skew SS: PASS 51.9 ps (base); 62.8 ps (derivative)
+   clock_skew FF: PASS 32.1 ps (base); 37.0 ps (derivative)
+   model_compare: PASS 24 of 24 within 2 ps (base); PASS 6 of 6 within 2 ps (derivative)
+   own checks: 11 passed, 0 failed
+   own checks: 8 passed, 0 failed
+
+The hold cell tables give 1,834 cells in each base revision (235 register to register) and 2,119 in the
+derivative (175), and the derivative's path excerpts are those of the record run line for line.
 
 Base block unchanged
 --------------------
@@ -254,7 +284,9 @@ Continuous integration
 
 ``.ci/run`` on a clean clone of commit 50f8ce3 with an empty ``HOME`` passed its nine steps in 1,842 s,
 the derivative's flow through global placement with its floorplan cases (87 s) and its early sign-off at
-``xbs_slice_c`` (255 s) among them; the release run's build ran beside its last ten minutes. The later
+``xbs_slice_c`` (255 s) among them; the release run's build ran beside its last ten minutes. A second
+clean clone, of commit 21a0bbc with every change to the flow of this release, passed the same nine steps in
+1,961 s beside the release run's 1.25 GHz levels. The later
 commits change the floorplan library without changing a routed DEF (commit d55495a: ``make release-defs``
 SAME, SAME, the derivative's DEF ``7ac5f6dff640b686`` as before, and ``make check-cases
 compact-check-cases`` catching every bad copy again), documents and records.

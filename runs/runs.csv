@@ -47,3 +47,4 @@ compact_study_corners,074fad0,global_route,31.0,0.0,5.1,0,,,7685,derivative floo
 compact_first_route,b46a1ca,route,31.2,0.0,7.0,0,0,,,derivative columns_332 routed; router timer; 65 hold cells at route; sign-off electrical failed on 18 slew pins up to 463.6 ps (scan_en and test_mode nets); verdict lost with the machine
 compact_slew_trial,1b3fdaa,route,74.3,0.0,7.1,0,0,,,derivative trial with scan_en and test_mode released during slew repair; no slew or capacitance violation; router timer
 record_1_5_c,50f8ce3,signoff,72.0,0.0,5.1,0,0,43828,7695,xbs_slice_c with --record: SIGNOFF PASS 28 checks; power 113.33 mW; IR 1.77%; 2119 hold cells; skew 62.8/37.0 ps; model comparison 6 of 6 after margins measured
+release_1_5,adc2e11,signoff,22.6,0.0,5.1,0,0,43828,7695,clean clone with --release: SIGNOFF PASS at five levels (29/30/29/29/30 checks); xbs_slice_c setup +72.0 ps at 888.9 ps and hold +5.1 ps; base as release 1.4; own checks 11 of 11 and 8 of 8; 12886 s
