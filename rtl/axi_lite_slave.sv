@@ -71,17 +71,26 @@ module axi_lite_slave (
           end
         end
 
+        // A master in reset drops its valids with the ready still high, and the access is then not taken.
         WRITE_READY: begin
           s_axi_awready <= 1'b0;
           s_axi_wready <= 1'b0;
-          link_strobe <= 1'b1;
-          state <= ACCESS;
+          if (s_axi_awvalid && s_axi_wvalid) begin
+            link_strobe <= 1'b1;
+            state <= ACCESS;
+          end else begin
+            state <= IDLE;
+          end
         end
 
         READ_READY: begin
           s_axi_arready <= 1'b0;
-          link_strobe <= 1'b1;
-          state <= ACCESS;
+          if (s_axi_arvalid) begin
+            link_strobe <= 1'b1;
+            state <= ACCESS;
+          end else begin
+            state <= IDLE;
+          end
         end
 
         ACCESS: begin
@@ -121,12 +130,12 @@ module axi_lite_slave (
 
   // access presented to the core
   always_ff @(posedge axi_clk) begin
-    if (state == WRITE_READY) begin
+    if (state == WRITE_READY && s_axi_awvalid && s_axi_wvalid) begin
       link_write <= 1'b1;
       link_address <= s_axi_awaddr;
       link_wdata <= s_axi_wdata;
       link_wstrb <= s_axi_wstrb;
-    end else if (state == READ_READY) begin
+    end else if (state == READ_READY && s_axi_arvalid) begin
       link_write <= 1'b0;
       link_address <= s_axi_araddr;
     end

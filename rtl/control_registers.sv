@@ -2,6 +2,7 @@ module control_registers (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        reset_request_n,
+  input  logic [3:0]  reset_delay_n,
 
   input  logic        link_strobe,
   input  logic        link_phase,
@@ -128,8 +129,10 @@ module control_registers (
     end
   end
 
-  // both resets are clk registers, so the slave can sample them directly
-  assign link_core_ready = reset_request_n & reset_n;
+  // The slave waits for every stage of the core reset's delay as well as the request, since a reset shorter
+  // than the delay would otherwise leave a gap between the two in which the registers are still held.
+  // All are clk registers, so the slave can sample them directly.
+  assign link_core_ready = reset_request_n & (&reset_delay_n);
 
   // answer, held until the next access, so the next axi_clk edge samples it
   always_ff @(posedge clk) begin

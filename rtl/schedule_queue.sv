@@ -40,6 +40,7 @@ module schedule_queue (
   logic        arrival_in_window;
   logic        arrival_queue_full;
   logic        arrival_pairs;
+  logic        arrival_on_lead;
   logic [11:0] arriving_distance;
 
   // alignment
@@ -47,6 +48,7 @@ module schedule_queue (
   logic [11:0] candidate_expected;
   logic [3:0]  candidate_age;
   logic [1:0]  drop_run;
+  logic [3:0]  lead_aligned;
   logic        align;
   logic        in_order;
   logic        on_phase;
@@ -97,6 +99,7 @@ module schedule_queue (
   logic        bypass_early;
   logic        bypass_late;
   logic        bypass_taken;
+  logic        bypass_cancel;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -155,6 +158,7 @@ module schedule_queue (
     arrival_in_window <= arriving_distance[11:3] == 9'd0;
     arrival_queue_full <= count[3];
     arrival_pairs <= candidate_valid && candidate_age == 4'd7 && first_stamp == candidate_expected;
+    arrival_on_lead <= arriving_distance == {8'd0, lead_aligned} - 12'd1;
   end
 
   // alignment and realignment
@@ -162,7 +166,9 @@ module schedule_queue (
   assign align = entry_good && !aligned && arrival_pairs;
   assign in_order = arrival_in_window && !arrival_queue_full;
   assign on_phase = phase == 3'd1;
-  assign strike = entry_good && aligned && !(in_order && on_phase);
+  // an arrival in order and on phase but not LEAD ahead strikes too, so that a scheduler restarted on the
+  // old phase with other stamps moves the slice to a fresh alignment
+  assign strike = entry_good && aligned && !(in_order && on_phase && arrival_on_lead);
   assign realign = strike && drop_run == 2'd3;
   assign accept = entry_good && aligned && in_order && !realign;
   assign dropped = entry_good && aligned && !in_order;
@@ -206,6 +212,13 @@ module schedule_queue (
       aligned <= 1'b0;
     end else if (align) begin
       aligned <= 1'b1;
+    end
+  end
+
+  // a new lead acts from the next alignment or realignment
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      lead_aligned <= lead;
     end
   end
 
@@ -346,6 +359,10 @@ module schedule_queue (
     end
   end
 
+  // A word after word 2 makes that entry malformed, so its cell is idled again at the next edge. The
+  // crossbar takes the cell's enables and selects only four edges after the boundary.
+  assign bypass_cancel = bypass_taken && word_valid;
+
   // A realignment one or two edges after a boundary puts the next one only six or seven edges later, which
   // would cut that cell's lanes, so the cell idles. The judging cycle then has phase 0 or 7.
   assign cut_cell = realign && (phase == 3'd7 || phase == 3'd0);
@@ -357,7 +374,7 @@ module schedule_queue (
       cell_apply <= 1'b0;
       cell_enable <= 16'd0;
       cell_select <= 64'd0;
-    end else if (cut_cell) begin
+    end else if (cut_cell || bypass_cancel) begin
       if (boundary) begin
         cell_stamp <= counter_next;
       end

@@ -165,6 +165,7 @@ module xbs_slice #(
     .clk                      (clk),
     .reset_n                  (core_reset_n),
     .reset_request_n          (core_reset_request_n),
+    .reset_delay_n            (core_reset_delay),
     .link_strobe              (link_strobe),
     .link_phase               (link_phase),
     .link_write               (link_write),
