@@ -189,13 +189,7 @@ global_connect
 
 # constraints and supplies
 file mkdir $results/reports
-check_setup -unconstrained_endpoints -verbose > $results/reports/global_unconstrained.rpt
-set report [open $results/reports/global_unconstrained.rpt]
-set text [read $report]
-close $report
-if {[regexp {There are ([0-9]+) unconstrained endpoints} $text -> count]} {
-  error "global placement: $count unconstrained endpoints"
-}
+check_unconstrained $results/reports/global_unconstrained.rpt
 
 set unpowered 0
 foreach inst [[ord::get_db_block] getInsts] {

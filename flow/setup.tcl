@@ -67,6 +67,23 @@ proc read_constraints {} {
   }
 }
 
+# unconstrained endpoints
+# The timer writes a single endpoint as "There is 1 unconstrained endpoint", so both forms are read, and a
+# report line of any other form stops the stage as well.
+proc check_unconstrained {report} {
+  check_setup -unconstrained_endpoints -verbose > $report
+  set handle [open $report]
+  set text [string trim [read $handle]]
+  close $handle
+  if {[regexp {There (?:is|are) ([0-9]+) unconstrained endpoints?} $text -> count]} {
+    error "unconstrained endpoints: $count in $report"
+  }
+  if {$text ne ""} {
+    error "unconstrained: unread lines in $report"
+  }
+  utl::report "unconstrained: none"
+}
+
 # a stage starts from the netlist or from the database of the stage before
 proc load_design {stage} {
   global design platform results signal_layers clock_layers
