@@ -287,15 +287,18 @@ picture: $(PNR_DIR)/$(BLOCK)_place.png
 ci-flow: $(PNR_DIR)/check_1_floorplan.txt $(PNR_DIR)/check_2_1_global.txt check-cases unconstrained-case
 
 # Global placement's check of unconstrained endpoints, run on its database with a copy of the constraints
-# that leaves the output delays of scan_out[15] out, so that exactly one endpoint is unconstrained.
+# whose pass-through output delays leave out one bit, so that exactly one endpoint is unconstrained. The
+# scan outputs would not serve, since test_mode gates them to a constant in functional mode.
 UNCONSTRAINED_CASE_DIR := $(PNR_DIR)/cases/unconstrained
 
 .PHONY: unconstrained-case
-unconstrained-case: $(PNR_DIR)/2_1_global.odb flow/setup.tcl flow/unconstrained.tcl tests/cases/unconstrained_scan_out.sed
+unconstrained-case: $(PNR_DIR)/2_1_global.odb flow/setup.tcl flow/unconstrained.tcl tests/cases/unconstrained_pt_out.sed
 	mkdir -p $(UNCONSTRAINED_CASE_DIR)
-	sed -f tests/cases/unconstrained_scan_out.sed $(FLOW_SDC) > $(UNCONSTRAINED_CASE_DIR)/func.sdc
-	[ $$(diff $(FLOW_SDC) $(UNCONSTRAINED_CASE_DIR)/func.sdc | grep -c '^<') -eq 2 ] || \
-		{ echo "the case's constraints do not lack exactly two lines"; exit 1; }
+	CHECK_STAGE=2_1_global CHECK_REPORT=$(UNCONSTRAINED_CASE_DIR)/good.rpt $(PNR) flow/unconstrained.tcl \
+		> $(UNCONSTRAINED_CASE_DIR)/good.log 2>&1 || { tail -5 $(UNCONSTRAINED_CASE_DIR)/good.log; exit 1; }
+	sed -f tests/cases/unconstrained_pt_out.sed $(FLOW_SDC) > $(UNCONSTRAINED_CASE_DIR)/func.sdc
+	[ $$(diff $(FLOW_SDC) $(UNCONSTRAINED_CASE_DIR)/func.sdc | grep -c '^>.*lrange') -eq 2 ] || \
+		{ echo "the case's constraints do not change exactly the two output delays"; exit 1; }
 	if FLOW_SDC=$(UNCONSTRAINED_CASE_DIR)/func.sdc CHECK_STAGE=2_1_global CHECK_REPORT=$(UNCONSTRAINED_CASE_DIR)/report.rpt \
 		$(PNR) flow/unconstrained.tcl > $(UNCONSTRAINED_CASE_DIR)/check.log 2>&1; then \
 		echo "one unconstrained endpoint passed the check"; exit 1; fi

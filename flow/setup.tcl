@@ -68,18 +68,21 @@ proc read_constraints {} {
 }
 
 # unconstrained endpoints
-# The timer writes a single endpoint as "There is 1 unconstrained endpoint", so both forms are read, and a
-# report line of any other form stops the stage as well.
+# The timer writes a single endpoint as "There is 1 unconstrained endpoint", so both forms are read. Its
+# numbered messages can land in the report when this is the first timing command; any other line stops
+# the stage as well.
 proc check_unconstrained {report} {
   check_setup -unconstrained_endpoints -verbose > $report
   set handle [open $report]
-  set text [string trim [read $handle]]
+  set text [read $handle]
   close $handle
   if {[regexp {There (?:is|are) ([0-9]+) unconstrained endpoints?} $text -> count]} {
     error "unconstrained endpoints: $count in $report"
   }
-  if {$text ne ""} {
-    error "unconstrained: unread lines in $report"
+  foreach line [split $text "\n"] {
+    if {[string trim $line] ne "" && ![regexp {^\[(WARNING|INFO) [A-Z]+-[0-9]+\] } $line]} {
+      error "unconstrained: unread line in $report: $line"
+    }
   }
   utl::report "unconstrained: none"
 }

@@ -1,1 +1,0 @@
-/set_output_delay .*scan_out\[15\]/d
