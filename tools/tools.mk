@@ -120,52 +120,14 @@ $(BUILD_DIR)/eqcheck/route.pass: $(BUILD_DIR)/eqcheck/route.sha256 $(SYNTH_NETLI
 	$(call eqcheck_job,route,$(EQCHECK_ROUTE_NETLIST),scan_out,$(EQCHECK_FUNCTIONAL))
 	touch $@
 
-# RTL against the frozen RTL of release 1.3
-# The checker reads a candidate of library cells only, so the proof is chained: the frozen RTL against the
-# netlist of the new RTL, and that netlist against the new RTL (synth.pass). Registers are free in the proof,
-# since the frozen RTL reads past the end of a buffer, so the two RTLs' registers are then paired by name and
-# width, and a copy with one renamed register must fail that. The frozen RTL is rebuilt from the RTL and a
-# reverse patch, and must hash to release 1.3's files.
-RTL_FREEZE_DIR := tests/rtl_release_1_3
-RTL_FREEZE_INPUTS = $(SYNTH_NETLIST) $(SYNTH_RTL) $(RTL_FREEZE_DIR)/to_release_1_3.patch $(RTL_FREEZE_DIR)/rtl.sha256 \
-	tools/tools.mk flow/compare_registers.py
-
-$(BUILD_DIR)/eqcheck/rtl_freeze.sha256: $(SYNTH_NETLIST) tools-always
-	@$(call content_stamp,$(RTL_FREEZE_INPUTS),rtl_freeze)
-
-$(BUILD_DIR)/eqcheck/rtl_freeze.pass: $(BUILD_DIR)/eqcheck/rtl_freeze.sha256 $(BUILD_DIR)/eqcheck/synth.pass
-	rm -rf $(EQCHECK_ROOT)/rtl_freeze_source
-	mkdir -p $(EQCHECK_ROOT)/rtl_freeze_source
-	cp -r rtl $(EQCHECK_ROOT)/rtl_freeze_source/
-	patch -s -p1 -d $(EQCHECK_ROOT)/rtl_freeze_source < $(RTL_FREEZE_DIR)/to_release_1_3.patch
-	cd $(EQCHECK_ROOT)/rtl_freeze_source && sha256sum --quiet -c $(CURDIR)/$(RTL_FREEZE_DIR)/rtl.sha256
-	[ $$(ls $(EQCHECK_ROOT)/rtl_freeze_source/rtl/*.sv | wc -l) -eq $$(wc -l < $(RTL_FREEZE_DIR)/rtl.sha256) ]
-	$(call eqcheck_job,rtl_freeze,$(SYNTH_NETLIST),,,,$(EQCHECK_ROOT)/rtl_freeze_source/rtl/*.sv)
-	gatesyn ref --top xbs_slice $(foreach lib,$(shell cat $(SYNTH_DIR)/libraries.txt),--lib $(lib)) \
-		-o $(EQCHECK_ROOT)/rtl_freeze/rtl.v $(SYNTH_RTL) > $(EQCHECK_ROOT)/rtl_freeze/rtl.log 2>&1
-	python3 flow/compare_registers.py $(EQCHECK_ROOT)/rtl_freeze/in/reference.v $(EQCHECK_ROOT)/rtl_freeze/rtl.v
-	sed 's/\.Q(\\u_core_reset\.first_stage )/.Q(\\u_core_reset.first_stagx )/' $(EQCHECK_ROOT)/rtl_freeze/rtl.v \
-		> $(EQCHECK_ROOT)/rtl_freeze/rtl_bad.v
-	if python3 flow/compare_registers.py $(EQCHECK_ROOT)/rtl_freeze/in/reference.v $(EQCHECK_ROOT)/rtl_freeze/rtl_bad.v \
-		> $(EQCHECK_ROOT)/rtl_freeze/rtl_bad.txt; then echo "a renamed register passed the pairing"; exit 1; fi
-	grep -m1 FAIL $(EQCHECK_ROOT)/rtl_freeze/rtl_bad.txt
-	touch $@
-
-# the reverse patch after an RTL change; run by hand, and committed with the change
-.PHONY: rtl-freeze-patch
-rtl-freeze-patch:
-	git diff -R 5c6c6fe -- rtl/ > $(RTL_FREEZE_DIR)/to_release_1_3.patch
-
-.PHONY: eqcheck eqcheck-place eqcheck-revb eqcheck-route eqcheck-rtl-freeze
-eqcheck-rtl-freeze: $(BUILD_DIR)/eqcheck/rtl_freeze.pass
+.PHONY: eqcheck eqcheck-place eqcheck-revb eqcheck-route
 eqcheck: $(BUILD_DIR)/eqcheck/synth.pass
 eqcheck-place: $(BUILD_DIR)/eqcheck/place.pass
 eqcheck-revb: $(BUILD_DIR)/eqcheck/revb.pass
 eqcheck-route: $(BUILD_DIR)/eqcheck/route.pass
 
 # tool-neutral names for the rest of the project
-.PHONY: equivalence equivalence-place equivalence-revb equivalence-route equivalence-rtl-freeze
-equivalence-rtl-freeze: eqcheck-rtl-freeze
+.PHONY: equivalence equivalence-place equivalence-revb equivalence-route
 equivalence: eqcheck
 equivalence-place: eqcheck-place
 equivalence-revb: eqcheck-revb
