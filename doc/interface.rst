@@ -160,7 +160,8 @@ Each port carries lanes of eight words on consecutive cycles. Word 0 is the sync
 Words 1 to 7 are payload and are carried unchanged. ``ing_valid`` may be low only between lanes.
 
 Every port has a checker with two states, hunt and lock. After reset, and while the slice or the port is
-disabled, the checker is in hunt and counts nothing.
+disabled, the checker is in hunt and counts nothing. A word received at edge n is judged with ``CONTROL``
+and ``PORT_ENABLE`` as they stand after edge n.
 
 * In hunt, the checker takes the first valid word with the sync pattern and the slice's lane number as
   word 0 of a lane, enters lock and counts one resync for the port.
@@ -219,7 +220,8 @@ one idle cycle. Word 0 is the first valid word after an idle cycle.
 
 An entry is complete at the edge that receives its word 2. An entry with another start code, fewer or more
 than three words, counts one schedule error and is dropped. After reset and after the slice is enabled,
-the receiver waits for an idle cycle before it takes a word 0.
+the receiver waits for an idle cycle, received at or after the edge at which the enable takes effect,
+before it takes a word 0. While the slice is disabled, it ignores the link and counts nothing.
 
 The cell-time counter holds the stamp of the cell time in progress. ``LEAD`` (1 to 8) is the number of
 cell times that an entry waits in the queue.
@@ -227,22 +229,26 @@ cell times that an entry waits in the queue.
 * **Alignment.** While the slice is enabled and not aligned, an entry with stamp s complete at edge c,
   followed by an entry with stamp s + 1 complete at edge c + 8, aligns the slice: the counter becomes
   s + 1 - LEAD at edge c + 8, boundaries fall on edges c + 8 + 8k (k = 1, 2, ...), and the counter
-  advances by one at each. The second entry is queued, the first is not. ``STATUS.aligned`` is set.
+  advances by one at each. The second entry is queued, the first is not. ``STATUS.aligned`` is set. A
+  malformed entry between the two cancels the pair.
 * **Arrival.** When aligned, an entry complete at edge c is compared with the counter in force after that
-  edge. It is in order when its stamp is 1 to 8 ahead and the queue has room, and on phase when c is a
-  boundary edge or a multiple of eight edges before or after one. An entry in order is queued; otherwise it
-  is dropped and counted as a schedule error. An entry complete on a boundary edge is compared with the
-  new counter, and the pop at that boundary frees its place first, so LEAD 8 loses nothing. The queue
-  holds eight entries. An entry that is in order but off phase is queued and applied like any other.
-* **Realignment.** Four arrivals in a row that are dropped or off phase realign the slice. The first three
-  are handled as above, and the fourth, with stamp s and complete at edge c, is not counted as an error.
-  At edge c + 2 the queue is emptied, the entry is queued, the counter becomes s - LEAD, the boundaries
-  move to c + 8k (k = 1, 2, ...) and one schedule resync is counted. A boundary at c + 1 or c + 2 still
-  takes place with the queue and counter as they were, and its vote is taken, but every output idles in
-  the cell time that it starts, because the boundary at c + 8 follows too soon to carry whole lanes. An
-  arrival that is in order and on phase ends the
-  run, and a malformed entry neither counts toward it nor ends it. Entries emptied this way are not
-  counted. While the slice is not aligned, only malformed entries are counted.
+  edge. It is in order when its stamp is 1 to 8 ahead and the queue has room after that edge, and on phase
+  when c is a boundary edge or a multiple of eight edges before or after one. An entry in order is queued
+  at that edge, so a boundary one or two edges later applies it when it is the head and its stamp equals
+  the new counter. An entry not in order is dropped and counted as a schedule error. An entry complete on
+  a boundary edge is compared with the new counter, and the pop at that boundary frees its place first,
+  so LEAD 8 loses nothing. The queue holds eight entries. An entry in order that is off phase, or on phase
+  but not LEAD ahead, strikes toward a realignment as a dropped entry does, and is still queued and
+  applied like any other. LEAD here is the value taken at the last alignment or realignment.
+* **Realignment.** Four arrivals in a row that are dropped, off phase or not LEAD ahead realign the slice.
+  The first three are handled as above, and the fourth, with stamp s and complete at edge c, is not counted
+  as an error. At edge c + 2 the queue is emptied, the entry is queued, the counter becomes s - LEAD, the
+  boundaries move to c + 8k (k = 1, 2, ...) and one schedule resync is counted. A boundary at c + 1 or c + 2
+  still takes place with the queue and counter as they were, and its vote is taken, but every output idles
+  in the cell time that it starts, because the boundary at c + 8 follows too soon to carry whole lanes. An
+  arrival in order, on phase and LEAD ahead ends the run, and a malformed entry neither counts toward it nor
+  ends it. Entries emptied this way are not counted. While the slice is enabled and not aligned, only
+  malformed entries are counted.
 * **Boundary.** At each boundary, entries at the head of the queue whose stamps are older than the new
   counter (1 to 2048 behind) are dropped, each counted as a schedule error. The head is then applied if its
   stamp equals the counter and stays queued otherwise. A cell time without an applied entry idles every
@@ -255,7 +261,9 @@ Vote
 ----
 
 At every boundary, while aligned, slot ``counter mod 16`` of every port is read, and its flag is sampled and
-cleared. Only enabled ports (``PORT_ENABLE``) take part.
+cleared. Only enabled ports (``PORT_ENABLE``) take part. The vote of the boundary at edge e0 uses
+``CONTROL.enable`` and ``PORT_ENABLE`` as they stand after edge e0 + 3. With ``enable`` clear then, that
+vote is dropped. It drives no output and counts, holds out and releases nothing.
 
 * Port p is flagged when its slot flag is set. A flagged port agrees when the stamp of its stored word 0
   equals the counter, and disagrees otherwise.
@@ -266,11 +274,12 @@ cleared. Only enabled ports (``PORT_ENABLE``) take part.
   agrees is released by that read and is good from the next cell time.
 * When it stands, a flagged port that disagrees and is not held out is realigned: its checker returns to
   hunt without counting an error, and the resync is counted when it locks again. A port that disagrees in
-  two consecutive cell times in which the stamp stands is held out at the second: ``STATUS.hold`` is set,
-  its ingress error counter counts one, and it is neither realigned nor counted again until it agrees.
-  The two cell times must follow each other, and a fallen cell time, a cell time in which the port is not
-  flagged, a disabled slice or a loss of alignment ends the run. A hold-out is cleared only by an agreeing
-  read or a core reset, and is kept when ``CONTROL.enable`` or the port's enable is cleared.
+  two consecutive cell times in which the stamp stands is held out at the second instead of being realigned.
+  ``STATUS.hold`` is set, its ingress error counter counts one, and it is neither realigned nor counted
+  again until it agrees. The two cell times must follow each other, and a fallen cell time, a cell time in
+  which the port is not flagged, a disabled slice or a loss of alignment ends the run. A schedule
+  realignment does not end it. A hold-out is cleared only by an agreeing read or a core reset, and is kept
+  when ``CONTROL.enable`` or the port's enable is cleared.
 * The vote runs at every boundary while the slice is aligned, whether or not an entry is applied.
 
 Crossbar and egress
@@ -286,13 +295,15 @@ high at edge e0 + 6, and words 1 to 7 follow at edges e0 + 7 to e0 + 13. The lat
 cycles, and six are used. A word is taken at an edge where ``egr_valid`` and ``egr_ready`` are both high.
 
 Each output has an elastic buffer of ``DEPTH`` words (6 in this design; 2 to 6 accepted) behind its output
-register. The stall envelope is: ``egr_ready`` is low for at most ``DEPTH`` cycles in all between two idle
-cell times of the output. Inside the envelope no word is lost and the backlog drains in the idle cell
-times. Outside it, a word that arrives at an edge where ``DEPTH`` words wait and the output register is not
-emptied is lost, and drops are decided per lane: a lane whose word 0 is lost is dropped whole, and a lane
-that loses a later word is cut: the words before the loss are sent in order and all its remaining words
-are dropped. Each dropped or cut lane counts once in the output's ``EGR_DROPS`` counter. No word is sent
-out of order or after a gap inside its lane, and the buffer never deadlocks. A cut lane cannot be avoided,
+register. A cell time of an output spans the edges from e0 + 6 to five edges after the next boundary, which
+is e0 + 13 when boundaries are eight edges apart. In the stall envelope, ``egr_ready`` is low for at most
+``DEPTH`` cycles in all from the end of one idle cell time of the output to the end of the next, those
+inside the idle cell time included. Inside the envelope no word is lost and the backlog drains in the idle
+cell times. Outside it, a word that arrives at an edge where ``DEPTH`` words wait and the output register is
+not emptied is lost, and drops are decided per lane: a lane whose word 0 is lost is dropped whole, and a
+lane that loses a later word is cut: the words before the loss are sent in order and all its remaining words
+are dropped. Each dropped or cut lane counts once in the output's ``EGR_DROPS`` counter. No word is sent out
+of order or after a gap inside its lane, and the buffer never deadlocks. A cut lane cannot be avoided,
 because the buffer cannot know at word 0 whether later stalls will leave room for the rest.
 
 Pass-through
@@ -320,22 +331,26 @@ Resets and enable
    * - ``CONTROL.enable`` cleared
      - the checkers return to hunt, the schedule queue empties and the slice is no longer aligned, slot
        flags are cleared, and the elastic buffers are emptied. ``egr_valid`` is low within four ``clk``
-       cycles of the write's response, and a lane in progress is cut.
+       cycles of the write's response, and a lane in progress is cut. Lanes cut or emptied this way are
+       not counted in ``EGR_DROPS``.
 
 The synchronized core reset reaches the slave at the second ``clk`` edge after ``rst_n`` changes, and
-the other core registers four cycles later. The slave raises no ready while either is in reset. A handshake can therefore complete at most one ``axi_clk`` edge after the slave has seen the
-reset, and the core answers that access within two ``clk`` cycles of it, before its registers are
-cleared. An access presented in the first cycle after either reset ends is accepted once the slave's ready
-rises and completes normally.
+the other core registers four cycles later. The slave raises no ready from then until the other core
+registers have left reset. A handshake can therefore complete at most one ``axi_clk`` edge after the
+slave has seen the reset, and the core answers that access within two ``clk`` cycles of it, before its
+registers are cleared. An access presented in the first cycle after either reset ends is accepted once the
+slave's ready rises and completes normally.
 
 AXI4-Lite slave
 ---------------
 
 The slave handles one access at a time. It raises ``awready`` and ``wready`` together for one cycle when
-both ``awvalid`` and ``wvalid`` are high, and ``arready`` for one cycle when ``arvalid`` is high. When
-a write and a read are both valid in the same cycle while the slave is idle, the write is taken first, so a
-read of the same register returns the written value. ``bvalid`` and ``rvalid`` stay high until ``bready``
-or ``rready``. Every ``s_axi`` output comes from an ``axi_clk`` register.
+both ``awvalid`` and ``wvalid`` are high, and ``arready`` for one cycle when ``arvalid`` is high. It takes
+the access at the next ``axi_clk`` edge only if those valids are still high there, and otherwise returns to
+idle, takes nothing and raises no response. When a write and a read are both valid in the same cycle while
+the slave is idle, the write is taken first, so a read of the same register returns the written value.
+``bvalid`` and ``rvalid`` stay high until ``bready`` or ``rready``. Every ``s_axi`` output comes from an
+``axi_clk`` register.
 
 Responses are ``OKAY`` (``2'b00``) for every address in the map and ``SLVERR`` (``2'b10``) for an address
 outside it, with read data 0. Writes to read-only registers are ignored with ``OKAY``. ``WSTRB`` selects
@@ -374,7 +389,7 @@ Addresses are byte addresses, bits 1:0 are ignored.
      - ``PORT_ENABLE``
      - RW
      - ``0x0000FFFF``
-     - bit p enables ingress port p in the checkers and the vote
+     - bit p enables ingress port p in the checkers and the vote; bits 31:16 read 0
    * - ``0x00C``
      - ``STATUS``
      - RO
@@ -421,6 +436,47 @@ Addresses are byte addresses, bits 1:0 are ignored.
 ``lead`` acts from the next alignment or realignment, and ``lane`` acts at once. Counters are
 16 bits in bits 15:0, saturate at ``0xFFFF`` and read 0 in bits 31:16. RC marks a counter that a write
 clears, and W1C a bit that a write of 1 clears.
+
+The counters and status bits change at the edges below, where e0 is a boundary edge. ``SCH_ERRORS`` and
+the ``SCH_STATUS`` flags are given under Schedule status flags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - register or bit
+     - cause
+     - changes at edge
+   * - ``ING_ERRORS[p]``
+     - a failing word or an idle cycle inside a lane, received at edge n
+     - n + 2
+   * - ``ING_ERRORS[p]``
+     - a hold-out by the vote of the boundary e0
+     - e0 + 5
+   * - ``ING_RESYNCS[p]``
+     - the word that locks the checker, received at edge n
+     - n + 2
+   * - ``STATUS.lock``
+     - the word received at edge n, or a disable of the slice or port that takes effect at edge x
+     - n + 1, or x + 1
+   * - ``STATUS.lock``
+     - a realignment by the vote of the boundary e0
+     - e0 + 5
+   * - ``STATUS.hold``
+     - the vote of the boundary e0
+     - e0 + 4
+   * - ``VOTE_FALLS``
+     - a fall at the boundary e0
+     - e0 + 5
+   * - ``SCH_RESYNCS``
+     - a realignment whose fourth arrival is complete at edge c
+     - c + 3
+   * - ``SCH_STATUS.aligned``
+     - an alignment whose second entry is complete at edge c, or a disable that takes effect at edge x
+     - c + 2, or x + 1
+   * - ``EGR_DROPS[o]``
+     - the first lost word of a lane, arriving at edge n
+     - n + 1
 
 Schedule status flags
 ~~~~~~~~~~~~~~~~~~~~~
