@@ -228,17 +228,16 @@ enables and 16 selects of 4 bits. The queue keeps eight entries of 92 bits in fl
 to 8) is the number of cell times that an entry waits in it. A pop at a boundary frees its place before an
 entry completing at the same edge is pushed, so ``LEAD`` 8 loses nothing.
 
-After the slice is enabled, two entries with stamps s and s+1, eight cycles apart, set the cell-time
-counter to s+1 minus ``LEAD`` and fix the boundary phase. An arriving entry whose stamp is not 1 to 8
-ahead of the counter is dropped and counted. An entry that completes away from the boundary phase is off
-phase. Four entries in a row that are dropped or off phase empty the queue, realign the counter to the
-newest stamp minus ``LEAD`` and the boundaries to that entry's phase, and count a schedule resync. A
-restarted scheduler therefore moves every running slice to the counter and phase that a slice aligning
-afresh would take. At each boundary, entries older than the counter are
-dropped and counted, and the head is applied if its stamp equals the counter. A cell time without an
-applied entry idles all outputs. All slices must receive the schedule link with the same latency and the
-same ``LEAD``. Only then do they switch a given stamp in the same cell time. The rules are given in
-Interface of xbs_slice, Schedule.
+After the slice is enabled, two entries with stamps s and s+1, eight cycles apart, set the cell-time counter
+to s+1 minus ``LEAD`` and fix the boundary phase. An arriving entry whose stamp is not 1 to 8 ahead of the
+counter is dropped and counted. An entry that completes away from the boundary phase is off phase. Four
+entries in a row that are dropped, off phase or not ``LEAD`` ahead of the counter empty the queue, realign
+the counter to the newest stamp minus ``LEAD`` and the boundaries to that entry's phase, and count a
+schedule resync. A restarted scheduler therefore moves every running slice to the counter and phase that a
+slice aligning afresh would take. At each boundary, entries older than the counter are dropped and counted,
+and the head is applied if its stamp equals the counter. A cell time without an applied entry idles all
+outputs. All slices must receive the schedule link with the same latency and the same ``LEAD``. Only then do
+they switch a given stamp in the same cell time. The rules are given in Interface of xbs_slice, Schedule.
 
 Vote
 ~~~~
@@ -262,10 +261,11 @@ cell time otherwise. Several outputs may select one port. Each output writes its
 buffer, and ``egr_valid`` never depends on ``egr_ready``.
 
 At full load a backlog drains only in cell times in which the output is idle. The transmit link layer must
-therefore hold ``egr_ready`` low for at most ``DEPTH`` cycles in all between two idle cell times of an
-output, and the scheduler provides those idle cell times. Inside this envelope no word is lost. Outside
-it, drops are decided per lane and each dropped lane is counted once. Throughput and latency are stated
-with ``egr_ready`` high. The drop rule is given in Interface of xbs_slice, Crossbar and egress.
+therefore keep ``egr_ready`` of each output within its stall envelope, and the scheduler provides the idle
+cell times that the envelope counts from. Inside the envelope no word is lost. Outside it, drops are
+decided per lane and each dropped lane is counted once. Throughput and latency are stated with
+``egr_ready`` high. The envelope and the drop rule are given in Interface of xbs_slice, Crossbar and
+egress.
 
 Registers
 ~~~~~~~~~
@@ -288,7 +288,7 @@ Sizing
 ------
 
 ``DEPTH`` sets the number of words in each elastic buffer. It was planned at 4, and 2 to 6 are accepted. It
-sets how many ready-low cycles an output absorbs between idle cell times, and it changes neither the
+sets how many ready-low cycles an output absorbs (the stall envelope), and it changes neither the
 throughput nor the latency without stalls. Each further entry adds 16 x 32 flip-flops.
 
 The plan estimated 28,000 synthesized and 35,000 placed cells at ``DEPTH`` 4. The first synthesis run
