@@ -486,7 +486,8 @@ corner. The block's constraints add these 50 ps to the setup and hold uncertaint
 the two clocks, so a larger difference is not covered by the block's sign-off, and the block's timing
 models do not show those internal paths. The AXI4-Lite
 ports are timed against ``axi_clk``. The chip must launch and capture them on ``axi_clk``, or on ``clk``
-edges in the phase of ``axi_clk``. In scan shift both clock ports are driven at 200 MHz.
+edges in the phase of ``axi_clk``. ``axi_clk`` may stop while no access is pending and restart on any
+rising edge of ``clk``. In scan shift both clock ports are driven at 200 MHz.
 
 Resets
 ------
@@ -520,9 +521,9 @@ may be used alone.
        must drive ``awvalid``, ``wvalid`` and ``arvalid`` low and expect no response to an access in
        flight.
 
-After a core reset, software must write the lane number of the slice and ``LEAD`` into ``CONTROL`` before
-it sets ``enable``. Each slice of the fabric carries a different lane, and a new ``LEAD`` acts only from
-the next alignment. The exact effects are given in Interface of xbs_slice, Resets and enable.
+After a core reset, software must write the lane number of the slice and ``LEAD`` into ``CONTROL`` before it
+sets ``enable``. Each slice of the fabric carries a different lane, and a new ``LEAD`` acts only from the
+next alignment or realignment. The exact effects are given in Interface of xbs_slice, Resets and enable.
 
 Schedule link and LEAD
 ----------------------
@@ -591,11 +592,11 @@ three. A part whose ``ID`` reads ``0x58425301`` has no flags and reads 0 in bits
 Egress stall envelope
 ---------------------
 
-The transmit link layer may hold ``egr_ready`` of an output low for at most ``DEPTH`` cycles in all
-between two idle cell times of that output. ``DEPTH`` is 6. The scheduler must provide those idle cell
-times, because at full load a backlog drains only while its output is idle. Inside the envelope no word is
-lost. Outside it whole lanes or their remaining words are dropped and counted in ``EGR_DROPS``, as given
-in Interface of xbs_slice, Crossbar and egress.
+The transmit link layer must keep ``egr_ready`` of each output within the stall envelope given in
+Interface of xbs_slice, Crossbar and egress, where ``DEPTH`` is 6. The scheduler must provide the idle cell
+times that the envelope counts from, because at full load a backlog drains only while its output is idle.
+Inside the envelope no word is lost. Outside it whole lanes or their remaining words are dropped and
+counted in ``EGR_DROPS``.
 
 Power
 -----
