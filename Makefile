@@ -371,7 +371,7 @@ signoff: all
 		GROUP_TIMING_DIR=$(REPORTS_DIR)/group_timing_c || status=1; \
 	exit $$status
 
-# the base block's routed DEFs against release 1.4's
+# the base block's routed DEFs against release 1.6's
 include flow/release_defs.mk
 
 # SRAM arrangements of the compact derivative, each through global route

@@ -1,6 +1,6 @@
-# the base block's routed DEFs against release 1.4's
+# the base block's routed DEFs against release 1.6's
 # A copy of revision A's DEF with one cell moved by one database unit must fail the same comparison.
-RELEASE_DEFS_REFERENCE := flow/xbs_slice/release_1_4_defs.txt
+RELEASE_DEFS_REFERENCE := flow/xbs_slice/release_1_6_defs.txt
 RELEASE_DEFS_DIR := build/release_defs
 
 $(RELEASE_DEFS_DIR)/compare.txt: build/pnr/6_final.def build/eco/revb/6_final.def $(RELEASE_DEFS_REFERENCE) flow/release_defs.py
