@@ -41,7 +41,8 @@
       "+test=resets",
       "+test=multicast",
       "+test=idle_port",
-      "+test=schedule_restart"
+      "+test=schedule_restart",
+      "+test=short_reset"
     ]
   },
   "spec": "doc/specification.rst",

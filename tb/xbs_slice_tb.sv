@@ -526,11 +526,14 @@ module xbs_slice_tb;
 
     // A ready seen at this edge was raised two edges before. There the slave saw the synchronized core
     // reset of the pin two edges earlier, and the core registers were in reset if the pin was low six earlier.
+    // The pin must be high at every edge between the two as well, or a short reset leaves a gap.
     if (axi_awready_before === 1'b1 || axi_wready_before === 1'b1 || axi_arready_before === 1'b1) begin
       if (!core_pin_history[6]) begin
         fail("a ready is sampled high while the core registers are in reset");
       end else if (!core_pin_history[4] || !core_pin_history[8]) begin
         fail("a ready was raised while the slave saw the core reset");
+      end else if (core_pin_history[8:4] != 5'b11111) begin
+        fail("a ready was raised after the core reset reached the slave and before the core registers left it");
       end
     end
 
@@ -2520,6 +2523,112 @@ module xbs_slice_tb;
     read_all_registers();
   endtask
 
+  // an edge by its distance from a named edge, such as F+6
+  function automatic string edge_name(string reference, longint edge_index, longint base);
+    return $sformatf("%s%s%0d", reference, edge_index < base ? "-" : "+", edge_index < base ? base - edge_index : edge_index - base);
+  endfunction
+
+  // Core resets of 2 to 9 cycles at both axi_clk phases, where F is the first edge that samples rst_n low.
+  // A write of CONTROL.lead or a read of CONTROL is first sampled at each axi_clk edge from F - 4 to eight
+  // edges after the pin rises. The slave may raise its ready up to F + 1, and again once the core registers
+  // have left the reset at the seventh edge after the pin rises.
+  task automatic test_short_reset();
+    int latency[2];
+    int trials;
+    int missed;
+    int taken_before;
+    bit write;
+    bit [31:0] data;
+    bit [31:0] expected;
+    longint fall;
+    longint rise;
+    longint offer;
+    longint raise;
+    string access_name;
+    string problem;
+    xbs_axi_request access;
+
+    access = post_write(ADDR_PORT_ENABLE, 32'h0000_FFFF);
+    wait_request(access);
+    latency[1] = int'(access.handshake_edge - access.issue_edge);
+    access = post_read(ADDR_ID);
+    wait_request(access);
+    latency[0] = int'(access.handshake_edge - access.issue_edge);
+
+    trials = 0;
+    missed = 0;
+    taken_before = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      write = kind == 0;
+      for (int length = 2; length <= 9; length++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          for (int offset = phase - 4; offset <= length + 8; offset += 2) begin
+            axi_write(ADDR_CONTROL, 32'h0000_0600);
+            fall = edge_count + 24;
+            fall += longint'(fall[0] != 1'(phase));
+            rise = fall + length;
+            offer = fall + offset;
+            if (write) begin
+              access = post_write(ADDR_CONTROL, 32'h0000_0700, 4'b0010);
+              access_name = "write of CONTROL.lead";
+            end else begin
+              access = post_read(ADDR_CONTROL);
+              access_name = "read of CONTROL";
+            end
+            access.not_before = offer - 2;
+            wait_until(fall - 1);
+            rst_n = 1'b0;
+            wait_until(rise - 1);
+            rst_n = 1'b1;
+            wait_request(access);
+
+            // the first axi_clk edge from the offer outside F + 2 to rise + 5
+            raise = offer;
+            while (raise >= fall + 2 && raise <= rise + 5) begin
+              raise += 2;
+            end
+
+            problem = "";
+            if (access.issue_edge != offer - 2) begin
+              problem = {problem, $sformatf(", presented at %s", edge_name("F", access.issue_edge, fall))};
+            end
+            if (access.handshake_edge != raise + latency[write] - 2) begin
+              problem = {problem, $sformatf(", taken at %s, expected at %s", edge_name("F", access.handshake_edge, fall),
+                                            edge_name("F", raise + latency[write] - 2, fall))};
+            end
+            if (access.response !== OKAY) begin
+              problem = {problem, $sformatf(", response %b", access.response)};
+            end
+            if (write) begin
+              axi_read(ADDR_CONTROL, data);
+              expected = raise <= fall + 1 ? 32'h0000_0400 : 32'h0000_0700;
+            end else begin
+              data = access.read_data;
+              expected = raise <= fall + 1 ? 32'h0000_0600 : 32'h0000_0400;
+            end
+            if (data !== expected) begin
+              problem = {problem, $sformatf(", CONTROL reads %h, expected %h", data, expected)};
+            end
+
+            trials++;
+            if (raise <= fall + 1) begin
+              taken_before++;
+            end
+            if (problem != "") begin
+              missed++;
+              fail($sformatf("%s, core reset of %0d cycles from F = %0d (axi_clk phase %0d), core registers out of reset at %s, first offered at %s%s",
+                             access_name, length, fall, phase,
+                             edge_name("F", rise + 6, fall), edge_name("F", offer, fall), problem));
+            end
+          end
+        end
+      end
+    end
+    $display("%s: %0d accesses around short core resets, %0d taken before the reset, %0d failed", test_name, trials,
+             taken_before, missed);
+    read_all_registers();
+  endtask
+
   task automatic test_schedule_faults();
     int skew[PORTS];
     int cells;
@@ -3090,6 +3199,7 @@ module xbs_slice_tb;
         restart_core();
         test_reset_access();
       end
+      "short_reset": test_short_reset();
       "multicast": test_multicast();
       "idle_port": test_idle_port();
       "schedule_restart": test_schedule_restart();
