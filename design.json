@@ -42,7 +42,8 @@
       "+test=multicast",
       "+test=idle_port",
       "+test=schedule_restart",
-      "+test=short_reset"
+      "+test=short_reset",
+      "+test=axi_reset_ready"
     ]
   },
   "spec": "doc/specification.rst",

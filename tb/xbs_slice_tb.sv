@@ -2528,6 +2528,15 @@ module xbs_slice_tb;
     return $sformatf("%s%s%0d", reference, edge_index < base ? "-" : "+", edge_index < base ? base - edge_index : edge_index - base);
   endfunction
 
+  task automatic read_unchecked(bit [11:0] address, output bit [31:0] data, output logic [1:0] response);
+    xbs_axi_request request;
+    request = post_read(address);
+    request.check_model = 1'b0;
+    wait_request(request);
+    data = request.read_data;
+    response = request.response;
+  endtask
+
   // Core resets of 2 to 9 cycles at both axi_clk phases, where F is the first edge that samples rst_n low.
   // A write of CONTROL.lead or a read of CONTROL is first sampled at each axi_clk edge from F - 4 to eight
   // edges after the pin rises. The slave may raise its ready up to F + 1, and again once the core registers
@@ -2628,6 +2637,209 @@ module xbs_slice_tb;
              taken_before, missed);
     read_all_registers();
   endtask
+
+  // The slave raises a ready at A0 for an access presented two edges before, and the AXI reset pin falls
+  // after edge A0 + fall_at. As it falls the master withdraws its valids and puts the given address, data
+  // and strobes on both channels. Returns the first ready or response seen from A1 = A0 + 2 until 14 edges
+  // after the pin rises again.
+  task automatic reset_after_ready(xbs_axi_request access, int latency, int fall_at, bit [11:0] address,
+                                   bit [31:0] data, bit [3:0] strobe, output string seen);
+    longint ready_edge;
+    longint release_edge;
+
+    ready_edge = edge_count + 12;
+    ready_edge += longint'(ready_edge[0]);
+    access.not_before = ready_edge - latency + 2;
+    wait_until(ready_edge + fall_at);
+
+    // a quarter cycle on, so that the bench's own drive at this falling edge has been made
+    #(period_ns / 4.0);
+    axi_rst_n = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_araddr = address;
+
+    seen = "";
+    release_edge = ready_edge + fall_at + 10;
+    while (edge_count < release_edge + 14) begin
+      @(negedge clk);
+      if (edge_count == release_edge) begin
+        axi_rst_n = 1'b1;
+      end
+      if (seen == "" && edge_count >= ready_edge + 2) begin
+        if (s_axi_bvalid !== 1'b0) begin
+          seen = "bvalid";
+        end else if (s_axi_rvalid !== 1'b0) begin
+          seen = "rvalid";
+        end else if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0) begin
+          seen = "awready";
+        end else if (s_axi_arready !== 1'b0) begin
+          seen = "arready";
+        end
+        if (seen != "" && edge_count > release_edge) begin
+          seen = $sformatf("%s high at %s after the reset", seen, edge_name("A0", edge_count, ready_edge));
+        end else if (seen != "") begin
+          seen = $sformatf("%s high at %s in the reset", seen, edge_name("A0", edge_count, ready_edge));
+        end
+      end
+    end
+    if (access.handshake_edge != NEVER && access.handshake_edge != ready_edge + 2) begin
+      fail($sformatf("the access before the AXI reset is taken at %s", edge_name("A0", access.handshake_edge, ready_edge)));
+    end
+  endtask
+
+  // AXI resets around A1, the axi_clk edge after the slave raises its ready at A0. When the pin falls
+  // before A1 the valids are low there, and no access may be taken, no register change and no response
+  // rise. When it falls after A1 the access was taken, and a write may or may not take effect.
+  task automatic test_axi_reset_ready();
+    int latency[2];
+    int trials;
+    int missed;
+    bit write;
+    bit taken;
+    bit [3:0] lead;
+    bit [3:0] lane;
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [3:0] strobe;
+    bit [31:0] control;
+    bit [31:0] ports;
+    bit [31:0] target;
+    bit [31:0] value;
+    bit [31:0] bus_data;
+    logic [1:0] response;
+    string access_name;
+    string seen;
+    string problem;
+    xbs_axi_request access;
+    xbs_stream stream;
+
+    access = post_write(ADDR_PORT_ENABLE, 32'h0000_FFFF);
+    wait_request(access);
+    latency[1] = int'(access.handshake_edge - access.issue_edge);
+    access = post_read(ADDR_ID);
+    wait_request(access);
+    latency[0] = int'(access.handshake_edge - access.issue_edge);
+
+    // idle slice: each register that a taken access could change is read before and after
+    trials = 0;
+    missed = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      write = kind == 0;
+      for (int fall_at = -2; fall_at <= 3; fall_at++) begin
+        for (int bus = 0; bus < 3; bus++) begin
+          case (bus)
+            0: begin
+              address = ADDR_PORT_ENABLE;
+              bus_data = 32'd0;
+              strobe = 4'hF;
+            end
+            1: begin
+              address = ADDR_CONTROL;
+              bus_data = random.word();
+              strobe = 4'(random.range(1, 15));
+            end
+            default: begin
+              address = register_address(random.range(1, REGISTERS - 1));
+              bus_data = random.word();
+              strobe = 4'(random.range(1, 15));
+            end
+          endcase
+          lead = 4'(random.range(1, 8));
+          control = {20'd0, lead, 4'(random.range(0, 15)), 4'd0};
+          ports = {16'd0, 16'(random.range(1, 65535))};
+          axi_write(ADDR_CONTROL, control);
+          axi_write(ADDR_PORT_ENABLE, ports);
+          read_unchecked(address, target, response);
+
+          if (write) begin
+            access = post_write(ADDR_CONTROL, {20'd0, lead % 4'd8 + 4'd1, 8'd0}, 4'b0010);
+            access_name = "write of CONTROL.lead";
+          end else begin
+            access = post_read(ADDR_CONTROL);
+            access_name = "read of CONTROL";
+          end
+          reset_after_ready(access, latency[write], fall_at, address, bus_data, strobe, seen);
+          taken = fall_at >= 2;
+
+          problem = "";
+          if (!taken && seen != "") begin
+            problem = {problem, ", ", seen};
+          end
+          read_unchecked(ADDR_CONTROL, value, response);
+          if (value !== control && !(taken && write && value === {20'd0, lead % 4'd8 + 4'd1, control[7:0]})) begin
+            problem = {problem, $sformatf(", CONTROL reads %h, expected %h", value, control)};
+          end
+          read_unchecked(ADDR_PORT_ENABLE, value, response);
+          if (value !== ports) begin
+            problem = {problem, $sformatf(", PORT_ENABLE reads %h, expected %h", value, ports)};
+          end
+          if (address != ADDR_CONTROL && address != ADDR_PORT_ENABLE) begin
+            read_unchecked(address, value, response);
+            if (value !== target) begin
+              problem = {problem, $sformatf(", %s reads %h, expected %h", register_name(register_index(address)), value,
+                                            target)};
+            end
+          end
+
+          // the next access after the reset
+          value = {16'd0, 16'(random.range(1, 65535))};
+          axi_write(ADDR_PORT_ENABLE, value);
+          read_unchecked(ADDR_PORT_ENABLE, data, response);
+          if (data !== value || response !== OKAY) begin
+            problem = {problem, $sformatf(", the next write of PORT_ENABLE reads back %h with response %b, expected %h",
+                                          data, response, value)};
+          end
+
+          trials++;
+          if (problem != "") begin
+            missed++;
+            fail($sformatf("%s, AXI reset falling after %s, bus in reset %h data %h strobes %b%s",
+                           access_name, edge_name("A0", fall_at, 0), address,
+                           bus_data, strobe, problem));
+          end
+        end
+      end
+    end
+
+    // mid-traffic, with the bus in reset on a counter, PORT_ENABLE or CONTROL and random data
+    lane = 4'(random.range(0, 15));
+    axi_write(ADDR_PORT_ENABLE, 32'h0000_FFFF);
+    bring_up(4, lane, 16'hFFFF);
+    stream = full_load(4, 150);
+    wait_until(stream.boundary_edge(stream.first_stamp + 12'd12));
+    for (int trial = 0; trial < 12; trial++) begin
+      write = trial % 2 == 0;
+      case (trial % 3)
+        0: address = ADDR_ING_RESYNCS + 12'(4 * random.range(0, 15));
+        1: address = ADDR_PORT_ENABLE;
+        default: address = ADDR_CONTROL;
+      endcase
+      if (write) begin
+        access = post_write(ADDR_CONTROL, {20'd0, 4'd4, lane, 4'd1}, 4'b0011);
+        access_name = "write of CONTROL";
+      end else begin
+        access = post_read(ADDR_CONTROL);
+        access_name = "read of CONTROL";
+      end
+      reset_after_ready(access, latency[write], (trial / 2) % 2, address, random.word(), 4'(random.range(1, 15)), seen);
+      trials++;
+      if (seen != "") begin
+        missed++;
+        fail($sformatf("%s in mid-traffic, AXI reset falling after %s with %h on the bus, %s",
+                       access_name, edge_name("A0", (trial / 2) % 2, 0), address, seen));
+      end
+      axi_read(address, value);
+    end
+    wait_drain();
+    read_all_registers();
+    $display("%s: %0d AXI resets around a ready, %0d failed", test_name, trials, missed);
+  endtask
+
 
   task automatic test_schedule_faults();
     int skew[PORTS];
@@ -3200,6 +3412,7 @@ module xbs_slice_tb;
         test_reset_access();
       end
       "short_reset": test_short_reset();
+      "axi_reset_ready": test_axi_reset_ready();
       "multicast": test_multicast();
       "idle_port": test_idle_port();
       "schedule_restart": test_schedule_restart();
