@@ -294,6 +294,7 @@ package xbs_model_pkg;
     longint next_boundary;
     xbs_entry queue[$];
     int streak;
+    bit [3:0] lead_aligned;
     bit realign_pending;
     xbs_entry realign_entry;
     longint realign_edge;
@@ -325,6 +326,7 @@ package xbs_model_pkg;
       next_boundary = NEVER;
       queue.delete();
       streak = 0;
+      lead_aligned = '0;
       realign_pending = 1'b0;
       realign_entry = null;
       realign_edge = NEVER;
@@ -366,6 +368,7 @@ package xbs_model_pkg;
         if (candidate && entry.stamp == candidate_stamp + 12'd1 && entry.complete_edge == candidate_edge + CELL_CYCLES) begin
           aligned = 1'b1;
           counter = entry.stamp - 12'(lead);
+          lead_aligned = lead;
           next_boundary = entry.complete_edge + CELL_CYCLES;
           queue.delete();
           queue.push_back(entry);
@@ -380,10 +383,11 @@ package xbs_model_pkg;
       end
 
       // arrival window and boundary phase
+      // an arrival counts toward a realignment unless it is LEAD ahead, with LEAD as the last alignment took it
       distance = stamp_distance(entry.stamp, counter);
       in_order = distance >= 1 && distance <= 8 && queue.size() < QUEUE_ENTRIES;
       on_phase = (entry.complete_edge - next_boundary) % CELL_CYCLES == 0;
-      if (in_order && on_phase) begin
+      if (in_order && on_phase && distance == int'(lead_aligned)) begin
         queue.push_back(entry);
         streak = 0;
         return;
@@ -410,6 +414,7 @@ package xbs_model_pkg;
       queue.delete();
       queue.push_back(realign_entry);
       counter = realign_entry.stamp - 12'(lead);
+      lead_aligned = lead;
       next_boundary = realign_entry.complete_edge + CELL_CYCLES;
       resyncs++;
       realigned = 1'b1;
