@@ -43,7 +43,8 @@
       "+test=idle_port",
       "+test=schedule_restart",
       "+test=short_reset",
-      "+test=axi_reset_ready"
+      "+test=axi_reset_ready",
+      "+test=lead_restart"
     ]
   },
   "spec": "doc/specification.rst",

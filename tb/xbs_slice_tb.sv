@@ -3306,6 +3306,203 @@ module xbs_slice_tb;
     read_all_registers();
   endtask
 
+  // scheduler restarts on the old phase
+  // Cell m starts at the edge where entry m completes, and boundary m sets the counter base + m. The plan
+  // follows the Schedule rules for a slice that keeps its phase, so that the outputs are judged by the rule
+  // rather than by the model.
+  xbs_stream restart_stream;
+  bit [11:0] restart_entry[int];
+  string restart_name[int];
+  int restart_realign_cell[$];
+  bit [11:0] restart_realign_base[$];
+  longint restart_check_edge[$];
+  int restart_check_resyncs[$];
+  string restart_check_name[$];
+  int restart_cell;
+  bit [11:0] restart_first_base;
+  bit [11:0] restart_base;
+  int restart_lead;
+
+  function automatic longint restart_edge(int m);
+    return restart_stream.first_complete + longint'(CELL_CYCLES * m);
+  endfunction
+
+  function automatic void plan_restart_entries(int first, int last, int k, string name);
+    for (int m = first; m <= last; m++) begin
+      restart_entry[m] = restart_base + 12'(m + k);
+      restart_name[m] = name;
+    end
+    restart_cell = last + 1;
+  endfunction
+
+  // The scheduler pauses and sends entries k ahead from cell R on. Unless k is the LEAD of the last
+  // alignment, the fourth of them realigns with the LEAD in force, and the pause keeps the new stamps
+  // clear of those still queued.
+  function automatic void plan_restart(int k, int lead_now);
+    string name;
+    int gap;
+    int first;
+    name = $sformatf("LEAD %0d, restart %0d ahead", restart_lead, k);
+    if (lead_now != restart_lead) begin
+      name = $sformatf("%s with LEAD %0d written", name, lead_now);
+    end
+    gap = restart_lead - k > 3 ? restart_lead - k : 3;
+    for (int m = restart_cell; m < restart_cell + gap; m++) begin
+      restart_name[m] = name;
+    end
+    first = restart_cell + gap;
+    plan_restart_entries(first, first + 11, k, name);
+    if (k != restart_lead) begin
+      restart_base = restart_base + 12'(k - lead_now);
+      restart_lead = lead_now;
+      restart_realign_cell.push_back(first + 3);
+      restart_realign_base.push_back(restart_base);
+    end
+    restart_check_edge.push_back(restart_edge(first + 6));
+    restart_check_resyncs.push_back(restart_realign_cell.size());
+    restart_check_name.push_back(name);
+  endfunction
+
+  function automatic bit [11:0] restart_base_at(int m, bit boundary);
+    bit [11:0] base;
+    base = restart_first_base;
+    foreach (restart_realign_cell[i]) begin
+      if (boundary ? m > restart_realign_cell[i] : m >= restart_realign_cell[i]) begin
+        base = restart_realign_base[i];
+      end
+    end
+    return base;
+  endfunction
+
+  task automatic test_lead_restart();
+    int skew[PORTS];
+    int ahead_at_seven[$];
+    int ahead_at_three[$];
+    int write_cell;
+    int write_check;
+    int last_cell;
+    int apply_cell;
+    bit lost;
+    bit [31:0] data;
+    bit [3:0] lane;
+    bit [3:0] select[16];
+    bit [11:0] counter;
+    bit [11:0] applied[int];
+    string applied_name[int];
+    int lane_cell[bit [11:0]];
+
+    lane = 4'(random.range(0, 15));
+    bring_up(7, lane, 16'hFFFF);
+    restart_stream = new_stream(7, 140);
+    restart_first_base = restart_stream.first_stamp - 12'd7;
+    restart_base = restart_first_base;
+    restart_lead = 7;
+    restart_cell = 0;
+
+    // LEAD 7: the old lead again, then one k above and every k below
+    plan_restart_entries(0, 11, 7, "LEAD 7 before the restarts");
+    ahead_at_seven = '{7, 8, 1, 2, 3, 4, 5, 6};
+    foreach (ahead_at_seven[i]) begin
+      plan_restart(ahead_at_seven[i], 7);
+    end
+
+    // LEAD 3 written while the arrivals stay 7 ahead, then a restart 3 ahead realigns with it
+    write_cell = restart_cell;
+    plan_restart_entries(write_cell, write_cell + 11, 7, "LEAD 3 written at LEAD 7");
+    write_check = restart_check_edge.size();
+    restart_check_edge.push_back(restart_edge(write_cell + 11));
+    restart_check_resyncs.push_back(restart_realign_cell.size());
+    restart_check_name.push_back("LEAD 3 written at LEAD 7");
+    plan_restart(3, 3);
+    ahead_at_three = '{3, 8, 1, 2, 4, 5, 6, 7};
+    foreach (ahead_at_three[i]) begin
+      plan_restart(ahead_at_three[i], 3);
+    end
+    last_cell = restart_cell + 9;
+
+    foreach (restart_entry[m]) begin
+      random.permutation(select);
+      stimulus.put_entry(restart_edge(m), restart_entry[m], 16'hFFFF, select);
+      pins.record_entry(restart_entry[m], 16'hFFFF, select);
+    end
+
+    // The first entry aligns the slice and is not queued, and a realignment empties the entries queued
+    // before it that are not yet applied.
+    foreach (restart_entry[m]) begin
+      if (m == 0) begin
+        continue;
+      end
+      apply_cell = int'(12'(restart_entry[m] - restart_base_at(m, 1'b0)));
+      lost = 1'b0;
+      foreach (restart_realign_cell[i]) begin
+        if (m < restart_realign_cell[i] && apply_cell > restart_realign_cell[i]) begin
+          lost = 1'b1;
+        end
+      end
+      if (!lost) begin
+        if (applied.exists(apply_cell)) begin
+          fail($sformatf("plan: entries %h and %h both in cell %0d", applied[apply_cell], restart_entry[m], apply_cell));
+        end
+        applied[apply_cell] = restart_entry[m];
+        applied_name[apply_cell] = restart_name[m];
+      end
+    end
+
+    // ports send a lane for each counter value at its first boundary
+    random_skews(skew, 15, 60);
+    for (int m = 2; m <= last_cell; m++) begin
+      counter = restart_base_at(m, 1'b1) + 12'(m);
+      if (lane_cell.exists(counter)) begin
+        continue;
+      end
+      lane_cell[counter] = m;
+      for (int p = 0; p < PORTS; p++) begin
+        stimulus.put_lane(p, restart_edge(m) - skew[p], counter);
+      end
+    end
+
+    for (int m = 2; m <= last_cell; m++) begin
+      counter = restart_base_at(m, 1'b1) + 12'(m);
+      if (!applied.exists(m)) begin
+        pins.expect_idle(restart_edge(m), counter, -1, $sformatf("%s: cell time %h at edge %0d idles",
+                         restart_name.exists(m) ? restart_name[m] : "after the restarts", counter, restart_edge(m)));
+        continue;
+      end
+      if (applied[m] != counter || lane_cell[counter] != m) begin
+        fail($sformatf("plan: entry %h in cell %0d, counter %h", applied[m], m, counter));
+        continue;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        pins.expect_switched(restart_edge(m), counter, p, lane, $sformatf("%s: entry %h applied at edge %0d",
+                             applied_name[m], counter, restart_edge(m)));
+      end
+    end
+
+    // each realignment is counted once, and a LEAD written while running waits for the next
+    foreach (restart_check_edge[i]) begin
+      if (i == write_check) begin
+        wait_until(restart_edge(write_cell));
+        axi_write(ADDR_CONTROL, {20'd0, 4'd3, lane, 4'd1});
+      end
+      wait_until(restart_check_edge[i]);
+      axi_read(ADDR_SCH_RESYNCS, data);
+      if (data !== 32'(restart_check_resyncs[i])) begin
+        fail($sformatf("%s: SCH_RESYNCS reads %0d at edge %0d, expected %0d", restart_check_name[i], data, edge_count,
+                       restart_check_resyncs[i]));
+      end
+    end
+
+    wait_drain();
+    if (restart_realign_cell.size() != 15) begin
+      fail($sformatf("plan: %0d realignments, expected 15", restart_realign_cell.size()));
+    end
+    expect_counters(16'd0, 16'd1, 16'd0, 16'(restart_realign_cell.size()));
+    expect_register(ADDR_SCH_STATUS, 32'd1);
+    expect_register(ADDR_VOTE_FALLS, 32'd0);
+    expect_register(ADDR_CONTROL, {20'd0, 4'd3, lane, 4'd1});
+    read_all_registers();
+  endtask
+
   initial begin
     string text;
     $timeformat(-9, 3, " ns", 0);
@@ -3416,6 +3613,7 @@ module xbs_slice_tb;
       "multicast": test_multicast();
       "idle_port": test_idle_port();
       "schedule_restart": test_schedule_restart();
+      "lead_restart": test_lead_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
