@@ -44,7 +44,8 @@
       "+test=schedule_restart",
       "+test=short_reset",
       "+test=axi_reset_ready",
-      "+test=lead_restart"
+      "+test=lead_restart",
+      "+test=long_entry"
     ]
   },
   "spec": "doc/specification.rst",

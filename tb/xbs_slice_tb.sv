@@ -3503,6 +3503,107 @@ module xbs_slice_tb;
     read_all_registers();
   endtask
 
+  // entries of two to seven words on an aligned slice with an empty queue, ending one to three edges before
+  // the boundary of the cell time that their stamp names; only three words are an entry
+  task automatic test_long_entry();
+    int leads[2];
+    int skew[PORTS];
+    int next_cell;
+    int trial_cell;
+    int last_cell;
+    int malformed;
+    bit [3:0] lane;
+    bit [3:0] select[16];
+    bit [11:0] stamp;
+    bit [31:0] words[3];
+    longint boundary;
+    string trial_name[int];
+    bit trial_applied[int];
+    bit entry_sent[int];
+    xbs_stream stream;
+
+    leads[0] = 8;
+    leads[1] = 1;
+    lane = 4'(random.range(0, 15));
+    malformed = 0;
+    foreach (leads[i]) begin
+      if (i > 0) begin
+        disable_slice();
+      end
+      bring_up(leads[i], lane, 16'hFFFF);
+      stream = new_stream(leads[i], 140);
+      random_skews(skew, 15, 112);
+      trial_name.delete();
+      trial_applied.delete();
+      entry_sent.delete();
+
+      // the entries on phase before each trial end any run of off-phase arrivals, and are all applied
+      // before the trial's boundary
+      next_cell = 0;
+      for (int words_sent = 2; words_sent <= 7; words_sent++) begin
+        for (int early = 1; early <= 3; early++) begin
+          trial_cell = next_cell + leads[i] + 3;
+          for (int m = next_cell; m < trial_cell - leads[i]; m++) begin
+            random.permutation(select);
+            plan_entry(stream, stream.first_stamp + 12'(m), 16'hFFFF, select);
+            entry_sent[m] = 1'b1;
+          end
+          stamp = stream.first_stamp + 12'(trial_cell - leads[i]);
+          boundary = stream.complete_edge(stream.first_stamp + 12'(trial_cell));
+          random.permutation(select);
+          stimulus.entry_words(stamp, 16'hFFFF, select, words);
+          pins.record_entry(stamp, 16'hFFFF, select);
+          for (int w = 0; w < words_sent; w++) begin
+            stimulus.put_schedule_word(boundary - early - 2 + w, w < 3 ? words[w] : random.word());
+          end
+          trial_name[trial_cell] = $sformatf("LEAD %0d, entry of %0d words from edge b - %0d", leads[i], words_sent,
+                                             early + 2);
+          trial_applied[trial_cell] = words_sent == 3;
+          malformed += words_sent == 3 ? 0 : 1;
+          next_cell = trial_cell + 1;
+        end
+      end
+      for (int m = next_cell; m < next_cell + 2; m++) begin
+        random.permutation(select);
+        plan_entry(stream, stream.first_stamp + 12'(m), 16'hFFFF, select);
+        entry_sent[m] = 1'b1;
+      end
+      last_cell = next_cell + 1 + leads[i];
+      for (int p = 0; p < PORTS; p++) begin
+        plan_lanes(stream, p, stream.first_read(), last_cell - 1, skew[p]);
+      end
+
+      // a cell time carries the entry sent LEAD cell times before it, and a trial's only when it had three words
+      for (int m = 2; m <= last_cell; m++) begin
+        stamp = stream.first_stamp + 12'(m - leads[i]);
+        boundary = stream.complete_edge(stream.first_stamp + 12'(m));
+        if (trial_name.exists(m)) begin
+          if (trial_applied[m]) begin
+            for (int p = 0; p < PORTS; p++) begin
+              pins.expect_switched(boundary, stamp, p, lane, {trial_name[m], " is applied at b"});
+            end
+          end else begin
+            pins.expect_idle(boundary, stamp, -1, {trial_name[m], " is dropped and cell time b idles"});
+          end
+        end else if (m > leads[i] && entry_sent.exists(m - leads[i])) begin
+          for (int p = 0; p < PORTS; p++) begin
+            pins.expect_switched(boundary, stamp, p, lane, "entry on phase between the trials");
+          end
+        end else begin
+          pins.expect_idle(boundary, stamp, -1, "cell time without an entry");
+        end
+      end
+
+      wait_drain();
+      expect_register(ADDR_SCH_ERRORS, 32'(malformed));
+      expect_register(ADDR_SCH_STATUS, 32'h0000_0005);
+      expect_register(ADDR_SCH_RESYNCS, 32'd0);
+    end
+    expect_counters(16'd0, 16'd2, 16'(malformed), 16'd0);
+    expect_register(ADDR_VOTE_FALLS, 32'd0);
+    read_all_registers();
+  endtask
+
   initial begin
     string text;
     $timeformat(-9, 3, " ns", 0);
@@ -3614,6 +3715,7 @@ module xbs_slice_tb;
       "idle_port": test_idle_port();
       "schedule_restart": test_schedule_restart();
       "lead_restart": test_lead_restart();
+      "long_entry": test_long_entry();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
