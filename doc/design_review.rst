@@ -180,8 +180,9 @@ same way and found DR-45 to DR-48. Bench runs are named by their ``test`` argume
        running slices while a slice reset afterwards takes the new one.
      - serious
      - A realignment already emptied the queue and set both counter and phase. Entries that complete off the
-       boundary phase now count toward the four that realign the slice, as drops do.
-     - ``test=schedule_restart``
+       boundary phase, and entries on it whose stamps are not ``LEAD`` ahead, count toward the four that
+       realign the slice, as drops do.
+     - ``test=schedule_restart``, ``test=lead_restart``
    * - DR-23 held-out ports outvote healthy ones
      - Ports 3 and 5 run more than a cell time late and are held out, but still count as disagreeing. At
        light load a cell time with only port 0 good counts one against two, the stamp falls and every
@@ -203,8 +204,9 @@ same way and found DR-45 to DR-48. Bench runs are named by their ``test`` argume
        while the control registers are already in reset.
      - serious
      - The slave sees the synchronized reset at once, and the core registers take it four ``clk`` cycles
-       later, so an accepted access finishes first. Ready rises again only after the core has left reset.
-     - ``test=resets``
+       later, so an accepted access finishes first. Ready rises again only after every stage of that delay
+       has left reset, so a reset of two or three cycles leaves no gap between the two.
+     - ``test=resets``, ``test=short_reset``
    * - DR-26 deskew write arbiter serves no output
      - With the clear of ``write_waiting`` removed (``deskew_bank``, the ``& write_turn`` term), a deferred
        pair stays requested and is written again in every turn of its port, with the same data at the same
@@ -389,8 +391,9 @@ same way and found DR-45 to DR-48. Bench runs are named by their ``test`` argume
        between them, with no new register. The buffer tree, cell order and Vt close in the netlist and
        layout, judged on the placed and routed path reports.
      - the ``egr_ready`` groups before (release 1.3 at 800 ps, run record First timing of the 1.25 GHz grade
-       by path group) and after (run record Release 1.4, Timing by group), ``make eqcheck-rtl-freeze`` with
-       the registers paired by name, and the locked testbench
+       by path group) and after (run record Release 1.4, Timing by group), the equivalence proof of the RTL
+       against release 1.3's with the registers paired by name (run record RTL freeze, Fourth freeze), and
+       the locked testbench
    * - DR-41 revision B's deficit larger than revision A's
      - Revision B's logic, placement and tree are frozen outside ``pt_out`` and ``sch_valid``, so its ECO
        cannot mend a path. On release 1.3 at 800 ps the crossing from ``axi_clk`` to ``clk`` was -1.9 ps in
@@ -441,9 +444,9 @@ same way and found DR-45 to DR-48. Bench runs are named by their ``test`` argume
      - A crossbar change for the narrower middle, made in the shared RTL, would resynthesize the base at
        800 ps and mean new base-layer masks for both shipping revisions.
      - serious
-     - The base is always built from release 1.4's RTL. A derivative change would stand as a patch applied to
-       a copy for ``xbs_slice_c`` only, proved against release 1.4's RTL with registers paired by name. None
-       was needed: the derivative is release 1.4's RTL unchanged.
+     - The base and the derivative are built from the one frozen RTL. A derivative change would stand as a
+       patch applied to a copy for ``xbs_slice_c`` only. None was needed: the derivative carries the frozen
+       RTL unchanged.
      - the base DEF comparison (DR-47)
    * - DR-47 per-block files touching the base's stages
      - The stage scripts sourced the setup and clock files by fixed path, and the settings a denser square
@@ -451,8 +454,8 @@ same way and found DR-45 to DR-48. Bench runs are named by their ``test`` argume
        being a no-op, with no check named.
      - lesser
      - Settings that may differ between the blocks go in each block's files under ``flow/BLOCK/``, the
-       base's keeping release 1.4's values, and ``make release-defs`` compares both base DEFs with release
-       1.4's digests and fails on a difference.
+       base's keeping release 1.4's values, and ``make release-defs`` compares both base DEFs with the
+       digests of the release's record layouts and fails on a difference.
      - ``make release-defs`` in the release run, with a copy of revision A's DEF with one cell moved by one
        database unit that must fail
    * - DR-48 the derivative's views targets were the base's

@@ -100,3 +100,46 @@ The release 1.3 RTL is rebuilt for the proof from ``rtl/`` and the reverse patch
 ``tests/rtl_release_1_3/to_release_1_3.patch``, and must hash to the files of commit 5c6c6fe listed
 beside it. From this commit on, the RTL of release 1.4 is the frozen RTL. The outline of the first freeze
 is kept.
+
+Fifth freeze
+------------
+
+Release 1.6 changes three RTL files for four defects at the ports, each with a testbench run that fails on
+release 1.5's RTL and passes on the new one (run record Release 1.6). The RTL of commit dcc7284 is the frozen
+RTL from then on, and every level, the compact derivative included, is laid out again from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - change
+   * - ``control_registers.sv``, ``xbs_slice.sv``
+     - the slave's core ready waits for every stage of the four-cycle core reset delay as well as the
+       synchronized request
+   * - ``axi_lite_slave.sv``
+     - the edge after a ready is taken as a handshake only with the valids high, otherwise the slave returns
+       to idle
+   * - ``schedule_queue.sv``
+     - an arrival in order and on phase whose stamp is not ``LEAD`` ahead strikes toward a realignment, with
+       ``LEAD`` held from the last alignment or realignment
+   * - ``schedule_queue.sv``
+     - an entry applied from the receiver registers one edge after its word 2 is idled again when a fourth
+       word follows
+
+The function changes, so the RTL is not proved against an earlier freeze, and the equivalence target of the
+fourth freeze is gone. The synthesized netlist of each block is proved against the new RTL as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - fifth freeze
+   * - synthesized cells, base at 800 ps
+     - 35,855
+     - 35,675
+   * - synthesized cells, derivative at 888.9 ps
+     - 35,942
+     - 35,740
+
+The outline of the first freeze and the derivative's outline are kept.
