@@ -26,10 +26,9 @@ proc extract_routes {} {
 extract_routes
 
 # hold on the extracted routes
-# Hold is brought to its margin once more on the extracted parasitics. Sign-off's extraction has read hold
-# about 1.2 ps lower than this one, so the margin here is 7 ps. Every cell that was there stays locked, and only the new delay cells and the nets they split are
-# placed and routed again.
-set routed_hold_margin 7.0
+# Hold is brought to the block's margin once more on the extracted parasitics, since sign-off's extraction
+# reads hold lower than this one. Every cell that was there stays locked, and only the new delay cells and
+# the nets they split are placed and routed again.
 set routed_hold [sta::worst_slack -min]
 utl::report [format "route: hold %.1f ps on the extracted routes" $routed_hold]
 if {$routed_hold < $routed_hold_margin} {

@@ -12,3 +12,6 @@ set strap_pitch {M5 5.4 M6 5.4 M7 10.8}
 
 # slew repair leaves scan_en and test_mode to the functional constraints, which hold them constant
 set repair_test_nets 0
+
+# hold margin on the extracted routes, in ps; sign-off's extraction has read hold about 1.2 ps lower
+set routed_hold_margin 7.0

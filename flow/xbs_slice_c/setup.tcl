@@ -15,3 +15,7 @@ set strap_pitch {M5 5.4 M6 5.4 M7 10.8}
 # repair had put on scan_en drove four scan enables 95 um apart, and the test_mode net reached the scan output
 # gates with 428 ps.
 set repair_test_nets 1
+
+# Hold margin on the extracted routes, in ps. With the base's 7 ps, sign-off read an SRAM write data input
+# of the derivative at +4.4 ps at FF, 2.6 ps below this extraction and under the +5.0 ps target.
+set routed_hold_margin 8.0
