@@ -1,34 +1,34 @@
 name,figure,value
 xbs_slice,bench_throughput_gbps,576
-xbs_slice,cell_area_um2,7662.88
+xbs_slice,cell_area_um2,7654.97
 xbs_slice,core_area_um2,19714
 xbs_slice,die_area_um2,20951.1
 xbs_slice,excepted_endpoints,8
 xbs_slice,exceptions,6
-xbs_slice,hold_slack_ns,0.005782
+xbs_slice,hold_slack_ns,0.005152
 xbs_slice,max_delays_ns,0.888889
 xbs_slice,outline_aspect,1.19894
 xbs_slice,period_ns,0.888889
-xbs_slice,power_mw,113.267
-xbs_slice,setup_slack_ns,0.108752
-xbs_slice,synth_cells,35855
-xbs_slice,timed_endpoints,51894
-xbs_slice,wire_length_um,376221
+xbs_slice,power_mw,113.31
+xbs_slice,setup_slack_ns,0.116299
+xbs_slice,synth_cells,35675
+xbs_slice,timed_endpoints,51914
+xbs_slice,wire_length_um,376618
 xbs_slice_c,bench_throughput_gbps,576
-xbs_slice_c,cell_area_um2,7695.44
+xbs_slice_c,cell_area_um2,7690.69
 xbs_slice_c,core_area_um2,16656.5
 xbs_slice_c,die_area_um2,17790.2
 xbs_slice_c,excepted_endpoints,8
 xbs_slice_c,exceptions,6
-xbs_slice_c,hold_slack_ns,0.005072
+xbs_slice_c,hold_slack_ns,0.004433
 xbs_slice_c,max_delays_ns,0.888889
 xbs_slice_c,outline_aspect,1
 xbs_slice_c,period_ns,0.888889
-xbs_slice_c,power_mw,113.326
-xbs_slice_c,setup_slack_ns,0.072029
-xbs_slice_c,synth_cells,35942
-xbs_slice_c,timed_endpoints,51894
-xbs_slice_c,wire_length_um,366506
+xbs_slice_c,power_mw,113.191
+xbs_slice_c,setup_slack_ns,0.044619
+xbs_slice_c,synth_cells,35740
+xbs_slice_c,timed_endpoints,51914
+xbs_slice_c,wire_length_um,368484
 xbs_slice_eco1,bench_throughput_gbps,576
 xbs_slice_eco1,cell_area_um2,7767.07
 xbs_slice_eco1,core_area_um2,19714
@@ -60,21 +60,21 @@ xbs_slice_g125,synth_cells,35855
 xbs_slice_g125,timed_endpoints,51894
 xbs_slice_g125,wire_length_um,376221
 xbs_slice_revb,bench_throughput_gbps,576
-xbs_slice_revb,cell_area_um2,7662.88
+xbs_slice_revb,cell_area_um2,7654.97
 xbs_slice_revb,core_area_um2,19714
 xbs_slice_revb,die_area_um2,20951.1
-xbs_slice_revb,eco_changed_share,0.00621871
+xbs_slice_revb,eco_changed_share,0.00626252
 xbs_slice_revb,excepted_endpoints,8
 xbs_slice_revb,exceptions,6
-xbs_slice_revb,hold_slack_ns,0.005216
+xbs_slice_revb,hold_slack_ns,0.005152
 xbs_slice_revb,max_delays_ns,0.888889
 xbs_slice_revb,outline_aspect,1.19894
 xbs_slice_revb,period_ns,0.888889
-xbs_slice_revb,power_mw,113.592
-xbs_slice_revb,setup_slack_ns,0.108752
-xbs_slice_revb,synth_cells,35855
-xbs_slice_revb,timed_endpoints,51894
-xbs_slice_revb,wire_length_um,389327
+xbs_slice_revb,power_mw,113.631
+xbs_slice_revb,setup_slack_ns,0.116334
+xbs_slice_revb,synth_cells,35675
+xbs_slice_revb,timed_endpoints,51914
+xbs_slice_revb,wire_length_um,389695
 xbs_slice_revb_eco1,bench_throughput_gbps,576
 xbs_slice_revb_eco1,cell_area_um2,7767.07
 xbs_slice_revb_eco1,core_area_um2,19714
