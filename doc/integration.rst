@@ -28,6 +28,12 @@ Release 1.5 delivers release 1.4's base block unchanged, its routed databases by
 compact derivative ``xbs_slice_c`` for a chip with a square slot of 133.5 um (Compact derivative
 xbs_slice_c).
 
+Release 1.6 lays out both revisions and the derivative again from RTL that repairs four defects at the
+ports: the slave's ready after a short core reset, the AXI handshake around an AXI reset, a scheduler
+restart with other stamps, and four-word schedule entries (Interface of xbs_slice). The floorplan, pin and
+budget scripts are those of release 1.5, and the mean insertion delays stay within 10 ps of release 1.2's,
+but the layout inside is new, so the chip takes the views and timing models of release 1.6 whole.
+
 Pins
 ----
 
@@ -617,16 +623,16 @@ it and must be budgeted at the chip level.
    * - figure (revision A, TT, workload of the testbench)
      - value
    * - power
-     - 113.2 mW
+     - 113.3 mW
    * - of it, the eight SRAMs (Liberty 50.0 mW and 4 mW added to each)
      - 82.0 mW
    * - static IR drop, worst rail
-     - 1.25% (8.7 mV)
+     - 1.32% (9.2 mV)
    * - power, revision B
      - 113.6 mW
 
 Power and drop are estimates because of the SRAM view, as Specification of xbs_slice, Power grid
-explains. The figures come from sign-off in the release 1.1 run.
+explains. The figures come from the record sign-off of release 1.6's layouts.
 
 Hand-off views
 --------------
