@@ -41,11 +41,7 @@
       "+test=resets",
       "+test=multicast",
       "+test=idle_port",
-      "+test=schedule_restart",
-      "+test=short_reset",
-      "+test=axi_reset_ready",
-      "+test=lead_restart",
-      "+test=long_entry"
+      "+test=schedule_restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,7 +2,7 @@
 
 BENCH_DIR := build/bench
 BENCH_RUNS := workload lead_range skew schedule_faults stalls lane_faults vote registers resets multicast \
-	idle_port schedule_restart short_reset axi_reset_ready lead_restart long_entry
+	idle_port schedule_restart
 BENCH_PERIOD := 0.888889
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES = $(shell cat tb/bench.f)

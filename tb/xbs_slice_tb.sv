@@ -702,6 +702,17 @@ module xbs_slice_tb;
     end
   endtask
 
+  // edges from presenting an access to its handshake, for reads (0) and writes (1)
+  task automatic handshake_latency(output int latency[2]);
+    xbs_axi_request access;
+    access = post_write(ADDR_PORT_ENABLE, 32'h0000_FFFF);
+    wait_request(access);
+    latency[1] = int'(access.handshake_edge - access.issue_edge);
+    access = post_read(ADDR_ID);
+    wait_request(access);
+    latency[0] = int'(access.handshake_edge - access.issue_edge);
+  endtask
+
   task automatic axi_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
     xbs_axi_request request;
     request = post_write(address, data, strobe);
@@ -2400,13 +2411,7 @@ module xbs_slice_tb;
     xbs_axi_request access;
     xbs_axi_request behind;
 
-    // edges from presenting an access to its handshake, for writes and reads
-    access = post_write(ADDR_PORT_ENABLE, 32'h0000_FFFF);
-    wait_request(access);
-    latency[1] = int'(access.handshake_edge - access.issue_edge);
-    access = post_read(ADDR_ID);
-    wait_request(access);
-    latency[0] = int'(access.handshake_edge - access.issue_edge);
+    handshake_latency(latency);
 
     // The synchronized core reset becomes active just after edge raise + shift, where raise is the
     // axi_clk edge that raises the ready. A read of PORT_ENABLE follows each access and may be taken
@@ -2557,12 +2562,7 @@ module xbs_slice_tb;
     string problem;
     xbs_axi_request access;
 
-    access = post_write(ADDR_PORT_ENABLE, 32'h0000_FFFF);
-    wait_request(access);
-    latency[1] = int'(access.handshake_edge - access.issue_edge);
-    access = post_read(ADDR_ID);
-    wait_request(access);
-    latency[0] = int'(access.handshake_edge - access.issue_edge);
+    handshake_latency(latency);
 
     trials = 0;
     missed = 0;
@@ -2718,12 +2718,7 @@ module xbs_slice_tb;
     xbs_axi_request access;
     xbs_stream stream;
 
-    access = post_write(ADDR_PORT_ENABLE, 32'h0000_FFFF);
-    wait_request(access);
-    latency[1] = int'(access.handshake_edge - access.issue_edge);
-    access = post_read(ADDR_ID);
-    wait_request(access);
-    latency[0] = int'(access.handshake_edge - access.issue_edge);
+    handshake_latency(latency);
 
     // idle slice: each register that a taken access could change is read before and after
     trials = 0;
@@ -3683,7 +3678,11 @@ module xbs_slice_tb;
       "workload": test_workload();
       "lead_range": test_lead_range();
       "skew": test_skew();
-      "schedule_faults": test_schedule_faults();
+      "schedule_faults": begin
+        test_schedule_faults();
+        restart_core();
+        test_long_entry();
+      end
       "stalls": begin
         test_stalls();
         restart_core();
@@ -3708,14 +3707,18 @@ module xbs_slice_tb;
         test_resets();
         restart_core();
         test_reset_access();
+        restart_core();
+        test_short_reset();
+        restart_core();
+        test_axi_reset_ready();
       end
-      "short_reset": test_short_reset();
-      "axi_reset_ready": test_axi_reset_ready();
       "multicast": test_multicast();
       "idle_port": test_idle_port();
-      "schedule_restart": test_schedule_restart();
-      "lead_restart": test_lead_restart();
-      "long_entry": test_long_entry();
+      "schedule_restart": begin
+        test_schedule_restart();
+        restart_core();
+        test_lead_restart();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
