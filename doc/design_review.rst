@@ -182,7 +182,7 @@ same way and found DR-45 to DR-48. Bench runs are named by their ``test`` argume
      - A realignment already emptied the queue and set both counter and phase. Entries that complete off the
        boundary phase, and entries on it whose stamps are not ``LEAD`` ahead, count toward the four that
        realign the slice, as drops do.
-     - ``test=schedule_restart``, ``test=lead_restart``
+     - ``test=schedule_restart``, with restarts on the old phase k ahead
    * - DR-23 held-out ports outvote healthy ones
      - Ports 3 and 5 run more than a cell time late and are held out, but still count as disagreeing. At
        light load a cell time with only port 0 good counts one against two, the stamp falls and every
@@ -206,7 +206,7 @@ same way and found DR-45 to DR-48. Bench runs are named by their ``test`` argume
      - The slave sees the synchronized reset at once, and the core registers take it four ``clk`` cycles
        later, so an accepted access finishes first. Ready rises again only after every stage of that delay
        has left reset, so a reset of two or three cycles leaves no gap between the two.
-     - ``test=resets``, ``test=short_reset``
+     - ``test=resets``, with resets of two to nine cycles
    * - DR-26 deskew write arbiter serves no output
      - With the clear of ``write_waiting`` removed (``deskew_bank``, the ``& write_turn`` term), a deferred
        pair stays requested and is written again in every turn of its port, with the same data at the same

@@ -432,11 +432,11 @@ can move them, as the spare cells of release 1.1 moved them by up to 8.5 ps, and
 until they are measured again. Each run of the comparison writes the margins that would cover it into its
 output folder, from which the table is renewed.
 
-The tables here describe the release 1.1 layout. The hand-off files of release 1.4 carry the table measured on
-the release 1.4 layouts at each grade (``flow/model_compare_margins.csv``), which moved every entry against
-release 1.3's, by up to 11.0 ps setup and 7.2 ps hold. With it the comparison on the release 1.4 layouts
-passed 12 of 12 at each grade with no port outside 2 ps (run record Release 1.4, Record). The changed levels
-of release 1.2 had used a table of their own, measured on their layouts.
+The tables here describe the release 1.1 layout. The hand-off files of release 1.6 carry the table measured on
+the release 1.6 layouts at each grade (``flow/model_compare_margins.csv``), which moved the base's entries
+against release 1.4's by up to 12.4 ps setup and 6.4 ps hold, and the derivative's by up to 4.2 ps and 2.1
+ps (run record Release 1.6, Model margins). The changed levels of release 1.2 had used a table of their
+own, measured on their layouts.
 
 Read alone on the models of the release 1.1 layout, the hand-off files with the margins give the following
 worst slacks, close to the signed-off +56.2 ps setup at SS and +5.6 ps hold at FF of revision A and +54.2

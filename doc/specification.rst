@@ -799,7 +799,9 @@ the tree builder made, the SRAM clock pins aside, so the constraints carry no in
 Hold is repaired on the placed tree, on global routes and on the extracted routes. Each repair leaves
 ends that already meet the hold margin unpadded and keeps 65 ps of setup slack, so that a delay cell goes
 on the branch of the end that needs it and never onto a segment that a setup-critical path shares. The
-last repair, on the extracted routes, brings every end to 7 ps, which leaves about 5 ps at sign-off.
+last repair, on the extracted routes, brings every end to 7 ps in the base and 8 ps in the compact
+derivative, which leaves about 5 ps at sign-off in the base and 6.5 ps in the derivative, whose SRAM inputs
+sign-off reads up to 2.6 ps lower than the router's extraction.
 
 Scan and test
 -------------

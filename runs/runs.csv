@@ -48,3 +48,6 @@ compact_first_route,b46a1ca,route,31.2,0.0,7.0,0,0,,,derivative columns_332 rout
 compact_slew_trial,1b3fdaa,route,74.3,0.0,7.1,0,0,,,derivative trial with scan_en and test_mode released during slew repair; no slew or capacitance violation; router timer
 record_1_5_c,50f8ce3,signoff,72.0,0.0,5.1,0,0,43828,7695,xbs_slice_c with --record: SIGNOFF PASS 28 checks; power 113.33 mW; IR 1.77%; 2119 hold cells; skew 62.8/37.0 ps; model comparison 6 of 6 after margins measured
 release_1_5,adc2e11,signoff,22.6,0.0,5.1,0,0,43828,7695,clean clone with --release: SIGNOFF PASS at five levels (29/30/29/29/30 checks); xbs_slice_c setup +72.0 ps at 888.9 ps and hold +5.1 ps; base as release 1.4; own checks 11 of 11 and 8 of 8; 12886 s
+record_1_6,1bda304,signoff,116.3,0.0,5.2,0,0,43433,7655,xbs_slice and xbs_slice_revb with --record on the repaired RTL: SIGNOFF PASS 28 and 29 checks; power 113.31 and 113.63 mW; IR 1.32%; base DEFs those of the release run
+record_1_6_c_margin7,1bda304,signoff,44.6,0.0,4.4,0,0,43725,7691,xbs_slice_c with --record: SIGNOFF PASS 28 checks but hold +4.4 ps at FF under the +5.0 ps target (SRAM write data input); route hold margin 7 ps; power 113.19 mW
+compact_hold_margin_8,c6659b7,route,44.6,0.0,6.5,0,0,43732,,xbs_slice_c with 8 ps hold margin on the extracted routes: 27 hold cells at route; sign-off --only slack electrical hold +6.5 ps at FF and setup +44.6 ps
