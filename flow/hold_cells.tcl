@@ -27,12 +27,16 @@ set_cmd_units -time ps -capacitance fF
 # hold cells
 # Hold repair names its cells hold<n>, and they must all be new since placement. The HB delay cells are
 # barred everywhere else in the flow, so one under another name would mean a count that misses cells.
+# Hold repair also mends the slew of a net that its own cells load, under the name load_slew<n>, and an HB
+# cell of that name can come from nowhere else.
 set hold_cells {}
 set foreign_delay_cells {}
 foreach cell [get_cells *] {
   set name [get_full_name $cell]
   set master [get_property $cell ref_name]
   if {[regexp {^hold[0-9]+$} $name]} {
+    lappend hold_cells $cell
+  } elseif {[string match HB* $master] && [regexp {^load_slew[0-9]+$} $name]} {
     lappend hold_cells $cell
   } elseif {[string match HB* $master]} {
     lappend foreign_delay_cells $name
