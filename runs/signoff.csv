@@ -15,20 +15,20 @@ xbs_slice,synth_cells,35675
 xbs_slice,timed_endpoints,51914
 xbs_slice,wire_length_um,376618
 xbs_slice_c,bench_throughput_gbps,576
-xbs_slice_c,cell_area_um2,7690.69
+xbs_slice_c,cell_area_um2,7691.1
 xbs_slice_c,core_area_um2,16656.5
 xbs_slice_c,die_area_um2,17790.2
 xbs_slice_c,excepted_endpoints,8
 xbs_slice_c,exceptions,6
-xbs_slice_c,hold_slack_ns,0.004433
+xbs_slice_c,hold_slack_ns,0.006471
 xbs_slice_c,max_delays_ns,0.888889
 xbs_slice_c,outline_aspect,1
 xbs_slice_c,period_ns,0.888889
 xbs_slice_c,power_mw,113.191
-xbs_slice_c,setup_slack_ns,0.044619
+xbs_slice_c,setup_slack_ns,0.044576
 xbs_slice_c,synth_cells,35740
 xbs_slice_c,timed_endpoints,51914
-xbs_slice_c,wire_length_um,368484
+xbs_slice_c,wire_length_um,368506
 xbs_slice_eco1,bench_throughput_gbps,576
 xbs_slice_eco1,cell_area_um2,7767.07
 xbs_slice_eco1,core_area_um2,19714
