@@ -51,3 +51,4 @@ release_1_5,adc2e11,signoff,22.6,0.0,5.1,0,0,43828,7695,clean clone with --relea
 record_1_6,1bda304,signoff,116.3,0.0,5.2,0,0,43433,7655,xbs_slice and xbs_slice_revb with --record on the repaired RTL: SIGNOFF PASS 28 and 29 checks; power 113.31 and 113.63 mW; IR 1.32%; base DEFs those of the release run
 record_1_6_c_margin7,1bda304,signoff,44.6,0.0,4.4,0,0,43725,7691,xbs_slice_c with --record: SIGNOFF PASS 28 checks but hold +4.4 ps at FF under the +5.0 ps target (SRAM write data input); route hold margin 7 ps; power 113.19 mW
 compact_hold_margin_8,c6659b7,route,44.6,0.0,6.5,0,0,43732,,xbs_slice_c with 8 ps hold margin on the extracted routes: 27 hold cells at route; sign-off --only slack electrical hold +6.5 ps at FF and setup +44.6 ps
+release_1_6,0801077,signoff,30.1,0.0,5.2,0,0,43433,7655,clone of 63f2f64 brought to 0801077 with --release: SIGNOFF PASS at five levels (28/29/28/29/30 checks; lock N/A at the first three and passed alone); xbs_slice_c setup +44.6 ps and hold +6.5 ps; own checks 11 of 11 and 8 of 8; derivative hold cell table stopped on its guard and was made after f0e335d; 10100 s
