@@ -290,6 +290,8 @@ unconstrained endpoint::
    one unconstrained endpoint caught: Warning: There is 1 unconstrained endpoint.
 
 The function step's mutants check caught 27 of 30 and 19 of 20, with the survivors 8, 27, 29 and 94.
+On a clean clone of commit 8ee724f, which adds the hold cell report's mending, records and documents, it
+passed its nine steps again in 1,467 s with nothing else on the machine.
 
 Not run
 -------
