@@ -332,7 +332,8 @@ Resets and enable
      - the checkers return to hunt, the schedule queue empties and the slice is no longer aligned, slot
        flags are cleared, and the elastic buffers are emptied. ``egr_valid`` is low within four ``clk``
        cycles of the write's response, and a lane in progress is cut. Lanes cut or emptied this way are
-       not counted in ``EGR_DROPS``.
+       not counted in ``EGR_DROPS``. A word that the buffer rule loses at the edge at which the write takes
+       effect is counted.
 
 The synchronized core reset reaches the slave at the second ``clk`` edge after ``rst_n`` changes, and
 the other core registers four cycles later. The slave raises no ready from then until the other core
